@@ -1,0 +1,616 @@
+=====================================
+NAND channel engine: ports and registers
+=====================================
+
+The engine runs one NAND channel. The flash translation processor hands it 64-bit page-operation
+descriptors on the command port and gets one completion back for each. Page data moves between the
+engine and the ECC codec on the north edge, and bus cycles go to the NAND PHY on the west edge. An
+APB3 slave on the east edge holds timings, the die map, the suspend opcodes and counters. This
+document gives everything that is seen at the ports, to the level a testbench needs.
+
+The numbers below are for the built configuration, ``NUM_DIES`` = 16. ``NUM_DIES`` can also be 8
+or 32. Queue depth per die is 256 / ``NUM_DIES`` and there are ``NUM_DIES`` / 2 chip enables, each
+carrying two LUNs.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Reset (active low, asserted asynchronously)
+     - Ports
+   * - ``core_clk``
+     - 115 MHz
+     - ``core_rst_n``
+     - ``cmd_``, ``cpl_``, ``ecc_``
+   * - ``phy_clk``
+     - 50 MHz
+     - ``phy_rst_n``
+     - ``phy_``
+   * - ``apb_clk``
+     - 40 MHz
+     - ``apb_rst_n``
+     - ``apb_``
+
+The three clocks are asynchronous to each other. Every input is sampled on the rising edge of its
+clock and every output is driven from a register clocked by it. A reset must stay asserted for at
+least 8 cycles of its own clock and at least 200 ns, so that the other domains see it. The
+test ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) are held at 0 in functional
+operation.
+
+The codec's interface for this channel is reset by ``core_rst_n`` together with the engine. The
+NAND devices are not reset by any of the three resets.
+
+Command port
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``cmd_valid``
+     - in
+     - 1
+     - A descriptor is offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - The engine takes it in this cycle
+   * - ``cmd_desc``
+     - in
+     - 64
+     - The descriptor
+
+A descriptor is transferred in a cycle where ``cmd_valid`` and ``cmd_ready`` are both high (the
+handshake). ``cmd_ready`` comes from a register and never depends on ``cmd_valid`` or on the die
+that the descriptor names. It is low while ``core_rst_n`` or ``phy_rst_n`` is asserted and until
+the engine is out of reset on both sides. The engine takes at least one descriptor every two
+cycles when no completion is waiting for the completion port.
+
+Descriptor format
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:56
+     - ``tag``
+     - Returned in the completion and on the ECC streams
+   * - 55:54
+     - ``op``
+     - 0 read, 1 program, 2 erase, 3 reserved
+   * - 53
+     - ``urgent``
+     - Urgent read (valid with ``op`` = 0 only)
+   * - 52:48
+     - ``die``
+     - Die number, below ``NUM_DIES``
+   * - 47:20
+     - reserved
+     - Written as 0, ignored
+   * - 19:9
+     - ``block``
+     - Block in the plane (2,048 blocks)
+   * - 8
+     - ``plane``
+     - Plane (two planes a die)
+   * - 7:0
+     - ``page``
+     - Page in the block (256 pages)
+
+Bits 19:0 are the NAND row address without the LUN bit, as in the address table of *Introduction to
+a 256Gb ONFI NAND flash chip* (section "NAND Flash storage unit"). A page is 8,192 + 448 = 8,640
+bytes.
+
+A descriptor is rejected, that is completed at once with code ``REJECTED`` and never issued, when
+its ``op`` is 3, ``urgent`` is set with ``op`` other than 0, ``die`` is ``NUM_DIES`` or more, the
+die is not mapped in the die map, its die queue is full (ordinary descriptors), or its die's urgent
+slot is taken (urgent reads). The queue of each die holds 16 ordinary descriptors that have not yet
+been moved into the die context, and the context holds two more, so the engine never rejects an
+ordinary descriptor for a full queue while at most 16 of that die's ordinary descriptors are
+outstanding (taken and not yet completed). With more outstanding, whether the next one is
+accepted or rejected depends on timing and is free. Each die has one urgent slot, which frees when
+the urgent read completes.
+
+Completion port
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``cpl_valid``
+     - out
+     - 1
+     - A completion is offered
+   * - ``cpl_ready``
+     - in
+     - 1
+     - The processor takes it in this cycle
+   * - ``cpl_data``
+     - out
+     - 32
+     - The completion
+
+A completion is transferred when ``cpl_valid`` and ``cpl_ready`` are both high. ``cpl_valid`` and
+``cpl_data`` hold until then. A completion stays offered across a ``phy_rst_n`` reset, and
+``cpl_valid`` is low while ``core_rst_n`` is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:24
+     - ``tag``
+     - The descriptor's tag
+   * - 23:19
+     - ``die``
+     - The descriptor's die
+   * - 18:17
+     - ``op``
+     - The descriptor's op
+   * - 16
+     - ``urgent``
+     - The descriptor's urgent bit
+   * - 15:8
+     - ``status``
+     - The last NAND status byte read for the operation, 0 where none was read
+   * - 7:2
+     - reserved
+     - 0
+   * - 1:0
+     - ``code``
+     - 0 ``OK``, 1 ``FAIL``, 2 ``ABORTED``, 3 ``REJECTED``
+
+``FAIL`` is given when the status byte that ends a program or erase has its FAIL bit (bit 0) set.
+A read completes after its last codeword has been sent to the decoder, with code ``OK``. Every
+taken descriptor gets exactly one completion, except those dropped by ``core_rst_n``.
+
+ECC encoder port
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``ecc_enc_req_valid``
+     - out
+     - 1
+     - A page is requested
+   * - ``ecc_enc_req_ready``
+     - in
+     - 1
+     - The encoder takes the request
+   * - ``ecc_enc_req_tag``
+     - out
+     - 8
+     - Tag of the program descriptor
+   * - ``ecc_enc_valid``
+     - in
+     - 1
+     - A 64-bit beat of encoded page data is offered
+   * - ``ecc_enc_ready``
+     - out
+     - 1
+     - The engine takes the beat
+   * - ``ecc_enc_data``
+     - in
+     - 64
+     - The beat
+   * - ``ecc_enc_last``
+     - in
+     - 1
+     - The last beat of the page
+
+For each program the engine makes one page request. The encoder answers requests in order, with
+exactly 1,080 beats each (8,640 bytes), ``ecc_enc_last`` on the 1,080th. Byte 0 of a beat is bits
+7:0, and the beat's four 16-bit words go to the bus in order, bits 15:0 first. The engine makes the
+request when the program is picked and asks for the next page only after the last beat of the
+previous one. ``ecc_enc_req_valid`` and ``ecc_enc_ready`` are low while either ``core_rst_n`` or
+``phy_rst_n`` is asserted. After a ``phy_rst_n`` that aborts a program, the engine still takes the
+beats owed for its page, up to ``ecc_enc_last``, and drops them, so the encoder stream stays in
+step.
+
+ECC decoder port
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``ecc_dec_valid``
+     - out
+     - 1
+     - A 64-bit beat of read data
+   * - ``ecc_dec_data``
+     - out
+     - 64
+     - The beat
+   * - ``ecc_dec_tag``
+     - out
+     - 8
+     - Tag of the read descriptor
+   * - ``ecc_dec_last``
+     - out
+     - 1
+     - The last beat of a codeword
+   * - ``ecc_dec_credit``
+     - in
+     - 1
+     - One codeword credit returned, a one-cycle pulse
+
+A page is eight codewords of 1,080 bytes, each 135 beats. The engine sends a codeword's 135 beats
+in 135 consecutive cycles, ``ecc_dec_last`` on the last, and the decoder has no back-pressure
+other than credits. A credit stands for room for one codeword in the decoder. After
+``core_rst_n`` the engine holds two credits. It takes one when it starts a codeword's data-out on
+the NAND bus, and the decoder gives it back with a pulse on ``ecc_dec_credit`` when it is done with
+that codeword. The decoder never returns more credits than it has been sent codewords. After a
+``phy_rst_n`` reset, a codeword whose beats have started toward the decoder is finished, and the
+credits of codewords that were not sent are taken back by the engine itself.
+
+PHY port
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``phy_ce_n``
+     - out
+     - ``NUM_DIES``/2
+     - Chip enables, active low
+   * - ``phy_cyc_valid``
+     - out
+     - 1
+     - A bus cycle is offered
+   * - ``phy_cyc_type``
+     - out
+     - 2
+     - 0 command, 1 address, 2 data-in (write to the NAND), 3 data-out (read from the NAND)
+   * - ``phy_dq_out``
+     - out
+     - 16
+     - Command or address byte in bits 7:0 (15:8 zero), or the data-in word
+   * - ``phy_ready``
+     - in
+     - 1
+     - The PHY takes the cycle
+   * - ``phy_dq_in``
+     - in
+     - 16
+     - A word read from the NAND
+   * - ``phy_dq_in_valid``
+     - in
+     - 1
+     - ``phy_dq_in`` is valid
+
+A bus cycle happens when ``phy_cyc_valid`` and ``phy_ready`` are both high. Exactly one bit of
+``phy_ce_n`` is low with every valid cycle, and it selects the target. Every chip enable is high
+while the PHY side is in reset, while the core side is in reset, and between operations. For each
+data-out cycle the PHY returns one word on ``phy_dq_in`` with ``phy_dq_in_valid``, in order, one or
+more cycles later. The engine takes every returned word, so the PHY needs no back-pressure there. A
+status read is a data-out cycle whose word carries the status byte in bits 7:0.
+
+Die numbers map to targets and LUNs by the die map register. With the reset values, die ``d`` is
+LUN ``d`` mod 2 of chip enable ``d`` / 2. An address is five cycles, two column bytes and three row
+bytes, least significant first. The row is ``{LUN, block, plane, page}`` (21 bits), and the column
+is the byte offset in the page. A status read, suspend and resume carry the three row bytes only.
+
+Bus sequences
+-------------
+
+Each sequence below runs on the die's chip enable without another target's cycle in between, except
+where stated. ``C`` is a command cycle, ``A5`` five address cycles, ``A3`` three row address cycles,
+``W(n)`` at least n phy_clk cycles with no valid cycle, ``DIN(n)`` and ``DOUT(n)`` n data cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Cycles
+   * - Read
+     - ``C 00h, A5, C 30h``
+   * - Two-plane read
+     - ``C 00h, A5 (plane 0), C 32h, C 00h, A5 (plane 1), C 30h``
+   * - Program
+     - ``C 80h, A5, W(tADL), DIN(4320), C 10h``
+   * - Two-plane program
+     - ``C 80h, A5 (plane 0), W(tADL), DIN(4320), C 11h, C 80h, A5 (plane 1), W(tADL), DIN(4320), C 10h``
+   * - Erase
+     - ``C 60h, A3, C D0h``
+   * - Two-plane erase
+     - ``C 60h, A3 (plane 0), C D1h, C 60h, A3 (plane 1), C D0h``
+   * - Status poll
+     - ``C 78h, A3, W(tWHR), DOUT(1)``
+   * - Codeword data-out
+     - ``C 06h, A5 (column of the codeword), C E0h, W(tCCS), DOUT(540)``, then further codewords of
+       the page follow as ``DOUT(540)`` each, with no command, while the die keeps the bus
+   * - Suspend
+     - ``C (suspend opcode), A3`` with the row of the operation in flight
+   * - Resume
+     - ``C (resume opcode), A3`` with the same row
+   * - Reset
+     - ``C FFh`` on a chip enable
+
+The column of codeword ``k`` is ``1080 * k``. A two-plane read returns plane 0's page and then plane
+1's page, each with its own codeword data-out. The data phase of a page is the DOUT or DIN cycles of
+its 4,320 words. The engine never sends a command other than a status poll, a reset or, to a die
+that is programming or erasing, the suspend opcode while a LUN is busy.
+
+Operation flow
+--------------
+
+A program or erase is timed by the die's completion timer, in ticks of 128 ``core_clk`` cycles
+(1.113 us), loaded when its confirm command (10h or D0h) has been sent on the bus. A read is timed
+from its 30h. When the timer runs out, the die is polled with 78h. If the status shows RDY (bit 6)
+clear, the poll is repeated after the poll interval. Otherwise a program or erase completes with
+the status byte, and a read goes to data-out.
+
+Every read's data-out starts with ``06h-E0h``, also directly after its status poll, because a LUN
+keeps returning status after 78h. A codeword's data-out starts only when a decoder credit is free
+and the read staging buffer has room for the whole codeword. A page whose data phase has started
+keeps the bus, codeword after codeword, while credits last. If a codeword has to wait for a
+credit, or an urgent suspend takes the bus between codewords, the page is resumed later with
+``06h-E0h`` at the next codeword's column. A program's bus sequence, from its first 80h to its last
+10h or 11h-80h-10h, is never interrupted, and its data-in starts once a codeword of encoder data is
+in the program staging buffer.
+
+Multi-plane pairs
+-----------------
+
+The two oldest ordinary descriptors of a die issue as one two-plane operation when pairing is
+enabled (``CTRL.PAIR``), both have the same ``op``, their planes differ, and, for reads and
+programs, their pages are equal. Erases pair with any blocks. The descriptor for plane 0 always
+goes first on the bus. Both complete with the status byte of the pair's poll, in queue order.
+Urgent reads never pair.
+
+Scheduling and ordering
+=======================
+
+Once per bus slot the engine picks one die. Classes in priority order:
+
+1. Urgent: suspend a programming or erasing die for its urgent read, or start the urgent read of
+   an idle or suspended die.
+2. Continuation of a page whose data phase has started.
+3. A status poll that is due.
+4. An ordinary read.
+5. An ordinary program or erase.
+
+Inside a class the dies are served round robin.
+
+The ordering rules are:
+
+* Ordinary descriptors of one die are issued and completed in the order taken. A read never passes
+  an earlier program or erase of its die.
+* Descriptors of different dies are independent, and their completions can come in any order.
+* An urgent read is ordered only against the operation in flight on its die. It passes the queued
+  operations of its die, so its order against a queued program or erase of the same page is free.
+* An urgent read whose page is the page being programmed, or whose block is the block being
+  erased, is not suspended for. It waits until that operation completes.
+* A die with a status poll in flight is not suspended. Its urgent read waits for the poll's result.
+* A program is not issued while the other LUN on its chip enable has a read in progress or page
+  data not yet read out, because 80h can clear the page registers of the idle LUNs on a target.
+* A rejected descriptor completes without touching any queue, in any order against other
+  completions.
+
+Urgent reads and suspend
+------------------------
+
+An urgent read of an idle die is issued as an ordinary read ahead of the die's queue. An urgent read
+of a die that is programming (after its 10h) or erasing, with no poll in flight, makes the engine
+send the suspend opcode with the row of the operation in flight. With the bus idle, the suspend
+opcode enters the PHY command FIFO at most 6 core cycles after the urgent descriptor's handshake.
+The engine then waits the suspend latency and polls the die. The poll gives one of three results:
+
+* Ready with the suspended bit set: the urgent read runs, and after its data-out the resume opcode
+  is sent and the suspended operation is polled again after the poll interval.
+* Ready with the suspended bit clear: the operation finished before the suspend took effect. It
+  completes with its own status, FAIL included, and the urgent read runs with no resume.
+* Not ready: the poll is repeated after the poll interval.
+
+An urgent read of a die that is reading waits until that read completes. A second urgent read for
+a die whose urgent slot is taken is rejected.
+
+Reset of one domain
+===================
+
+``core_rst_n`` alone
+   The queues, die contexts, FIFOs, staging buffers and registers clear, and no completion is sent
+   for dropped work. The codec's interface for this channel is reset with it. The PHY side sees the
+   core in reset, flushes its side of the FIFOs and staging buffers, and leaves the bus idle with
+   every chip enable high. After the reset the engine waits for ``CTRL.ENABLE``, then sends FFh to
+   each chip enable that has a mapped die and polls every mapped die until it is ready, before any
+   other operation. Descriptors can be taken before then and wait in their queues.
+
+``phy_rst_n`` alone
+   The PHY side clears. The core side flushes its halves of the FIFOs and staging buffers and
+   completes every issued operation with code ``ABORTED``, including a suspended operation and its
+   urgent read. Queued descriptors stay queued. Every die is reset again with FFh, and polled, once
+   the PHY side is out of reset. The ECC streams stay in step as their sections say.
+
+``apb_rst_n`` alone
+   The APB bridge clears and the core side drops its half of any access in progress, so that access
+   has no effect. The registers keep their values.
+
+No port accepts a transfer while the logic behind it is in reset: ``cmd_ready``,
+``ecc_enc_ready`` and ``ecc_enc_req_valid`` are low while the core or the PHY side is in reset, and
+an APB access while the core is in reset ends with ``apb_pslverr`` high and no effect. The first
+cycle after any reset ends is an ordinary cycle: a descriptor or an APB access offered then is
+handled as at any other time, once the port is ready.
+
+APB port and registers
+======================
+
+The port is an APB3 slave with wait states. Every access crosses to ``core_clk``, so ``apb_pready``
+rises a few cycles into the access phase. ``apb_paddr`` is a byte address, and only word accesses
+exist (bits 1:0 ignored). An access to an address not listed ends with ``apb_pslverr`` high, reads
+0 and has no effect. Fields not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``CTRL``
+     - 0 ``ENABLE``, 1 ``PAIR``
+     - RW
+     - 0x2
+     - The engine issues nothing until ``ENABLE`` is set. ``PAIR`` allows multi-plane pairs.
+   * - 0x004
+     - ``STATUS``
+     - 0 ``INIT_DONE``, 1 ``PHY_RESET``
+     - RO
+     - 0
+     - ``INIT_DONE``: the reset sequence after enable has finished. ``PHY_RESET``: the PHY side is in reset.
+   * - 0x010
+     - ``T_READ``
+     - 11:0
+     - RW
+     - 45
+     - tR in ticks (50 us)
+   * - 0x014
+     - ``T_PROG``
+     - 11:0
+     - RW
+     - 809
+     - tPROG in ticks (900 us)
+   * - 0x018
+     - ``T_ERASE``
+     - 11:0
+     - RW
+     - 2696
+     - tBERS in ticks (3 ms)
+   * - 0x01C
+     - ``T_SUSPEND``
+     - 11:0
+     - RW
+     - 18
+     - Suspend latency in ticks, from the suspend opcode to the first poll
+   * - 0x020
+     - ``T_POLL``
+     - 11:0
+     - RW
+     - 9
+     - Poll interval in ticks, also the wait after FFh and after resume
+   * - 0x024
+     - ``T_WHR``
+     - 7:0
+     - RW
+     - 6
+     - phy_clk cycles from the last address cycle of 78h to its status data-out
+   * - 0x028
+     - ``T_CCS``
+     - 7:0
+     - RW
+     - 15
+     - phy_clk cycles from E0h to the first data-out word
+   * - 0x02C
+     - ``T_ADL``
+     - 7:0
+     - RW
+     - 15
+     - phy_clk cycles from the last address cycle of 80h to the first data-in word
+   * - 0x030
+     - ``SUSPEND_OPS``
+     - 7:0 suspend opcode, 15:8 resume opcode, 18:16 suspended status bit
+     - RW
+     - 0x0002_D2B0
+     - Vendor suspend (B0h) and resume (D2h) opcodes, and the status bit that shows a suspended LUN
+   * - 0x100 + 4d
+     - ``DIE_MAP[d]``
+     - 3:0 chip enable, 4 LUN, 8 ``MAPPED``
+     - RW
+     - ``{1, d mod 2, d / 2}``
+     - Target and LUN of die ``d``. Two mapped dies must never share a chip enable and a LUN.
+   * - 0x200
+     - ``CNT_READS``
+     - 31:0
+     - RW
+     - 0
+     - Reads completed
+   * - 0x204
+     - ``CNT_PROGRAMS``
+     - 31:0
+     - RW
+     - 0
+     - Programs completed
+   * - 0x208
+     - ``CNT_ERASES``
+     - 31:0
+     - RW
+     - 0
+     - Erases completed
+   * - 0x20C
+     - ``CNT_SUSPENDS``
+     - 31:0
+     - RW
+     - 0
+     - Suspend opcodes sent
+   * - 0x210
+     - ``CNT_FAILS``
+     - 31:0
+     - RW
+     - 0
+     - Completions with code ``FAIL``
+   * - 0x214
+     - ``CNT_ABORTS``
+     - 31:0
+     - RW
+     - 0
+     - Completions with code ``ABORTED``
+   * - 0x218
+     - ``CNT_REJECTS``
+     - 31:0
+     - RW
+     - 0
+     - Completions with code ``REJECTED``
+   * - 0x21C
+     - ``SUSPEND_LATENCY``
+     - 7:0
+     - RO
+     - 0
+     - Core cycles from the last urgent handshake that led to a suspend to the suspend opcode's entry into the command FIFO
+
+A counter counts completions as they are offered on the completion port, and wraps. A write to a
+counter loads the written value. Timing registers are read by the engine when it loads a timer or
+starts a wait, so a write takes effect from the next one. Writing ``DIE_MAP`` while ``ENABLE`` is
+set gives undefined results.
+
+Where an APB write and the engine meet on one register (a counter written in the cycle it counts),
+the write wins and the count is lost.
+
+Throughput
+==========
+
+With reads and programs spread over every die, credits returned promptly and the bus free of
+urgent traffic, a page's data phase takes exactly 4,320 ``phy_clk`` cycles (86.4 us), and each of
+its codewords reaches the decoder in 135 consecutive ``core_clk`` cycles, 1,080 for the page. The
+bus, not the ECC side, bounds the channel.

@@ -1,0 +1,517 @@
+==================================
+NAND channel engine: specification
+==================================
+
+The NAND channel engine runs one NAND channel of the recorder controller, and the chip carries
+four of them. It takes page-operation descriptors from the flash translation processor, keeps them
+in per-die queues, picks one die per bus slot, turns each pick into ONFI bus cycles for the PHY,
+and moves page data between the PHY and the ECC codec through two staging buffers. This document
+is the plan of the block, with its floorplan and clocking. What is seen at the ports and registers
+is in the interface document (ports and registers), and the RTL units with their internal signals
+are in the units document.
+
+The block is hardened once, as the level ``nce`` with top module ``nce_top``, flat on IHP SG13G2
+at 115 MHz. The same RTL is synthesized for sky130 at 87.5 MHz as the reference configuration
+``nce_sky130``. Only the memory and clock-gate wrappers differ between the kits. ``NUM_DIES`` is 8,
+16 or 32, and the block is built at 16. Figures are for 16 dies unless stated.
+
+Sizes and margins
+=================
+
+Page and codeword
+-----------------
+
+A page of the reference part is 8,192 + 448 bytes (*Introduction to a 256Gb ONFI NAND flash chip*,
+section "General overview"). The bus moves one 16-bit word per ``phy_clk`` cycle and the ECC side
+one 64-bit beat per ``core_clk`` cycle. The codec protects a page as eight codewords.
+
+==============  =====  =========  ==========
+Unit            Bytes  PHY words  Core beats
+==============  =====  =========  ==========
+Page            8,640  4,320      1,080
+Codeword        1,080  540        135
+Staging buffer  4,096  2,048      512
+==============  =====  =========  ==========
+
+A page's data phase takes 4,320 PHY cycles of 20 ns, or 86.4 us. The same page crosses the ECC
+side in 1,080 core cycles of 8.695 ns, or 9.4 us. Because the bus is about nine times slower, it
+bounds the channel at 100 MB/s and the ECC side idles most of the time. The workload goals follow
+from this. The worst page's data phase takes 4,320 PHY cycles, and its beats take 1,080 core
+cycles on the ECC side, which means that each codeword leaves in 135 consecutive cycles.
+
+Staging buffers and decoder credits
+-----------------------------------
+
+Each staging buffer is 512 x 64 bits, two 512x32 macros side by side, and holds 3.79 codewords.
+The read side sends a codeword to the decoder only when all 135 of its beats are in the buffer,
+because the decoder takes them in consecutive cycles while the bus delivers one beat every 80 ns.
+The PHY returns words with no back-pressure, and therefore room for the whole codeword (135 beats)
+is reserved before its data-out starts on the bus.
+
+Two decoder credits let one codeword stream on the bus while the previous one is still in the
+decoder. With one credit the bus would stop at every codeword boundary, and each restart costs
+22 PHY cycles of 06h-E0h at the reset value of ``T_CCS``. With two, the credit of codeword k is
+needed again when codeword k+2 starts, 21.6 us after k started. Codeword k has reached the decoder
+about 12.0 us after its start (10.8 us on the bus, 1.2 us of drain), which leaves the decoder about
+9.6 us to return each credit before the bus waits.
+
+Two credits hold at most two codewords, 270 beats, in the read buffer. A 256-deep macro pair holds
+only 256 beats, which makes 512 the smallest depth that works. With two credits the check for 135
+free beats does not stall, but we keep it because it is what protects the buffer, whatever the
+credit count.
+
+On the program side, data-in starts once one codeword is buffered, which is 10.8 us of bus time.
+The encoder fills at up to one beat per core cycle, about nine times the bus rate, and the bus
+only waits if the encoder stalls for more than about 10 us.
+
+Queues
+------
+
+The descriptor memory is 256 x 64 bits in two 256x32 macros, split evenly between the dies. Each
+die queue holds the descriptors not yet moved into the die context, which caches two more.
+
+========  ============  ===================  =================================================
+NUM_DIES  Chip enables  Queue depth per die  Outstanding per die, never rejected for a full queue
+========  ============  ===================  =================================================
+8         4             32                   32
+16        8             16                   16
+32        16            8                    8
+========  ============  ===================  =================================================
+
+A descriptor for a full die queue is rejected rather than held. The command port is in order, and
+a held descriptor would stop every descriptor behind it, urgent reads to other dies included. A
+queue full of programs frees its first entry only when a program completes, up to 900 us later
+(3 ms behind an erase). Urgent reads use one slot per die beside the queue.
+
+Completion timer
+----------------
+
+The die timers count ticks of 128 core cycles, 1.113 us, from one shared prescaler. Twelve bits
+reach 4,095 ticks, or 4.56 ms. Eleven bits, or twelve bits of 64-cycle ticks, would reach only
+2.28 ms, short of tBERS. The reference times are those of *Introduction to a 256Gb ONFI NAND flash
+chip*, section "General overview", and the reset values round up.
+
+=============  =========  =============  ===========  ========
+Wait           Reference  Register       Reset value  Time
+=============  =========  =============  ===========  ========
+tR             50 us      ``T_READ``     45           50.1 us
+tPROG          900 us     ``T_PROG``     809          900.5 us
+tBERS          3 ms       ``T_ERASE``    2,696        3.001 ms
+Suspend wait              ``T_SUSPEND``  18           20.0 us
+Poll interval             ``T_POLL``     9            10.0 us
+=============  =========  =============  ===========  ========
+
+A timer loaded with N expires after between N and N + 1 ticks, because the prescaler is not
+restarted at the load. With the reset values rounded up, the first poll never comes before the
+reference time. The range leaves 1.5 times tBERS for parts slower than the reference.
+
+Urgent read latency
+-------------------
+
+Cycles are numbered from the handshake cycle as 1. The latency is the number of the cycle in
+which the suspend entry is written into the command FIFO, and ``SUSPEND_LATENCY`` counts the same
+way. With the bus idle the path is planned at 4 cycles against the limit of 6.
+
+=====  ========================================================================================
+Cycle  Action
+=====  ========================================================================================
+1      ``cmd_valid`` and ``cmd_ready`` are high, and the descriptor enters the command register
+2      ``nce_cmd_in`` checks it and writes the die's urgent slot
+3      ``nce_sched`` sees the slot and picks the suspend
+4      ``nce_seq`` writes the suspend opcode entry into the command FIFO
+=====  ========================================================================================
+
+The two spare cycles allow one more register stage in the intake or the sequencer if timing needs
+it. With the bus busy the suspend waits for the sequence in progress. That can be a whole data-in
+of 86.4 us, or two for a two-plane program, because a program is not interrupted.
+
+Port budgets
+------------
+
+Each budget is the period less the external delay and the setup uncertainty (3% of the period) at
+the slow corner. It has to hold the clock insertion delay, the port register and the wire to the
+pin, with 5% derate.
+
+==================  ========  ========  ===========  ==========
+Interface           Period    External  Uncertainty  Block part
+==================  ========  ========  ===========  ==========
+``ecc_``            8.695 ns  3.5 ns    0.261 ns     4.934 ns
+``cmd_``, ``cpl_``  8.695 ns  4.8 ns    0.261 ns     3.634 ns
+``phy_``            20 ns     8 ns      0.6 ns       11.4 ns
+``apb_``            25 ns     12.5 ns   0.75 ns      11.75 ns
+==================  ========  ========  ===========  ==========
+
+Ports are registered at the edge. Only the command and completion ports need their registers
+close to the pins.
+
+SRAM read path
+--------------
+
+The descriptor queue and the read staging buffer are read on ``core_clk``. The plan gives the IHP
+macros' clock-to-DOUT at the slow corner as 5.3 ns (256x32) and 6.6 ns (512x32). These are the
+plan's figures, to be checked against the slow-corner Liberty. Of the 8.434 ns left after
+uncertainty, the 512x32 path takes 7.3 ns with derate and setup and leaves 1.1 ns of wire, which
+puts its capture register at the macro pins. The 256x32 path takes about 5.9 ns and leaves 2.5 ns.
+The program staging buffer is read on ``phy_clk`` with 20 ns to spare.
+
+Crossing bound
+--------------
+
+Every path between two of the asynchronous clocks is bounded at 8.695 ns, the shortest period in
+the block, as a data-path delay (``set_max_delay`` with ``-ignore_clock_latency``) with a hold
+false path. A Gray pointer is read correctly only if all its bits arrive within one period of the
+clock that moves it, and 8.695 ns covers the faster clock of every pair. A bound of one
+destination period is wrong. With 20 ns on a core-to-PHY pointer that moves every 8.695 ns, one
+bit can arrive at 19 ns and the others at 1 ns, and the PHY side samples 1110, three entries
+ahead. FIFO words and the held APB address and data take the same bound. They are only used under
+a synchronized pointer or toggle that arrives at least two destination cycles later.
+
+Outline
+-------
+
+The outline is a planned estimate that the first synthesis replaces. Cells are estimated at
+605,000 um2, from about 6,000 scan flops at 63.5 um2 (381,000 um2, since every IHP flop has a
+reset) and 28,000 other cells at about 8 um2. The six macros take 795,000 um2 (two of
+702.83 x 136.97 um and four of 685.49 x 219.77 um). At 53% starting utilization, counting cells
+and macros over the core, the core is 2.64 mm2, which as a 4:1 strip is about 3,250 x 810 um. Two
+220 um rows of staging macros then leave a channel of 370 um between them at the west end. The
+outline is recomputed from the first synthesis and frozen with the RTL.
+
+Units and data flow
+===================
+
+Descriptors enter through ``nce_cmd_in``, which writes ordinary ones to their die queue in
+``nce_desc_queue`` and urgent reads to the die's urgent slot. The queue prefetches each die's two
+head descriptors into ``nce_die_ctx``. ``nce_sched`` picks a die, and ``nce_seq`` writes the
+pick's command, address, wait, status and data entries into ``nce_cmd_fifo``. On the PHY side
+``nce_phy_if`` turns the entries into bus cycles and sends status bytes and ``DONE`` markers back
+through ``nce_rsp_fifo``.
+
+Read data goes from the PHY into ``nce_rd_stage`` on ``phy_clk`` and leaves toward the decoder on
+``core_clk``. Program data comes from the encoder into ``nce_pg_stage`` on ``core_clk`` and goes
+to the bus on ``phy_clk``. Completions leave through ``nce_cpl``, and ``nce_apb_bridge`` carries
+register accesses into ``nce_regs``. The units document gives the FIFO entry formats and the
+signals between the units.
+
+Scheduling
+==========
+
+The classes and ordering rules are in the interface document. In each cycle in which the
+sequencer can take a pick, the scheduler forms one eligibility vector per class from the context
+flops, takes the highest class with a die eligible, and chooses in it the first die after that
+class's round-robin pointer. The chosen context is updated in the same cycle, and the next pick
+sees the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - The pick issues
+     - A die is eligible when
+   * - Urgent
+     - The suspend opcode
+     - Its urgent slot holds a read, and it is programming another page (after 10h) or erasing
+       another block, with no poll in flight
+   * -
+     - The urgent read
+     - Its urgent slot holds a read, and it is idle or suspended
+   * - Continuation
+     - The next codeword
+     - Its page's data phase has started, and a credit and 135 beats of buffer are free
+   * - Poll due
+     - 78h, or the resume opcode
+     - Its timer has run out and no poll is in flight, or its urgent read has completed while its
+       operation is suspended
+   * - Read
+     - A read, or a page's first codeword
+     - Its head descriptor is a read and it is idle, or a read's page is ready for data-out with a
+       credit and 135 beats free
+   * - Program or erase
+     - The whole sequence to 10h or D0h
+     - Its head descriptor is a program or erase and it is idle, and for a program the other LUN on
+       its chip enable has no read in progress and no unread page data
+
+The pick loop runs from the context flops through eligibility, the 16-way priority and round
+robin, and back into the chosen context. It is planned at about 5.5 ns of logic at 16 dies, with
+one more tree level at 32. It is never pipelined, because a pick made from stale state can choose
+a die twice or act on a state that has just changed. For that reason the contexts and the
+scheduler are placed as one group. The sequencer writes a pick's entries as FIFO room allows, and
+the next pick is made once the last one is written. After a reset the FFh sequence and its polls
+run before the first pick.
+
+Suspend protocol
+================
+
+An urgent read of a programming or erasing die runs as follows.
+
+1. The pick issues the suspend opcode with three row address cycles of the operation in flight.
+   ``CNT_SUSPENDS`` counts it and ``SUSPEND_LATENCY`` records the cycles.
+2. The ``DONE`` response for the opcode loads the timer with ``T_SUSPEND``, and the die is
+   suspending. Only status polls go to it.
+3. When the timer runs out, the die is polled with 78h. Not ready re-arms ``T_POLL``. Ready with
+   the suspended bit of ``SUSPEND_OPS`` set makes the die suspended. Ready with the bit clear means
+   that the operation ended first. It completes with its own status and the die is idle.
+4. The urgent read runs as an ordinary read, with its tR, poll and data-out.
+5. A suspended die then gets the resume opcode with the same row, and its operation is polled
+   after ``T_POLL``.
+
+A die with a poll in flight is not suspended, because the poll could find it ready and the saved
+operation would complete twice. Its urgent read waits for the poll result. A program can be
+suspended only after its 10h, since nothing may come between 80h and 10h. An urgent read of the
+page being programmed or the block being erased is not suspended for and waits for the end of the
+operation.
+
+Multi-plane pairs
+=================
+
+With ``CTRL.PAIR`` set, the scheduler compares the two cached head descriptors of a die. They pair
+when they have the same operation on different planes and, for reads and programs, equal pages.
+Urgent reads do not pair. The pair issues as one pick with plane 0 first, using 00h-32h then
+00h-30h for reads, 80h-11h then 80h-10h for programs, and 60h-D1h then 60h-D0h for erases. The
+first two are in *Introduction to a 256Gb ONFI NAND flash chip*, sections "Read command" and
+"Write (programming) command", and the rule that both planes run the same operation is in *How to
+mine the IO performance of NAND flash*. One timer and one poll serve the pair, and both complete
+with its status in queue order.
+
+A two-plane read reads out plane 0's page and then plane 1's, each starting with 06h-E0h, and
+keeps the bus for all 16 codewords while credits last. A two-plane program needs two encoder
+pages, and the second is requested after the last beat of the first.
+
+Clocks and crossings
+====================
+
+============  =========  ========  =================  ============================
+Clock         Frequency  Period    Setup uncertainty  Reaches
+============  =========  ========  =================  ============================
+``core_clk``  115 MHz    8.695 ns  0.261 ns           All but the PHY side and APB
+``phy_clk``   50 MHz     20 ns     0.6 ns             West channel
+``apb_clk``   40 MHz     25 ns     0.75 ns            East end
+============  =========  ========  =================  ============================
+
+Hold uncertainty is 50 ps on each clock. In the ``shift`` mode all clocks run at 25 MHz. Any other
+clock name in the constraints starts with the name of its source.
+
+==================  ===========  =======================================================
+Crossing            Direction    What crosses
+==================  ===========  =======================================================
+``nce_cmd_fifo``    core to phy  16 words of 32 bits in core flops, Gray pointers
+``nce_rsp_fifo``    phy to core  8 words of 16 bits in PHY flops, Gray pointers
+``nce_rd_stage``    phy to core  Beats in the macros, Gray pointers
+``nce_pg_stage``    core to phy  Beats in the macros, Gray pointers
+``nce_apb_bridge``  apb to core  Request and acknowledge toggles, held address and data
+Reset views         each way     Synchronized resets, on two-flop synchronizers
+==================  ===========  =======================================================
+
+Pointers and toggles go both ways on three-flop synchronizers. FIFO words are read under the
+synchronized write pointer, and the staging beats are written and read in the macros under the
+synchronized pointers. The reset view synchronizers reset to "in reset". All paths in this table
+are bounded at 8.695 ns as derived above.
+
+Reset of one domain
+===================
+
+Each domain has one reset synchronizer that asserts with its raw reset and releases after two
+flops of its own clock. A reset does not clear a flop of another domain. Each domain watches the
+synchronized reset of every domain it crosses with through a two-flop view (the views are named in
+the units document). While a view shows "in reset", the domain flushes its half of each crossing
+with that domain synchronously and blocks its strobes into it. Both halves then restart from zero.
+A raw reset lasts at least 200 ns, which is longer than the slowest view takes, and the live side
+has flushed before the other side leaves reset. The port-level effect of each reset is in the
+interface document.
+
+A reset clears the pointers and toggles of its domain at once. The cleared value is a jump of
+several bits, not a Gray step, and reaches the live side through three flops while the view takes
+two. When both first stages resolve alike, the flush starts a cycle before the cleared pointer
+arrives. Either first stage can resolve a cycle late, and the two can then arrive in the same
+cycle. The live side therefore ignores a synchronized foreign pointer or toggle in each cycle in
+which its view shows reset, rather than relying on the cycle of lead.
+
+The ECC streams stay outside the PHY flush. The decoder credit counter and the encoder beat count
+are core flops. After ``phy_rst_n`` the core side still finishes a codeword started toward the
+decoder, returns the credits reserved for codewords not sent, and takes and drops the encoder
+beats owed up to ``ecc_enc_last``. ``core_rst_n`` also resets the codec's interface for the
+channel, and the credit counter starts at two, so that both sides agree on the credits after it.
+A credit pulse only returns a credit that was used.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - IHP macro (um)
+     - sky130 macro (um)
+     - Port A, write
+     - Port B, read
+   * - Descriptor queue, 2
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97)
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.50)
+     - ``core_clk``
+     - ``core_clk``
+   * - Read staging, 2
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 x 416.54)
+     - ``phy_clk``
+     - ``core_clk``
+   * - Program staging, 2
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 x 416.54)
+     - ``core_clk``
+     - ``phy_clk``
+
+On sky130 the write uses the read-write port and the read uses the read-only port. The wrapper
+boundary is the same in both kits. Read data is valid in the cycle after ``rd_en`` and holds until
+the next read. The IHP macros register DOUT and the sky130 macros drive it after the falling edge,
+and both wrappers capture it in a register with no logic in front. A read and a write of one
+address are not issued together, and a testbench assertion checks it.
+
+About 250 unused inputs a macro are tied off in the IHP wrapper (BIST inputs off, bit masks to all
+ones, ``A_DLY`` and ``B_DLY`` to 1, the idle port's data), about 1,500 ties in all. The plan gives
+a hold requirement of up to 1.0 ns into the IHP macro inputs at the slow corner, also to be
+checked against the Liberty. About 1,000 delay cells are planned for it on the address, data and
+enable inputs. ``test_mode`` forces both macro enables (MEN) low, and shift cannot write a macro.
+
+Floorplan
+=========
+
+The outline is the 4:1 strip between the ECC codec to the north and the next channel engine to the
+south. The macros block Metal1 to Metal4 and have all their pins on their bottom edge. They stand
+in rows along the north and south core edges with their pins facing the logic between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Contents
+     - Orientation
+   * - North-west corner
+     - The two program staging macros side by side
+     - R0, pins face south
+   * - South-west corner
+     - The two read staging macros side by side
+     - MX, pins face north
+   * - West channel, 370 um between those rows
+     - PHY-side logic, FIFO read sides, the staging capture registers
+     -
+   * - South edge, east of the read staging macros
+     - The two descriptor queue macros, with the contexts, scheduler and sequencer above them
+     - MX, pins face north
+   * - East end
+     - APB bridge and registers
+     -
+
+=====  ===================================================  ==================
+Edge   Pins                                                 Count at 16 dies
+=====  ===================================================  ==================
+North  ECC ports east of the program staging macros,        254
+       ``core_clk`` and ``core_rst_n`` at the middle,
+       ``cmd_`` and ``cpl_`` over the contexts
+West   ``phy_`` with ``phy_clk`` and ``phy_rst_n``          47 (55 at 32 dies)
+East   ``apb_``, ``test_mode``, ``scan_en``, scan chains    101
+South  None                                                 0
+=====  ===================================================  ==================
+
+The 64-bit staging paths run east and west through the channel, and the descriptor paths run
+north from the queue macros. Both need horizontal tracks on Metal3 and Metal5, and the grid keeps
+Metal5 over the macros only. It has Metal1 rails, TopMetal1 straps running north and south and fed
+from TopMetal1 block pins, and Metal5 straps across each macro down to its ``VDD!``, ``VDDARRAY!``
+and ``VSS!`` pins on Metal4. Signals use Metal1 to Metal5, and TopMetal2 belongs to the chip. The
+strap pitch is set from the static IR-drop analysis against 3% per rail. Halos and blockages keep
+cells out of the gaps between macros.
+
+Clocking, scan and clock gating
+===============================
+
+``core_clk`` enters at the middle of the north edge and is balanced over about 5,500 flops and the
+eight core-side macro clock pins. With IHP's fanout limit of 8 that takes at least five buffer
+levels. ``phy_clk`` enters from the west and stays in the west channel, and ``apb_clk`` stays at
+the east end.
+
+Clock gates are integrated cells behind ``nce_clock_gate``, one for each die context, register
+bank, capture register and FIFO storage. ``scan_en`` drives their test enable, which lets shift
+clock all flops. All flops are scan flops. Chains stay inside one clock domain, are balanced
+within it, and are stitched in placement order. Eight chains are planned, six in the core domain
+and one each for the PHY and APB domains, and the first synthesis sets their lengths. No chain
+ends on a synchronizer's first stage, which must feed only the second. ``test_mode`` bypasses the
+reset synchronizers, which puts the resets under control of the ports in test.
+
+Size
+====
+
+This is the plan's estimate, and the first synthesis report replaces it. Nothing is padded or cut
+to meet it.
+
+==================================================  ==================
+Group                                               Cells at 16 dies
+==================================================  ==================
+Die contexts and timers                             9,000
+Scheduler                                           1,500
+Sequencer, command and response FIFOs, PHY side     5,000
+Staging control, capture registers, ECC interfaces  3,000
+Command intake, queue control, completions          3,000
+APB bridge, registers and counters                  3,000
+Tie cells on macro inputs                           1,500
+Tie cells on reset pins of storage flops            up to 3,500
+Clock tree, scan enable and reset trees             2,500
+Hold cells, mostly on macro inputs                  1,200
+Timing repair buffers                               3,000
+Total placed                                        32,700 to 36,200
+==================================================  ==================
+
+Storage flops (descriptor caches, FIFO words, capture registers) have no reset, and synthesis ties
+their reset pins off. Control flops are all reset.
+
+Verification
+============
+
+A transaction-level reference model predicts, for any descriptor stream, each die's bus
+operations in order, the completions and the data read back. It follows the ordering rules of the
+interface document, including the free order of an urgent read against queued operations.
+
+The scheduling and suspend protocol is checked in Murphi before the scheduler RTL. One model covers
+the messages between scheduler, sequencer and dies, and one the pick pipeline cycle by cycle, both
+at two dies on one chip enable and two queue entries. They include an urgent read against a poll
+in flight, a suspend that meets the end of its operation, a program against the other LUN's read,
+an urgent read during a program's data-in, a full queue, and a reset of one domain. ``make model``
+runs them outside CI. What they find, the decisions their writer takes and what each model leaves
+out are added here once they have run, and each counterexample becomes a bench case.
+
+The self-checking testbench is written from this document and the interface document by a
+different author from the RTL. Its NAND model flags a command to a busy LUN other than status,
+reset or suspend, returns status until 00h or 06h-E0h, checks each sequence, and clears the page
+registers of idle LUNs on 80h. It also has a PHY model at 50 MHz, encoder and decoder models, a
+command source and an APB master. Each run must pass on the RTL, the IHP netlist and the sky130
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Reads and programs over all dies, no urgent reads. Prints ``FIGURE page_cycles N`` (goal
+       1,080) and ``FIGURE bus_page_cycles N`` (goal 4,320), and gives the activity for power.
+   * - ``urgent``
+     - Urgent reads against programs and erases, with queued programs on the urgent die, a poll in
+       flight, a suspend at the end of a failing program, and urgent reads during data-in. Prints
+       ``FIGURE suspend_cycles N`` (goal 6) from ``SUSPEND_LATENCY``.
+   * - ``multiplane``
+     - Pairs of each operation, and unequal pages that must issue singly
+   * - ``backpressure``
+     - Decoder credits withheld and returned late, encoder stalls
+   * - ``core_reset``, ``phy_reset``, ``apb_reset``
+     - Each reset alone in mid-traffic (``phy_rst_n`` in a data-in and in a data-out), then an
+       access in the first cycle after it ends, with all credits back afterwards
+   * - ``registers``
+     - Reset values, each register, unlisted addresses, a write meeting a count
+   * - ``reject``
+     - Each rejection cause, 16 outstanding per die accepted, urgent reads to other dies behind a
+       full queue
+   * - ``lun``
+     - Programs against a read in progress and against unread page data on the other LUN
+
+Synthesis also runs at ``NUM_DIES`` 8 and 32. The project's scripts cover a scan shift simulation
+through each chain, a four-state simulation in which no control output is unknown after reset, the
+floorplan checks (utilization, keep-outs, pin sides, macro orientation, chains, routing layers),
+skew at the port registers, and the sky130 reference (no unmapped cells).

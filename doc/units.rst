@@ -1,0 +1,236 @@
+==========================
+NAND channel engine: units
+==========================
+
+This document fixes the units of the RTL and the signals between them. What is seen at the ports
+is in the interface document (ports and registers); this one is for the RTL and its reviewers.
+Every unit named below is one module in one file under ``rtl/``, and the kit wrappers are under
+``rtl/ihp/`` and ``rtl/sky130/`` with the same module names.
+
+Resets and crossings
+====================
+
+Each domain has one reset synchronizer (``nce_reset_sync``) that asserts asynchronously from its
+raw reset and releases after two flops of its own clock. ``test_mode`` bypasses it. Its output,
+``core_rst_sync_n``, ``phy_rst_sync_n`` or ``apb_rst_sync_n``, resets every flop of that domain.
+
+A domain never lets a foreign reset clear its flops asynchronously. Instead it watches the other
+domain's synchronized reset through a two-flop ``nce_sync`` of its own (reset value 0, meaning "in
+reset"), and uses that view as a synchronous flush of its half of each crossing and to block its
+strobes into the crossing. The views are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Domain
+     - Meaning when 0
+   * - ``phy_up_core``
+     - core
+     - The PHY side is in reset
+   * - ``apb_up_core``
+     - core
+     - The APB side is in reset
+   * - ``core_up_phy``
+     - phy
+     - The core side is in reset
+   * - ``core_up_apb``
+     - apb
+     - The core side is in reset
+
+Gray pointers and handshake toggles cross through three-flop synchronizers (``nce_sync`` with
+``STAGES`` = 3), one more than the reset views. A foreign reset clears the foreign pointer at once,
+so the flush in the live domain always acts one cycle before the cleared pointer value arrives, and
+the live half never compares a cleared pointer against a live one.
+
+The flush holds for as long as the view shows the other side in reset, and both halves of the
+crossing restart from zero. Because a raw reset lasts at least 200 ns, the live side has flushed
+before the other side leaves reset.
+
+Wrappers
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Behaviour
+   * - ``nce_sync``
+     - ``clk, rst_n, d[WIDTH-1:0], q[WIDTH-1:0]``; parameters ``WIDTH`` = 1, ``STAGES`` = 2
+     - ``STAGES`` flops in series, reset to 0. The first stage feeds only the second.
+   * - ``nce_reset_sync``
+     - ``clk, rst_n_in, test_mode, rst_n_out``
+     - Asynchronous assert, release after two flops; ``rst_n_out`` = ``rst_n_in`` while ``test_mode`` is 1
+   * - ``nce_clock_gate``
+     - ``clk, enable, test_enable, gated_clk``
+     - Integrated clock gate (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_1``); ``test_enable`` is ``scan_en``
+   * - ``nce_sram_2p_256x32``
+     - ``wr_clk, wr_en, wr_addr[7:0], wr_data[31:0], rd_clk, rd_en, rd_addr[7:0], rd_data[31:0], test_mode``
+     - Write on ``wr_clk``. ``rd_data`` is valid in the cycle after ``rd_en`` and holds until the next read. ``test_mode`` forces both enables off.
+   * - ``nce_sram_2p_512x32``
+     - the same with 9-bit addresses
+     - the same
+
+The SRAM wrappers capture the macro's read data in a register of their own, enabled by the read of
+the cycle before, with no logic in front of it. On IHP the macro registers DOUT itself, and on
+sky130 it gives DOUT after the falling edge, so the capture register gives both kits the same
+boundary. A read and a write of one address in the same cycle are never issued. The IHP wrapper
+ties the macro's BIST inputs off, its bit masks to all ones and ``A_DLY``/``B_DLY`` to 1.
+
+Storage flops (descriptor caches, FIFO words, staging capture registers) have no reset, so
+synthesis ties their reset pins off. Every control flop is reset.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``nce_top``
+     - all
+     - Ports, reset synchronizers and reset views, unit instances
+   * - ``nce_cmd_in``
+     - core
+     - Skid buffer on the command port, descriptor checks, rejections, queue writes, urgent slot writes
+   * - ``nce_desc_queue``
+     - core
+     - Per-die circular queues in the two 256x32 macros, head prefetch into the die contexts
+   * - ``nce_die_ctx``
+     - core
+     - Die context array in flops, one clock gate per entry
+   * - ``nce_sched``
+     - core
+     - The one-cycle pick over all die contexts
+   * - ``nce_seq``
+     - core
+     - Expands picks into command FIFO entries, reads status responses, drives context updates
+   * - ``nce_cpl``
+     - core
+     - Completion FIFO (16 entries) and the completion port, counter strobes
+   * - ``nce_cmd_fifo``
+     - core to phy
+     - 16-entry asynchronous FIFO of 32-bit command entries, flops, Gray pointers
+   * - ``nce_rsp_fifo``
+     - phy to core
+     - 8-entry asynchronous FIFO of 16-bit response entries, flops, Gray pointers
+   * - ``nce_phy_if``
+     - phy
+     - Executes command entries as bus cycles, routes returned words
+   * - ``nce_rd_stage``
+     - phy write, core read
+     - Read staging buffer, decoder port, decoder credits
+   * - ``nce_pg_stage``
+     - core write, phy read
+     - Program staging buffer, encoder port
+   * - ``nce_apb_bridge``
+     - apb to core
+     - APB3 slave, toggle handshake into the core
+   * - ``nce_regs``
+     - core
+     - Register file and counters
+
+Command FIFO entry
+------------------
+
+``nce_seq`` writes 32-bit entries, and ``nce_phy_if`` turns each into one or more bus cycles in
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:29
+     - ``kind``
+     - 0 ``CMD``, 1 ``ADDR``, 2 ``WAIT``, 3 ``DIN``, 4 ``DOUT``, 5 ``STAT``, 6 ``IDLE``, 7 reserved
+   * - 28:25
+     - ``ce``
+     - Chip enable index
+   * - 24:20
+     - ``die``
+     - Die that a response names
+   * - 16
+     - ``notify``
+     - After the entry's last bus cycle, push a ``DONE`` response for ``die``
+   * - 15:0
+     - ``value``
+     - ``CMD``, ``ADDR``: the byte in 7:0. ``WAIT``: idle cycles. ``DIN``, ``DOUT``: word count.
+
+``CMD`` and ``ADDR`` drive one cycle. ``WAIT`` leaves ``phy_cyc_valid`` low for ``value`` cycles
+with the chip enable held. ``DIN`` drives ``value`` data-in cycles with words from the program
+staging buffer, and idles while no word is there. ``DOUT`` drives ``value`` data-out cycles whose
+returned words go to the read staging buffer. ``STAT`` drives one data-out cycle whose returned
+byte goes back as a ``STATUS`` response for ``die``. ``IDLE`` raises every chip enable. The chip
+enable of ``ce`` is low from a ``CMD`` until the next ``IDLE`` or an entry with another ``ce``.
+
+Response FIFO entry
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:14
+     - ``kind``
+     - 0 ``STATUS``, 1 ``DONE``
+   * - 12:8
+     - ``die``
+     - The entry's die
+   * - 7:0
+     - ``status``
+     - The status byte (``STATUS``)
+
+``DONE`` tells the sequencer that a confirm command (30h, 10h, D0h, FFh, the suspend or resume
+opcode) has gone out on the bus, so that the die's timer starts from there.
+
+Sequencer to staging buffers
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``cw_credit_ok``
+     - ``nce_rd_stage``
+     - A decoder credit is free
+   * - ``cw_space_ok``
+     - ``nce_rd_stage``
+     - The read staging buffer has 135 beats not yet reserved
+   * - ``cw_issue``, ``cw_tag[7:0]``, ``cw_die[4:0]``, ``cw_last``
+     - ``nce_seq``
+     - A codeword's data-out is issued: take a credit, reserve 135 beats, queue the codeword's tag. ``cw_last`` marks a page's eighth codeword.
+   * - ``page_drained``, ``page_drained_die[4:0]``
+     - ``nce_rd_stage``
+     - The eighth codeword of a page has left on the decoder port
+   * - ``pg_req_valid``, ``pg_req_tag[7:0]``, ``pg_req_ready``
+     - ``nce_seq``
+     - Ask the encoder for a page (queue of two requests)
+   * - ``pg_ready``
+     - ``nce_pg_stage``
+     - The oldest requested page not yet started on the bus has a codeword or more buffered
+   * - ``pg_start``
+     - ``nce_seq``
+     - That page's ``DIN`` entry has been written
+
+Register file to the rest
+-------------------------
+
+``nce_apb_bridge`` gives the core side a one-cycle ``reg_req`` with ``reg_write``,
+``reg_addr[11:0]`` and ``reg_wdata[31:0]`` held behind it, and ``nce_regs`` answers in the same
+cycle with ``reg_rdata[31:0]`` and ``reg_error``. ``nce_regs`` drives the configuration as flat
+signals: ``cfg_enable``, ``cfg_pair``, ``cfg_t_read``, ``cfg_t_prog``, ``cfg_t_erase``,
+``cfg_t_suspend``, ``cfg_t_poll`` (12 bits each), ``cfg_t_whr``, ``cfg_t_ccs``, ``cfg_t_adl`` (8
+bits), ``cfg_suspend_op``, ``cfg_resume_op`` (8 bits), ``cfg_suspend_bit`` (3 bits),
+``cfg_die_ce`` (4 bits a die), ``cfg_die_lun`` and ``cfg_die_mapped`` (one bit a die). It takes
+one-cycle strobes ``count_read``, ``count_program``, ``count_erase``, ``count_suspend``,
+``count_fail``, ``count_abort``, ``count_reject``, and ``suspend_latency_valid`` with
+``suspend_latency[7:0]``, and the status inputs ``init_done`` and ``phy_up_core``.
