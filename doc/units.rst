@@ -40,8 +40,11 @@ strobes into the crossing. The views are:
 
 Gray pointers and handshake toggles cross through three-flop synchronizers (``nce_sync`` with
 ``STAGES`` = 3), one more than the reset views. A foreign reset clears the foreign pointer at once,
-so the flush in the live domain always acts one cycle before the cleared pointer value arrives, and
-the live half never compares a cleared pointer against a live one.
+and the cleared value is a jump of several bits rather than a Gray step. The extra stage makes the
+view arrive no later than the cleared pointer in the usual case, but either first stage can resolve
+a cycle late, so the two can arrive in the same cycle. The live half therefore ignores the foreign
+pointer or toggle in every cycle in which its view shows the other side in reset, and never
+compares a cleared pointer against a live one.
 
 The flush holds for as long as the view shows the other side in reset, and both halves of the
 crossing restart from zero. Because a raw reset lasts at least 200 ns, the live side has flushed
@@ -67,13 +70,15 @@ Wrappers
      - Integrated clock gate (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_1``); ``test_enable`` is ``scan_en``
    * - ``nce_sram_2p_256x32``
      - ``wr_clk, wr_en, wr_addr[7:0], wr_data[31:0], rd_clk, rd_en, rd_addr[7:0], rd_data[31:0], test_mode``
-     - Write on ``wr_clk``. ``rd_data`` is valid in the cycle after ``rd_en`` and holds until the next read. ``test_mode`` forces both enables off.
+     - Write on ``wr_clk``. With ``rd_en`` high in cycle t, ``rd_data`` is valid from cycle t + 2 and holds until the next read's data. ``test_mode`` forces both enables off.
    * - ``nce_sram_2p_512x32``
      - the same with 9-bit addresses
      - the same
 
 The SRAM wrappers capture the macro's read data in a register of their own, enabled by the read of
-the cycle before, with no logic in front of it. On IHP the macro registers DOUT itself, and on
+the cycle before, with no logic in front of it. The macro samples ``rd_en`` at the end of cycle t and
+drives DOUT late in cycle t + 1 (6.6 ns after the clock on IHP's slow corner), so the capture
+register loads at the end of cycle t + 1. On IHP the macro registers DOUT itself, and on
 sky130 it gives DOUT after the falling edge, so the capture register gives both kits the same
 boundary. A read and a write of one address in the same cycle are never issued. The IHP wrapper
 ties the macro's BIST inputs off, its bit masks to all ones and ``A_DLY``/``B_DLY`` to 1.

@@ -1,0 +1,285 @@
+=========
+Testbench
+=========
+
+The testbench ``nce_tb`` drives ``nce_top``, instantiated as ``dut`` with its default parameters,
+from models of everything around the engine: the NAND devices behind the PHY, the ECC encoder and
+decoder, the flash translation processor and an APB master. Each model reports what it sees at the
+ports to the reference model, which decides whether the engine was allowed to do it. The bench was
+written from the interface document alone and never looks inside the engine.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/nce_ref_model.sv``
+     - Package ``nce_ref_pkg`` with the reference model, its page data and the bus operation record
+   * - ``tb/nce_tb_pkg.sv``
+     - Error count, random generator, run settings, command queue and tag pool
+   * - ``tb/nand_model.sv``
+     - The NAND devices, eight targets of two LUNs
+   * - ``tb/phy_model.sv``
+     - The PHY at 50 MHz
+   * - ``tb/ecc_models.sv``
+     - ECC encoder and decoder
+   * - ``tb/apb_master.sv``
+     - APB3 master
+   * - ``tb/cmd_source.sv``
+     - Command source and completion sink
+   * - ``tb/nce_tb.sv``
+     - Clocks, resets, the register shadow and the runs
+
+``tb/files.f`` lists the files in compile order and ``tb/runs.txt`` holds the plusargs of each
+run. The bench builds with ``verilator --binary --timing`` from the project root, with the RTL, the
+IHP SRAM models and the clock-gate cell.
+
+``core_clk`` runs at the period given by ``+period_ns`` (8.695 ns), ``phy_clk`` at 20 ns and
+``apb_clk`` at 25 ns, each with its own phase. All three resets are asserted from 1 ns for about
+450 ns. The models sample the engine's outputs on the rising edge of their clock and drive their
+own outputs on the falling edge, so the bench runs the same on a netlist without delays. Random
+choices come from the bench's own generator, seeded from ``+seed``, so a run repeats whatever the
+simulator does with ``$urandom``. Every bench variable has an initial value.
+
+The engine is programmed with short timers so that runs stay short: ``T_READ`` 2, ``T_PROG`` 6,
+``T_ERASE`` 8, ``T_SUSPEND`` 2 and ``T_POLL`` 1 ticks. ``T_WHR``, ``T_CCS`` and ``T_ADL`` are set
+above their reset values (8, 20 and 18 cycles), so an engine that ignored them would break the
+gaps. The NAND model's own times are shorter than those timers, so that the first poll usually
+finds the LUN ready, and a test can lengthen single operations to force repeated polls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NAND time
+     - phy_clk cycles
+   * - tR
+     - 40
+   * - tPROG
+     - 200
+   * - tBERS
+     - 250
+   * - suspend latency
+     - 30
+   * - after FFh
+     - 20
+
+Checking
+========
+
+Page data
+---------
+
+Every page carries a 32-bit seed. Words 0 and 1 of a page are the seed itself and every other word
+is a hash of the seed and the word index, so any run of words shows which page it belongs to. The
+encoder makes the seed of each requested page from the request's tag and its own page count.
+Erased pages read all ones, and pages never written read a pattern made from their address, whose
+seed has bit 31 set so that it never matches a written page. The NAND model keeps one seed a page,
+and so does the reference model, each on its own.
+
+NAND model
+----------
+
+The NAND model decodes the bus cycles of each target into the sequences of the interface document
+and flags anything else. For example, a two-plane erase sent as 60h-D0h twice is caught because the
+second 60h reaches a busy LUN, and a two-plane program of pages 7 and 9 is caught at its 10h. The
+model checks the following.
+
+* Every sequence has its command, address, confirm and data cycles in order, the two-plane forms
+  have plane 0 first and equal pages, and no other chip enable has a cycle inside a sequence.
+* A busy LUN gets no command but 78h, FFh or the suspend opcode, and the suspend opcode comes only
+  while a program or erase runs or has just ended.
+* Every data-out after 78h returns status until 00h or 06h-E0h, and 06h-E0h names the next
+  codeword of the page in the register.
+* A codeword that follows the last one without a command does so directly, with no other cycle and
+  at most 64 idle cycles in between.
+* A program carries exactly 4,320 data-in words of one encoder page before its 10h or 11h.
+* The gaps ``T_WHR``, ``T_CCS`` and ``T_ADL`` are kept as programmed, and no poll comes earlier
+  than its timer allows. The bound is one tick less than the count, since the ticks need not start
+  in step with the bus.
+* No read, program or erase discards unread page data, and 80h comes only while the other LUN on
+  the target is neither reading nor holding unread data. The model also clears that LUN's
+  registers on 80h, as the device does.
+
+The suspend opcode suspends a program or erase that has more than the suspend latency left. A
+suspend that comes later is a no-op, and the LUN then reads ready and not suspended. The suspended
+bit and the opcodes follow ``SUSPEND_OPS``. A test can make the next program or erase of a LUN fail
+or take a given time.
+
+Reference model
+---------------
+
+The reference model takes every descriptor at its handshake and every operation, status byte and
+codeword from the NAND model. For each die it predicts the next operation: the oldest queued
+descriptor, or the two oldest as a pair when they must pair, or the urgent read, its suspend and its
+resume. Where the outcome depends on timing it accepts each allowed outcome and no other. A pair is
+required only when both descriptors were queued while the die could not issue. An urgent read must
+come before every queued operation when it arrived while its die was busy or had nothing queued,
+and otherwise it may follow one operation that was already picked.
+
+At the decoder, every beat is compared with the page as it was when its read was issued. At the
+completion port, the model checks the echoed fields, the code, the status byte (the last status
+read for the operation), the per-die order of ordinary descriptors, and that every taken descriptor
+completes once. A read completes only after its eighth codeword. A PHY reset makes every issued
+operation complete as aborted and lets the two oldest queued descriptors of each die go either way.
+A core reset drops every descriptor.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Checks
+   * - Command
+     - Descriptor taken at the handshake. ``cmd_ready`` low during either reset (after five core
+       cycles for a PHY reset, which reaches the core through a synchronizer). At least one
+       descriptor every two cycles while no completion waits.
+   * - Completion
+     - ``cpl_valid`` and ``cpl_data`` hold until taken, also across a PHY reset, and
+       ``cpl_valid`` is low during a core reset. The sink stalls at random in some runs.
+   * - Encoder
+     - One request a program, the next only after the last beat of the previous page, and both
+       ready signals low during either reset. Beats come with random gaps in some runs.
+   * - Decoder
+     - 135 consecutive beats a codeword, ``ecc_dec_last`` on the last, one tag, no more than two
+       codewords held. Credits come back 4 to 12 cycles after the last beat, or much later in some
+       runs. Codewords started on the bus and not yet credited never exceed two.
+   * - PHY
+     - Exactly one chip enable low with every valid cycle, every chip enable high and no cycle
+       during a PHY reset and, four cycles into it, during a core reset. No cycle before
+       ``CTRL.ENABLE``. ``phy_ready`` stalls at random in some runs, and data-out words return 1 to
+       8 cycles late.
+   * - APB
+     - Register values against a shadow, ``apb_pslverr`` as the register map says, ``apb_pready``
+       low during an APB reset.
+
+At the end of each run every descriptor must have completed, every credit must be back, no
+encoder beat may be owed, no page register may hold unread data, and the seven counters must read
+what the reference model counted.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Checks beyond the common ones
+   * - ``+test=workload``
+     - One page on every die, programs on even dies and reads on odd ones, no stalls
+     - The throughput figures against their goals. This run is also the activity for power.
+   * - ``+test=urgent``
+     - Urgent reads against programs and erases on several dies
+     - An urgent read ahead of a queued program of the same page, a slow suspend that must be
+       polled again, a suspend that meets the end of a failing program, an urgent read during a
+       poll that finds the die ready, urgent reads of the page being programmed and the block
+       being erased (they wait), a second urgent read while the slot is taken (rejected), an
+       urgent read of an idle die, one behind a two-plane read and one that suspends a two-plane
+       erase. The suspend latency figure.
+   * - ``+test=multiplane``
+     - Pairs queued while the engine is disabled, then with ``CTRL.PAIR`` clear, then behind a
+       busy die
+     - Two-plane reads, programs and erases, plane 1 queued first, unequal pages, same plane and
+       different operations issued singly, five pairs exactly.
+   * - ``+test=backpressure``
+     - Slow decoder credits, completion, PHY and encoder stalls
+     - Paused reads come back with 06h-E0h at the next codeword.
+   * - ``+test=core_reset``
+     - Core resets in a program's data-in and in a read's data-out
+     - No completion for dropped work, pslverr during the reset, a descriptor held valid across the
+       reset and an APB write in the first apb_clk cycle after it.
+   * - ``+test=phy_reset``
+     - PHY resets in a data-in, in a data-out and while a die is suspended for an urgent read
+     - Aborted completions, ``STATUS.PHY_RESET``, a descriptor held across the reset, an APB read in
+       the first cycle after it, the encoder stream in step. Both decoder credits must be back: with
+       credits returned very late, a read's second codeword starts before the first credit comes
+       back.
+   * - ``+test=apb_reset``
+     - APB resets during a write and during a read, with traffic
+     - The interrupted write is either done or not, and never replayed. An access in the first
+       apb_clk cycle after the reset. Every register keeps its value.
+   * - ``+test=registers``
+     - Register accesses, then a little traffic
+     - Reset values, every register written and read back, ignored bits, ignored address bits
+       1:0, pslverr and zero data for unlisted addresses, pslverr during a core reset, counters
+       counting and wrapping.
+   * - ``+test=reject``
+     - Each rejection reason with the engine disabled, then the queues drained
+     - Reserved op, urgent program and erase, dies 16 and above, an unmapped die, a taken urgent
+       slot, a full queue (16 fit and no more than 18), and operations on two swapped dies landing
+       on their new targets.
+   * - ``+test=lun +seed=1``
+     - A program beside another LUN's unread page, then beside a read in progress, then a short
+       random mix
+     - The program waits until the other LUN's page has been read out.
+   * - ``+test=random +seed=11``
+     - A random mix of reads, programs, erases and urgent reads with random stalls, slow
+       operations, injected failures and other suspend opcodes (A5h, DAh, bit 3)
+     - All of the above.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+     - Goal
+   * - ``page_cycles``
+     - workload
+     - Core cycles of the worst read page on the decoder port, each codeword from its first to its
+       last beat, summed over the eight
+     - 1,080
+   * - ``bus_page_cycles``
+     - workload
+     - phy_clk cycles of the worst page's data phase, from its first to its 4,320th data-out or
+       data-in word
+     - 4,320
+   * - ``suspend_cycles``
+     - urgent
+     - ``SUSPEND_LATENCY`` after an urgent read with the bus idle
+     - 6
+
+The command FIFO cannot be seen from the ports, so ``suspend_cycles`` is the register's value,
+printed only when it agrees with the ports. The suspend's command cycle must start later than the
+handshake plus that many core cycles, and no later than that plus four phy_clk cycles and two core
+cycles for the FIFO crossing. A run fails when a figure is above its goal.
+
+Readings of the interface document
+==================================
+
+Where the interface document leaves room, the bench takes the reading below and accepts nothing
+else.
+
+* A reset's effect on a port of another clock domain is checked after a grace of a few cycles of
+  that port's clock, because the other domain learns of it through a synchronizer.
+* A codeword that waits for a credit, or anything else, for more than 64 idle cycles gives up the
+  bus and comes back with 06h-E0h, even when no other cycle came in between.
+* An APB access in the first apb_clk cycle after a core reset ends is served like any other, with
+  wait states rather than pslverr.
+* ``CNT_READS``, ``CNT_PROGRAMS`` and ``CNT_ERASES`` count completions with code ``OK`` or
+  ``FAIL``, not aborted or rejected ones.
+* The descriptor that makes 16 outstanding on its die is the last one guaranteed, and with
+  nothing issued no more than 18 fit.
+* FFh and the polls after a reset cover every mapped die before any other operation on any die.
+* A poll of a die with nothing in flight, other than those after FFh, is an error.
+* A write to a read-only register ends without pslverr and has no effect.
+* A suspended LUN keeps its suspended bit in the status of the urgent read's poll.
+* The encoder may receive the next request in the same cycle as the last beat of a page.
+* W(n) in the bus table means n idle cycles between the two cycles.
+
+What is not checked
+===================
+
+The bench does not check that ``cmd_ready`` or any other output comes straight from a register,
+the class priorities and round robin between dies beyond what the ordering rules and the figures
+show, a timing register written while the engine runs, an APB write meeting a count on a counter,
+chip enables between operations outside resets, the upper bound of any timer, the plane and block
+bits of a status poll's row, and ``NUM_DIES`` other than 16. Scan and test mode are left at 0.
