@@ -200,9 +200,10 @@ Runs
        credits returned very late, a read's second codeword starts before the first credit comes
        back.
    * - ``+test=apb_reset``
-     - APB resets during a write and during a read, with traffic
-     - The interrupted write is either done or not, and never replayed. An access in the first
-       apb_clk cycle after the reset. Every register keeps its value.
+     - APB resets between accesses, during a write and during a read, with traffic
+     - No access is replayed after the reset (a counter written before it keeps counting), the
+       interrupted write is either done or not, an access in the first apb_clk cycle after each
+       reset works, and every register keeps its value.
    * - ``+test=registers``
      - Register accesses, then a little traffic
      - Reset values, every register written and read back, ignored bits, ignored address bits
