@@ -182,15 +182,16 @@ Suspend that arrives late
    behave so, and the vendor data of the part must confirm it.
 
 Urgent slot
-   The slot stays taken until the urgent read completes. A second urgent read
-   of the same die waits in the command port.
+   The slot stays taken until the urgent read completes. The models never send
+   a second urgent read of the same die before the first completes. The engine
+   rejects such a read, which the models leave out.
 
 Command port
-   A descriptor for a die whose queue is full, or an urgent read whose slot is
-   taken, stays in the port register with ``cmd_ready`` low. Descriptors behind
-   it wait too, urgent reads of other dies included, so the interface document
-   must ask the host to count its outstanding operations per die. The suspend
-   latency is counted from the handshake.
+   The models' host never overfills a die queue. The engine rejects a
+   descriptor for a full queue with code ``REJECTED`` instead of holding it, so
+   no descriptor waits behind it, and the interface document asks the host to
+   keep at most 16 ordinary descriptors of a die outstanding. Rejection is left
+   out of the models. The suspend latency is counted from the handshake.
 
 No bypass
    The pick sees a slot or descriptor that the port wrote, and a context that
