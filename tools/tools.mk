@@ -1,0 +1,77 @@
+# Tool commands and kit views for the rest of the build
+
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# Tools
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+# $(SYNTH_RUN) SCRIPT.tcl [KEY=VALUE ...], log on standard error
+SYNTH_RUN = $(SYNTH_TOOL)
+
+# $(PNR_RUN) SCRIPT.tcl, with OpenROAD commands; ends when the script does
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# $(SIM_RUN) -f FILES.f [MODEL.c] --top TB --seed N, exits 1 on an error or a failed assertion
+SIM_RUN = $(SIM_TOOL) sim
+
+# $(EQUIV_RUN) JOB.yaml, run in the job's own folder; exits 0 only on a proof
+EQUIV_RUN = $(EQUIV_TOOL) --config
+
+# Synthesis and equivalence of nce_top: KEY=VALUE words as in the scripts' first lines
+SYNTH_SCRIPT = tools/synth.tcl
+EQUIV_SCRIPT = tools/equiv.sh
+SYNTH = $(SYNTH_RUN) $(SYNTH_SCRIPT)
+EQUIV = $(EQUIV_SCRIPT)
+
+# IHP SG13G2
+IHP_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+IHP_TECH_LEF = $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+IHP_CELL_LEF = $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+IHP_CELL_GDS = $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+IHP_CELL_VERILOG = $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+IHP_CELL_LIB_SLOW = $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_CELL_LIB_TYP = $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+IHP_CELL_LIB_FAST = $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+IHP_SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+IHP_SRAM_LEF = $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lef/$(sram).lef)
+IHP_SRAM_GDS = $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/gds/$(sram).gds)
+IHP_SRAM_VERILOG = $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/verilog/$(sram).v) \
+                   $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+IHP_SRAM_LIB_SLOW = $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+IHP_SRAM_LIB_TYP = $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+IHP_SRAM_LIB_FAST = $(foreach sram,$(IHP_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+IHP_LEF = $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(IHP_SRAM_LEF)
+IHP_LIB_SLOW = $(IHP_CELL_LIB_SLOW) $(IHP_SRAM_LIB_SLOW)
+IHP_LIB_TYP = $(IHP_CELL_LIB_TYP) $(IHP_SRAM_LIB_TYP)
+IHP_LIB_FAST = $(IHP_CELL_LIB_FAST) $(IHP_SRAM_LIB_FAST)
+
+# sky130 reference
+SKY130_REF = $(PDK_ROOT)/sky130A/libs.ref
+SKY130_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+SKY130_TECH_LEF = $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+SKY130_CELL_LEF = $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SKY130_CELL_VERILOG = $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+                      $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SKY130_CELL_LIB_SLOW = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SKY130_CELL_LIB_TYP = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SKY130_CELL_LIB_FAST = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+SKY130_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SKY130_SRAM_LEF = $(foreach sram,$(SKY130_SRAMS),$(SKY130_REF)/sky130_sram_macros/lef/$(sram).lef)
+SKY130_SRAM_VERILOG = $(foreach sram,$(SKY130_SRAMS),$(SKY130_REF)/sky130_sram_macros/verilog/$(sram).v)
+# The SRAMs have a typical view only, which every corner has to use.
+SKY130_SRAM_LIB_TYP = $(foreach sram,$(SKY130_SRAMS),$(SKY130_REF)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+
+SKY130_LEF = $(SKY130_TECH_LEF) $(SKY130_CELL_LEF) $(SKY130_SRAM_LEF)
+SKY130_LIB_SLOW = $(SKY130_CELL_LIB_SLOW) $(SKY130_SRAM_LIB_TYP)
+SKY130_LIB_TYP = $(SKY130_CELL_LIB_TYP) $(SKY130_SRAM_LIB_TYP)
+SKY130_LIB_FAST = $(SKY130_CELL_LIB_FAST) $(SKY130_SRAM_LIB_TYP)
