@@ -1,0 +1,377 @@
+============================================
+NAND channel engine: floorplan and placement
+============================================
+
+The engine is laid out flat as one strip, four times as wide as it is high, between the ECC codec
+to the north and the next channel engine to the south. The six SRAMs stand in two rows along the
+north and south core edges with their pins facing inward, and the logic fills the band between
+them. At the west end that band is the channel where the PHY side lives and the staging data turns
+around. The descriptor queue sits on the south edge under the contexts and the scheduler, and the
+APB bridge and registers take the east end.
+
+The layout is built in six stages, each a script of OpenROAD commands under ``flow/`` that reads
+the previous stage's database and writes its own database and DEF under ``build/flow/``. The
+settings that more than one stage reads, and that the floorplan check holds to the targets, are in
+``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - Outline, rows, tracks, macros, halos and blockages (``1_floorplan``)
+   * - ``pins``
+     - ``flow/pins.tcl``
+     - Pins by interface and edge (``2_pins``)
+   * - ``scan``
+     - ``flow/scan.tcl``
+     - Every flop swapped for its scan twin, SCE on ``scan_en`` (``3_scan``)
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - Power grid and supply connections (``4_pdn``)
+   * - ``stitch``
+     - ``flow/stitch.tcl``
+     - A first placement and the scan chains stitched by location (``5_stitch``,
+       ``scan_chains.txt``)
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/report.tcl``
+     - Timing-driven global placement, repair, detailed placement (``6_place``,
+       ``reports/place.rpt``)
+   * - ``picture``
+     - ``flow/picture.tcl``
+     - ``layout.png``, drawn from the placed DEF
+   * - ``floorplan-check``
+     - ``scripts/check_floorplan.tcl``
+     - Pass or a list of misses
+
+The targets are in ``flow/flow.mk``. A stage is run again only when the content of its inputs
+changes: each stage keeps a SHA-256 sum of its scripts, the settings and the sum of the stage
+before it (the first stage also sums the netlist and the constraints), and the file holding that
+sum is rewritten only when the sum changes. The thread count is ``THREADS``, 8 by default, and
+each stage writes its log to ``build/flow/logs/``.
+
+Outline
+=======
+
+The starting utilization is 53%. It counts the synthesized cells with every flop at the area of
+its scan twin, since every flop is swapped, plus the six macros, over the core. The floorplan
+script sums these areas from the netlist and sizes the core from them:
+
+* core area = (cells + macros) / 0.53
+* core height = sqrt(core area / 4), rounded to whole rows of 3.78 um
+* core width = 4 x core height, rounded to whole sites of 0.48 um
+
+With the plan's estimate of 605,000 um2 of cells and the 795,134 um2 of macros this gives
+2,641,762 um2, 215 rows (812.70 um) and 6,773 sites (3,251.04 um). The first synthesis of the whole
+RTL gives the figures below, which the floorplan stage prints with its arithmetic on every run. The
+outline is recomputed from each synthesis until it is frozen with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells, flops at scan size
+     - 31,585 cells, of which 6,096 flops, 618,732 um2
+   * - Macros
+     - 6, 795,134 um2
+   * - Core area
+     - (618,732 + 795,134) / 0.53 = 2,667,672 um2
+   * - Core
+     - 216 rows by 6,804 sites, 3,265.92 x 816.48 um
+   * - Utilization at the floorplan
+     - 53.0%
+   * - Margins, core to die
+     - 4.80 um east and west (10 sites), 3.78 um north and south (one row)
+   * - Die
+     - 3,275.52 x 824.04 um
+   * - West channel between the macro rows
+     - 376.94 um, of which 356.94 um hold rows
+
+The margins are whole track pitches, so that tracks started at the die corner (0.48 um in x and
+0.42 um in y on Metal1 to Metal5) fall on the cells' pins in every row. The rows cannot start
+elsewhere, because the core's corner snaps to a whole row height from the die's. No other layer
+gets tracks, so nothing is planned for signals above Metal5.
+
+Macros
+======
+
+Each SRAM has all of its pins on its bottom edge and blocks Metal1 to Metal4. The north row is
+placed as is (R0), so its pins face south, and the south row is mirrored (MX), so its pins face
+north. Both rows face the logic between them. The floorplan script finds each macro by its master
+and by the clocks that reach its two ports, traced back through buffers and clock gates to the
+clock ports. It never relies on instance names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Port A (write)
+     - Port B (read)
+     - Place
+     - Orientation
+   * - Program staging, 2
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77 um)
+     - ``core_clk``
+     - ``phy_clk``
+     - North-west corner
+     - R0
+   * - Read staging, 2
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - ``phy_clk``
+     - ``core_clk``
+     - South-west corner
+     - MX
+   * - Descriptor queue, 2
+     - RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um)
+     - ``core_clk``
+     - ``core_clk``
+     - South edge, east of the read staging macros
+     - MX
+
+Every macro is flush with its core edge, the western ones with the west edge as well, and every
+corner lies on the site grid and so on the manufacturing grid. Each macro has a halo of 10 um, and
+the rows are cut a halo short of it, so that no cell lands in the strip that the wires to the
+macro's pins need. Neighbours in a row stand 20 um apart (two halos, rounded up to the site
+grid), and a placement blockage fills each gap. The south row takes 2,836.9 um of the 3,265.9 um
+core width, which leaves 429 um at the east end.
+
+Pins
+====
+
+The pins stand on the die edge, one every 2.4 um on the north edge (five tracks) and one every
+2.52 um on the others (six tracks). They alternate between two layers, so pins on one layer are
+twice as far apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layers
+   * - North
+     - ``ecc_`` from the east end of the program staging row, ``core_rst_n`` and ``core_clk`` at
+       the middle of the edge, then ``cmd_`` and ``cpl_``
+     - Metal2, Metal4
+   * - West
+     - ``phy_`` centred in the channel between the macro rows, ``phy_clk`` in their middle
+     - Metal3, Metal5
+   * - East
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then ``apb_`` with ``apb_clk`` in
+       their middle, the whole set centred on the edge
+     - Metal3, Metal5
+   * - South
+     - None
+     -
+
+The 152 ECC pins take 365 um from the end of the program staging row, so the middle of the north
+edge falls among them. ``core_clk`` sits within half a pitch of the middle (1,638.72 um against
+1,637.76 um).
+
+Power grid
+==========
+
+The grid follows the plan. Metal1 rails run along the rows, and TopMetal1 straps (2.2 um wide, one
+VDD and one VSS strap every 75.6 um) run north and south across the whole core. The straps are the
+block's supply pins, which the chip's grid reaches from TopMetal2. Nothing of the block is drawn
+above TopMetal1. The rails join the straps through via stacks wherever they cross.
+
+Over each SRAM, horizontal Metal5 straps (2 um wide, every 40 um for each net) cross its ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins, which run north and south on Metal4, and the TopMetal1 straps join
+the Metal5 straps above. Some ``VDD!`` pins are only 47 um long, and a pitch under 47 um puts at
+least one strap of each net across every pin. Metal5 carries supply only over the macros and is
+left to signals everywhere else. The macro grid's halo is 1 um. At the macros' own halo of 10 um
+the first rail above each descriptor queue macro had no via up to the straps.
+
+``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The stage stops if any
+supply pin is left unconnected. The strap pitch of 75.6 um is a starting value. It is to be set
+from the static IR-drop analysis against the limit of 3% on each rail, which has not been run yet.
+
+Scan
+====
+
+Every flop is swapped for its scan twin after the pins and before the grid. The twin has the
+flop's pins plus SCD (scan data) and SCE (scan enable), which the stage checks in the Liberty.
+The database refuses to swap a master for one with more pins, so each flop is removed and made
+again under its own name, with the same connections. SCE joins ``scan_en`` at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Scan twin
+   * - sg13g2_dfrbp_1, sg13g2_dfrbp_2
+     - sg13g2_sdfrbp_1, sg13g2_sdfrbp_2
+   * - sg13g2_dfrbpq_1, sg13g2_dfrbpq_2
+     - sg13g2_sdfrbpq_1, sg13g2_sdfrbpq_2
+
+The chains are stitched after a first global placement, because their order follows the cells'
+places. The stage traces each flop's clock pin back through buffers, inverters and clock gates to
+``core_clk``, ``phy_clk`` or ``apb_clk``, and keeps every chain inside one of these domains. A flop
+on an inverted clock would form a domain of its own. Each domain first gets one chain, and each
+further chain goes to the domain whose longest chain is then the longest. With 10 chains this
+gives the shortest longest chain that the domains allow.
+
+Within a domain the flops are sorted west to east and cut into slices of equal count, one slice a
+chain, and each slice is walked in bands, from the north, alternately east to west and west to
+east. SCD of the first flop takes ``scan_in[i]``, each further SCD takes the Q of the flop before,
+and the last Q drives ``scan_out[i]`` through a buffer, which replaces the tie-low driver of the
+netlist.
+
+A chain never ends on the first stage of a synchronizer, since ``scan_out`` would then follow a
+register that samples another clock. A first stage is a flop whose D comes, through buffers only,
+from a flop of another domain, or a flop with ``sync`` in its name whose D does not come from a
+flop of its own domain (this catches the reset synchronizers, whose first D is a constant). Where a
+walk would end on one, the last other flop of the chain is moved to its end. The stage prints each
+chain's domain and length and writes the order to ``build/flow/scan_chains.txt`` for the scan
+shift simulation. For the first synthesis of the whole RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0
+     - ``apb_clk``
+     - 88
+   * - 1 to 8
+     - ``core_clk``
+     - 666 or 667
+   * - 9
+     - ``phy_clk``
+     - 674
+
+The PHY side sets the longest chain. A second ``phy_clk`` chain would leave seven for the 5,334
+``core_clk`` flops, 762 each. The stage found 84 synchronizer first stages, all named ``*sync*``.
+
+Placement inserts buffers and inverter pairs into the chains and into the ``scan_en`` tree. The
+order in ``scan_chains.txt`` stays valid, but a chain may pass an even number of inverters.
+
+Placement
+=========
+
+Global placement is timing-driven, with the functional constraints and the platform's wire values,
+and it works with the scan flops in place. Its target density is 0.62. At 53% with the macros
+counted, the cells fill only 34% of the rows, so a density near that figure would spread the
+logic over the whole strip and stretch the pick loop and the port paths. A higher target keeps
+each unit together. We stopped at 0.62 because the clock tree and the timing repair are expected
+to add 15 to 20% of cell area, which takes the local density to about 0.73 before routing, and
+signals have only Metal2 to Metal5. The choice was made at global placement, on the first
+synthesis of the whole RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Worst setup slack, ``core_clk`` (ns)
+     - Half-perimeter wire length (um)
+     - Congested places in the routing estimate
+   * - 0.45
+     - +1.067
+     - 2,644,155
+     - 2
+   * - 0.55
+     - +0.560
+     - 2,403,479
+     - 17
+   * - 0.62
+     - +1.079
+     - 2,197,607
+     - 0
+   * - 0.70
+     - +0.873
+     - 2,085,694
+     - 4
+   * - 0.80
+     - +1.201
+     - 2,000,883
+     - 18
+
+The slack moved by 0.6 ns with no trend, so it did not decide. The wire length falls by
+17% from 0.45 to 0.62 and by 9% more up to 0.80, and 0.62 was the one density with no congested
+place.
+
+After global placement, ``repair_design`` mends slew, load and fanout, which also gives
+``scan_en`` and the resets their buffer trees, and detailed placement legalizes the cells.
+``flow/report.tcl`` then writes ``build/flow/reports/place.rpt``: worst and total slack for setup
+and hold per clock, the cells by kind, the utilization, and a global route of the placement with
+the share of each layer that the settings keep back for the router (Metal2 0.65, Metal3 0.5,
+Metal4 and Metal5 0.15). The clocks are still ideal here, so hold is only indicative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result after placement
+     - Value
+   * - Setup, worst (ns), no failing endpoint
+     - ``core_clk`` +1.079, ``phy_clk`` +6.624, ``apb_clk`` +9.954
+   * - Hold, worst (ns), ideal clocks
+     - ``core_clk`` -0.601, ``phy_clk`` -0.550, ``apb_clk`` +0.198
+   * - Cells
+     - 37,040: 6,096 scan flops, 86 clock gates, 19,447 logic, 9,877 buffers and inverters,
+       1,534 tie cells
+   * - Utilization
+     - 54.4% with the macros
+   * - Congested places in the routing estimate
+     - 0
+
+Placement added 5,455 cells, most of them buffers from the timing-driven placement and the repair
+and 1,532 tie cells that give each macro input tie a cell of its own near its pin.
+
+The stage stops on an unconstrained endpoint, on a constraint that matches nothing, on a macro that
+is not fixed, lies outside the core, is off the manufacturing grid or overlaps another, and on an
+unconnected supply pin.
+
+Floorplan check
+===============
+
+``scripts/check_floorplan.tcl`` runs in OpenROAD from the DEFs. It holds ``flow/settings.tcl``, the
+DEF after the scan swap and the placed DEF to the targets, and prints one line for each miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Utilization at the floorplan (after the scan swap)
+     - 53%, within one point
+   * - Aspect of core and die
+     - 4:1, within 2%
+   * - Macros
+     - Each kind on its edge and flush with it, in its orientation, the descriptor queue east of
+       the read staging macros, a halo of 10 um with no row inside it, a placement blockage in
+       each gap and no cell in any keep-out
+   * - Pins
+     - Each interface on its edge, none on the south edge, every pin on Metal1 to Metal5,
+       ``core_clk`` within 5 um of the middle of the north edge
+   * - Routing layers
+     - Signals up to Metal5 in the settings, tracks on Metal1 to Metal5 only, no supply shape on
+       TopMetal2, the supply pins on TopMetal1
+   * - Scan
+     - Every chain followed from ``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters,
+       one clock domain a chain, every scan flop in exactly one chain with SCE on ``scan_en``, no
+       chain ending on a synchronizer's first stage, the longest chain at most one flop over the
+       best balance
+
+``make floorplan-check-case`` runs the check with ``tests/cases/floorplan_bad_settings.tcl``, in
+which the read staging macros are turned to R0 and the PHY pins moved to the south edge. The check
+must fail there, and it reports three misses:
+
+.. code-block:: text
+
+   MISS settings: read_staging turned R0, target MX
+   MISS settings: phy_* on the south edge
+   MISS settings: phy_* on the south edge, target west
+
+Open points
+===========
+
+The static IR-drop analysis that sets the strap pitch has not been run. The east end of the core,
+429 um past the descriptor queue, holds only the APB bridge and part of the register file, so its
+rows stay mostly empty. The hold figures are taken with ideal clocks and mean little
+before the clock tree.

@@ -1,0 +1,121 @@
+# Clock trees of nce_top, and timing repair at both corners
+
+source flow/load.tcl
+source flow/scenes.tcl
+read_stage 6_place
+read_func_scenes
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core_box [$block getCoreArea]
+
+proc port_location {port} {
+    set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$::core_box xMin]), [$::core_box xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$::core_box yMin]), [$::core_box yMax])}]
+    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# Trees
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# Roots at the ports
+# The tree builder puts each root in the middle of its sinks and joins it to
+# the port by one long wire. A buffer just inside the core beside the port
+# drives that wire instead. It is common to every sink, so skew stays. It
+# is also the buffer that a clock of ten registers or fewer needs, since the
+# tree builder can leave such a clock without a tree.
+foreach port $clock_ports {
+    set buffer [insert_buffer -net $port -buffer_cell sg13g2_buf_16 -location [port_location $port] \
+        -buffer_name ${port}_port -net_name ${port}_trunk]
+    set output [[$block findInst [get_full_name $buffer]] findITerm X]
+    set loads [expr {[llength [[$output getNet] getITerms]] - 1}]
+    if {$loads > $clock_cluster_size} {
+        error "$port has no tree, and its port buffer drives $loads sinks"
+    }
+}
+detailed_placement
+
+# Port budgets from the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Setup, then hold with the shift scenes too
+repair_timing -setup
+read_shift_scenes
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+
+# Legal placement
+detailed_placement
+check_placement
+
+write_stage 7_cts
+
+# Report
+# Each tree is walked from its root through buffers and inverters, and its
+# cells' spread and the root's distance from the port are listed.
+proc tree_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend cells {*}[tree_cells [$output getNet]]
+            }
+        }
+    }
+    return $cells
+}
+
+file mkdir $flow_dir/reports
+set report [open $flow_dir/reports/cts.rpt w]
+puts $report "Clock trees\n"
+puts $report [format "%-9s %6s %16s %9s %24s" clock cells root_um from_port extent_um]
+foreach port $clock_ports {
+    set cells [tree_cells [[$block findBTerm $port] getNet]]
+    set root [lindex $cells 0]
+    lassign [port_location $port] port_x port_y
+    lassign [$root getLocation] root_x root_y
+    set root_x [expr {double($root_x) / $dbu}]
+    set root_y [expr {double($root_y) / $dbu}]
+    set xs [lsort -real [lmap inst $cells {expr {double([lindex [$inst getLocation] 0]) / $dbu}}]]
+    set ys [lsort -real [lmap inst $cells {expr {double([lindex [$inst getLocation] 1]) / $dbu}}]]
+    puts $report [format "%-9s %6d %16s %9.1f %24s" $port [llength $cells] \
+        [format "(%.0f, %.0f)" $root_x $root_y] [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}] \
+        [format "(%.0f, %.0f) (%.0f, %.0f)" [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]]
+}
+close $report
+
+utl::teeStringBegin
+foreach scene {func_slow func_fast} {
+    report_clock_latency -scenes $scene
+}
+report_clock_skew
+set latency [utl::teeStringEnd]
+
+set report [open $flow_dir/reports/cts.rpt a]
+puts $report "\n$latency"
+puts $report "Slack by capturing clock (ns), placement parasitics\n"
+puts $report [join [slack_table] \n]
+
+set delay_cells 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        incr delay_cells
+    }
+}
+puts $report "\nDelay cells $delay_cells"
+puts $report "Instances [llength [$block getInsts]]"
+close $report
+
+set file [open $flow_dir/reports/cts.rpt]
+puts [read $file]
+close $file

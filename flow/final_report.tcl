@@ -1,0 +1,171 @@
+# Final report of nce_top on extracted wires, and the checks that fail it
+
+source flow/load.tcl
+source flow/scenes.tcl
+read_stage final
+set ::clock_tree_built 1
+read_func_scenes
+read_shift_scenes
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+file mkdir $flow_dir/reports
+set report [open $flow_dir/reports/final.rpt w]
+set faults {}
+
+# Wires
+# The kit's rules give one set of values, which both corners take.
+extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+
+# Slack by clock
+puts $report "Slack by capturing clock (ns), extracted wires\n"
+set table [slack_table]
+puts $report [join $table \n]
+foreach line [lrange $table 1 end] {
+    lassign $line scene clock setup_wns setup_tns hold_wns hold_tns
+    if {$setup_wns ne "-" && $setup_wns < 0} {
+        lappend faults "setup misses by $setup_wns ns at $clock in $scene"
+    }
+    if {$hold_wns ne "-" && $hold_wns < 0} {
+        lappend faults "hold misses by $hold_wns ns at $clock in $scene"
+    }
+}
+
+utl::teeStringBegin
+foreach scene {func_slow func_fast} {
+    report_clock_latency -scenes $scene
+}
+set latency [utl::teeStringEnd]
+puts $report "\nClock latency\n\n$latency"
+
+# Limits of slew, load and fanout
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set limits [utl::teeStringEnd]
+set limit_misses [regexp -all -line {VIOLATED} $limits]
+puts $report "Slew, load and fanout limits missed: $limit_misses"
+if {$limit_misses > 0} {
+    puts $report $limits
+    lappend faults "$limit_misses pins miss a slew, load or fanout limit"
+}
+
+utl::teeStringBegin
+check_setup -unconstrained_endpoints
+set messages [utl::teeStringEnd]
+set unconstrained 0
+regexp {There are ([0-9]+) unconstrained endpoints} $messages -> unconstrained
+puts $report "Unconstrained endpoints: $unconstrained"
+if {$unconstrained > 0} {
+    lappend faults "$unconstrained unconstrained endpoints"
+}
+
+# Routing
+# Overflow is the global route's, read from its report. The router's own
+# check runs again on the final database.
+set overflow unknown
+if {[file exists $flow_dir/reports/grt.rpt]} {
+    set file [open $flow_dir/reports/grt.rpt]
+    regexp {Overflow after the last route: ([0-9]+)} [read $file] -> overflow
+    close $file
+}
+puts $report "\nGlobal route overflow: $overflow tracks over the adjusted capacity"
+if {$overflow ne "0"} {
+    lappend faults "global route overflow is $overflow"
+}
+
+drt::check_drc -output_file $flow_dir/reports/final_drc.rpt
+set file [open $flow_dir/reports/final_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts $report "Router's check: $markers markers"
+if {$markers > 0} {
+    lappend faults "$markers markers from the router's check"
+}
+set antenna_nets [check_antennas]
+puts $report "Nets that break an antenna rule: $antenna_nets"
+if {$antenna_nets > 0} {
+    lappend faults "$antenna_nets nets break an antenna rule"
+}
+utl::teeStringBegin
+report_wire_length -summary -detailed_route
+puts $report [utl::teeStringEnd]
+
+# Cells and area
+# Fill cells are counted apart, and utilization counts cells and macros.
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+set counts {}
+set areas {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[string match sg13g2_fill_* $name]} {
+        set kind fill
+    } elseif {[string match sg13g2_dlygate* $name]} {
+        set kind delay
+    } elseif {[string match sg13g2_antennanp $name]} {
+        set kind antenna
+    } elseif {[string match sg13g2_sdf* $name]} {
+        set kind scan_flop
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $name]} {
+        set kind buffer_inverter
+    } elseif {[string match sg13g2_tie* $name]} {
+        set kind tie
+    } elseif {[string match *gcp* $name]} {
+        set kind clock_gate
+    } else {
+        set kind logic
+    }
+    dict incr counts $kind
+    dict incr areas $kind [expr {[$master getWidth] * [$master getHeight]}]
+}
+puts $report "Cells\n"
+puts $report [format "%-16s %8s %12s" kind count area_um2]
+set cell_count 0
+set cell_area 0.0
+foreach kind {scan_flop clock_gate logic buffer_inverter delay antenna tie macro fill} {
+    dict incr counts $kind 0
+    dict incr areas $kind 0
+    set area [expr {double([dict get $areas $kind]) / $dbu / $dbu}]
+    puts $report [format "%-16s %8d %12.0f" $kind [dict get $counts $kind] $area]
+    if {$kind ni {macro fill}} {
+        incr cell_count [dict get $counts $kind]
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set macro_area [expr {double([dict get $areas macro]) / $dbu / $dbu}]
+puts $report [format "%-16s %8d %12.0f" "cells, no fill" $cell_count $cell_area]
+puts $report [format "\nDie %.0f um2, core %.0f um2, utilization %.1f%% (cells and macros)" \
+    $die_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# Supplies
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+puts $report "Unconnected supply pins: $unconnected"
+if {$unconnected > 0} {
+    lappend faults "$unconnected supply pins are not connected"
+}
+
+puts $report "\nFaults: [llength $faults]"
+foreach fault $faults {
+    puts $report "  $fault"
+}
+close $report
+
+set file [open $flow_dir/reports/final.rpt]
+puts [read $file]
+close $file
+
+if {[llength $faults] > 0} {
+    error "final faults: [join $faults {; }]"
+}

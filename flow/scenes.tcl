@@ -1,0 +1,76 @@
+# Timing scenes of the stages from the clock tree on, and their slack table
+
+foreach lib $::env(FLOW_LIBS_FAST) {
+    read_liberty $lib
+}
+
+# Functional mode at both corners
+# Behind the tree the port budgets count from its mean arrival, so a stage
+# sets clock_tree_built before it calls this.
+proc read_func_scenes {} {
+    set_mode func
+    read_constraints
+    define_scene func_slow -mode func -liberty $::env(FLOW_LIBS)
+    define_scene func_fast -mode func -liberty $::env(FLOW_LIBS_FAST)
+}
+
+# Shift mode at both corners
+# Shift runs at 40 ns and has setup to spare, so its scenes join after setup
+# repair and serve hold repair and the reports.
+proc read_shift_scenes {} {
+    set sdc $::env(FLOW_SDC_SHIFT)
+    utl::teeStringBegin
+    read_sdc -mode shift $sdc
+    set messages [utl::teeStringEnd]
+    set unmatched [regexp -all -line {not found|does nothing} $messages]
+    if {$unmatched > 0} {
+        error "$unmatched constraints in $sdc match nothing"
+    }
+    define_scene shift_slow -mode shift -liberty $::env(FLOW_LIBS)
+    define_scene shift_fast -mode shift -liberty $::env(FLOW_LIBS_FAST)
+    set_mode func
+}
+
+# Worst and total slack of each capturing clock in each scene, setup and
+# hold, as lines of a table
+proc slack_table {} {
+    set lines [list [format "%-11s %-9s %9s %11s %9s %11s %9s" \
+        scene clock setup_wns setup_tns hold_wns hold_tns endpoints]]
+    foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+        set worst {}
+        set total {}
+        set count {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -scenes $scene -path_delay $delay \
+                -group_path_count 1000000 -endpoint_path_count 1]
+            foreach path $paths {
+                set clock [get_property $path endpoint_clock]
+                set key [list [expr {$clock eq {} ? "none" : [get_name $clock]}] $delay]
+                set slack [get_property $path slack]
+                dict incr count $key
+                if {![dict exists $worst $key]} {
+                    dict set worst $key $slack
+                    dict set total $key 0.0
+                }
+                dict set worst $key [expr {min($slack, [dict get $worst $key])}]
+                if {$slack < 0} {
+                    dict set total $key [expr {[dict get $total $key] + $slack}]
+                }
+            }
+        }
+        foreach clock [lsort -unique [lmap key [dict keys $worst] {lindex $key 0}]] {
+            set row [list $scene $clock]
+            foreach delay {max min} {
+                if {[dict exists $worst [list $clock $delay]]} {
+                    lappend row [format %.3f [dict get $worst [list $clock $delay]]] \
+                        [format %.3f [dict get $total [list $clock $delay]]]
+                } else {
+                    lappend row - -
+                }
+            }
+            set endpoints [expr {[dict exists $count [list $clock max]] ? [dict get $count [list $clock max]] : 0}]
+            lappend lines [format "%-11s %-9s %9s %11s %9s %11s %9s" {*}$row $endpoints]
+        }
+    }
+    return $lines
+}

@@ -1,0 +1,93 @@
+# Layout settings of nce_top, by stage
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect 4.0
+set core_margin_x 4.80
+set core_margin_y 3.78
+set row_site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Every flop is sized at its scan twin, and the scan stage swaps it for that twin.
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# Macros
+# A macro is known by its master and the clocks of its A (write) and B
+# (read) ports. Each row runs west to east along its edge.
+set macro_kinds {
+    program_staging  {RM_IHPSG13_2P_512x32_c2_bm_bist core_clk phy_clk  R0}
+    read_staging     {RM_IHPSG13_2P_512x32_c2_bm_bist phy_clk  core_clk MX}
+    descriptor_queue {RM_IHPSG13_2P_256x32_c2_bm_bist core_clk core_clk MX}
+}
+set macro_rows {
+    north {program_staging}
+    south {read_staging descriptor_queue}
+}
+set macro_halo 10.0
+set macro_gap 20.0
+
+# Pins
+# Ports by interface and edge. On the north edge the ECC ports come first
+# from the west channel, and core_clk sits at the middle.
+set pin_edges {
+    ecc_*       north
+    core_clk    north
+    core_rst_n  north
+    cmd_*       north
+    cpl_*       north
+    phy_*       west
+    apb_*       east
+    test_mode   east
+    scan_*      east
+}
+set pin_layers_north {Metal2 Metal4}
+set pin_layers_side {Metal3 Metal5}
+set pin_pitch 2.4
+
+# Clock trees
+# IHP's fanout limit of 8 holds for clock nets too, so no leaf drives more.
+# The tree builder spends skew on timing unless it is bounded, and the port
+# budgets count from the mean arrival, so 0.2 ns keeps every port register
+# well inside the 300 ps that the clock check allows.
+set clock_cluster_size 8
+set clock_max_skew 0.2
+
+# Timing repair
+# The SRAMs need about 0.9 ns of hold at the slow corner. Hold is padded to
+# 0.1 ns past the need, since a bare pass at estimated wires can still miss
+# once the layout is extracted.
+set hold_margin 0.1
+set dont_use {
+    sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+
+# Routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set top_supply_layer TopMetal1
+
+# Share of each layer's tracks that global routing keeps back, which also
+# holds for the placement's routing estimate. Metal2 is kept free for pin
+# access, since crowding it slows detailed routing.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Antenna ratios are kept 30% below the rule's, in percent
+set antenna_margin 30
+
+# Fill
+# Decap cells break the kit's rule M1.b, so the rows get plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Placement
+set place_density 0.62
+
+# Clocks and scan
+set clock_ports {core_clk phy_clk apb_clk}
+set scan_enable_port scan_en

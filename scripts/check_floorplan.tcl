@@ -1,0 +1,520 @@
+# Floorplan and scan targets of nce_top, held against the layout's settings and DEFs
+
+source $::env(FLOW_SETTINGS)
+set lefs $::env(FLOW_LEFS)
+set floor_def $::env(FLOOR_DEF)
+set placed_def $::env(PLACED_DEF)
+
+set misses 0
+proc miss {text} {
+    incr ::misses
+    puts "MISS $text"
+}
+proc pass {text} {
+    puts "ok   $text"
+}
+
+# Targets
+set target_utilization 0.53
+set target_aspect 4.0
+set least_halo 5.0
+set target_macros {
+    program_staging  {RM_IHPSG13_2P_512x32_c2_bm_bist core_clk phy_clk  north R0}
+    read_staging     {RM_IHPSG13_2P_512x32_c2_bm_bist phy_clk  core_clk south MX}
+    descriptor_queue {RM_IHPSG13_2P_256x32_c2_bm_bist core_clk core_clk south MX}
+}
+set target_edges {
+    ecc_* north  cmd_* north  cpl_* north  core_* north
+    phy_* west
+    apb_* east  test_mode east  scan_* east
+}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set clock_ports {core_clk phy_clk apb_clk}
+
+# Settings
+if {abs($core_utilization - $target_utilization) > 1e-6} {
+    miss "settings: utilization $core_utilization, target $target_utilization"
+}
+if {abs($core_aspect - $target_aspect) > 1e-6} {
+    miss "settings: aspect $core_aspect, target $target_aspect"
+}
+dict for {kind spec} $target_macros {
+    set edge [lindex $spec 3]
+    set orient [lindex $spec 4]
+    if {![dict exists $macro_kinds $kind]} {
+        miss "settings: no macro kind $kind"
+        continue
+    }
+    if {[lindex [dict get $macro_kinds $kind] 3] ne $orient} {
+        miss "settings: $kind turned [lindex [dict get $macro_kinds $kind] 3], target $orient"
+    }
+    if {![dict exists $macro_rows $edge] || $kind ni [dict get $macro_rows $edge]} {
+        miss "settings: $kind not in the $edge row"
+    }
+}
+foreach {pattern edge} $pin_edges {
+    if {$edge eq "south"} {
+        miss "settings: $pattern on the south edge"
+    }
+    foreach {target_pattern target_edge} $target_edges {
+        if {[string match $target_pattern $pattern] && $edge ne $target_edge} {
+            miss "settings: $pattern on the $edge edge, target $target_edge"
+        }
+    }
+}
+if {$macro_halo < $least_halo} {
+    miss "settings: macro halo $macro_halo um, at least $least_halo um"
+}
+if {$signal_layer_max ni $signal_layers} {
+    miss "settings: signals routed up to $signal_layer_max"
+}
+if {$top_supply_layer ne "TopMetal1"} {
+    miss "settings: supply grid up to $top_supply_layer, target TopMetal1"
+}
+if {$misses == 0} {
+    pass "settings in $::env(FLOW_SETTINGS)"
+}
+
+# Utilization at the floorplan, from the netlist with its scan flops
+set floor_db [odb::dbDatabase_create]
+foreach lef $lefs {
+    odb::read_lef $floor_db $lef
+}
+odb::read_def [$floor_db getTech] $floor_def
+set floor_block [[$floor_db getChip] getBlock]
+set dbu [$floor_block getDefUnits]
+set area 0
+foreach inst [$floor_block getInsts] {
+    set master [$inst getMaster]
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+}
+set core [$floor_block getCoreArea]
+set utilization [expr {double($area) / ([$core dx] * [$core dy])}]
+if {abs($utilization - $target_utilization) > 0.01} {
+    miss [format "utilization at the floorplan %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+} else {
+    pass [format "utilization at the floorplan %.1f%%" [expr {100 * $utilization}]]
+}
+
+# Placed layout
+foreach lef $lefs {
+    read_lef $lef
+}
+read_def $placed_def
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Outline
+foreach {name box} [list core $core die $die] {
+    set aspect [expr {double([$box dx]) / [$box dy]}]
+    if {abs($aspect / $target_aspect - 1) > 0.02} {
+        miss [format "%s aspect %.3f, target %.1f" $name $aspect $target_aspect]
+    } else {
+        pass [format "%s %.2f x %.2f um, aspect %.3f" $name \
+            [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}] $aspect]
+    }
+}
+set area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+}
+pass [format "utilization after placement %.1f%%" [expr {100.0 * $area / ([$core dx] * [$core dy])}]]
+
+# Clock port behind a pin, through buffers, inverters and clock gates
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return {}
+}
+
+proc signal_inputs {inst} {
+    lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }
+}
+
+proc clock_source {iterm} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::clock_ports} {
+                return [expr {$inverted ? "[$bterm getName]_inverted" : [$bterm getName]}]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[llength [signal_inputs $inst]] == 1} {
+            if {[string match *inv* [[$inst getMaster] getName]]} {
+                set inverted [expr {!$inverted}]
+            }
+            set iterm [lindex [signal_inputs $inst] 0]
+        } else {
+            return {}
+        }
+    }
+    return {}
+}
+
+# Macros: kind, edge, orientation and keep-out
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 6} {
+    miss "[llength $macros] macros, target 6"
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+set placement_blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set west_ends {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set spec [list [[$inst getMaster] getName] [clock_source [$inst findITerm A_CLK]] [clock_source [$inst findITerm B_CLK]]]
+    set kind {}
+    dict for {candidate target} $target_macros {
+        if {[lrange $target 0 2] eq $spec} {
+            set kind $candidate
+        }
+    }
+    if {$kind eq {}} {
+        miss "macro $name ($spec) is of no known kind"
+        continue
+    }
+    lassign [dict get $target_macros $kind] master write_clock read_clock edge orient
+    if {$edge eq "north" && [$box yMax] != [$core yMax] || $edge eq "south" && [$box yMin] != [$core yMin]} {
+        miss "macro $name ($kind) is not flush with the $edge core edge"
+    }
+    if {[$inst getOrient] ne $orient} {
+        miss "macro $name ($kind) is turned [$inst getOrient], target $orient"
+    }
+    dict lappend west_ends $kind [$box xMin]
+
+    set inst_halo [$inst getHalo]
+    if {$inst_halo eq "NULL" || min([$inst_halo xMin], [$inst_halo yMin], [$inst_halo xMax], [$inst_halo yMax]) < $halo} {
+        miss "macro $name has no halo of $macro_halo um"
+    }
+    foreach row $row_boxes {
+        if {[$row xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row xMax]
+                && [$row yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row yMax]} {
+            miss "macro $name has a row inside its halo"
+            break
+        }
+    }
+
+    # The gap to the next macro east along the same edge is blocked.
+    foreach other $macros {
+        set other_box [$other getBBox]
+        set gap [expr {[$other_box xMin] - [$box xMax]}]
+        set same_edge [expr {[$other_box yMin] == [$box yMin] || [$other_box yMax] == [$box yMax]}]
+        if {$other eq $inst || !$same_edge || $gap <= 0 || $gap > 2 * $halo + $dbu} {
+            continue
+        }
+        set covered 0
+        foreach blockage $placement_blockages {
+            if {[$blockage xMin] <= [$box xMax] && [$blockage xMax] >= [$other_box xMin]
+                    && [$blockage yMin] <= min([$box yMin], [$other_box yMin])
+                    && [$blockage yMax] >= min([$box yMax], [$other_box yMax])} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            miss "gap between $name and [$other getName] has no placement blockage"
+        }
+    }
+}
+if {[dict exists $west_ends read_staging] && [dict exists $west_ends descriptor_queue]
+        && [tcl::mathfunc::max {*}[dict get $west_ends read_staging]] > [tcl::mathfunc::min {*}[dict get $west_ends descriptor_queue]]} {
+    miss "descriptor queue macros are not east of the read staging macros"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set macro_box [$macro getBBox]
+        if {[$box xMin] < [$macro_box xMax] + $halo && [$macro_box xMin] - $halo < [$box xMax]
+                && [$box yMin] < [$macro_box yMax] + $halo && [$macro_box yMin] - $halo < [$box yMax]} {
+            miss "cell [$inst getName] lies in the keep-out of [$macro getName]"
+        }
+    }
+}
+pass "[llength $macros] macros checked for kind, edge, orientation and keep-out"
+
+# Pins: each interface on its edge, none on the south edge, core_clk at the middle
+set edge_tolerance [expr {2 * $dbu}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach shape [$bterm getBPins] {
+            foreach pin_box [$shape getBoxes] {
+                if {[[$pin_box getTechLayer] getName] ne "TopMetal1"} {
+                    miss "supply pin $name is on [[$pin_box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edge {}
+    if {$y >= [$die yMax] - $edge_tolerance} {
+        set edge north
+    } elseif {$y <= [$die yMin] + $edge_tolerance} {
+        set edge south
+    } elseif {$x <= [$die xMin] + $edge_tolerance} {
+        set edge west
+    } elseif {$x >= [$die xMax] - $edge_tolerance} {
+        set edge east
+    }
+    set target {}
+    foreach {pattern side} $target_edges {
+        if {[string match $pattern $name]} {
+            set target $side
+            break
+        }
+    }
+    if {$edge eq "south"} {
+        miss "pin $name is on the south edge"
+    } elseif {$edge ne $target} {
+        miss "pin $name is on the [expr {$edge eq {} ? {no} : $edge}] edge, target $target"
+    }
+    foreach shape [$bterm getBPins] {
+        foreach pin_box [$shape getBoxes] {
+            if {[[$pin_box getTechLayer] getName] ni $signal_layers} {
+                miss "pin $name is on [[$pin_box getTechLayer] getName]"
+            }
+        }
+    }
+    if {$name eq "core_clk" && abs($x - ([$die xMin] + [$die xMax]) / 2) > 5 * $dbu} {
+        miss "core_clk is [format %.1f [expr {double($x) / $dbu}]] um from the west end, not at the middle"
+    }
+}
+pass "[llength [$block getBTerms]] pins checked for edge and layer"
+
+# Routing layers: no tracks above Metal5, nothing on TopMetal2, supply pins on TopMetal1
+foreach grid [$block getTrackGrids] {
+    set layer [[$grid getTechLayer] getName]
+    if {$layer ni $signal_layers} {
+        miss "tracks on $layer"
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            set layer [$wire getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} {
+                miss "supply net [$net getName] has a shape on TopMetal2"
+                break
+            }
+        }
+    }
+}
+pass "routing layers checked"
+
+# Scan chains
+# Each chain is followed from scan_in through SCD and Q to its scan_out,
+# past the buffers and inverter pairs that placement may have added. A load
+# comes with the count of inversions in front of it.
+proc loads_through_buffers {net} {
+    set loads {}
+    set pending [list $net 0]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net inversions]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set next [expr {$inversions + [string match *inv* $master]}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet] $next
+                    }
+                }
+            } else {
+                lappend loads $iterm $inversions
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend loads $bterm $inversions
+        }
+    }
+    return $loads
+}
+
+set twins [dict values $scan_twins]
+set domain_of {}
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $twins} {
+        dict set domain_of $inst [clock_source [$inst findITerm CLK]]
+    } elseif {[dict exists $scan_twins $master]} {
+        incr plain_flops
+    }
+}
+if {$plain_flops > 0} {
+    miss "$plain_flops flops were not swapped for scan flops"
+}
+
+proc data_source {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        set driver [driver_of $net]
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[dict exists $::domain_of $inst]} {
+            return $inst
+        }
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] != 1 || [string match *inv* [[$inst getMaster] getName]]} {
+            return {}
+        }
+        set iterm [lindex $inputs 0]
+    }
+    return {}
+}
+
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr chain_count
+    }
+}
+set chained {}
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set domains {}
+    set length 0
+    set last {}
+    set ended 0
+    while {$net ne "NULL"} {
+        set next {}
+        foreach {load inversions} [loads_through_buffers $net] {
+            if {[string match *dbBTerm* $load]} {
+                if {[$load getName] eq "scan_out\[$index\]"} {
+                    set ended 1
+                }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                if {$next ne {}} {
+                    miss "chain $index forks after [expr {$last eq {} ? "scan_in\[$index\]" : [$last getName]}]"
+                }
+                set next [$load getInst]
+            }
+        }
+        if {$next eq {} || $ended} {
+            break
+        }
+        if {[dict exists $chained $next]} {
+            miss "flop [$next getName] is in two chains or a loop"
+            break
+        }
+        dict set chained $next $index
+        dict set domains [dict get $domain_of $next] 1
+        incr length
+        set last $next
+        set net [[$next findITerm Q] getNet]
+    }
+    if {!$ended} {
+        miss "chain $index does not reach scan_out\[$index\]"
+    }
+    if {[dict size $domains] != 1} {
+        miss "chain $index spans the domains [dict keys $domains]"
+    }
+    if {$last ne {}} {
+        set source [data_source [$last findITerm D]]
+        set own [dict get $domain_of $last]
+        if {($source ne {} && [dict get $domain_of $source] ne $own)
+                || ([string match -nocase *sync* [$last getName]] && ($source eq {} || [dict get $domain_of $source] ne $own))} {
+            miss "chain $index ends on the synchronizer first stage [$last getName]"
+        }
+    }
+    lappend lengths $length
+    puts "     chain $index: [dict keys $domains], $length flops"
+}
+
+# Every scan flop in a chain, with SCE on scan_en, and balanced lengths
+set enable_loads [loads_through_buffers [[$block findBTerm $scan_enable_port] getNet]]
+set enabled {}
+foreach {load inversions} $enable_loads {
+    if {![string match *dbBTerm* $load] && [[$load getMTerm] getName] eq "SCE" && $inversions % 2 == 0} {
+        dict set enabled [$load getInst] 1
+    }
+}
+set flop_count [dict size $domain_of]
+set unchained [expr {$flop_count - [dict size $chained]}]
+if {$unchained > 0} {
+    miss "$unchained of $flop_count scan flops are in no chain"
+}
+foreach inst [dict keys $domain_of] {
+    if {![dict exists $enabled $inst]} {
+        miss "flop [$inst getName] has SCE off scan_en"
+        break
+    }
+}
+set per_domain {}
+dict for {inst domain} $domain_of {
+    dict incr per_domain $domain
+}
+set chains_of {}
+foreach domain [dict keys $per_domain] {
+    dict set chains_of $domain 1
+}
+for {set chain [dict size $per_domain]} {$chain < $chain_count} {incr chain} {
+    set longest {}
+    set longest_length -1
+    dict for {domain count} $per_domain {
+        set length [expr {int(ceil(double($count) / [dict get $chains_of $domain]))}]
+        if {$length > $longest_length} {
+            set longest $domain
+            set longest_length $length
+        }
+    }
+    dict incr chains_of $longest
+}
+set best 0
+dict for {domain count} $per_domain {
+    set best [expr {max($best, int(ceil(double($count) / [dict get $chains_of $domain])))}]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest > $best + 1} {
+    miss "longest chain $longest flops, $best at best"
+} else {
+    pass "$chain_count chains, $flop_count flops, longest $longest ($best at best)"
+}
+
+if {$misses > 0} {
+    puts "floorplan check: $misses misses"
+    exit 1
+}
+puts "floorplan check: passed"
