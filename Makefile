@@ -1,0 +1,77 @@
+# NAND channel engine: synthesis, layout, checks and sign-off
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export TMPDIR ?= /tmp
+
+SUMS := build/sums
+RTL_IHP := $(shell cat rtl/files.f rtl/ihp/files.f)
+RTL_SKY130 := $(shell cat rtl/files.f rtl/sky130/files.f)
+
+# A sum file changes only when the content of its inputs does, so a target
+# that depends on it is redone on a change of content, not of dates.
+define content_sum
+$(SUMS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call content_sum,synth-ihp,$(RTL_IHP) rtl/files.f rtl/ihp/files.f $(SYNTH_SCRIPT) constraints/nce_func.sdc))
+$(eval $(call content_sum,synth-sky130,$(RTL_SKY130) rtl/files.f rtl/sky130/files.f $(SYNTH_SCRIPT) constraints/nce_sky130_func.sdc))
+
+build/syn/ihp/nce_top.v: $(SUMS)/synth-ihp.sum
+	@mkdir -p build/syn/ihp
+	$(SYNTH) KIT=ihp > build/syn/ihp/synth.log 2>&1 || { tail -n 30 build/syn/ihp/synth.log; exit 1; }
+
+build/syn/sky130/nce_top.v: $(SUMS)/synth-sky130.sum
+	@mkdir -p build/syn/sky130
+	$(SYNTH) KIT=sky130 > build/syn/sky130/synth.log 2>&1 || { tail -n 30 build/syn/sky130/synth.log; exit 1; }
+
+synth: build/syn/ihp/nce_top.v
+synth-sky130: build/syn/sky130/nce_top.v
+
+# Other sizes, counts only
+synth-sizes:
+	$(SYNTH) KIT=ihp NUM_DIES=8 > build/syn/n8.log 2>&1
+	$(SYNTH) KIT=ihp NUM_DIES=32 > build/syn/n32.log 2>&1
+
+# Layout through placement
+FLOW_NETLIST := build/syn/ihp/nce_top.v
+include flow/flow.mk
+
+# Equivalence of the placed netlist, scan held off, with the RTL
+equiv-placed: $(FLOW_DIR)/6_place.odb
+	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
+
+equiv-synth: build/syn/ihp/nce_top.v
+	$(EQUIV) KIT=ihp
+
+# Sign-off checks that need only the sources, and the early check on the placed layout
+SIGNOFF_CORES ?= 12
+signoff-function:
+	signoff run signoff/nce.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+
+signoff-early: $(FLOW_DIR)/6_place.odb
+	signoff run signoff/nce.toml --early $(FLOW_DIR)/6_place.def -j $(SIGNOFF_CORES)
+
+# Continuous integration: each step is run, and the last line counts them
+CI_STEPS = signoff-function place floorplan-check floorplan-check-case equiv-placed signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+.PHONY: ci synth synth-sky130 synth-sizes equiv-placed equiv-synth signoff-function signoff-early model FORCE
