@@ -1,6 +1,6 @@
-=====================================
+========================================
 NAND channel engine: ports and registers
-=====================================
+========================================
 
 The engine runs one NAND channel. The flash translation processor hands it 64-bit page-operation
 descriptors on the command port and gets one completion back for each. Page data moves between the
@@ -70,8 +70,10 @@ Command port
 A descriptor is transferred in a cycle where ``cmd_valid`` and ``cmd_ready`` are both high (the
 handshake). ``cmd_ready`` comes from a register and never depends on ``cmd_valid`` or on the die
 that the descriptor names. It is low while ``core_rst_n`` or ``phy_rst_n`` is asserted and until
-the engine is out of reset on both sides. The engine takes at least one descriptor every two
-cycles when no completion is waiting for the completion port.
+the engine is out of reset on both sides. A completion FIFO of 16 entries sits behind the
+completion port. While it has room for four or more, which is always so when no completion is
+waiting for the completion port, ``cmd_ready`` stays high and a descriptor can be taken every
+cycle. With less room the engine takes at most one descriptor every two cycles.
 
 Descriptor format
 -----------------
@@ -113,13 +115,15 @@ bytes.
 
 A descriptor is rejected, that is completed at once with code ``REJECTED`` and never issued, when
 its ``op`` is 3, ``urgent`` is set with ``op`` other than 0, ``die`` is ``NUM_DIES`` or more, the
-die is not mapped in the die map, its die queue is full (ordinary descriptors), or its die's urgent
-slot is taken (urgent reads). The queue of each die holds 16 ordinary descriptors that have not yet
-been moved into the die context, and the context holds two more, so the engine never rejects an
-ordinary descriptor for a full queue while at most 16 of that die's ordinary descriptors are
-outstanding (taken and not yet completed). With more outstanding, whether the next one is
-accepted or rejected depends on timing and is free. Each die has one urgent slot, which frees when
-the urgent read completes.
+die is not mapped in the die map (a die mapped to a chip enable of ``NUM_DIES`` / 2 or above counts
+as unmapped), its die queue is full (ordinary descriptors), or its die's urgent slot is taken
+(urgent reads). The queue of each die holds 16 ordinary descriptors that have not yet been moved
+into the die context, and the context holds two more, so the engine never rejects an ordinary
+descriptor for a full queue while at most 16 of that die's ordinary descriptors are outstanding
+(taken and not yet completed). The descriptor that makes 16 outstanding is the last one
+guaranteed. With more outstanding, whether the next one is accepted or rejected depends on timing
+and is free, but while nothing of the die has been issued at most 18 fit, so a 19th is rejected.
+Each die has one urgent slot, which frees when the urgent read completes.
 
 Completion port
 ===============
@@ -178,7 +182,8 @@ A completion is transferred when ``cpl_valid`` and ``cpl_ready`` are both high. 
 
 ``FAIL`` is given when the status byte that ends a program or erase has its FAIL bit (bit 0) set.
 A read completes after its last codeword has been sent to the decoder, with code ``OK``. Every
-taken descriptor gets exactly one completion, except those dropped by ``core_rst_n``.
+taken descriptor gets exactly one completion, except those dropped by ``core_rst_n``. Completions
+that fall due together go out lowest die first, and a die's main operation before its urgent read.
 
 ECC encoder port
 ================
@@ -222,11 +227,11 @@ ECC encoder port
 For each program the engine makes one page request. The encoder answers requests in order, with
 exactly 1,080 beats each (8,640 bytes), ``ecc_enc_last`` on the 1,080th. Byte 0 of a beat is bits
 7:0, and the beat's four 16-bit words go to the bus in order, bits 15:0 first. The engine makes the
-request when the program is picked and asks for the next page only after the last beat of the
-previous one. ``ecc_enc_req_valid`` and ``ecc_enc_ready`` are low while either ``core_rst_n`` or
-``phy_rst_n`` is asserted. After a ``phy_rst_n`` that aborts a program, the engine still takes the
-beats owed for its page, up to ``ecc_enc_last``, and drops them, so the encoder stream stays in
-step.
+request when the program is picked, for a pair the plane-0 page first, and asks for the next page
+only after the last beat of the previous one. ``ecc_enc_req_valid`` and ``ecc_enc_ready`` are low
+while either ``core_rst_n`` or ``phy_rst_n`` is asserted. After a ``phy_rst_n`` that aborts a
+program, the engine still takes the beats owed for its page, up to ``ecc_enc_last``, and drops
+them, so the encoder stream stays in step.
 
 ECC decoder port
 ================
@@ -324,7 +329,8 @@ Bus sequences
 
 Each sequence below runs on the die's chip enable without another target's cycle in between, except
 where stated. ``C`` is a command cycle, ``A5`` five address cycles, ``A3`` three row address cycles,
-``W(n)`` at least n phy_clk cycles with no valid cycle, ``DIN(n)`` and ``DOUT(n)`` n data cycles.
+``W(n)`` at least n phy_clk cycles with no valid cycle between the two cycles it separates,
+``DIN(n)`` and ``DOUT(n)`` n data cycles.
 
 .. list-table::
    :header-rows: 1
@@ -347,13 +353,13 @@ where stated. ``C`` is a command cycle, ``A5`` five address cycles, ``A3`` three
      - ``C 78h, A3, W(tWHR), DOUT(1)``
    * - Codeword data-out
      - ``C 06h, A5 (column of the codeword), C E0h, W(tCCS), DOUT(540)``, then further codewords of
-       the page follow as ``DOUT(540)`` each, with no command, while the die keeps the bus
+       the page follow as ``DOUT(540)`` each, with no command, while the read holds the bus
    * - Suspend
      - ``C (suspend opcode), A3`` with the row of the operation in flight
    * - Resume
-     - ``C (resume opcode), A3`` with the same row
+     - ``C (resume opcode), A3`` with the same row, directly after the urgent read's last codeword
    * - Reset
-     - ``C FFh`` on a chip enable
+     - ``C FFh`` on each chip enable with a mapped die, lowest chip enable first
 
 The column of codeword ``k`` is ``1080 * k``. A two-plane read returns plane 0's page and then plane
 1's page, each with its own codeword data-out. The data phase of a page is the DOUT or DIN cycles of
@@ -369,23 +375,36 @@ from its 30h. When the timer runs out, the die is polled with 78h. If the status
 clear, the poll is repeated after the poll interval. Otherwise a program or erase completes with
 the status byte, and a read goes to data-out.
 
-Every read's data-out starts with ``06h-E0h``, also directly after its status poll, because a LUN
-keeps returning status after 78h. A codeword's data-out starts only when a decoder credit is free
-and the read staging buffer has room for the whole codeword. A page whose data phase has started
-keeps the bus, codeword after codeword, while credits last. If a codeword has to wait for a
-credit, or an urgent suspend takes the bus between codewords, the page is resumed later with
-``06h-E0h`` at the next codeword's column. A program's bus sequence, from its first 80h to its last
-10h or 11h-80h-10h, is never interrupted, and its data-in starts once a codeword of encoder data is
-in the program staging buffer.
+Every read's data-out starts with ``06h-E0h`` and the full five-byte address, also directly after
+its status poll, because a LUN keeps returning status after 78h. The address selects the LUN
+again, since 00h alone would return the LUN that the last 78h addressed, which may be the other
+LUN of the target. A codeword's data-out starts only when a decoder credit is free and the read
+staging buffer has room for the whole codeword.
+
+Once a read's data phase has started, the read holds the bus until its last codeword (the
+sixteenth for a pair) has been issued. During the hold, status polls, other reads, programs and
+erases wait, and so does the bus sequence of a program whose data is ready. Only an urgent read
+or its suspend goes ahead, and that ends the hold. The hold also ends when every codeword issued
+so far has started on the decoder port and no credit is free. The bus then goes idle with every
+chip enable high, and the page resumes later with ``06h-E0h`` at the next codeword's column. The
+codewords of a page follow each other with no command only while the hold lasts.
+
+A program's bus sequence, from its first 80h to its last 10h or 11h-80h-10h, is never interrupted.
+It starts once a codeword of the first page's encoder data is in the program staging buffer. The
+second page of a pair follows in the same sequence without that wait, and its data-in cycles can
+pause while words are missing.
 
 Multi-plane pairs
 -----------------
 
 The two oldest ordinary descriptors of a die issue as one two-plane operation when pairing is
 enabled (``CTRL.PAIR``), both have the same ``op``, their planes differ, and, for reads and
-programs, their pages are equal. Erases pair with any blocks. The descriptor for plane 0 always
-goes first on the bus. Both complete with the status byte of the pair's poll, in queue order.
-Urgent reads never pair.
+programs, their pages are equal. Erases pair with any blocks. The choice is made when the die is
+picked. A die whose second oldest descriptor is still on its way into the die context waits for
+it, so that the two oldest are always compared. The descriptor for plane 0 always goes first on the
+bus, and its row is the one that the pair's status polls, suspend and resume carry. A pair
+completes in queue order with one status byte, after its poll for a program or erase and after
+both pages have reached the decoder for a read. Urgent reads never pair.
 
 Scheduling and ordering
 =======================
@@ -394,9 +413,9 @@ Once per bus slot the engine picks one die. Classes in priority order:
 
 1. Urgent: suspend a programming or erasing die for its urgent read, or start the urgent read of
    an idle or suspended die.
-2. Continuation of a page whose data phase has started.
+2. The next codeword of a read whose data phase has started.
 3. A status poll that is due.
-4. An ordinary read.
+4. An ordinary read, or the first codeword of any read's page.
 5. An ordinary program or erase.
 
 Inside a class the dies are served round robin.
@@ -409,10 +428,17 @@ The ordering rules are:
 * An urgent read is ordered only against the operation in flight on its die. It passes the queued
   operations of its die, so its order against a queued program or erase of the same page is free.
 * An urgent read whose page is the page being programmed, or whose block is the block being
-  erased, is not suspended for. It waits until that operation completes.
+  erased, is not suspended for. It waits until that operation completes. The check is made once,
+  when the urgent read is taken, against the operation in flight on its die only (the same plane,
+  block and page for a program, the same plane and block for an erase, either half of a pair).
 * A die with a status poll in flight is not suspended. Its urgent read waits for the poll's result.
-* A program is not issued while the other LUN on its chip enable has a read in progress or page
-  data not yet read out, because 80h can clear the page registers of the idle LUNs on a target.
+* A program is not issued while the other LUN on its chip enable has a read in progress, page
+  data not yet read out, or an operation suspending or suspended (from the suspend until the
+  resume has been sent or the operation has completed), because 80h can clear the page registers
+  of the idle LUNs on a target.
+* A read, an urgent read or a suspend is not issued while the other LUN on its chip enable has a
+  program that was picked and is waiting for encoder data. At most one program in the engine
+  waits for its encoder data at a time.
 * A rejected descriptor completes without touching any queue, in any order against other
   completions.
 
@@ -425,8 +451,8 @@ send the suspend opcode with the row of the operation in flight. With the bus id
 opcode enters the PHY command FIFO at most 6 core cycles after the urgent descriptor's handshake.
 The engine then waits the suspend latency and polls the die. The poll gives one of three results:
 
-* Ready with the suspended bit set: the urgent read runs, and after its data-out the resume opcode
-  is sent and the suspended operation is polled again after the poll interval.
+* Ready with the suspended bit set: the urgent read runs, the resume opcode and its row follow its
+  last codeword directly, and the suspended operation is polled again after the poll interval.
 * Ready with the suspended bit clear: the operation finished before the suspend took effect. It
   completes with its own status, FAIL included, and the urgent read runs with no resume.
 * Not ready: the poll is repeated after the poll interval.
@@ -441,33 +467,51 @@ Reset of one domain
    The queues, die contexts, FIFOs, staging buffers and registers clear, and no completion is sent
    for dropped work. The codec's interface for this channel is reset with it. The PHY side sees the
    core in reset, flushes its side of the FIFOs and staging buffers, and leaves the bus idle with
-   every chip enable high. After the reset the engine waits for ``CTRL.ENABLE``, then sends FFh to
-   each chip enable that has a mapped die and polls every mapped die until it is ready, before any
-   other operation. Descriptors can be taken before then and wait in their queues.
+   every chip enable high. After the reset the engine waits for ``CTRL.ENABLE`` and then sends FFh
+   to each chip enable that has a mapped die, lowest chip enable first. ``T_POLL`` after the last
+   FFh every mapped die is polled with 78h, and polled again at the poll interval until it shows
+   ready. No other operation goes to any die before every mapped die has shown ready, and
+   ``STATUS.INIT_DONE`` is set then. Descriptors can be taken before then and wait in their queues.
 
 ``phy_rst_n`` alone
-   The PHY side clears. The core side flushes its halves of the FIFOs and staging buffers and
-   completes every issued operation with code ``ABORTED``, including a suspended operation and its
-   urgent read. Queued descriptors stay queued. Every die is reset again with FFh, and polled, once
-   the PHY side is out of reset. The ECC streams stay in step as their sections say.
+   The PHY side clears, and ``STATUS.INIT_DONE`` clears. The core side flushes its halves of the
+   FIFOs and staging buffers. Every operation that has been picked and has not completed ends with
+   code ``ABORTED`` and the last status byte read for it, 0 if none. This covers a program still
+   waiting for encoder data, a read whose pages are still draining toward the decoder, and a
+   suspending or suspended operation together with its urgent read, started or not. An urgent read
+   that waits for a die that is not suspending stays in its slot and runs after the reset, and
+   queued descriptors stay queued. Completions that were already due at the reset go out with
+   their normal code. Once the PHY side is out of reset, ``CTRL.ENABLE`` is set and the aborted
+   operations' completions have been queued, the FFh sequence and its polls run again as after
+   ``core_rst_n``. The ECC streams stay in step as their sections say.
 
 ``apb_rst_n`` alone
-   The APB bridge clears and the core side drops its half of any access in progress, so that access
-   has no effect. The registers keep their values.
+   The APB bridge clears, and an access in progress gets no answer. It is never replayed, but a
+   write cut by the reset may or may not take effect, because the core side may already have taken
+   it. The registers keep their values.
 
-No port accepts a transfer while the logic behind it is in reset: ``cmd_ready``,
-``ecc_enc_ready`` and ``ecc_enc_req_valid`` are low while the core or the PHY side is in reset, and
-an APB access while the core is in reset ends with ``apb_pslverr`` high and no effect. The first
-cycle after any reset ends is an ordinary cycle: a descriptor or an APB access offered then is
-handled as at any other time, once the port is ready.
+A reset reaches the ports of another clock domain through a synchronizer, within a few cycles of
+that domain's clock. Every chip enable is high within 4 ``phy_clk`` cycles of ``core_rst_n``
+falling, and ``cmd_ready``, ``ecc_enc_ready`` and ``ecc_enc_req_valid`` are low within 5
+``core_clk`` cycles of ``phy_rst_n`` falling. They stay so until the reset has ended and the other
+side has seen it. An APB access waits up to 8 ``apb_clk`` cycles for the core side to be out of
+reset, and then ends with ``apb_pslverr`` high and no effect. An access that is waiting for its
+answer when the core side goes into reset also ends with ``apb_pslverr``.
+
+The first cycle after any reset ends is an ordinary cycle. A descriptor offered then is handled as
+at any other time once ``cmd_ready`` is high, and an APB access offered then is served with wait
+states.
 
 APB port and registers
 ======================
 
-The port is an APB3 slave with wait states. Every access crosses to ``core_clk``, so ``apb_pready``
-rises a few cycles into the access phase. ``apb_paddr`` is a byte address, and only word accesses
-exist (bits 1:0 ignored). An access to an address not listed ends with ``apb_pslverr`` high, reads
-0 and has no effect. Fields not listed read 0 and ignore writes.
+The port is an APB3 slave with wait states. An access is captured in its first cycle with
+``apb_psel`` high and ends with one cycle of ``apb_pready``. Every access crosses to ``core_clk``,
+so ``apb_pready`` rises a few cycles into the access phase. ``apb_paddr`` is a byte address, and
+only word accesses exist (bits 1:0 ignored). An access to an address not listed ends with
+``apb_pslverr`` high and has no effect. ``apb_prdata`` is 0 for every write and every access that
+ends with ``apb_pslverr``. A write to a read-only register has no effect and no ``apb_pslverr``.
+Fields not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -483,13 +527,15 @@ exist (bits 1:0 ignored). An access to an address not listed ends with ``apb_psl
      - 0 ``ENABLE``, 1 ``PAIR``
      - RW
      - 0x2
-     - The engine issues nothing until ``ENABLE`` is set. ``PAIR`` allows multi-plane pairs.
+     - The engine issues nothing until ``ENABLE`` is set. Clearing it stops new operations and
+       lets those in flight finish. ``PAIR`` allows multi-plane pairs.
    * - 0x004
      - ``STATUS``
      - 0 ``INIT_DONE``, 1 ``PHY_RESET``
      - RO
      - 0
-     - ``INIT_DONE``: the reset sequence after enable has finished. ``PHY_RESET``: the PHY side is in reset.
+     - ``INIT_DONE``: the reset sequence after enable has finished. It clears on a PHY reset and is
+       set again when the sequence after it has finished. ``PHY_RESET``: the PHY side is in reset.
    * - 0x010
      - ``T_READ``
      - 11:0
@@ -544,36 +590,37 @@ exist (bits 1:0 ignored). An access to an address not listed ends with ``apb_psl
      - RW
      - 0x0002_D2B0
      - Vendor suspend (B0h) and resume (D2h) opcodes, and the status bit that shows a suspended LUN
-   * - 0x100 + 4d
+   * - 0x100 + 4d, d below ``NUM_DIES``
      - ``DIE_MAP[d]``
      - 3:0 chip enable, 4 LUN, 8 ``MAPPED``
      - RW
      - ``{1, d mod 2, d / 2}``
-     - Target and LUN of die ``d``. Two mapped dies must never share a chip enable and a LUN.
+     - Target and LUN of die ``d``. Two mapped dies must never share a chip enable and a LUN. A chip
+       enable of ``NUM_DIES`` / 2 or above counts as unmapped.
    * - 0x200
      - ``CNT_READS``
      - 31:0
      - RW
      - 0
-     - Reads completed
+     - Read completions with code ``OK`` or ``FAIL``
    * - 0x204
      - ``CNT_PROGRAMS``
      - 31:0
      - RW
      - 0
-     - Programs completed
+     - Program completions with code ``OK`` or ``FAIL``
    * - 0x208
      - ``CNT_ERASES``
      - 31:0
      - RW
      - 0
-     - Erases completed
+     - Erase completions with code ``OK`` or ``FAIL``
    * - 0x20C
      - ``CNT_SUSPENDS``
      - 31:0
      - RW
      - 0
-     - Suspend opcodes sent
+     - Suspends issued, each counted when its entry is written into the PHY command FIFO
    * - 0x210
      - ``CNT_FAILS``
      - 31:0
@@ -597,12 +644,13 @@ exist (bits 1:0 ignored). An access to an address not listed ends with ``apb_psl
      - 7:0
      - RO
      - 0
-     - Core cycles from the last urgent handshake that led to a suspend to the suspend opcode's entry into the command FIFO
+     - For the last suspend, the number of the core cycle in which its entry is written into the
+       PHY command FIFO, counting the handshake of its urgent read as cycle 1. It stops at 255.
 
-A counter counts completions as they are offered on the completion port, and wraps. A write to a
-counter loads the written value. Timing registers are read by the engine when it loads a timer or
-starts a wait, so a write takes effect from the next one. Writing ``DIE_MAP`` while ``ENABLE`` is
-set gives undefined results.
+A completion counter counts completions as they are offered on the completion port. Every counter
+wraps, and a write to a counter loads the written value. Timing registers are read by the engine
+when it loads a timer or starts a wait, so a write takes effect from the next one. Writing
+``DIE_MAP`` while ``ENABLE`` is set gives undefined results.
 
 Where an APB write and the engine meet on one register (a counter written in the cycle it counts),
 the write wins and the count is lost.

@@ -101,8 +101,9 @@ Suspend wait              ``T_SUSPEND``  18           20.0 us
 Poll interval             ``T_POLL``     9            10.0 us
 =============  =========  =============  ===========  ========
 
-A timer loaded with N expires after between N and N + 1 ticks, because the prescaler is not
-restarted at the load. With the reset values rounded up, the first poll never comes before the
+A timer loaded with N counts down to 0 at the Nth tick after the load and runs out at the next
+one. The shared prescaler is not restarted at the load, so the timer runs out between N and N + 1
+ticks after it. With the reset values rounded up, the first poll never comes before the
 reference time. The range leaves 1.5 times tBERS for parts slower than the reference.
 
 Urgent read latency
@@ -110,20 +111,22 @@ Urgent read latency
 
 Cycles are numbered from the handshake cycle as 1. The latency is the number of the cycle in
 which the suspend entry is written into the command FIFO, and ``SUSPEND_LATENCY`` counts the same
-way. With the bus idle the path is planned at 4 cycles against the limit of 6.
+way. With the bus idle the path is planned and built at 4 cycles against the limit of 6.
 
 =====  ========================================================================================
 Cycle  Action
 =====  ========================================================================================
-1      ``cmd_valid`` and ``cmd_ready`` are high, and the descriptor enters the command register
-2      ``nce_cmd_in`` checks it and writes the die's urgent slot
-3      ``nce_sched`` sees the slot and picks the suspend
+1      ``cmd_valid`` and ``cmd_ready`` are high, and the descriptor enters the skid register
+2      ``nce_cmd_in`` checks it and writes the die's urgent slot, which also sets its suspend flag
+3      ``nce_sched`` picks the suspend from that flag
 4      ``nce_seq`` writes the suspend opcode entry into the command FIFO
 =====  ========================================================================================
 
-The two spare cycles allow one more register stage in the intake or the sequencer if timing needs
-it. With the bus busy the suspend waits for the sequence in progress. That can be a whole data-in
-of 86.4 us, or two for a two-plane program, because a program is not interrupted.
+The bus counts as idle here when the sequencer can take the pick in cycle 3, which it cannot in
+the cycle after another pick or a codeword. The two spare cycles allow one more register stage in
+the intake or the sequencer if timing needs it. With the bus busy the suspend waits for the
+sequence in progress. That can be a whole data-in of 86.4 us, or two for a two-plane program,
+because a program is not interrupted.
 
 Port budgets
 ------------
@@ -169,13 +172,15 @@ a synchronized pointer or toggle that arrives at least two destination cycles la
 Outline
 -------
 
-The outline is a planned estimate that the first synthesis replaces. Cells are estimated at
-605,000 um2, from about 6,000 scan flops at 63.5 um2 (381,000 um2, since every IHP flop has a
-reset) and 28,000 other cells at about 8 um2. The six macros take 795,000 um2 (two of
-702.83 x 136.97 um and four of 685.49 x 219.77 um). At 53% starting utilization, counting cells
-and macros over the core, the core is 2.64 mm2, which as a 4:1 strip is about 3,250 x 810 um. Two
-220 um rows of staging macros then leave a channel of 370 um between them at the west end. The
-outline is recomputed from the first synthesis and frozen with the RTL.
+The first synthesis (synthesis document, section "Core size") replaces the plan's estimate here,
+and the estimate stays beside it for comparison. The cells take 624,272 um2 with every flop at the
+area of its scan twin, that is 6,102 flops at 63.5 um2 (387,501 um2, since every IHP flop has a
+reset) and 236,770 um2 of other cells. The plan had estimated 605,000 um2, from about 6,000 flops
+and 28,000 other cells at about 8 um2. The six macros take 795,134 um2 (two of 702.83 x 136.97 um
+and four of 685.49 x 219.77 um). At 53% starting utilization, counting cells and macros over the
+core, the core is 2.68 mm2 (plan 2.64 mm2), which as a 4:1 strip is 3,273 x 818 um (plan about
+3,250 x 810 um). Two 220 um rows of staging macros then leave a channel of about 378 um between
+them at the west end. The outline is recomputed from each synthesis and frozen with the RTL.
 
 Units and data flow
 ===================
@@ -196,11 +201,13 @@ signals between the units.
 Scheduling
 ==========
 
-The classes and ordering rules are in the interface document. In each cycle in which the
-sequencer can take a pick, the scheduler forms one eligibility vector per class from the context
-flops, takes the highest class with a die eligible, and chooses in it the first die after that
-class's round-robin pointer. The chosen context is updated in the same cycle, and the next pick
-sees the update.
+The classes and ordering rules are in the interface document. Every cycle the context array
+registers one eligibility flag per die and class, with the masks of the sequencer and the read
+staging buffer already applied. In each cycle in which the sequencer can take a pick, the
+scheduler takes the highest class with a flag set and chooses in it the first die after that
+class's round-robin pointer. The chosen context is updated in the same cycle, but its flags show
+the update only a cycle later. The sequencer therefore takes a pick at most every second cycle,
+and never in the cycle after a codeword, which moves the credits and the bus hold.
 
 .. list-table::
    :header-rows: 1
@@ -210,34 +217,48 @@ sees the update.
      - A die is eligible when
    * - Urgent
      - The suspend opcode
-     - Its urgent slot holds a read, and it is programming another page (after 10h) or erasing
-       another block, with no poll in flight
+     - Its urgent slot holds a read that did not hit the operation in flight when the slot was
+       written, it waits on its timer for a program (after 10h), an erase or a resumed operation,
+       and the other LUN on its chip enable has no program waiting for encoder data
    * -
      - The urgent read
-     - Its urgent slot holds a read, and it is idle or suspended
+     - Its urgent slot holds a read, it is idle or suspended, and the other LUN has no program
+       waiting for encoder data
    * - Continuation
      - The next codeword
-     - Its page's data phase has started, and a credit and 135 beats of buffer are free
+     - A later codeword of its page, or the first codeword of a pair's second page, is due, a credit
+       and 135 beats of buffer are free, and no other read holds the bus
    * - Poll due
-     - 78h, or the resume opcode
-     - Its timer has run out and no poll is in flight, or its urgent read has completed while its
-       operation is suspended
+     - 78h
+     - Its timer has run out, and no read holds the bus
    * - Read
      - A read, or a page's first codeword
-     - Its head descriptor is a read and it is idle, or a read's page is ready for data-out with a
-       credit and 135 beats free
+     - Its head descriptor is a read, it is idle, and the other LUN has no program waiting for
+       encoder data, or a read's page (urgent reads included) is ready for its first codeword with
+       a credit and 135 beats free, and in both cases no read holds the bus
    * - Program or erase
-     - The whole sequence to 10h or D0h
-     - Its head descriptor is a program or erase and it is idle, and for a program the other LUN on
-       its chip enable has no read in progress and no unread page data
+     - The encoder requests, or the whole erase sequence to D0h
+     - Its head descriptor is a program or erase, it is idle, and no read holds the bus. For a
+       program the other LUN has no read in progress, no unread page data and no operation
+       suspending or suspended, and no other program waits for encoder data.
 
-The pick loop runs from the context flops through eligibility, the 16-way priority and round
-robin, and back into the chosen context. It is planned at about 5.5 ns of logic at 16 dies, with
-one more tree level at 32. It is never pipelined, because a pick made from stale state can choose
-a die twice or act on a state that has just changed. For that reason the contexts and the
-scheduler are placed as one group. The sequencer writes a pick's entries as FIFO room allows, and
-the next pick is made once the last one is written. After a reset the FFh sequence and its polls
-run before the first pick.
+A die's head descriptor is eligible only while no urgent read waits in its slot and both head
+descriptors are cached or the die's queue is empty. The resume opcode and its three row bytes
+belong to no class, because the sequencer writes them directly after the urgent read's last codeword
+entries. A program pick only hands its encoder requests to ``nce_pg_stage``, plane 0 first for a
+pair. The sequencer writes the program's bus sequence once ``pg_ready`` shows a codeword of the
+first page buffered and no read holds the bus, and writes a pair's second ``DIN`` in the same
+sequence without waiting for ``pg_ready`` again.
+
+The pick loop runs from the flag registers through the 16-way priority and round robin and back
+into the chosen context, with one more tree level at 32 dies. The eligibility logic lies between
+the contexts and the flag registers, outside the loop. A pick from flags one cycle old is safe
+only because no pick follows a pick or a codeword directly. The loop is not pipelined further,
+because a pick made from stale state can choose a die twice or act on a state that has just
+changed, and the contexts and the scheduler are placed as one group. The sequencer writes a
+pick's entries as FIFO room allows, and the next pick is made once the last one is written. After
+a reset the polls that follow the FFh sequence are ordinary poll picks, and no other class is
+picked before every mapped die has shown ready.
 
 Suspend protocol
 ================
@@ -245,15 +266,16 @@ Suspend protocol
 An urgent read of a programming or erasing die runs as follows.
 
 1. The pick issues the suspend opcode with three row address cycles of the operation in flight.
-   ``CNT_SUSPENDS`` counts it and ``SUSPEND_LATENCY`` records the cycles.
+   ``CNT_SUSPENDS`` counts it and ``SUSPEND_LATENCY`` records the cycles when its entry is written
+   into the command FIFO.
 2. The ``DONE`` response for the opcode loads the timer with ``T_SUSPEND``, and the die is
    suspending. Only status polls go to it.
 3. When the timer runs out, the die is polled with 78h. Not ready re-arms ``T_POLL``. Ready with
    the suspended bit of ``SUSPEND_OPS`` set makes the die suspended. Ready with the bit clear means
    that the operation ended first. It completes with its own status and the die is idle.
 4. The urgent read runs as an ordinary read, with its tR, poll and data-out.
-5. A suspended die then gets the resume opcode with the same row, and its operation is polled
-   after ``T_POLL``.
+5. A suspended die then gets the resume opcode with the same row, written directly after the
+   urgent read's last codeword, and its operation is polled ``T_POLL`` after the resume.
 
 A die with a poll in flight is not suspended, because the poll could find it ready and the saved
 operation would complete twice. Its urgent read waits for the poll result. A program can be
@@ -264,18 +286,20 @@ operation.
 Multi-plane pairs
 =================
 
-With ``CTRL.PAIR`` set, the scheduler compares the two cached head descriptors of a die. They pair
-when they have the same operation on different planes and, for reads and programs, equal pages.
-Urgent reads do not pair. The pair issues as one pick with plane 0 first, using 00h-32h then
-00h-30h for reads, 80h-11h then 80h-10h for programs, and 60h-D1h then 60h-D0h for erases. The
-first two are in *Introduction to a 256Gb ONFI NAND flash chip*, sections "Read command" and
-"Write (programming) command", and the rule that both planes run the same operation is in *How to
-mine the IO performance of NAND flash*. One timer and one poll serve the pair, and both complete
-with its status in queue order.
+A pair is decided at the pick from the two cached head descriptors of a die. A die with one
+cached head waits while its queue holds more, so the two oldest are always compared. With
+``CTRL.PAIR`` set they pair when they have the same operation on different planes and, for reads
+and programs, equal pages. Urgent reads do not pair. The pair issues as one pick with plane 0
+first, using 00h-32h then 00h-30h for reads, 80h-11h then 80h-10h for programs, and 60h-D1h then
+60h-D0h for erases. The first two are in *Introduction to a 256Gb ONFI NAND flash chip*,
+sections "Read command" and "Write (programming) command", and the rule that both planes run the
+same operation is in *How to mine the IO performance of NAND flash*. One timer and one poll serve
+the pair, and both complete with its status in queue order.
 
 A two-plane read reads out plane 0's page and then plane 1's, each starting with 06h-E0h, and
-keeps the bus for all 16 codewords while credits last. A two-plane program needs two encoder
-pages, and the second is requested after the last beat of the first.
+holds the bus for all 16 codewords while credits last. A two-plane program needs two encoder
+pages, and ``nce_pg_stage`` sends the second request to the encoder after the last beat of the
+first.
 
 Clocks and crossings
 ====================
@@ -361,10 +385,11 @@ Memories
      - ``phy_clk``
 
 On sky130 the write uses the read-write port and the read uses the read-only port. The wrapper
-boundary is the same in both kits. Read data is valid in the cycle after ``rd_en`` and holds until
-the next read. The IHP macros register DOUT and the sky130 macros drive it after the falling edge,
-and both wrappers capture it in a register with no logic in front. A read and a write of one
-address are not issued together, and a testbench assertion checks it.
+boundary is the same in both kits. With ``rd_en`` high in cycle t, read data is valid from cycle
+t + 2 and holds until the next read's data. The IHP macros register DOUT and the sky130 macros
+drive it after the falling edge, and both wrappers capture it in a register with no logic in
+front. A read and a write of one address are not issued together, and a testbench assertion
+checks it.
 
 About 250 unused inputs a macro are tied off in the IHP wrapper (BIST inputs off, bit masks to all
 ones, ``A_DLY`` and ``B_DLY`` to 1, the idle port's data), about 1,500 ties in all. The plan gives
@@ -391,7 +416,7 @@ in rows along the north and south core edges with their pins facing the logic be
    * - South-west corner
      - The two read staging macros side by side
      - MX, pins face north
-   * - West channel, 370 um between those rows
+   * - West channel, about 378 um between those rows
      - PHY-side logic, FIFO read sides, the staging capture registers
      -
    * - South edge, east of the read staging macros
@@ -423,41 +448,130 @@ cells out of the gaps between macros.
 Clocking, scan and clock gating
 ===============================
 
-``core_clk`` enters at the middle of the north edge and is balanced over about 5,500 flops and the
+``core_clk`` enters at the middle of the north edge and is balanced over about 5,340 flops and the
 eight core-side macro clock pins. With IHP's fanout limit of 8 that takes at least five buffer
 levels. ``phy_clk`` enters from the west and stays in the west channel, and ``apb_clk`` stays at
 the east end.
 
 Clock gates are integrated cells behind ``nce_clock_gate``, one for each die context, register
 bank, capture register and FIFO storage. ``scan_en`` drives their test enable, which lets shift
-clock all flops. All flops are scan flops. Chains stay inside one clock domain, are balanced
-within it, and are stitched in placement order. Eight chains are planned, six in the core domain
-and one each for the PHY and APB domains, and the first synthesis sets their lengths. No chain
-ends on a synchronizer's first stage, which must feed only the second. ``test_mode`` bypasses the
-reset synchronizers, which puts the resets under control of the ports in test.
+clock all flops. The gates of the SRAM capture registers take ``test_mode`` as their test enable
+instead. All flops are scan flops. Chains stay inside one clock domain, are balanced within it,
+and are stitched in placement order. The top has ``SCAN_CHAINS`` = 10 scan ports, and the layout
+spreads them over the domains as eight chains in the core domain and one each for the PHY and APB
+domains. The floorplan document gives their lengths. No chain ends on a synchronizer's first
+stage, which must feed only the second. ``test_mode`` bypasses the reset synchronizers, which puts
+the resets under control of the ports in test.
 
 Size
 ====
 
-This is the plan's estimate, and the first synthesis report replaces it. Nothing is padded or cut
-to meet it.
+The figures below come from the first synthesis at 16 dies (synthesis document, section "First
+synthesis"). They replace the plan's estimate, which stays beside them for comparison. Nothing is
+padded or cut to meet either.
 
-==================================================  ==================
-Group                                               Cells at 16 dies
-==================================================  ==================
-Die contexts and timers                             9,000
-Scheduler                                           1,500
-Sequencer, command and response FIFOs, PHY side     5,000
-Staging control, capture registers, ECC interfaces  3,000
-Command intake, queue control, completions          3,000
-APB bridge, registers and counters                  3,000
-Tie cells on macro inputs                           1,500
-Tie cells on reset pins of storage flops            up to 3,500
-Clock tree, scan enable and reset trees             2,500
-Hold cells, mostly on macro inputs                  1,200
-Timing repair buffers                               3,000
-Total placed                                        32,700 to 36,200
-==================================================  ==================
+==============================================  ================  ========================
+Cells at 16 dies                                Plan estimate     First synthesis
+==============================================  ================  ========================
+Flops                                           about 6,000       6,102
+Other cells of the units, clock gates included  about 18,500      26,240
+Tie cells on macro inputs and reset pins        1,500 to 5,000    2, shared until layout
+Clock tree, scan enable and reset trees         2,500             added in layout
+Hold cells, mostly on macro inputs              1,200             added in layout
+Timing repair buffers                           3,000             added in layout
+Total standard cells                            32,700 to 36,200  32,344 before layout
+==============================================  ================  ========================
+
+With the six macros the netlist holds 32,350 cells. Its other cells come out about 40% above the
+plan, and 5,497 of them are inverters that the mapper chose as logic. At 8 and 32 dies the first
+synthesis gives 20,995 and 53,521 cells. The plan's estimate by group and the flops of each unit
+compare as follows. The flops are counted in the RTL and by instance name in the IHP netlist,
+where synthesis has dropped 71 register bits that are constant or never read. Most of them are in
+the command FIFO, whose entry bits 19:17 are always 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Plan estimate (cells)
+     - Unit
+     - Flops in the RTL
+     - Flops in the netlist
+   * - Die contexts and timers
+     - 9,000
+     - ``nce_die_ctx``
+     - 2,568
+     - 2,568
+   * - Scheduler
+     - 1,500
+     - ``nce_sched``
+     - 89
+     - 89
+   * - Sequencer, command and response FIFOs, PHY side
+     - 5,000
+     - ``nce_seq``
+     - 234
+     - 234
+   * -
+     -
+     - ``nce_cmd_fifo``
+     - 601
+     - 545
+   * -
+     -
+     - ``nce_rsp_fifo``
+     - 190
+     - 180
+   * -
+     -
+     - ``nce_phy_if``
+     - 131
+     - 130
+   * - Staging control, capture registers, ECC interfaces
+     - 3,000
+     - ``nce_rd_stage``
+     - 443
+     - 443
+   * -
+     -
+     - ``nce_pg_stage``
+     - 382
+     - 382
+   * - Command intake, queue control, completions
+     - 3,000
+     - ``nce_cmd_in``
+     - 66
+     - 66
+   * -
+     -
+     - ``nce_desc_queue``
+     - 284
+     - 284
+   * -
+     -
+     - ``nce_cpl``
+     - 566
+     - 566
+   * - APB bridge, registers and counters
+     - 3,000
+     - ``nce_apb_bridge``
+     - 172
+     - 168
+   * -
+     -
+     - ``nce_regs``
+     - 433
+     - 433
+   * - Reset synchronizers and views
+     -
+     - ``nce_top``
+     - 14
+     - 14
+   * - All units
+     - 24,500
+     -
+     - 6,173
+     - 6,102
 
 Storage flops (descriptor caches, FIFO words, capture registers) have no reset, and synthesis ties
 their reset pins off. Control flops are all reset.
@@ -474,8 +588,10 @@ the messages between scheduler, sequencer and dies, and one the pick pipeline cy
 at two dies on one chip enable and two queue entries. They include an urgent read against a poll
 in flight, a suspend that meets the end of its operation, a program against the other LUN's read,
 an urgent read during a program's data-in, a full queue, and a reset of one domain. ``make model``
-runs them outside CI. What they find, the decisions their writer takes and what each model leaves
-out are added here once they have run, and each counterexample becomes a bench case.
+runs them outside CI, and both pass. The model check document gives what they leave out and the
+decisions that they forced, which this document and the interface document have taken over. Their
+one counterexample, a program's 80h beside the other LUN's suspended program, is in the design
+review with its fix.
 
 The self-checking testbench is written from this document and the interface document by a
 different author from the RTL. Its NAND model flags a command to a busy LUN other than status,

@@ -67,7 +67,8 @@ Wrappers
      - Asynchronous assert, release after two flops; ``rst_n_out`` = ``rst_n_in`` while ``test_mode`` is 1
    * - ``nce_clock_gate``
      - ``clk, enable, test_enable, gated_clk``
-     - Integrated clock gate (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_1``); ``test_enable`` is ``scan_en``
+     - Integrated clock gate (IHP ``sg13g2_slgcp_1``, sky130 ``sky130_fd_sc_hd__sdlclkp_1``); ``test_enable`` is ``scan_en``,
+       except on the SRAM wrappers' capture registers, where it is ``test_mode``
    * - ``nce_sram_2p_256x32``
      - ``wr_clk, wr_en, wr_addr[7:0], wr_data[31:0], rd_clk, rd_en, rd_addr[7:0], rd_data[31:0], test_mode``
      - Write on ``wr_clk``. With ``rd_en`` high in cycle t, ``rd_data`` is valid from cycle t + 2 and holds until the next read's data. ``test_mode`` forces both enables off.
@@ -161,7 +162,7 @@ order.
      - Die that a response names
    * - 16
      - ``notify``
-     - After the entry's last bus cycle, push a ``DONE`` response for ``die``
+     - Push a ``DONE`` response for ``die`` once the entry is done
    * - 15:0
      - ``value``
      - ``CMD``, ``ADDR``: the byte in 7:0. ``WAIT``: idle cycles. ``DIN``, ``DOUT``: word count.
@@ -169,9 +170,18 @@ order.
 ``CMD`` and ``ADDR`` drive one cycle. ``WAIT`` leaves ``phy_cyc_valid`` low for ``value`` cycles
 with the chip enable held. ``DIN`` drives ``value`` data-in cycles with words from the program
 staging buffer, and idles while no word is there. ``DOUT`` drives ``value`` data-out cycles whose
-returned words go to the read staging buffer. ``STAT`` drives one data-out cycle whose returned
-byte goes back as a ``STATUS`` response for ``die``. ``IDLE`` raises every chip enable. The chip
-enable of ``ce`` is low from a ``CMD`` until the next ``IDLE`` or an entry with another ``ce``.
+returned words go to the read staging buffer. A ``WAIT``, ``DIN`` or ``DOUT`` with ``value`` 0
+drives no bus cycle. ``STAT`` drives one data-out cycle whose returned byte goes back as a
+``STATUS`` response for ``die``. ``IDLE`` raises every chip enable. The chip enable of ``ce`` is low
+from a ``CMD`` until the next ``IDLE`` or an entry with another ``ce``. ``nce_phy_if`` registers
+``phy_dq_in``, so a returned word reaches the read staging buffer two ``phy_clk`` cycles after it
+arrives at the port.
+
+``nce_seq`` sets ``notify`` on 30h, 10h and D0h, on the last FFh of the reset sequence, and on the
+last address byte of a suspend and of a resume, never on a ``DOUT``. The ``DONE`` response goes up
+at the handshake of the entry's last bus cycle, or when a ``WAIT`` or ``IDLE`` entry completes.
+``nce_seq`` writes an ``IDLE`` entry whenever it has nothing else to write, no read holds the bus and
+its last entry was not ``IDLE``.
 
 Response FIFO entry
 -------------------
@@ -192,8 +202,9 @@ Response FIFO entry
      - ``status``
      - The status byte (``STATUS``)
 
-``DONE`` tells the sequencer that a confirm command (30h, 10h, D0h, FFh, the suspend or resume
-opcode) has gone out on the bus, so that the die's timer starts from there.
+``DONE`` tells the sequencer that an entry with ``notify`` has gone out on the bus, so that the
+die's timer starts from there. The ``DONE`` of the last FFh starts the ``T_POLL`` wait of every die
+in the reset sequence.
 
 Sequencer to staging buffers
 ----------------------------
