@@ -11,6 +11,30 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_box [$block getCoreArea]
 
+# Port buffers
+# Every port that switches gets a buffer of its own beside it, so that the
+# wire into the block is driven and loaded by a known cell. Constant ports
+# and clock inputs are left out.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# Repairs take out buffers that stand in series, port buffers too, so each
+# buffer on a port's net is held as it is.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_buffers [[$iterm getInst] getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "CTS [llength $port_buffers] port buffers held"
+
 proc port_location {port} {
     set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$::core_box xMin]), [$::core_box xMax])}]
@@ -40,7 +64,7 @@ detailed_placement
 
 # Port budgets from the tree
 set ::clock_tree_built 1
-read_constraints
+read_func_constraints
 estimate_parasitics -placement
 
 # Setup, then hold with the shift scenes too
@@ -56,8 +80,9 @@ check_placement
 write_stage 7_cts
 
 # Report
-# Each tree is walked from its root through buffers and inverters, and its
-# cells' spread and the root's distance from the port are listed.
+# Each tree is walked from its port through buffers, inverters and clock
+# gates, and its cells' spread and the root's distance from the port are
+# listed.
 proc tree_cells {net} {
     set cells {}
     foreach iterm [$net getITerms] {
@@ -92,17 +117,15 @@ foreach port $clock_ports {
         [format "(%.0f, %.0f)" $root_x $root_y] [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}] \
         [format "(%.0f, %.0f) (%.0f, %.0f)" [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]]
 }
-close $report
 
-utl::teeStringBegin
+puts $report "\nClock latency\n"
 foreach scene {func_slow func_fast} {
-    report_clock_latency -scenes $scene
+    with_output_to_variable latency [list report_clock_latency -scenes $scene]
+    puts $report "$scene\n$latency"
 }
-report_clock_skew
-set latency [utl::teeStringEnd]
-
-set report [open $flow_dir/reports/cts.rpt a]
-puts $report "\n$latency"
+puts $report "SRAM clock pins and their data registers\n"
+puts $report [join [macro_clock_table] \n]
+puts $report ""
 puts $report "Slack by capturing clock (ns), placement parasitics\n"
 puts $report [join [slack_table] \n]
 

@@ -1,4 +1,4 @@
-# Detailed routing of nce_top, fill, and the final database
+# Detailed routing of nce_top, and the parasitics of its wires
 
 source flow/load.tcl
 source flow/scenes.tcl
@@ -10,16 +10,7 @@ file mkdir $flow_dir/reports
 # Route
 # The router weighs nets by their slack, so the functional scenes are loaded.
 detailed_route -output_drc $flow_dir/reports/drt_violations.rpt -verbose 1
-
-# Fill and supplies
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# The final database and DEF are written before anything extracts the
-# wires, since extraction drops the router's patches.
-write_stage final
-write_verilog $flow_dir/final.v
+write_stage 9_route
 
 # Report
 set report [open $flow_dir/reports/drt.rpt w]
@@ -39,3 +30,9 @@ close $report
 set file [open $flow_dir/reports/drt.rpt]
 puts [read $file]
 close $file
+
+# Parasitics for the hold stage
+# Extraction drops the router's patches, so it runs only once the database
+# is written, and the hold stage reads its result from the file.
+extract_parasitics -ext_model_file $::env(FLOW_RCX)
+write_spef $flow_dir/9_route.spef

@@ -2,10 +2,18 @@
 
 source flow/load.tcl
 source flow/scenes.tcl
+foreach lib $::env(FLOW_LIBS_TYP) {
+    read_liberty $lib
+}
 read_stage final
 set ::clock_tree_built 1
 read_func_scenes
 read_shift_scenes
+
+# The typical corner is reported too, since sign-off times it, though no
+# repair looked at it.
+define_scene func_typ -mode func -liberty $::env(FLOW_LIBS_TYP)
+define_scene shift_typ -mode shift -liberty $::env(FLOW_LIBS_TYP)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -31,12 +39,14 @@ foreach line [lrange $table 1 end] {
     }
 }
 
-utl::teeStringBegin
-foreach scene {func_slow func_fast} {
-    report_clock_latency -scenes $scene
+puts $report "\nClock latency\n"
+foreach scene {func_slow func_typ func_fast} {
+    with_output_to_variable latency [list report_clock_latency -scenes $scene]
+    puts $report "$scene\n$latency"
 }
-set latency [utl::teeStringEnd]
-puts $report "\nClock latency\n\n$latency"
+puts $report "SRAM clock pins and their data registers\n"
+puts $report [join [macro_clock_table] \n]
+puts $report ""
 
 # Limits of slew, load and fanout
 utl::teeStringBegin
@@ -49,28 +59,88 @@ if {$limit_misses > 0} {
     lappend faults "$limit_misses pins miss a slew, load or fanout limit"
 }
 
+# Port buffers
+# Every port that switches needs a buffer or a delay cell of its own on its
+# net. A port held by case analysis in both modes never switches.
+set held {}
+foreach sdc [list $::env(FLOW_SDC) $::env(FLOW_SDC_SHIFT)] {
+    set file [open $sdc]
+    set pattern {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^]\}\s]+)}
+    foreach {line name} [regexp -all -inline -line $pattern [read $file]] {
+        dict incr held $name
+    }
+    close $file
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}
+            || ([dict exists $held $name] && [dict get $held $name] == 2)} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend unbuffered $name
+            break
+        }
+    }
+}
+puts $report "Ports without a buffer: [llength $unbuffered] $unbuffered"
+if {[llength $unbuffered] > 0} {
+    lappend faults "[llength $unbuffered] ports without a buffer"
+}
+
+# Behind the tree an input that reaches no cell still has a delay from a
+# reference pin, and the timer lists the port itself as an unconstrained
+# endpoint. Such ports are listed apart and do not fail the report.
 utl::teeStringBegin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 set messages [utl::teeStringEnd]
-set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $messages -> unconstrained
-puts $report "Unconstrained endpoints: $unconstrained"
-if {$unconstrained > 0} {
-    lappend faults "$unconstrained unconstrained endpoints"
+set unconstrained {}
+set unloaded {}
+set listed 0
+foreach line [split $messages \n] {
+    if {[string match {*unconstrained endpoints*} $line]} {
+        set listed 1
+        continue
+    }
+    if {!$listed || ![regexp {^\s+(\S+)} $line -> name]} {
+        set listed 0
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {$port ne {} && [get_property $port direction] eq "input"} {
+        lappend unloaded $name
+    } else {
+        lappend unconstrained $name
+    }
+}
+set counted 0
+regexp {There are ([0-9]+) unconstrained endpoints} $messages -> counted
+if {$counted != [llength $unconstrained] + [llength $unloaded]} {
+    lappend faults "$counted unconstrained endpoints, of which only [expr {[llength $unconstrained] + [llength $unloaded]}] could be read"
+}
+puts $report "Unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
+puts $report "Inputs that reach no cell: [llength $unloaded] $unloaded"
+if {[llength $unconstrained] > 0} {
+    lappend faults "[llength $unconstrained] unconstrained endpoints"
 }
 
 # Routing
-# Overflow is the global route's, read from its report. The router's own
-# check runs again on the final database.
+# Overflow is the global route's, read from its report. That stage stops on
+# any overflow past the real capacity, so only tracks past the adjusted
+# capacity can be left, where the detailed router still finds free tracks.
+# The router's own check runs again on the final database.
 set overflow unknown
 if {[file exists $flow_dir/reports/grt.rpt]} {
     set file [open $flow_dir/reports/grt.rpt]
     regexp {Overflow after the last route: ([0-9]+)} [read $file] -> overflow
     close $file
 }
-puts $report "\nGlobal route overflow: $overflow tracks over the adjusted capacity"
-if {$overflow ne "0"} {
-    lappend faults "global route overflow is $overflow"
+puts $report "\nGlobal route overflow: $overflow tracks over the adjusted capacity, none over the real one"
+if {$overflow eq "unknown"} {
+    lappend faults "the global route's overflow could not be read"
 }
 
 drt::check_drc -output_file $flow_dir/reports/final_drc.rpt

@@ -18,6 +18,7 @@ FLOW_SETTINGS ?= flow/settings.tcl
 FLOW_LEFS ?= $(IHP_LEF)
 FLOW_LIBS ?= $(IHP_LIB_SLOW)
 FLOW_LIBS_FAST ?= $(IHP_LIB_FAST)
+FLOW_LIBS_TYP ?= $(IHP_LIB_TYP)
 FLOW_RC ?= $(IHP_PLATFORM)/setRC.tcl
 FLOW_RCX ?= $(IHP_PLATFORM)/rcx_patterns.rules
 
@@ -27,7 +28,7 @@ FLOW_LYT ?= $(IHP_PLATFORM)/sg13g2.lyt
 PYTHON_EXE ?= python3
 
 export FLOW_DIR THREADS FLOW_NETLIST FLOW_SDC FLOW_SDC_SHIFT FLOW_SETTINGS FLOW_LEFS FLOW_LIBS \
-    FLOW_LIBS_FAST FLOW_RC FLOW_RCX FLOW_GDS FLOW_LYT
+    FLOW_LIBS_FAST FLOW_LIBS_TYP FLOW_RC FLOW_RCX FLOW_GDS FLOW_LYT
 
 FLOW_COMMON := flow/load.tcl $(FLOW_SETTINGS)
 FLOW_SUMS := $(FLOW_DIR)/sums
@@ -44,8 +45,9 @@ place_INPUTS = $(FLOW_SUMS)/stitch.sum flow/place.tcl flow/report.tcl $(FLOW_COM
 FLOW_TIMING := flow/scenes.tcl $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_LIBS_FAST)
 cts_INPUTS = $(FLOW_SUMS)/place.sum flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING)
 grt_INPUTS = $(FLOW_SUMS)/cts.sum flow/grt.tcl $(FLOW_COMMON) $(FLOW_TIMING)
-drt_INPUTS = $(FLOW_SUMS)/grt.sum flow/drt.tcl $(FLOW_COMMON) $(FLOW_TIMING)
-gds_INPUTS = $(FLOW_SUMS)/drt.sum flow/gds.py $(FLOW_GDS) $(FLOW_LYT)
+drt_INPUTS = $(FLOW_SUMS)/grt.sum flow/drt.tcl $(FLOW_COMMON) $(FLOW_TIMING) $(FLOW_RCX)
+hold_INPUTS = $(FLOW_SUMS)/drt.sum flow/hold.tcl $(FLOW_COMMON) $(FLOW_TIMING)
+gds_INPUTS = $(FLOW_SUMS)/hold.sum flow/gds.py $(FLOW_GDS) $(FLOW_LYT)
 
 # The sum file is rewritten only when the content changes, so make's date
 # test on it follows content, not the dates of the inputs.
@@ -64,7 +66,8 @@ $(FLOW_SUMS)/place.sum: $(FLOW_SUMS)/stitch.sum
 $(FLOW_SUMS)/cts.sum: $(FLOW_SUMS)/place.sum
 $(FLOW_SUMS)/grt.sum: $(FLOW_SUMS)/cts.sum
 $(FLOW_SUMS)/drt.sum: $(FLOW_SUMS)/grt.sum
-$(FLOW_SUMS)/gds.sum: $(FLOW_SUMS)/drt.sum
+$(FLOW_SUMS)/hold.sum: $(FLOW_SUMS)/drt.sum
+$(FLOW_SUMS)/gds.sum: $(FLOW_SUMS)/hold.sum
 
 define run_stage
 	@mkdir -p $(FLOW_DIR)/logs
@@ -98,8 +101,11 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_SUMS)/cts.sum | $(FLOW_DIR)/6_place.odb
 $(FLOW_DIR)/8_grt.odb: $(FLOW_SUMS)/grt.sum | $(FLOW_DIR)/7_cts.odb
 	$(call run_stage,grt)
 
-$(FLOW_DIR)/final.odb: $(FLOW_SUMS)/drt.sum | $(FLOW_DIR)/8_grt.odb
+$(FLOW_DIR)/9_route.odb: $(FLOW_SUMS)/drt.sum | $(FLOW_DIR)/8_grt.odb
 	$(call run_stage,drt)
+
+$(FLOW_DIR)/final.odb: $(FLOW_SUMS)/hold.sum | $(FLOW_DIR)/9_route.odb
+	$(call run_stage,hold)
 
 # GDS, merged by KLayout
 $(FLOW_DIR)/final.gds: $(FLOW_SUMS)/gds.sum | $(FLOW_DIR)/final.odb
@@ -120,7 +126,8 @@ stitch: $(FLOW_DIR)/5_stitch.odb
 place: $(FLOW_DIR)/6_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 grt: $(FLOW_DIR)/8_grt.odb
-drt: $(FLOW_DIR)/final.odb
+drt: $(FLOW_DIR)/9_route.odb
+hold: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 # Picture, drawn from the DEF
@@ -149,6 +156,6 @@ floorplan-check-case: $(FLOW_DIR)/6_place.odb
 	@grep -q "^MISS settings: phy_\* on the south edge" $(FLOW_DIR)/logs/floorplan_check_case.log
 	@echo "floorplan check failed the bad settings file, as it must"
 
-.PHONY: floorplan pins scan pdn stitch place cts grt drt gds final-report picture floorplan-check \
+.PHONY: floorplan pins scan pdn stitch place cts grt drt hold gds final-report picture floorplan-check \
     floorplan-check-case FORCE
 .DELETE_ON_ERROR:

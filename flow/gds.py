@@ -50,18 +50,21 @@ for index in used:
     if cell.is_empty() and not cell.name.startswith(allowed_empty):
         faults.append(f"cell {cell.name} has no layout")
 
-via_instances = 0
+# Vias defined in the LEFs, which the signal wires use; the supply grid's
+# via arrays are defined in the DEF and would be there without them.
+lef_vias = set()
+for path in lef_paths:
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and not line[0].isspace() and words[0].upper() == "VIA":
+                lef_vias.add("VIA_" + words[1])
+signal_vias = 0
 for instance in top.each_inst():
-    if instance.cell.name.startswith("VIA_"):
-        via_instances += instance.size()
-via_shapes = 0
-for layer_name in ("Via1", "Via2", "Via3", "Via4"):
-    info = db.LayerInfo(layer_name)
-    for index in layout.layer_indexes():
-        if layout.get_info(index).name == layer_name or layout.get_info(index).is_equivalent(info):
-            via_shapes += top.shapes(index).size()
-print(f"gds: {len(used)} cells, {via_instances} via instances and {via_shapes} via shapes in {top_name}")
-if via_instances + via_shapes == 0:
+    if instance.cell.name in lef_vias:
+        signal_vias += instance.size()
+print(f"gds: {len(used)} cells and {signal_vias} signal vias under {top_name}")
+if signal_vias == 0:
     faults.append("the top cell holds no signal via")
 
 if faults:

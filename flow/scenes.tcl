@@ -4,12 +4,21 @@ foreach lib $::env(FLOW_LIBS_FAST) {
     read_liberty $lib
 }
 
+# Functional constraints
+# Wire estimates then follow the kit's extraction rules rather than the
+# platform's fitted values, which foretold hold into the SRAMs up to 70 ps
+# too well.
+proc read_func_constraints {} {
+    read_constraints
+    set_extraction_rules_file -flow $::env(FLOW_RCX)
+}
+
 # Functional mode at both corners
 # Behind the tree the port budgets count from its mean arrival, so a stage
 # sets clock_tree_built before it calls this.
 proc read_func_scenes {} {
     set_mode func
-    read_constraints
+    read_func_constraints
     define_scene func_slow -mode func -liberty $::env(FLOW_LIBS)
     define_scene func_fast -mode func -liberty $::env(FLOW_LIBS_FAST)
 }
@@ -70,6 +79,46 @@ proc slack_table {} {
             }
             set endpoints [expr {[dict exists $count [list $clock max]] ? [dict get $count [list $clock max]] : 0}]
             lappend lines [format "%-11s %-9s %9s %11s %9s %11s %9s" {*}$row $endpoints]
+        }
+    }
+    return $lines
+}
+
+# Clock arrival at each SRAM port against the mean at the registers that
+# launch its write data (A) or capture its read data (B), late, slow corner
+proc mean_clock_pin_arrival {cells} {
+    set times {}
+    foreach cell $cells {
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin ne {}} {
+            lappend times [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $times] == 0} {
+        return -
+    }
+    return [format %.3f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+proc macro_clock_table {} {
+    set lines [list [format "%-32s %-4s %8s %10s %9s" macro port pin_ns registers mean_ns]]
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getName]
+        }
+    }
+    foreach name [lsort $macros] {
+        foreach {port data} {A A_DIN* B B_DOUT*} {
+            if {$port eq "A"} {
+                set cells [get_fanin -to [get_pins $name/$data] -flat -startpoints_only -only_cells]
+            } else {
+                set cells [get_fanout -from [get_pins $name/$data] -flat -endpoints_only -only_cells]
+            }
+            set names [lsearch -all -inline -not -exact [lmap cell $cells {get_full_name $cell}] $name]
+            set arrival [get_property [get_pins $name/${port}_CLK] arrival_max_rise]
+            lappend lines [format "%-32s %-4s %8.3f %10d %9s" $name $port $arrival [llength $names] \
+                [mean_clock_pin_arrival [get_cells $names]]]
         }
     }
     return $lines

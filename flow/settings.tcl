@@ -52,17 +52,21 @@ set pin_pitch 2.4
 
 # Clock trees
 # IHP's fanout limit of 8 holds for clock nets too, so no leaf drives more.
-# The tree builder spends skew on timing unless it is bounded, and the port
-# budgets count from the mean arrival, so 0.2 ns keeps every port register
-# well inside the 300 ps that the clock check allows.
+# The tree builder spends skew on timing unless it is bounded. Setup has
+# about a nanosecond to spare, so the bound is tight, which keeps the port
+# registers near the mean arrival and helps hold at the SRAM inputs.
 set clock_cluster_size 8
-set clock_max_skew 0.2
+set clock_max_skew 0.1
 
 # Timing repair
 # The SRAMs need about 0.9 ns of hold at the slow corner. Hold is padded to
-# 0.1 ns past the need, since a bare pass at estimated wires can still miss
-# once the layout is extracted.
+# 0.1 ns past the need on estimated wires. The estimates overstate the long
+# wires into the SRAMs, so hold is repaired once more on extracted wires, to
+# 0.05 ns, which covers sign-off's lighter wires at the fast corner.
 set hold_margin 0.1
+set routed_hold_margin 0.05
+
+# Cells that the tree and the repairs may not add
 set dont_use {
     sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*

@@ -1,0 +1,96 @@
+# Hold of nce_top on extracted wires, fill, and the final database
+
+source flow/load.tcl
+source flow/scenes.tcl
+read_stage 9_route
+set ::clock_tree_built 1
+read_func_scenes
+read_shift_scenes
+set_dont_use $dont_use
+read_spef $flow_dir/9_route.spef
+
+set block [ord::get_db_block]
+file mkdir $flow_dir/reports
+
+# Pins of a net, with the place and turn of each pin's cell
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+
+proc signal_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+    return $pins
+}
+
+# Hold
+# The wire estimates before routing overstate the load of the long wires
+# into the SRAMs, so some of their inputs keep less than the margin once the
+# wires are extracted. They get hold cells here. Every net whose pins
+# changed or moved then loses its wires and is routed again, since its old
+# wires would run to pins that are no longer its own.
+set before [signal_pins]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+
+dict for {name pins} [signal_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unwired
+    }
+}
+detailed_route -output_drc $flow_dir/reports/hold_violations.rpt -verbose 1
+check_placement
+
+# Fill and supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# The final database and DEF are written before anything extracts the
+# wires, since extraction drops the router's patches.
+write_stage final
+write_verilog $flow_dir/final.v
+
+# Report
+set added [expr {[dict size [signal_pins]] - [dict size $before]}]
+set report [open $flow_dir/reports/hold.rpt w]
+puts $report "Nets added: $added"
+puts $report "Nets routed again or anew: $unwired"
+set violations 0
+if {[file exists $flow_dir/reports/hold_violations.rpt]} {
+    set file [open $flow_dir/reports/hold_violations.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts $report "Router violations left: $violations"
+close $report
+
+set file [open $flow_dir/reports/hold.rpt]
+puts [read $file]
+close $file

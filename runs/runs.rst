@@ -1,0 +1,108 @@
+====
+Runs
+====
+
+Each row is one run of the layout from the placed database on. Setup and hold are the worst
+slack over every scene that the run read, in ns, on extracted wires where the run got that far,
+and setup TNS is the sum over the endpoints of the worst scene. Overflow counts tracks over the
+adjusted capacity after the last global route. Area is the cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - `01 <01-clock-roots-by-net.rst>`_
+     - Clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `02 <02-first-route.rst>`_
+     - Final report
+     - -6.183
+     - -21.3
+     - 0.019
+     - 2
+     - 0
+     - 684,181
+   * - `03 <03-new-netlist.rst>`_
+     - Final report
+     - 0.770
+     - 0
+     - 0.005
+     - 0
+     - 0
+     - 683,142
+   * - `04 <04-port-buffers.rst>`_
+     - Final report
+     - 1.158
+     - 0
+     - 0.029
+     - 0
+     - 0
+     - 685,872
+   * - `05 <05-skew-bound.rst>`_
+     - Final report
+     - 1.099
+     - 0
+     - 0.063
+     - 0
+     - 0
+     - 691,118
+   * - `06a <06-estimates-from-rules.rst>`_
+     - Final report
+     - 1.084
+     - 0
+     - 0.073
+     - 2
+     - 0
+     - 692,469
+   * - `06b <06-estimates-from-rules.rst>`_
+     - Final report
+     - 1.081
+     - 0
+     - 0.045
+     - 0
+     - 0
+     - 691,297
+   * - `07 <07-wider-hold-margin.rst>`_
+     - Final report
+     - 1.074
+     - 0
+     - 0.102
+     - 1
+     - 0
+     - 703,325
+   * - `08a <08-hold-after-routing.rst>`_
+     - Final report
+     - 1.082
+     - 0
+     - 0.126
+     - 0
+     - 0
+     - 700,289
+   * - `08b <08-hold-after-routing.rst>`_
+     - Final report
+     - 1.080
+     - 0
+     - 0.099
+     - 0
+     - 0
+     - 692,315
+   * - `09 <09-held-port-buffers.rst>`_
+     - Final report, partial sign-off passed
+     - 1.076
+     - 0
+     - 0.099
+     - 1
+     - 0
+     - 691,312
