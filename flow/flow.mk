@@ -131,7 +131,7 @@ hold: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 # Picture, drawn from the DEF
-$(FLOW_DIR)/layout.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
