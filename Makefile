@@ -43,6 +43,10 @@ synth-sizes:
 FLOW_NETLIST := build/syn/ihp/nce_top.v
 include flow/flow.mk
 
+# Own checks: scan shift through every chain, no unknown control output after reset
+include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
