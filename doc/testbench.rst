@@ -102,11 +102,14 @@ model checks the following.
 * No read, program or erase discards unread page data, and 80h comes only while the other LUN on
   the target is neither reading nor holding unread data. The model also clears that LUN's
   registers on 80h, as the device does.
+* FFh is the first command on every target after power-up, as ONFI requires.
 
 The suspend opcode suspends a program or erase that has more than the suspend latency left. A
 suspend that comes later is a no-op, and the LUN then reads ready and not suspended. The suspended
-bit and the opcodes follow ``SUSPEND_OPS``. A test can make the next program or erase of a LUN fail
-or take a given time.
+bit and the opcodes follow ``SUSPEND_OPS``. A ready status byte carries RDY (bit 6), ARDY (bit 5)
+and FAIL (bit 0). When ``SUSPEND_OPS`` puts the suspended bit at 5, it takes the place of ARDY, so
+that a LUN that is ready and not suspended shows bit 5 clear. A test can make the next program or
+erase of a LUN fail or take a given time.
 
 Reference model
 ---------------
@@ -124,7 +127,8 @@ completion port, the model checks the echoed fields, the code, the status byte (
 read for the operation), the per-die order of ordinary descriptors, and that every taken descriptor
 completes once. A read completes only after its eighth codeword. A PHY reset makes every issued
 operation complete as aborted and lets the two oldest queued descriptors of each die go either way.
-A core reset drops every descriptor.
+A core reset drops every descriptor. A die mapped to a chip enable that the engine does not have
+counts as unmapped.
 
 Ports
 -----
@@ -174,18 +178,20 @@ Runs
      - One page on every die, programs on even dies and reads on odd ones, no stalls
      - The throughput figures against their goals. This run is also the activity for power.
    * - ``+test=urgent``
-     - Urgent reads against programs and erases on several dies
+     - Urgent reads against programs and erases on several dies, with bit 5 as the suspended bit
      - An urgent read ahead of a queued program of the same page, a slow suspend that must be
-       polled again, a suspend that meets the end of a failing program, an urgent read during a
-       poll that finds the die ready, urgent reads of the page being programmed and the block
-       being erased (they wait), a second urgent read while the slot is taken (rejected), an
-       urgent read of an idle die, one behind a two-plane read and one that suspends a two-plane
-       erase. The suspend latency figure.
+       polled again, a suspend that meets the end of a failing program (bit 5 reads clear, so no
+       resume may follow), an urgent read during a poll that finds the die ready, urgent reads of
+       the page being programmed and the block being erased (they wait), a second urgent read
+       while the slot is taken (rejected), an urgent read of an idle die, one behind a two-plane
+       read, one that suspends a two-plane erase, and last die 15 alone in the urgent class for a
+       suspend and its urgent read. The suspend latency figure.
    * - ``+test=multiplane``
      - Pairs queued while the engine is disabled, then with ``CTRL.PAIR`` clear, then behind a
        busy die
-     - Two-plane reads, programs and erases, plane 1 queued first, unequal pages, same plane and
-       different operations issued singly, five pairs exactly.
+     - Two-plane reads on dies 1 and 7, whose pages come back in order and complete in queue
+       order, a two-plane program on die 7 read back, two-plane erases, plane 1 queued first,
+       unequal pages, same plane and different operations issued singly, five pairs exactly.
    * - ``+test=backpressure``
      - Slow decoder credits, completion, PHY and encoder stalls
      - Paused reads come back with 06h-E0h at the next codeword.
@@ -194,11 +200,15 @@ Runs
      - No completion for dropped work, pslverr during the reset, a descriptor held valid across the
        reset and an APB write in the first apb_clk cycle after it.
    * - ``+test=phy_reset``
-     - PHY resets in a data-in, in a data-out and while a die is suspended for an urgent read
+     - PHY resets in a data-in, in a data-out with an urgent read of an idle die in flight, and
+       while die 12 is suspended for an urgent read with an erase in flight on die 10
      - Aborted completions, ``STATUS.PHY_RESET``, a descriptor held across the reset, an APB read in
-       the first cycle after it, the encoder stream in step. Both decoder credits must be back: with
-       credits returned very late, a read's second codeword starts before the first credit comes
-       back.
+       the first cycle after it, the encoder stream in step. The data-out reset comes at the first
+       decoder beat of a codeword that runs across the end of the read staging buffer, and that
+       codeword must still arrive intact. For the last reset the completion FIFO is filled with
+       rejections and the port stalled until 3 us after it, so the three aborted completions are
+       sent only once the engine is out of reset. Both decoder credits must be back: with credits
+       returned very late, a read's second codeword starts before the first credit comes back.
    * - ``+test=apb_reset``
      - APB resets between accesses, during a write and during a read, with traffic
      - No access is replayed after the reset (a counter written before it keeps counting), the
@@ -210,10 +220,12 @@ Runs
        1:0, pslverr and zero data for unlisted addresses, pslverr during a core reset, counters
        counting and wrapping.
    * - ``+test=reject``
-     - Each rejection reason with the engine disabled, then the queues drained
-     - Reserved op, urgent program and erase, dies 16 and above, an unmapped die, a taken urgent
-       slot, a full queue (16 fit and no more than 18), and operations on two swapped dies landing
-       on their new targets.
+     - Each rejection reason with the engine disabled, nine erases queued on each of dies 1 to 15,
+       then the queues drained
+     - Reserved op, urgent program and erase, dies 16 and above, an unmapped die, a die on chip
+       enable 9, a taken urgent slot, a full queue (16 fit and no more than 18), operations on two
+       swapped dies landing on their new targets, and FFh on chip enable 5, which only die 12
+       uses.
    * - ``+test=lun +seed=1``
      - A program beside another LUN's unread page, then beside a read in progress, then a short
        random mix
@@ -270,6 +282,8 @@ else.
 * The descriptor that makes 16 outstanding on its die is the last one guaranteed, and with
   nothing issued no more than 18 fit.
 * FFh and the polls after a reset cover every mapped die before any other operation on any die.
+* A die mapped to a chip enable of ``NUM_DIES`` / 2 or above cannot be reached. Its descriptors
+  are rejected as for an unmapped die, and ``STATUS.INIT_DONE`` does not wait for it.
 * A poll of a die with nothing in flight, other than those after FFh, is an error.
 * A write to a read-only register ends without pslverr and has no effect.
 * A suspended LUN keeps its suspended bit in the status of the urgent read's poll.
@@ -281,6 +295,8 @@ What is not checked
 
 The bench does not check that ``cmd_ready`` or any other output comes straight from a register,
 the class priorities and round robin between dies beyond what the ordering rules and the figures
-show, a timing register written while the engine runs, an APB write meeting a count on a counter,
-chip enables between operations outside resets, the upper bound of any timer, the plane and block
-bits of a status poll's row, and ``NUM_DIES`` other than 16. Scan and test mode are left at 0.
+show, which of an ordinary descriptor and an urgent read taken a few cycles later for the same idle
+die goes first, a timing register written while the engine runs, an APB write meeting a count on a
+counter, chip enables between operations outside resets, the upper bound of any timer, the plane
+and block bits of a status poll's row, and ``NUM_DIES`` other than 16. Scan and test mode are left
+at 0.

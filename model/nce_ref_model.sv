@@ -235,6 +235,11 @@ package nce_ref_pkg;
       die_mapped[die] = mapped;
     endfunction
 
+    // A die mapped to a chip enable that the engine does not have is treated as unmapped.
+    function bit usable(int die);
+      return die_mapped[die] && die_ce[die] < NUM_TARGETS;
+    endfunction
+
     function int die_of(int ce, int lun);
       for (int die = 0; die < NUM_DIES; die++) begin
         if (die_mapped[die] && die_ce[die] == ce && die_lun[die] == lun) return die;
@@ -284,7 +289,7 @@ package nce_ref_pkg;
 
     function bit init_complete();
       for (int die = 0; die < NUM_DIES; die++) begin
-        if (die_mapped[die] && (need_reset[die] || !init_polled[die])) return 0;
+        if (usable(die) && (need_reset[die] || !init_polled[die])) return 0;
       end
       return 1;
     endfunction
@@ -363,7 +368,7 @@ package nce_ref_pkg;
       if (by_tag.exists(d.tag)) fail($sformatf("tag %02h taken while a descriptor with it is outstanding", d.tag));
       by_tag[d.tag] = d;
 
-      if (d.op == OP_RESERVED || (d.urgent && d.op != OP_READ) || d.die >= NUM_DIES || !die_mapped[d.die]) begin
+      if (d.op == OP_RESERVED || (d.urgent && d.op != OP_READ) || d.die >= NUM_DIES || !usable(d.die)) begin
         d.must_reject = 1;
         return;
       end
@@ -881,7 +886,7 @@ package nce_ref_pkg;
         poll_owner[die].delete();
         suspend_state[die] = SUSPEND_NONE;
         urgent_out_done[die] = 0;
-        if (die_mapped[die]) need_reset[die] = 1;
+        if (usable(die)) need_reset[die] = 1;
         init_polled[die] = 0;
       end
     endfunction
@@ -899,8 +904,8 @@ package nce_ref_pkg;
         end
       end
       for (int die = 0; die < NUM_DIES; die++) begin
-        if (need_reset[die] && die_mapped[die]) $display("  die %0d waits for its FFh", die);
-        else if (!init_polled[die] && die_mapped[die]) $display("  die %0d waits for its first ready poll", die);
+        if (need_reset[die] && usable(die)) $display("  die %0d waits for its FFh", die);
+        else if (!init_polled[die] && usable(die)) $display("  die %0d waits for its first ready poll", die);
         if (suspend_state[die] != SUSPEND_NONE) $display("  die %0d suspend state %0d", die, suspend_state[die]);
       end
     endfunction
