@@ -42,6 +42,7 @@ synth-sizes:
 # Layout through placement
 FLOW_NETLIST := build/syn/ihp/nce_top.v
 include flow/flow.mk
+include flow/handoff.mk
 
 # Own checks: scan shift through every chain, no unknown control output after reset
 include tests/scan/scan.mk

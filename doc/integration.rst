@@ -1,0 +1,236 @@
+=======================================
+NAND channel engine: integration notes
+=======================================
+
+The engine ``nce_top`` is handed to the chip as one hardened, flat block on IHP SG13G2. It is a
+strip of 3,275.52 x 824.04 um that sits between the ECC codec to the north and the next channel
+engine to the south, with the PHY to the west and the APB bus to the east. It has one supply pair
+and three asynchronous clocks, each with its own reset.
+
+Views
+=====
+
+``make handoff`` builds every view into ``build/handoff/`` from the routed database of the layout
+flow (``make gds``), and ends with a check of what it wrote. Each view is rebuilt when the
+content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written from
+   * - ``nce_top.gds``
+     - Full layout, cells and SRAMs merged
+     - A copy of the flow's merged GDS
+   * - ``nce_top.lef``
+     - Abstract with the outline, signal pins with their antenna data, supply straps, and
+       obstructions on Metal1 to TopMetal1
+     - The final database
+   * - ``nce_top.v``
+     - Netlist without fill cells, for simulation and timing
+     - The final database
+   * - ``nce_top_pg.v``
+     - Netlist with every cell and its supply pins, for LVS
+     - The final database
+   * - ``nce_top_CORNER.spef``
+     - Extracted wires, one file for each corner below
+     - The final database, with the kit's extraction rules that the flow uses
+   * - ``nce_top_CORNER.lib``
+     - Timing model of the functional mode, one file for each corner below
+     - The final database, the corner's SPEF and ``nce_func.sdc``
+   * - ``nce_func.sdc``, ``nce_shift.sdc``
+     - The block's constraints of the functional and scan shift modes
+     - ``constraints/``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and SRAMs
+     - Wires
+   * - ``slow_1p08V_125C``
+     - Slow, 1.08 V, 125 C
+     - Maximum, nominal resistance and capacitance times 1.11
+   * - ``typ_1p20V_25C``
+     - Typical, 1.20 V, 25 C
+     - Nominal
+   * - ``fast_1p32V_m40C``
+     - Fast, 1.32 V, -40 C (the SRAMs' view is characterized at -55 C)
+     - Minimum, nominal resistance and capacitance times 0.89
+
+Both SDCs source ``/opt/signoff/sdc.tcl``, which places the port delays at the mean clock arrival
+at the registers, so a tool that reads them needs that file.
+
+The kit's extraction rules that the flow uses describe nominal wires only. We extract once and
+scale the units of the SPEF for the two outer corners. The factors come from the kit's separate
+minimum and maximum rule sets, which on this layout give about 11% less and 11% more resistance
+and capacitance than their own nominal set.
+
+Each timing model is written in a session that has only its own corner loaded, because with
+several corners loaded every model gets the slow corner's clock-to-output delays. The models are
+written from ``nce_func.sdc`` with its ``set_driving_cell`` line removed. Otherwise the assumed
+driver would be counted into every arc from an input, and the chip would count its real driver
+again. Note that the models hold the block's clock insertion delay, so a chip that times the block
+by its Liberty model must not add that delay once more. The shift mode has no model. Scan shift is
+timed at the chip on the netlist and SPEF with ``nce_shift.sdc``.
+
+Outline and pins
+================
+
+Every signal pin is on the die edge, on the layers below. Pins stand every 2.4 um on the north
+edge and every 2.52 um on the others, alternating between the two layers of their edge. The south
+edge has no pins, so the next engine can abut it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - North
+     - ``ecc_``, ``core_rst_n``, ``core_clk``, ``cmd_``, ``cpl_``
+     - Metal2, Metal4
+     - 254
+   * - West
+     - ``phy_``, with ``phy_clk`` and ``phy_rst_n``
+     - Metal3, Metal5
+     - 47
+   * - East
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_``, with ``apb_clk`` and
+       ``apb_rst_n``
+     - Metal3, Metal5
+     - 105
+   * - South
+     - None
+     -
+     - 0
+
+The clock pins are placed for short trunks on the chip side. ``core_clk`` is on Metal4 at
+x = 1,638.72 um on the north edge, ``phy_clk`` on Metal5 at y = 413.70 um on the west edge and
+``apb_clk`` on Metal5 at y = 444.78 um on the east edge.
+
+Signals inside the block use Metal1 to Metal5, and TopMetal1 carries only the supply straps. The
+abstract blocks Metal1 to TopMetal1 over the whole block, so the chip can cross it on TopMetal2
+alone.
+
+Supply
+======
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``. Both are pins on
+TopMetal1 as straps 2.2 um wide that run north and south from y = 3.56 um to y = 820.48 um, one
+``VDD`` and one ``VSS`` strap every 75.6 um, 44 of each. The chip's grid reaches them with
+TopMetal2 stripes running east and west and a via wherever a stripe crosses a strap of its own
+net. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block, and ``VSS!`` to
+``VSS``.
+
+The specification limits static IR drop to 3% on each rail. The block's share is taken from its
+own TopMetal1 pins down to its cells, since the block is analysed with its straps as the sources.
+The drop in the chip's grid down to those pins adds to it, so the chip must keep its own part
+within whatever the chip as a whole allows beyond the block's 3%. The block's own analysis has
+not been run yet, so the strap pitch is still the starting value of the plan.
+
+Clocks and port budgets
+=======================
+
+The three clocks are asynchronous to each other, and every crossing is synchronized inside the
+block. A budget below is the time that the chip's logic may take outside the block, from the
+launching clock edge to an input pin, or from an output pin to the capturing edge. It counts from
+the mean clock arrival at the block's registers, not from the clock pin, so the chip's tree
+should reach the clock pin early by the block's insertion delay. Minimum input and output delays
+are 0 ns, and the hold uncertainty is 0.05 ns on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Ports
+     - Budget outside (ns)
+   * - ``core_clk``
+     - 8.695
+     - 0.261
+     - ``ecc_``
+     - 3.5
+   * - ``core_clk``
+     - 8.695
+     - 0.261
+     - ``cmd_``, ``cpl_``, ``core_rst_n``, ``test_mode``, ``scan_en``
+     - 4.8
+   * - ``phy_clk``
+     - 20.0
+     - 0.6
+     - ``phy_``
+     - 8.0
+   * - ``phy_clk``
+     - 20.0
+     - 0.6
+     - ``phy_rst_n``
+     - 4.8
+   * - ``apb_clk``
+     - 25.0
+     - 0.75
+     - ``apb_``
+     - 12.5
+   * - ``apb_clk``
+     - 25.0
+     - 0.75
+     - ``apb_rst_n``
+     - 4.8
+
+A scan port takes the 4.8 ns budget of the clock of its chain. In the shift mode every clock runs
+at 40 ns and every port has a budget of 10 ns.
+
+The budgets assume inputs driven as by an ``sg13g2_buf_4`` and these loads on the outputs: 10 fF
+on ``ecc_``, 15 fF on ``phy_``, and 20 fF on ``cmd_``, ``cpl_``, ``apb_`` and ``scan_out``. The
+clock latency from each clock pin to the block's registers, from the final report on extracted
+wires, is given below as the earliest and latest arrival. The Liberty models hold the same delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk``
+     - 1.35 to 1.64
+     - 0.87 to 1.06
+     - 0.58 to 0.73
+   * - ``phy_clk``
+     - 0.95 to 1.13
+     - 0.61 to 0.73
+     - 0.41 to 0.51
+   * - ``apb_clk``
+     - 0.53 to 0.62
+     - 0.34 to 0.39
+     - 0.23 to 0.27
+
+Resets
+======
+
+Each clock has an active-low reset (``core_rst_n``, ``phy_rst_n``, ``apb_rst_n``). A reset is
+asserted asynchronously and released through the reset synchronizer of its own domain, so the
+chip needs no synchronizer of its own. Every reset must stay asserted for at least 8 cycles of its
+own clock and at least 200 ns, so that the other two domains see it. The resets may come one at a
+time, and what the reset of one domain alone does is given in the interface description. The path
+from each reset pin to its synchronizers is bounded to one ``core_clk`` period, of which the
+budget above leaves 3.9 ns inside the block.
+
+``test_mode`` and ``scan_en`` must be held at 0 in functional operation. The 10 scan chains run
+from ``scan_in`` to ``scan_out`` at 25 MHz under ``nce_shift.sdc``.
+
+Estimates and open items
+========================
+
+* The wires of the slow and fast corners are the nominal extraction scaled by 1.11 and 0.89, not
+  an extraction with corner rules.
+* The fast corner pairs cells at -40 C with SRAMs characterized at -55 C.
+* The timing models leave out the exceptions that name an end point (the crossing bounds), so a
+  port path that ends at a synchronizer may read tighter than it is.
+* The latencies above come from the flow's final report, on nominal wires.
+* The block's static IR drop has not been measured yet.
+* The views are as good as the routed database they come from. The README gives its sign-off
+  state.

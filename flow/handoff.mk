@@ -1,0 +1,93 @@
+# Hand-off views of nce_top from the final database
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SUMS := $(HANDOFF_DIR)/sums
+HANDOFF_SDC := $(HANDOFF_DIR)/work/nce_func_views.sdc
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+export HANDOFF_DIR HANDOFF_SDC HANDOFF_CORNERS
+
+# Libraries and wire scale of each corner
+# The kit's extraction rules that the flow uses give nominal wires only. The
+# kit's separate minimum and maximum rule sets lie about 11% either side of
+# their own nominal set in both resistance and capacitance on this layout, so
+# the nominal extraction is scaled by that much at the slow and fast corners.
+slow_1p08V_125C_LIBS = $(FLOW_LIBS)
+typ_1p20V_25C_LIBS = $(FLOW_LIBS_TYP)
+fast_1p32V_m40C_LIBS = $(FLOW_LIBS_FAST)
+slow_1p08V_125C_RC_SCALE = 1.11
+typ_1p20V_25C_RC_SCALE = 1
+fast_1p32V_m40C_RC_SCALE = 0.89
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/nce_top.gds $(HANDOFF_DIR)/nce_top.lef $(HANDOFF_DIR)/nce_top.v \
+    $(HANDOFF_DIR)/nce_top_pg.v $(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_DIR)/nce_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nce_top_$(corner).lib $(HANDOFF_DIR)/nce_top_$(corner).spef)
+
+# View inputs
+handoff_gds_INPUTS = $(FLOW_SUMS)/gds.sum
+handoff_sdc_INPUTS = $(FLOW_SDC) $(FLOW_SDC_SHIFT)
+handoff_layout_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_LIBS_TYP)
+handoff_layout_WORDS = $(FLOW_LEFS) $(FLOW_LIBS_TYP)
+
+# As in the layout flow, a sum file is rewritten only when its content
+# changes, so a view is rebuilt on a change of content, not of dates.
+$(HANDOFF_SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ cat $(handoff_$*_INPUTS); echo "$(handoff_$*_WORDS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HANDOFF_SUMS)/gds.sum: $(FLOW_SUMS)/gds.sum
+$(HANDOFF_SUMS)/layout.sum: $(FLOW_SUMS)/hold.sum
+
+# $(call handoff_session,VIEW,LIBERTY FILES,WIRE SCALE)
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "hand-off: $(1)"
+	@HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(2)" HANDOFF_RC_SCALE=$(3) $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; echo "hand-off: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+# GDS and constraints, as built
+$(HANDOFF_DIR)/nce_top.gds: $(HANDOFF_SUMS)/gds.sum | $(FLOW_DIR)/final.gds
+	cp $(FLOW_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/nce_func.sdc: $(HANDOFF_SUMS)/sdc.sum
+	cp $(FLOW_SDC) $@
+
+$(HANDOFF_DIR)/nce_shift.sdc: $(HANDOFF_SUMS)/sdc.sum
+	cp $(FLOW_SDC_SHIFT) $@
+
+# Abstract and netlists
+$(HANDOFF_DIR)/nce_top.lef $(HANDOFF_DIR)/nce_top.v $(HANDOFF_DIR)/nce_top_pg.v &: \
+        $(HANDOFF_SUMS)/layout.sum | $(FLOW_DIR)/final.odb
+	$(call handoff_session,layout,$(FLOW_LIBS_TYP),1)
+
+# Constraints of the timing models
+# write_timing_model counts an input's driving cell into every arc that
+# starts at the port, and the chip's own drivers are counted again at the
+# top, so the driving cells are left out here.
+$(HANDOFF_SDC): $(HANDOFF_SUMS)/sdc.sum
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $(FLOW_SDC) > $@
+
+# Parasitics and timing model of each corner, in a session of its own,
+# because a session with several corners gives every model the slow
+# corner's clock-to-output delays.
+define handoff_corner
+handoff_$(1)_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_RCX) $$($(1)_LIBS) $(HANDOFF_SDC)
+handoff_$(1)_WORDS = $(FLOW_LEFS) $$($(1)_LIBS) $$($(1)_RC_SCALE)
+$(HANDOFF_SUMS)/$(1).sum: $(FLOW_SUMS)/hold.sum $(HANDOFF_SDC)
+
+$(HANDOFF_DIR)/nce_top_$(1).lib $(HANDOFF_DIR)/nce_top_$(1).spef &: $(HANDOFF_SUMS)/$(1).sum | $(FLOW_DIR)/final.odb
+	$$(call handoff_session,$(1),$$($(1)_LIBS),$$($(1)_RC_SCALE))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# Every view is checked on each call: present, not empty, the LEF at the
+# die's size with every port, and every port in each Liberty model.
+handoff: $(HANDOFF_VIEWS)
+	$(call handoff_session,check,,1)
+	@grep -v "^\[\|^generated-by" $(HANDOFF_DIR)/logs/check.log
+
+.PHONY: handoff FORCE
