@@ -143,14 +143,17 @@ foreach domain $domains {
         set walk [lsort -integer -index 0 $walk]
         set order [lmap item $walk {lindex $item 2}]
 
-        # The last flop must not be a synchronizer's first stage.
+        # The last flop drives scan_out, so it must be no synchronizer stage
+        # at all: every stage but the last may feed only the next one.
         for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-            if {![dict exists $first_stages [lindex $order $index]]} {
+            set candidate [lindex $order $index]
+            if {![dict exists $first_stages $candidate]
+                    && ![string match -nocase *sync* [$candidate getName]]} {
                 break
             }
         }
         if {$index < 0} {
-            error "a chain of $domain holds first stages only"
+            error "a chain of $domain holds synchronizer stages only"
         }
         set tail [lindex $order $index]
         set order [concat [lreplace $order $index $index] [list $tail]]
