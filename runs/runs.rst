@@ -106,3 +106,11 @@ adjusted capacity after the last global route. Area is the cell area without fil
      - 1
      - 0
      - 691,312
+   * - `10 <10-first-signoff.rst>`_
+     - Sign-off, PASS
+     - 1.039
+     - 0
+     - 0.082
+     - 1
+     - 0
+     - 695,498

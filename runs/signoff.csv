@@ -1,0 +1,17 @@
+name,figure,value
+nce,bench_bus_page_cycles,4320
+nce,bench_page_cycles,1080
+nce,bench_suspend_cycles,4
+nce,cell_area_um2,695498
+nce,core_area_um2,2.66656e+06
+nce,die_area_um2,2.69916e+06
+nce,excepted_endpoints,706
+nce,exceptions,26
+nce,hold_slack_ns,0.082312
+nce,max_delays_ns,8.695
+nce,period_ns,8.695
+nce,power_mw,13.8001
+nce,setup_slack_ns,1.03916
+nce,synth_cells,32344
+nce,timed_endpoints,30559
+nce,wire_length_um,2.57375e+06
