@@ -75,15 +75,15 @@ outline is recomputed from each synthesis until it is frozen with the RTL.
    * - Item
      - Value
    * - Cells, flops at scan size
-     - 31,585 cells, of which 6,096 flops, 618,732 um2
+     - 32,344 cells, of which 6,102 flops, 624,524 um2
    * - Macros
      - 6, 795,134 um2
    * - Core area
-     - (618,732 + 795,134) / 0.53 = 2,667,672 um2
+     - (624,524 + 795,134) / 0.53 = 2,678,599 um2
    * - Core
      - 216 rows by 6,804 sites, 3,265.92 x 816.48 um
    * - Utilization at the floorplan
-     - 53.0%
+     - 53.2% (the rows round the core down to 2,666,558 um2)
    * - Margins, core to die
      - 4.80 um east and west (10 sites), 3.78 um north and south (one row)
    * - Die
@@ -238,16 +238,16 @@ shift simulation. For the first synthesis of the whole RTL:
      - Flops
    * - 0
      - ``apb_clk``
-     - 88
+     - 90
    * - 1 to 8
      - ``core_clk``
-     - 666 or 667
+     - 667 or 668
    * - 9
      - ``phy_clk``
      - 674
 
-The PHY side sets the longest chain. A second ``phy_clk`` chain would leave seven for the 5,334
-``core_clk`` flops, 762 each. The stage found 84 synchronizer first stages, all named ``*sync*``.
+The PHY side sets the longest chain. A second ``phy_clk`` chain would leave seven for the 5,338
+``core_clk`` flops, 763 each. The stage found 84 synchronizer first stages, all named ``*sync*``.
 
 Placement inserts buffers and inverter pairs into the chains and into the ``scan_en`` tree. The
 order in ``scan_chains.txt`` stays valid, but a chain may pass an even number of inverters.
@@ -309,18 +309,18 @@ Metal4 and Metal5 0.15). The clocks are still ideal here, so hold is only indica
    * - Result after placement
      - Value
    * - Setup, worst (ns), no failing endpoint
-     - ``core_clk`` +1.079, ``phy_clk`` +6.624, ``apb_clk`` +9.954
+     - ``core_clk`` +1.022, ``phy_clk`` +6.303, ``apb_clk`` +10.615
    * - Hold, worst (ns), ideal clocks
-     - ``core_clk`` -0.601, ``phy_clk`` -0.550, ``apb_clk`` +0.198
+     - ``core_clk`` -0.550, ``phy_clk`` -0.584, ``apb_clk`` +0.204
    * - Cells
-     - 37,040: 6,096 scan flops, 86 clock gates, 19,447 logic, 9,877 buffers and inverters,
+     - 37,270: 6,102 scan flops, 86 clock gates, 18,865 logic, 10,683 buffers and inverters,
        1,534 tie cells
    * - Utilization
      - 54.4% with the macros
    * - Congested places in the routing estimate
-     - 0
+     - 2
 
-Placement added 5,455 cells, most of them buffers from the timing-driven placement and the repair
+Placement added 4,920 cells, most of them buffers from the timing-driven placement and the repair
 and 1,532 tie cells that give each macro input tie a cell of its own near its pin.
 
 The stage stops on an unconstrained endpoint, on a constraint that matches nothing, on a macro that
