@@ -161,9 +161,10 @@ all of them pass on the RTL.
      - Serious
      - A program's bus sequence from 80h to 10h is not interrupted, and a die can be suspended only
        after its confirm.
-     - The Murphi models, which fail on any command between a LUN's 80h and its 10h. Waiting for
-       a bench case with an urgent read during a data-in, which the ``urgent`` run does not
-       have.
+     - The Murphi models, which fail on any command between a LUN's 80h and its 10h, and the
+       ``urgent`` run, whose urgent reads of both LUNs of a target arrive during a data-in. The
+       bench checks that no other command reaches the target before the 10h, that the suspend and
+       the other LUN's read follow it, and that all three complete correctly.
    * - SR-4
      - A descriptor for a die whose queue is full of programs waits in the command register. It
        blocks the command port, and urgent reads to every die wait milliseconds behind it against
@@ -173,8 +174,9 @@ all of them pass on the RTL.
        outstanding. A descriptor for a full queue is rejected with ``REJECTED`` instead of held,
        and each die has one urgent slot.
      - The ``reject`` run, in which 16 descriptors of one die fit and no more than 18, and later
-       descriptors to every die are still taken. Waiting for a case with urgent reads to other dies
-       directly behind a full queue.
+       descriptors to every die are still taken. Urgent reads of two erasing dies follow
+       descriptors rejected for a full queue directly, and each suspend reaches the PHY port within
+       the suspend latency bound.
    * - SR-5
      - After ``core_rst_n`` alone the engine restarts with two credits while the codec keeps its
        state and later returns credits for codewords sent before the reset. The engine then counts
@@ -193,5 +195,7 @@ all of them pass on the RTL.
      - A program is also held back while the other LUN on its chip enable is suspending or
        suspended, from the pick of the suspend until the resume has been written or the suspended
        operation has completed.
-     - The Murphi models (``make model``), which pass with the fix. Waiting for the directed bench
-       case of the model check document, which the ``lun`` run does not have.
+     - The Murphi models (``make model``), which pass with the fix, and the directed case of the
+       model check document in the ``lun`` run. The other LUN's 80h must wait for the resume, or
+       for the program's completion when the suspend comes too late, and the suspended program's
+       page reads back correctly. The NAND model spoils a suspended program on 80h.

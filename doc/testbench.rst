@@ -100,8 +100,9 @@ model checks the following.
   than its timer allows. The bound is one tick less than the count, since the ticks need not start
   in step with the bus.
 * No read, program or erase discards unread page data, and 80h comes only while the other LUN on
-  the target is neither reading nor holding unread data. The model also clears that LUN's
-  registers on 80h, as the device does.
+  the target is neither reading, holding unread data, suspending nor suspended. The model also
+  clears that LUN's registers on 80h, as the device does. When that LUN holds a suspended program,
+  the program then stores bad data, so a later read of its page fails as well.
 * FFh is the first command on every target after power-up, as ONFI requires.
 
 The suspend opcode suspends a program or erase that has more than the suspend latency left. A
@@ -185,7 +186,10 @@ Runs
        the page being programmed and the block being erased (they wait), a second urgent read
        while the slot is taken (rejected), an urgent read of an idle die, one behind a two-plane
        read, one that suspends a two-plane erase, and last die 15 alone in the urgent class for a
-       suspend and its urgent read. The suspend latency figure.
+       suspend and its urgent read, then urgent reads of both LUNs of chip enable 0 while die 0
+       is in a program's data-in. Nothing but the program's own cycles reaches the target before
+       its 10h, and both the suspend of die 0 and the read of die 1 come after it. The suspend
+       latency figure.
    * - ``+test=multiplane``
      - Pairs queued while the engine is disabled, then with ``CTRL.PAIR`` clear, then behind a
        busy die
@@ -225,11 +229,19 @@ Runs
      - Reserved op, urgent program and erase, dies 16 and above, an unmapped die, a die on chip
        enable 9, a taken urgent slot, a full queue (16 fit and no more than 18), operations on two
        swapped dies landing on their new targets, and FFh on chip enable 5, which only die 12
-       uses.
+       uses. Then urgent reads of erasing dies 6 and 8, each directly behind a descriptor
+       rejected for die 0's full queue. Die 1's program is held at the encoder request, so die
+       0's read at the head of its queue cannot issue and its 19th and 20th descriptors must be
+       rejected. Each suspend must reach the PHY port within the suspend latency bound.
    * - ``+test=lun +seed=1``
-     - A program beside another LUN's unread page, then beside a read in progress, then a short
-       random mix
-     - The program waits until the other LUN's page has been read out.
+     - A program beside another LUN's unread page, then beside a read in progress, then beside a
+       suspended LUN, then a short random mix
+     - The program waits until the other LUN's page has been read out. Die 1 programs, an urgent
+       read of die 1 comes 5 phy_clk cycles after its 10h and a program of die 0 in the next
+       cycle. The suspend must meet the latency bound, die 0's 80h must come after die 1's
+       resume, and die 1's page is read back afterwards. Dies 3 and 2 repeat the case with a
+       program that ends during the suspend latency, where the 80h must come after the program's
+       completion is offered and no resume may follow.
    * - ``+test=random +seed=11``
      - A random mix of reads, programs, erases and urgent reads with random stalls, slow
        operations, injected failures and other suspend opcodes (A5h, DAh, bit 3)
@@ -263,7 +275,9 @@ Figures
 The command FIFO cannot be seen from the ports, so ``suspend_cycles`` is the register's value,
 printed only when it agrees with the ports. The suspend's command cycle must start later than the
 handshake plus that many core cycles, and no later than that plus four phy_clk cycles and two core
-cycles for the FIFO crossing. A run fails when a figure is above its goal.
+cycles for the FIFO crossing. The ``reject`` and ``lun`` runs check their suspends against the
+same bound at the goal of 6 cycles, without reading the register. A run fails when a figure is
+above its goal.
 
 Readings of the interface document
 ==================================
@@ -287,6 +301,10 @@ else.
 * A poll of a die with nothing in flight, other than those after FFh, is an error.
 * A write to a read-only register ends without pslverr and has no effect.
 * A suspended LUN keeps its suspended bit in the status of the urgent read's poll.
+* A die counts as programming, for the suspend latency bound, from a few phy_clk cycles after its
+  10h, because the core learns of the 10h through the crossing.
+* An operation that ended during its suspend latency has completed, for the other LUN's 80h, once
+  its completion is offered on the completion port.
 * The encoder may receive the next request in the same cycle as the last beat of a page.
 * W(n) in the bus table means n idle cycles between the two cycles.
 
