@@ -58,7 +58,7 @@ equiv-synth: build/syn/ihp/nce_top.v
 # Sign-off checks that need only the sources, and the early check on the placed layout
 SIGNOFF_CORES ?= 12
 signoff-function:
-	signoff run signoff/nce.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/nce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 signoff-early: $(FLOW_DIR)/6_place.odb
 	signoff run signoff/nce.toml --early $(FLOW_DIR)/6_place.def -j $(SIGNOFF_CORES)
