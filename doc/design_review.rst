@@ -115,7 +115,8 @@ all of them pass on the RTL.
      - 605,000 um2 and a core of about 3,250 x 810 um as the plan's estimates, recomputed from the
        first synthesis as 624,272 um2 and 3,273 x 818 um.
      - The first synthesis's cell count by class (synthesis document) and the floorplan's
-       utilization check (``scripts/check_floorplan.tcl``), which finds 53.0%.
+       utilization check (``scripts/check_floorplan.tcl``), which finds 53.2% on the current
+       netlist.
    * - DR-13
      - With a bound of one destination period, 20 ns, on a core-to-PHY pointer, one bit arrives at
        19 ns and the others at 1 ns. The PHY side samples 1110, three entries ahead, and sign-off
@@ -123,8 +124,8 @@ all of them pass on the RTL.
      - Serious
      - Each crossing is bounded at 8.695 ns in both directions, with ``-ignore_clock_latency`` and
        a hold false path.
-     - The crossing constraints, which pass the early sign-off check. Waiting for sign-off timing
-       of them on the routed design in the full sign-off run.
+     - The crossing constraints, and sign-off's timing of them on the routed design, with
+       extracted parasitics at every corner (run 10: slack, constrained and exceptions pass).
    * - DR-14
      - The instance budget left out about 1,500 macro ties, up to 3,500 ties on flops without
        reset, and the fanout-8 scan enable and reset trees.
@@ -132,8 +133,8 @@ all of them pass on the RTL.
      - The size table has those rows, and storage flops have no reset, with their reset pins
        tied.
      - The first synthesis's cell count by class (synthesis document), and the count after
-       placement in the floorplan document, with 1,534 tie cells. Waiting for the counts after the
-       clock tree, hold fixing and repair.
+       placement in the floorplan document, with 1,534 tie cells. After the clock tree, hold
+       fixing and repair the block has 39,274 placed cells without fill (run 10).
    * - SR-1
      - ``phy_rst_n`` asserts in the middle of a core cycle and clears the core side's read staging
        pointer halves at once, while core logic samples them. Core flops fed from them can take a
@@ -144,8 +145,8 @@ all of them pass on the RTL.
        three-flop synchronizers, one more than the views, and the live side ignores them while
        its view shows reset.
      - The ``core_reset``, ``phy_reset`` and ``apb_reset`` runs, the Murphi message model's reset
-       of the PHY or the core domain, and the crossing constraints, which pass the early sign-off
-       check. Waiting for sign-off timing of them on the routed design.
+       of the PHY or the core domain, the crossing constraints, and sign-off's crossing and timing
+       checks on the routed design (run 10).
    * - SR-2
      - Dies 0 and 1 share chip enable 0. Die 1 has finished tR and waits for a credit, and a
        program on die 0 sends 80h, which clears die 1's page register. Die 1's read then returns

@@ -630,4 +630,15 @@ netlist.
 Synthesis also runs at ``NUM_DIES`` 8 and 32. The project's scripts cover a scan shift simulation
 through each chain, a four-state simulation in which no control output is unknown after reset, the
 floorplan checks (utilization, keep-outs, pin sides, macro orientation, chains, routing layers),
-skew at the port registers, and the sky130 reference (no unmapped cells).
+and the sky130 reference (no unmapped cells). Skew at the port registers is judged by the sign-off
+run's clock check.
+
+RTL freeze
+==========
+
+The RTL is frozen as it stands after commit 263a6b3, the last change under ``rtl/``, on which the
+block gave SIGNOFF PASS (run 10). The outline that 53% starting utilization gives from its
+synthesis is final with it: a die of 3,275.52 x 824.04 um (2.699 mm2) and a core of 3,265.92 x
+816.48 um. From here on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit, and a change asked for as an ECO is made on the routed database, with
+any RTL or test change as a patch under ``eco/``.
