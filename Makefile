@@ -63,6 +63,13 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/6_place.odb
 	signoff run signoff/nce.toml --early $(FLOW_DIR)/6_place.def -j $(SIGNOFF_CORES)
 
+# Sign-off of every level, with the project's own checks. The sky130
+# reference is synthesized only, so it gets the checks that need no layout.
+signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case scan-sim scan-sim-case xcheck xcheck-case
+	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
+
 # Continuous integration: each step is run, and the last line counts them
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case equiv-placed signoff-early
 
@@ -79,4 +86,4 @@ ci:
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: ci synth synth-sky130 synth-sizes equiv-placed equiv-synth signoff-function signoff-early model FORCE
+.PHONY: signoff ci synth synth-sky130 synth-sizes equiv-placed equiv-synth signoff-function signoff-early model FORCE
