@@ -94,32 +94,19 @@ if {[llength $unbuffered] > 0} {
 # Behind the tree an input that reaches no cell still has a delay from a
 # reference pin, and the timer lists the port itself as an unconstrained
 # endpoint. Such ports are listed apart and do not fail the report.
+source flow/endpoints.tcl
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set messages [utl::teeStringEnd]
 set unconstrained {}
 set unloaded {}
-set listed 0
-foreach line [split $messages \n] {
-    if {[string match {*unconstrained endpoints*} $line]} {
-        set listed 1
-        continue
-    }
-    if {!$listed || ![regexp {^\s+(\S+)} $line -> name]} {
-        set listed 0
-        continue
-    }
+foreach name [unconstrained_endpoints $messages] {
     set port [get_ports -quiet $name]
     if {$port ne {} && [get_property $port direction] eq "input"} {
         lappend unloaded $name
     } else {
         lappend unconstrained $name
     }
-}
-set counted 0
-regexp {There are ([0-9]+) unconstrained endpoints} $messages -> counted
-if {$counted != [llength $unconstrained] + [llength $unloaded]} {
-    lappend faults "$counted unconstrained endpoints, of which only [expr {[llength $unconstrained] + [llength $unloaded]}] could be read"
 }
 puts $report "Unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
 puts $report "Inputs that reach no cell: [llength $unloaded] $unloaded"

@@ -41,7 +41,7 @@ pins_INPUTS = $(FLOW_SUMS)/floorplan.sum flow/pins.tcl $(FLOW_COMMON)
 scan_INPUTS = $(FLOW_SUMS)/pins.sum flow/scan.tcl $(FLOW_COMMON)
 pdn_INPUTS = $(FLOW_SUMS)/scan.sum flow/pdn.tcl $(FLOW_COMMON)
 stitch_INPUTS = $(FLOW_SUMS)/pdn.sum flow/stitch.tcl $(FLOW_COMMON)
-place_INPUTS = $(FLOW_SUMS)/stitch.sum flow/place.tcl flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC)
+place_INPUTS = $(FLOW_SUMS)/stitch.sum flow/place.tcl flow/report.tcl flow/endpoints.tcl $(FLOW_COMMON) $(FLOW_SDC)
 FLOW_TIMING := flow/scenes.tcl $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_LIBS_FAST)
 cts_INPUTS = $(FLOW_SUMS)/place.sum flow/cts.tcl $(FLOW_COMMON) $(FLOW_TIMING)
 grt_INPUTS = $(FLOW_SUMS)/cts.sum flow/grt.tcl $(FLOW_COMMON) $(FLOW_TIMING)
@@ -156,6 +156,15 @@ floorplan-check-case: $(FLOW_DIR)/6_place.odb
 	@grep -q "^MISS settings: phy_\* on the south edge" $(FLOW_DIR)/logs/floorplan_check_case.log
 	@echo "floorplan check failed the bad settings file, as it must"
 
+# The reports' reader of unconstrained endpoints must stop on a message that
+# it can't read, rather than count it as none.
+endpoints-check-case:
+	@mkdir -p $(FLOW_DIR)
+	@if tclsh tests/cases/unconstrained_reworded.tcl > $(FLOW_DIR)/endpoints_case.log 2>&1; \
+	then cat $(FLOW_DIR)/endpoints_case.log; echo "endpoint reader passed a reworded message"; exit 1; fi
+	@grep "^MISS unconstrained endpoint check: unreadable line" $(FLOW_DIR)/endpoints_case.log
+	@echo "endpoint reader failed the reworded message, as it must"
+
 .PHONY: floorplan pins scan pdn stitch place cts grt drt hold gds final-report picture floorplan-check \
-    floorplan-check-case FORCE
+    floorplan-check-case endpoints-check-case FORCE
 .DELETE_ON_ERROR:

@@ -37,14 +37,15 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     puts $report [format "%-10s %9s %11s %9s %11s %9s" {*}$row]
 }
 
+# Unconstrained endpoints
+source flow/endpoints.tcl
 utl::teeStringBegin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 set messages [utl::teeStringEnd]
-set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $messages -> unconstrained
-puts $report "\nUnconstrained endpoints: $unconstrained"
-if {$unconstrained > 0} {
-    lappend faults "$unconstrained unconstrained endpoints"
+set unconstrained [unconstrained_endpoints $messages]
+puts $report "\nUnconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
+if {[llength $unconstrained] > 0} {
+    lappend faults "[llength $unconstrained] unconstrained endpoints"
 }
 
 # Cells and utilization
