@@ -63,15 +63,25 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/6_place.odb
 	signoff run signoff/nce.toml --early $(FLOW_DIR)/6_place.def -j $(SIGNOFF_CORES)
 
+# The sky130 reference is synthesized only, so its early run reads the
+# synthesized netlist
+signoff-sky130-function:
+	signoff run signoff/nce_sky130.toml --only lock,design,bench -j $(SIGNOFF_CORES)
+
+signoff-sky130-early: build/syn/sky130/nce_top.v
+	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
+
 # Sign-off of every level, with the project's own checks. The sky130
 # reference is synthesized only, so it gets the checks that need no layout.
-signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case scan-sim scan-sim-case xcheck xcheck-case
+signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
+        xcheck xcheck-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
 
 # Continuous integration: each step is run, and the last line counts them
-CI_STEPS = signoff-function place floorplan-check floorplan-check-case equiv-placed signoff-early
+CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
+    synth-sky130 signoff-sky130-function signoff-sky130-early
 
 ci:
 	@passed=0; failed=0; \
@@ -86,4 +96,5 @@ ci:
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: signoff ci synth synth-sky130 synth-sizes equiv-placed equiv-synth signoff-function signoff-early model FORCE
+.PHONY: signoff ci synth synth-sky130 synth-sizes equiv-placed equiv-synth signoff-function signoff-early \
+    signoff-sky130-function signoff-sky130-early model FORCE
