@@ -72,11 +72,12 @@ signoff-sky130-early: build/syn/sky130/nce_top.v
 	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
 
 # Sign-off of every level, with the project's own checks. The sky130
-# reference is synthesized only, so it gets the checks that need no layout.
+# reference is synthesized only, so it gets the checks that need no layout:
+# every other check reads a routed database and stops without one.
 signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
         xcheck xcheck-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
 
 # Continuous integration: each step is run, and the last line counts them
