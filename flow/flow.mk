@@ -130,13 +130,19 @@ drt: $(FLOW_DIR)/9_route.odb
 hold: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-# Picture, drawn from the DEF
+# Pictures, drawn from the final DEF: the placement by unit, and the routed layout
+$(FLOW_DIR)/placement.png: $(FLOW_DIR)/final.odb flow/placement_picture.py
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PYTHON_EXE) flow/placement_picture.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/logs/placement_picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/placement_picture.log; exit 1; }
+
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	@mkdir -p $(FLOW_DIR)/logs
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
-picture: $(FLOW_DIR)/layout.png
+picture: $(FLOW_DIR)/placement.png
+picture-routed: $(FLOW_DIR)/layout.png
 
 # Floorplan and scan targets
 floorplan-check: $(FLOW_DIR)/6_place.odb
@@ -156,6 +162,6 @@ floorplan-check-case: $(FLOW_DIR)/6_place.odb
 	@grep -q "^MISS settings: phy_\* on the south edge" $(FLOW_DIR)/logs/floorplan_check_case.log
 	@echo "floorplan check failed the bad settings file, as it must"
 
-.PHONY: floorplan pins scan pdn stitch place cts grt drt hold gds final-report picture floorplan-check \
-    floorplan-check-case FORCE
+.PHONY: floorplan pins scan pdn stitch place cts grt drt hold gds final-report picture picture-routed \
+    floorplan-check floorplan-check-case FORCE
 .DELETE_ON_ERROR:
