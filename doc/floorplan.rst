@@ -9,6 +9,17 @@ them. At the west end that band is the channel where the PHY side lives and the 
 around. The descriptor queue sits on the south edge under the contexts and the scheduler, and the
 APB bridge and registers take the east end.
 
+.. figure:: placement.png
+   :width: 100%
+
+   Placement of the clean-checkout layout of commit 8815602, cells coloured by unit
+
+In the picture the PHY interface and the two asynchronous FIFOs sit in the west channel between
+the staging macros, and the staging logic lines the macro rows. The die contexts fill the middle,
+crossed by a band of sequencer logic. The descriptor queue's logic lies next to its macros, with
+the scheduler to its east, and the completion logic sits under the north edge. The section on
+pictures below says how the units are found.
+
 The layout is built in six stages, each a script of OpenROAD commands under ``flow/`` that reads
 the previous stage's database and writes its own database and DEF under ``build/flow/``. The
 settings that more than one stage reads, and that the floorplan check holds to the targets, are in
@@ -41,8 +52,11 @@ settings that more than one stage reads, and that the floorplan check holds to t
      - Timing-driven global placement, repair, detailed placement (``6_place``,
        ``reports/place.rpt``)
    * - ``picture``
+     - ``flow/placement_picture.py``
+     - ``placement.png``, the placement by unit, drawn from the final DEF
+   * - ``picture-routed``
      - ``flow/picture.tcl``
-     - ``layout.png``, drawn from the placed DEF
+     - ``layout.png``, the routed layout, drawn from the final DEF
    * - ``floorplan-check``
      - ``scripts/check_floorplan.tcl``
      - Pass or a list of misses
@@ -367,6 +381,30 @@ must fail there, and it reports three misses:
    MISS settings: read_staging turned R0, target MX
    MISS settings: phy_* on the south edge
    MISS settings: phy_* on the south edge, target west
+
+Pictures
+========
+
+``make picture`` draws the placement picture with ``flow/placement_picture.py`` from the final
+DEF. Each cell that synthesis made is coloured by its unit, the instance of ``nce_top`` that it
+belongs to. Synthesis flattens the design, but the flops and the SRAMs keep their unit in their
+names (``u_die_ctx.*``). Every other cell takes the unit that most of its neighbours in the netlist
+have, spreading one ring of nets at a time out from the named cells, and clock and scan pins are
+not followed. A cell at the border of two units can therefore show in either colour. Of the 39,274
+placed cells, 29,053 are coloured by unit. The cells that the layout added (clock tree, timing and
+hold repair, tie cells, antenna diodes) and the top-level synchronizers are grey, and fill, routing
+and the power grid are left out. Each SRAM is outlined and labelled with its role and data bits,
+and a dark bar with arrows marks its pin edge. The bars outside the die mark the ports: PHY on the
+west edge, ECC, command and completion on the north edge, APB and scan on the east edge.
+
+``make picture-routed`` draws the routed layout with ``flow/picture.tcl``, the wiring over the
+cells, into ``layout.png``. The copy in ``doc/`` was drawn from the routed DEF of commit 2a7a8dd,
+and the clean-checkout layout of commit 8815602 gives the same picture.
+
+.. figure:: layout.png
+   :width: 100%
+
+   Routed layout of commit 2a7a8dd (run 10), supply straps and fill left out
 
 Open points
 ===========
