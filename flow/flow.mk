@@ -144,6 +144,25 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 picture: $(FLOW_DIR)/placement.png
 picture-routed: $(FLOW_DIR)/layout.png
 
+# Worst paths of each mode and corner on sign-off's extracted wires, each
+# corner in a session of its own
+SIGNOFF_PARASITICS ?= build/signoff/nce/parasitics
+slow_PATHS_LIBS = $(FLOW_LIBS)
+fast_PATHS_LIBS = $(FLOW_LIBS_FAST)
+slow_PATHS_SPEF = $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+fast_PATHS_SPEF = $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+
+paths: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@for mode in func shift; do for corner in slow fast; do \
+	    libs="$(slow_PATHS_LIBS)"; spef=$(slow_PATHS_SPEF); \
+	    if [ $$corner = fast ]; then libs="$(fast_PATHS_LIBS)"; spef=$(fast_PATHS_SPEF); fi; \
+	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_LIBS="$$libs" PATHS_SPEF=$$spef \
+	        $(PNR_RUN) flow/paths.tcl > $(FLOW_DIR)/logs/paths_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -n 20 $(FLOW_DIR)/logs/paths_$${mode}_$${corner}.log; exit 1; }; \
+	    cat $(FLOW_DIR)/reports/paths_$${mode}_$${corner}.rpt; echo; \
+	done; done
+
 # Floorplan and scan targets
 floorplan-check: $(FLOW_DIR)/6_place.odb
 	FLOOR_DEF=$(FLOW_DIR)/3_scan.def PLACED_DEF=$(FLOW_DIR)/6_place.def \
@@ -172,5 +191,5 @@ endpoints-check-case:
 	@echo "endpoint reader failed the reworded message, as it must"
 
 .PHONY: floorplan pins scan pdn stitch place cts grt drt hold gds final-report picture picture-routed \
-    floorplan-check floorplan-check-case endpoints-check-case FORCE
+    floorplan-check floorplan-check-case endpoints-check-case paths FORCE
 .DELETE_ON_ERROR:

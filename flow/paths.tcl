@@ -1,0 +1,83 @@
+# Worst paths of one mode at one corner on sign-off's extracted wires, for the run records
+
+set flow_dir $::env(FLOW_DIR)
+set mode $::env(PATHS_MODE)
+set corner $::env(PATHS_CORNER)
+set_thread_count $::env(THREADS)
+
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(PATHS_LIBS) {
+    read_liberty $lib
+}
+read_db $flow_dir/final.odb
+
+# Constraints behind the tree
+set ::clock_tree_built 1
+set sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SDC_SHIFT)}]
+utl::teeStringBegin
+read_sdc $sdc
+set messages [utl::teeStringEnd]
+if {[regexp -all -line {not found|does nothing} $messages] > 0} {
+    error "constraints in $sdc match nothing"
+}
+read_spef $::env(PATHS_SPEF)
+
+# Cells on the data path, the launching register left out
+proc logic_depth {path} {
+    set cells {}
+    foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    return [llength [lsort -unique $cells]]
+}
+
+proc path_line {label path} {
+    return [format "%-14s %-50s %-50s %8.3f %5d" $label \
+        [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack] [logic_depth $path]]
+}
+
+set lines [list "Mode $mode, corner $corner, extracted wires from $::env(PATHS_SPEF)" ""]
+lappend lines [format "%-14s %-50s %-50s %8s %5s" check startpoint endpoint slack depth]
+
+# Worst setup path of each capturing clock, and worst hold path
+set delays [expr {$corner eq "fast" ? {min} : {max min}}]
+foreach delay $delays {
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] \
+            -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            error "no $check path ends at $clock"
+        }
+        lappend lines [path_line "$check $clock" [lindex $paths 0]]
+    }
+}
+
+# Pick loop
+# From the eligibility flags and each class's last pick, through the compare
+# tree, back into the die contexts and the last picks.
+if {$mode eq "func" && $corner eq "slow"} {
+    set starts [get_cells -quiet {u_die_ctx.flag_* u_sched.after_*}]
+    set ends [get_cells -quiet {u_die_ctx.g_die* u_die_ctx.flag_* u_sched.after_*}]
+    if {[llength $starts] == 0 || [llength $ends] == 0} {
+        error "the pick loop's registers were not found"
+    }
+    set paths [find_timing_paths -path_delay max -from $starts -to $ends -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "no path found in the pick loop"
+    }
+    lappend lines [path_line "setup pick" [lindex $paths 0]]
+}
+
+file mkdir $flow_dir/reports
+set file [open $flow_dir/reports/paths_${mode}_${corner}.rpt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
