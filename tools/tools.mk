@@ -19,6 +19,13 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # $(SIM_RUN) -f FILES.f [MODEL.c] --top TB --seed N, exits 1 on an error or a failed assertion
 SIM_RUN = $(SIM_TOOL) sim
 
+# $(SIM_BENCH) -f FILES.f --top TB --seed N: an RTL bench on one thread. The kit's SRAM models
+# report hold failures at every zero-delay edge, so their timing checks are off, as in Verilator.
+SIM_BENCH = $(SIM_RUN) --threads 1 --build-threads 1 -nospecify
+
+# $(SIM_DEFINE)NAME=VALUE defines a macro for the sources
+SIM_DEFINE = +define+
+
 # $(EQUIV_RUN) JOB.yaml, run in the job's own folder; exits 0 only on a proof
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
