@@ -7,9 +7,14 @@
 // allowed outcome and nothing else.
 package nce_ref_pkg;
 
+  // NCE_NUM_DIES is given only by the build of the other sizes.
+`ifdef NCE_NUM_DIES
+  localparam int NUM_DIES = `NCE_NUM_DIES;
+`else
   localparam int NUM_DIES = 16;
+`endif
   localparam int NUM_TARGETS = NUM_DIES / 2;
-  localparam int QUEUE_GUARANTEE = 16;
+  localparam int QUEUE_GUARANTEE = 256 / NUM_DIES;
   localparam int PAGE_WORDS = 4320;
   localparam int PAGE_BEATS = 1080;
   localparam int CODEWORDS = 8;
