@@ -106,8 +106,9 @@ all of them pass on the RTL.
      - Moderate
      - ``NUM_DIES`` is 8, 16 or 32, with ``NUM_DIES`` / 2 chip enables.
      - Synthesis at ``NUM_DIES`` 8 and 32 (synthesis document), which maps both sizes and proves
-       them equal to the RTL. Waiting for a bench run at 8 and 32 dies, which the bench does not
-       have.
+       them equal to the RTL, and ``make bench-sizes``, in which every bench run passes on the RTL
+       at 8 and at 32 dies (testbench document, section "Other sizes"). Neither size is simulated
+       as a netlist.
    * - DR-12
      - About 6,000 scan flops at 63.5 um2 take 381,000 um2 of the 430,000 um2 estimated. A
        realistic 550,000 to 615,000 um2 gives 58 to 61% utilization in the planned core.

@@ -2,8 +2,8 @@
 Testbench
 =========
 
-The testbench ``nce_tb`` drives ``nce_top``, instantiated as ``dut`` with its default parameters,
-from models of everything around the engine: the NAND devices behind the PHY, the ECC encoder and
+The testbench ``nce_tb`` drives ``nce_top``, instantiated as ``dut`` with its default parameters
+(see "Other sizes" for 8 and 32 dies), from models of everything around the engine: the NAND devices behind the PHY, the ECC encoder and
 decoder, the flash translation processor and an APB master. Each model reports what it sees at the
 ports to the reference model, which decides whether the engine was allowed to do it. The bench was
 written from the interface document alone and never looks inside the engine.
@@ -279,6 +279,89 @@ cycles for the FIFO crossing. The ``reject`` and ``lun`` runs check their suspen
 same bound at the goal of 6 cycles, without reading the register. A run fails when a figure is
 above its goal.
 
+Other sizes
+===========
+
+The bench is built at 16 dies unless the macro ``NCE_NUM_DIES`` is defined. With it, the reference
+model takes that die count and a queue guarantee of 256 / ``NUM_DIES``, and only then does the
+bench set ``NUM_DIES`` on the top. ``make -j 3 bench-sizes`` (``tests/sizes/sizes.mk``) builds the
+RTL at 8 and at 32 dies in the simulator and runs every line of ``tb/runs.txt`` at both sizes,
+three runs at a time. The sign-off's bench run stays at 16 dies in Verilator.
+
+A run passes when the simulator ends by itself within 300 s, the bench's first line names the die
+count that the run was built at, and its last BENCH line is BENCH PASS. Anything else fails the
+target, which prints a verdict for every run and size and keeps the logs in
+``build/bench-sizes/n8/`` and ``build/bench-sizes/n32/``. ``make bench-sizes-case`` gives the
+target a run list (``tests/cases/bench_sizes_runs.txt``) with a run that the bench does not have
+and a line without its plus sign. It passes only if both fail and the good run beside them passes.
+
+The runs were written for 16 dies, so some of them take other dies or counts at the other sizes.
+
+* At 8 dies, the runs that named dies 8 to 15 use lower dies instead (``die_at`` in the bench
+  gives both numbers). In the ``urgent`` run every die then shares its target with another busy
+  die.
+* The ``reject`` run fills die 0's queue with four descriptors more than the guarantee and expects
+  the guarantee to fit and no more than two beyond it (32 and 34 at 8 dies, 8 and 10 at 32). The
+  urgent reads behind a full queue use the same counts. The other dies get nine erases each, or
+  seven at 32 dies, because the command source holds back what the guarantee does not cover while
+  the engine is disabled.
+* At 8 dies the ``reject`` run has its own die map: die 5 unmapped, dies 2 and 4 swapped, die 4
+  alone on chip enable 1 and die 3 on chip enable 9.
+* At 32 dies the die field of a descriptor and the chip enable field of ``DIE_MAP`` cannot name
+  anything out of range. The ``reject`` run then leaves out its descriptors for dies above the
+  last, and die 13 keeps its place on chip enable 6.
+* The last case of the ``urgent`` run uses the last die, 7 or 31.
+* The ``registers`` run expects pslverr at the first address after the die map, 0x120 at 8 dies
+  and 0x180 at 32.
+
+Without the macro the bench is built as before. At 16 dies every run printed the same summary,
+figure and verdict lines in the simulator before and after these changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 8 dies
+     - 32 dies
+   * - ``+test=workload``
+     - pass
+     - pass
+   * - ``+test=urgent``
+     - pass
+     - pass
+   * - ``+test=multiplane``
+     - pass
+     - pass
+   * - ``+test=backpressure``
+     - pass
+     - pass
+   * - ``+test=core_reset``
+     - pass
+     - pass
+   * - ``+test=phy_reset``
+     - pass
+     - pass
+   * - ``+test=apb_reset``
+     - pass
+     - pass
+   * - ``+test=registers``
+     - pass
+     - pass
+   * - ``+test=reject``
+     - pass
+     - pass
+   * - ``+test=lun +seed=1``
+     - pass
+     - pass
+   * - ``+test=random +seed=11``
+     - pass
+     - pass
+
+The table is from ``make -j 3 bench-sizes`` on commit 456df3f, which took 46 s of wall clock for
+the 22 runs. No run is left out at either size. The figures are those of 16 dies at both sizes:
+``page_cycles`` 1,080, ``bus_page_cycles`` 4,320 and ``suspend_cycles`` 4. The other sizes were
+not run in Verilator, on a netlist, or under the coverage and mutant checks.
+
 Readings of the interface document
 ==================================
 
@@ -316,5 +399,5 @@ the class priorities and round robin between dies beyond what the ordering rules
 show, which of an ordinary descriptor and an urgent read taken a few cycles later for the same idle
 die goes first, a timing register written while the engine runs, an APB write meeting a count on a
 counter, chip enables between operations outside resets, the upper bound of any timer, the plane
-and block bits of a status poll's row, and ``NUM_DIES`` other than 16. Scan and test mode are left
-at 0.
+and block bits of a status poll's row, and ``NUM_DIES`` of 8 and 32 beyond the runs of "Other
+sizes". Scan and test mode are left at 0.
