@@ -78,14 +78,14 @@ signoff-sky130-early: build/syn/sky130/nce_top.v
 # reference is synthesized only, so it gets the checks that need no layout:
 # every other check reads a routed database and stops without one.
 signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
-        xcheck xcheck-case
+        xcheck xcheck-case bench-sizes bench-sizes-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
 
 # Continuous integration: each step is run, and the last line counts them
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
-    synth-sky130 signoff-sky130-function signoff-sky130-early
+    bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early
 
 ci:
 	@passed=0; failed=0; \
