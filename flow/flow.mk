@@ -147,8 +147,11 @@ picture-routed: $(FLOW_DIR)/layout.png
 # Worst paths of each mode and corner on sign-off's extracted wires, each
 # corner in a session of its own
 SIGNOFF_PARASITICS ?= build/signoff/nce/parasitics
-slow_PATHS_LIBS = $(FLOW_LIBS)
-fast_PATHS_LIBS = $(FLOW_LIBS_FAST)
+# Sign-off times the cells with the flow platform's copy of their Liberty
+# (revision 0.1.3), where the layout uses the kit's own (0.1.4), whose pin
+# capacitances are a few percent higher. The report follows sign-off.
+slow_PATHS_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IHP_SRAM_LIB_SLOW)
+fast_PATHS_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IHP_SRAM_LIB_FAST)
 slow_PATHS_SPEF = $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 fast_PATHS_SPEF = $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 

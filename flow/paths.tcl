@@ -13,6 +13,9 @@ foreach lib $::env(PATHS_LIBS) {
 }
 read_db $flow_dir/final.odb
 
+# The port budgets follow the mean clock arrival, so the wires come first
+read_spef $::env(PATHS_SPEF)
+
 # Constraints behind the tree
 set ::clock_tree_built 1
 set sdc [expr {$mode eq "func" ? $::env(FLOW_SDC) : $::env(FLOW_SDC_SHIFT)}]
@@ -22,7 +25,6 @@ set messages [utl::teeStringEnd]
 if {[regexp -all -line {not found|does nothing} $messages] > 0} {
     error "constraints in $sdc match nothing"
 }
-read_spef $::env(PATHS_SPEF)
 
 # Cells on the data path, the launching register left out
 proc logic_depth {path} {
