@@ -23,11 +23,24 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/nce_top.gds $(HANDOFF_DIR)/nce_top.lef $(HANDOFF
     $(HANDOFF_DIR)/nce_top_pg.v $(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_DIR)/nce_shift.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nce_top_$(corner).lib $(HANDOFF_DIR)/nce_top_$(corner).spef)
 
+# sky130 reference, synthesized only
+SKY130_NETLIST := build/syn/sky130/nce_top.v
+SKY130_SDC := constraints/nce_sky130_func.sdc
+SKY130_HANDOFF := $(HANDOFF_DIR)/sky130
+SKY130_VIEWS := $(SKY130_HANDOFF)/nce_top.v $(SKY130_HANDOFF)/cells.rpt $(SKY130_HANDOFF)/timing.rpt \
+    $(SKY130_HANDOFF)/gatesim.rpt
+SKY130_GATESIM_DIR := $(HANDOFF_DIR)/work/sky130-gatesim
+SKY130_GATESIM = signoff run signoff/nce_sky130.toml --only gatesim --out $(SKY130_GATESIM_DIR) -j $(THREADS)
+
 # View inputs
 handoff_gds_INPUTS = $(FLOW_SUMS)/gds.sum
 handoff_sdc_INPUTS = $(FLOW_SDC) $(FLOW_SDC_SHIFT)
 handoff_layout_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_LIBS_TYP)
 handoff_layout_WORDS = $(FLOW_LEFS) $(FLOW_LIBS_TYP)
+handoff_sky130_INPUTS = $(SKY130_NETLIST) flow/handoff_sky130.tcl $(SKY130_SDC) $(SKY130_LIB_SLOW)
+handoff_sky130_WORDS = $(SKY130_LEF) $(SKY130_LIB_SLOW)
+handoff_gatesim_INPUTS = $(SKY130_NETLIST) designs/nce_sky130.json $(wildcard tb/* model/*.sv) \
+    signoff/nce_sky130.toml signoff/nce_sky130.limits.toml signoff/pending
 
 # As in the layout flow, a sum file is rewritten only when its content
 # changes, so a view is rebuilt on a change of content, not of dates.
@@ -38,6 +51,7 @@ $(HANDOFF_SUMS)/%.sum: FORCE
 
 $(HANDOFF_SUMS)/gds.sum: $(FLOW_SUMS)/gds.sum
 $(HANDOFF_SUMS)/layout.sum: $(FLOW_SUMS)/hold.sum
+$(HANDOFF_SUMS)/sky130.sum $(HANDOFF_SUMS)/gatesim.sum: $(SKY130_NETLIST)
 
 # $(call handoff_session,VIEW,LIBERTY FILES,WIRE SCALE)
 define handoff_session
@@ -45,6 +59,14 @@ define handoff_session
 	@echo "hand-off: $(1)"
 	@HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(2)" HANDOFF_RC_SCALE=$(3) $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; echo "hand-off: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+# $(call handoff_run,LOG,SCRIPT,SETTINGS)
+define handoff_run
+	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/work
+	@echo "hand-off: $(1)"
+	@$(3) $(PNR_RUN) $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; echo "hand-off: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
 endef
 
@@ -84,10 +106,58 @@ $(HANDOFF_DIR)/nce_top_$(1).lib $(HANDOFF_DIR)/nce_top_$(1).spef &: $(HANDOFF_SU
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
+# sky130 reference: netlist, cells and timing, and the bench on its netlist
+$(SKY130_HANDOFF)/nce_top.v: $(HANDOFF_SUMS)/sky130.sum
+	@mkdir -p $(@D)
+	cp $(SKY130_NETLIST) $@
+
+SKY130_SETTINGS = SKY130_NETLIST=$(SKY130_NETLIST) SKY130_SDC=$(SKY130_SDC) SKY130_CLASSES=$(dir $(SKY130_NETLIST))classes.txt \
+    SKY130_CELL_LIB=$(SKY130_CELL_LIB_SLOW) SKY130_SRAM_LIBS="$(SKY130_SRAM_LIB_TYP)" SKY130_SRAMS="$(SKY130_SRAMS)" \
+    SKY130_LEFS="$(SKY130_LEF)"
+
+$(SKY130_HANDOFF)/cells.rpt $(SKY130_HANDOFF)/timing.rpt &: $(HANDOFF_SUMS)/sky130.sum
+	$(call handoff_run,sky130,flow/handoff_sky130.tcl,$(SKY130_SETTINGS))
+
+$(SKY130_GATESIM_DIR)/report.json: $(HANDOFF_SUMS)/gatesim.sum
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "hand-off: sky130 gatesim"
+	@$(SKY130_GATESIM) > $(HANDOFF_DIR)/logs/sky130_gatesim.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/logs/sky130_gatesim.log; echo "hand-off: sky130 gatesim failed"; exit 1; }
+
+$(SKY130_HANDOFF)/gatesim.rpt: $(SKY130_GATESIM_DIR)/report.json flow/handoff_gatesim.py
+	@mkdir -p $(@D)
+	python3 flow/handoff_gatesim.py $< "$(SKY130_GATESIM)" $@
+
 # Every view is checked on each call: present, not empty, the LEF at the
 # die's size with every port, and every port in each Liberty model.
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(SKY130_VIEWS)
 	$(call handoff_session,check,,1)
 	@grep -v "^\[\|^generated-by" $(HANDOFF_DIR)/logs/check.log
 
-.PHONY: handoff FORCE
+# Failing cases of the hand-off checks
+HANDOFF_CASE_DIR := $(HANDOFF_DIR)-cases
+
+# Bad input: one instance of the sky130 netlist names an RTL module
+handoff-sky130-case: $(SKY130_NETLIST)
+	@mkdir -p $(HANDOFF_CASE_DIR)/sky130
+	python3 tests/cases/unmapped_cell.py $(SKY130_NETLIST) sky130_fd_sc_hd__mux2_1 $(HANDOFF_CASE_DIR)/unmapped.v
+	@if $(SKY130_SETTINGS) SKY130_NETLIST=$(HANDOFF_CASE_DIR)/unmapped.v HANDOFF_DIR=$(HANDOFF_CASE_DIR) \
+	        $(PNR_RUN) flow/handoff_sky130.tcl > $(HANDOFF_CASE_DIR)/sky130.log 2>&1; then \
+	    echo "handoff-sky130-case: the netlist with an unmapped cell passed"; exit 1; fi
+	@grep -q "^  nce_sync " $(HANDOFF_CASE_DIR)/sky130/cells.rpt \
+	    || { echo "handoff-sky130-case: failed without naming nce_sync, see $(HANDOFF_CASE_DIR)/sky130.log"; exit 1; }
+	@grep -A 2 "^Cells that are not library cells" $(HANDOFF_CASE_DIR)/sky130/cells.rpt
+	@echo "handoff-sky130-case: the netlist with an unmapped cell failed, as it must"
+
+# Bad input: a sign-off report in which one run on the netlist fails
+handoff-gatesim-case:
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	@if python3 flow/handoff_gatesim.py tests/cases/gatesim_report_failed.json case \
+	        $(HANDOFF_CASE_DIR)/gatesim.rpt 2> $(HANDOFF_CASE_DIR)/gatesim.log; then \
+	    echo "handoff-gatesim-case: the failed report passed"; exit 1; fi
+	@grep -q "synth/test=urgent is fail" $(HANDOFF_CASE_DIR)/gatesim.log \
+	    || { echo "handoff-gatesim-case: failed without naming the run, see $(HANDOFF_CASE_DIR)/gatesim.log"; exit 1; }
+	@cat $(HANDOFF_CASE_DIR)/gatesim.log
+	@echo "handoff-gatesim-case: the failed report failed, as it must"
+
+.PHONY: handoff handoff-sky130-case handoff-gatesim-case FORCE
