@@ -32,11 +32,19 @@ SKY130_VIEWS := $(SKY130_HANDOFF)/nce_top.v $(SKY130_HANDOFF)/cells.rpt $(SKY130
 SKY130_GATESIM_DIR := $(HANDOFF_DIR)/work/sky130-gatesim
 SKY130_GATESIM = signoff run signoff/nce_sky130.toml --only gatesim --out $(SKY130_GATESIM_DIR) -j $(THREADS)
 
+# Stand-alone constraints, and the port delays of the flow's session
+HANDOFF_MODES := func shift
+HANDOFF_PORTS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/work/ports_$(mode)_flow.txt)
+HANDOFF_SDC_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/work/sdc_check_$(mode).rpt)
+HANDOFF_SPEF_SLOW = $(HANDOFF_DIR)/nce_top_slow_1p08V_125C.spef
+
 # View inputs
 handoff_gds_INPUTS = $(FLOW_SUMS)/gds.sum
 handoff_sdc_INPUTS = $(FLOW_SDC) $(FLOW_SDC_SHIFT)
 handoff_layout_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_LIBS_TYP)
 handoff_layout_WORDS = $(FLOW_LEFS) $(FLOW_LIBS_TYP)
+handoff_standalone_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_TIMING)
+handoff_standalone_WORDS = $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_LIBS_FAST)
 handoff_sky130_INPUTS = $(SKY130_NETLIST) flow/handoff_sky130.tcl $(SKY130_SDC) $(SKY130_LIB_SLOW)
 handoff_sky130_WORDS = $(SKY130_LEF) $(SKY130_LIB_SLOW)
 handoff_gatesim_INPUTS = $(SKY130_NETLIST) designs/nce_sky130.json $(wildcard tb/* model/*.sv) \
@@ -51,6 +59,7 @@ $(HANDOFF_SUMS)/%.sum: FORCE
 
 $(HANDOFF_SUMS)/gds.sum: $(FLOW_SUMS)/gds.sum
 $(HANDOFF_SUMS)/layout.sum: $(FLOW_SUMS)/hold.sum
+$(HANDOFF_SUMS)/standalone.sum: $(FLOW_SUMS)/hold.sum
 $(HANDOFF_SUMS)/sky130.sum $(HANDOFF_SUMS)/gatesim.sum: $(SKY130_NETLIST)
 
 # $(call handoff_session,VIEW,LIBERTY FILES,WIRE SCALE)
@@ -70,15 +79,9 @@ define handoff_run
 	    || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; echo "hand-off: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
 endef
 
-# GDS and constraints, as built
+# GDS, as built
 $(HANDOFF_DIR)/nce_top.gds: $(HANDOFF_SUMS)/gds.sum | $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.gds $@
-
-$(HANDOFF_DIR)/nce_func.sdc: $(HANDOFF_SUMS)/sdc.sum
-	cp $(FLOW_SDC) $@
-
-$(HANDOFF_DIR)/nce_shift.sdc: $(HANDOFF_SUMS)/sdc.sum
-	cp $(FLOW_SDC_SHIFT) $@
 
 # Abstract and netlists
 $(HANDOFF_DIR)/nce_top.lef $(HANDOFF_DIR)/nce_top.v $(HANDOFF_DIR)/nce_top_pg.v &: \
@@ -106,6 +109,20 @@ $(HANDOFF_DIR)/nce_top_$(1).lib $(HANDOFF_DIR)/nce_top_$(1).spef &: $(HANDOFF_SU
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
+# Stand-alone constraints
+# Both SDCs are written from a session set up as the flow's own after the
+# tree, so every port delay names the register clock pin that the flow took
+# for it. The slow SPEF gives the port timing that the read check compares.
+$(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_DIR)/nce_shift.sdc $(HANDOFF_PORTS) &: \
+        $(HANDOFF_SUMS)/standalone.sum $(HANDOFF_SPEF_SLOW) | $(FLOW_DIR)/final.odb
+	$(call handoff_run,standalone_sdc,flow/handoff_sdc.tcl,HANDOFF_MODES="$(HANDOFF_MODES)")
+
+# Each stand-alone SDC is read on the hand-off views alone.
+$(HANDOFF_DIR)/work/sdc_check_%.rpt: $(HANDOFF_DIR)/nce_%.sdc $(HANDOFF_DIR)/work/ports_%_flow.txt \
+        $(HANDOFF_DIR)/nce_top.v $(HANDOFF_SPEF_SLOW) flow/handoff_sdc_check.tcl
+	$(call handoff_run,sdc_check_$*,flow/handoff_sdc_check.tcl,CHECK_SDC=$< CHECK_PORTS=$(word 2,$^) \
+	    CHECK_REPORT=$@ HANDOFF_LIBS="$(FLOW_LIBS)")
+
 # sky130 reference: netlist, cells and timing, and the bench on its netlist
 $(SKY130_HANDOFF)/nce_top.v: $(HANDOFF_SUMS)/sky130.sum
 	@mkdir -p $(@D)
@@ -130,7 +147,7 @@ $(SKY130_HANDOFF)/gatesim.rpt: $(SKY130_GATESIM_DIR)/report.json flow/handoff_ga
 
 # Every view is checked on each call: present, not empty, the LEF at the
 # die's size with every port, and every port in each Liberty model.
-handoff: $(HANDOFF_VIEWS) $(SKY130_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(SKY130_VIEWS) $(HANDOFF_SDC_CHECKS)
 	$(call handoff_session,check,,1)
 	@grep -v "^\[\|^generated-by" $(HANDOFF_DIR)/logs/check.log
 
@@ -149,6 +166,23 @@ handoff-sky130-case: $(SKY130_NETLIST)
 	@grep -A 2 "^Cells that are not library cells" $(HANDOFF_CASE_DIR)/sky130/cells.rpt
 	@echo "handoff-sky130-case: the netlist with an unmapped cell failed, as it must"
 
+# Bad input: the functional SDC with a source line, a misspelt port and a
+# changed budget, each of which the read check must name
+handoff-sdc-case: $(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_DIR)/work/ports_func_flow.txt $(HANDOFF_DIR)/nce_top.v \
+        $(HANDOFF_SPEF_SLOW)
+	@mkdir -p $(HANDOFF_CASE_DIR)
+	python3 tests/cases/handoff_sdc_bad.py $(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_CASE_DIR)/nce_func.sdc
+	@if CHECK_SDC=$(HANDOFF_CASE_DIR)/nce_func.sdc CHECK_PORTS=$(HANDOFF_DIR)/work/ports_func_flow.txt \
+	        CHECK_REPORT=$(HANDOFF_CASE_DIR)/sdc_check.rpt HANDOFF_LIBS="$(FLOW_LIBS)" \
+	        $(PNR_RUN) flow/handoff_sdc_check.tcl > $(HANDOFF_CASE_DIR)/sdc_check.log 2>&1; then \
+	    echo "handoff-sdc-case: the bad SDC passed"; exit 1; fi
+	@grep -q "^  sources another file" $(HANDOFF_CASE_DIR)/sdc_check.rpt \
+	    && grep -q "^  read: .*ecc_dec_dat" $(HANDOFF_CASE_DIR)/sdc_check.rpt \
+	    && grep -q "^  port: cmd_valid " $(HANDOFF_CASE_DIR)/sdc_check.rpt \
+	    || { echo "handoff-sdc-case: a fault went unnamed, see $(HANDOFF_CASE_DIR)/sdc_check.rpt"; exit 1; }
+	@grep "^  " $(HANDOFF_CASE_DIR)/sdc_check.rpt
+	@echo "handoff-sdc-case: the bad SDC failed, as it must"
+
 # Bad input: a sign-off report in which one run on the netlist fails
 handoff-gatesim-case:
 	@mkdir -p $(HANDOFF_CASE_DIR)
@@ -160,4 +194,4 @@ handoff-gatesim-case:
 	@cat $(HANDOFF_CASE_DIR)/gatesim.log
 	@echo "handoff-gatesim-case: the failed report failed, as it must"
 
-.PHONY: handoff handoff-sky130-case handoff-gatesim-case FORCE
+.PHONY: handoff handoff-sky130-case handoff-sdc-case handoff-gatesim-case FORCE
