@@ -146,13 +146,30 @@ $(SKY130_HANDOFF)/gatesim.rpt: $(SKY130_GATESIM_DIR)/report.json flow/handoff_ga
 	python3 flow/handoff_gatesim.py $< "$(SKY130_GATESIM)" $@
 
 # Every view is checked on each call: present, not empty, the LEF at the
-# die's size with every port, and every port in each Liberty model.
+# die's size with every port, every port in each Liberty model, each sky130
+# report with its sections, and no SDC that sources another file.
 handoff: $(HANDOFF_VIEWS) $(SKY130_VIEWS) $(HANDOFF_SDC_CHECKS)
 	$(call handoff_session,check,,1)
-	@grep -v "^\[\|^generated-by" $(HANDOFF_DIR)/logs/check.log
+	@grep -v "^\[\|^generated-by\|^read " $(HANDOFF_DIR)/logs/check.log
 
 # Failing cases of the hand-off checks
 HANDOFF_CASE_DIR := $(HANDOFF_DIR)-cases
+
+# A copy of the views without the sky130 bench report, which the view check
+# must name. The copies are hard links, since nothing here writes to them.
+handoff-check-case: $(HANDOFF_VIEWS) $(SKY130_VIEWS)
+	@rm -rf $(HANDOFF_CASE_DIR)/views
+	@mkdir -p $(HANDOFF_CASE_DIR)/views/sky130
+	@cp -l $(HANDOFF_VIEWS) $(HANDOFF_CASE_DIR)/views/
+	@cp -l $(SKY130_VIEWS) $(HANDOFF_CASE_DIR)/views/sky130/
+	@rm $(HANDOFF_CASE_DIR)/views/sky130/gatesim.rpt
+	@if HANDOFF_VIEW=check HANDOFF_DIR=$(HANDOFF_CASE_DIR)/views HANDOFF_LIBS= HANDOFF_RC_SCALE=1 \
+	        $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_CASE_DIR)/check.log 2>&1; then \
+	    echo "handoff-check-case: the views without sky130/gatesim.rpt passed"; exit 1; fi
+	@grep -q "^  .*sky130/gatesim.rpt is missing or empty" $(HANDOFF_CASE_DIR)/check.log \
+	    || { echo "handoff-check-case: failed without naming the missing report, see $(HANDOFF_CASE_DIR)/check.log"; exit 1; }
+	@grep -A 3 "^Faults:" $(HANDOFF_CASE_DIR)/check.log
+	@echo "handoff-check-case: the views without sky130/gatesim.rpt failed, as they must"
 
 # Bad input: one instance of the sky130 netlist names an RTL module
 handoff-sky130-case: $(SKY130_NETLIST)
@@ -194,4 +211,4 @@ handoff-gatesim-case:
 	@cat $(HANDOFF_CASE_DIR)/gatesim.log
 	@echo "handoff-gatesim-case: the failed report failed, as it must"
 
-.PHONY: handoff handoff-sky130-case handoff-sdc-case handoff-gatesim-case FORCE
+.PHONY: handoff handoff-check-case handoff-sky130-case handoff-sdc-case handoff-gatesim-case FORCE

@@ -114,7 +114,45 @@ if {$view eq "check"} {
         puts "Liberty $corner: [dict size $lib_ports] ports"
     }
 
-    foreach name [lsort [glob -directory $out_dir -tails *]] {
+    # sky130 reference: its netlist, and each report with its sections
+    set sky130_reports {
+        sky130/cells.rpt   {{Cells by class} {Unmapped cells}}
+        sky130/timing.rpt  {Setup Hold}
+        sky130/gatesim.rpt {Verdict Runs}
+    }
+    if {[catch {read_text $out_dir/sky130/nce_top.v} text]} {
+        lappend faults $text
+    } elseif {![regexp {(^|\n)module nce_top\s*\(} $text]} {
+        lappend faults "sky130/nce_top.v has no module nce_top"
+    }
+    dict for {name titles} $sky130_reports {
+        if {[catch {read_text $out_dir/$name} text]} {
+            lappend faults $text
+            continue
+        }
+        foreach title $titles {
+            if {![regexp -line "^$title\$" $text]} {
+                lappend faults "$name has no section $title"
+            }
+        }
+    }
+
+    # The SDCs must stand alone
+    foreach name {nce_func.sdc nce_shift.sdc} {
+        if {[catch {read_text $out_dir/$name} text]} {
+            lappend faults $text
+            continue
+        }
+        set sources [regexp -all -line {^\s*source\s} $text]
+        if {$sources > 0} {
+            lappend faults "$name sources $sources other files"
+        }
+        if {![regexp -line {^create_clock\s} $text]} {
+            lappend faults "$name creates no clock"
+        }
+    }
+
+    foreach name [lsort [concat [glob -directory $out_dir -tails *] [glob -nocomplain -directory $out_dir -tails sky130/*]]] {
         if {[file isfile $out_dir/$name]} {
             puts [format "%-28s %12d bytes" $name [file size $out_dir/$name]]
             if {[file size $out_dir/$name] == 0} {
