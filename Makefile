@@ -65,7 +65,8 @@ signoff-early: $(FLOW_DIR)/6_place.odb
 
 # Sign-off of every level, with the project's own checks. The sky130
 # reference is synthesized only, so it gets the checks that need no layout.
-signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case scan-sim scan-sim-case xcheck xcheck-case
+signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case scan-sim scan-sim-case xcheck xcheck-case \
+        handoff-check-case handoff-sky130-case handoff-sdc-case handoff-gatesim-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
