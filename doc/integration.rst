@@ -39,9 +39,32 @@ content of its inputs changes.
    * - ``nce_top_CORNER.lib``
      - Timing model of the functional mode, one file for each corner below
      - The final database, the corner's SPEF and ``nce_func.sdc``
-   * - ``nce_func.sdc``, ``nce_shift.sdc``
-     - The block's constraints of the functional and scan shift modes
-     - ``constraints/``
+   * - ``nce_func.sdc``
+     - The block's constraints of the functional mode, standing alone. Every port delay names a
+       register clock pin as its reference. It leaves out the procs and comments of the source, and
+       the library name of the driving cell.
+     - ``constraints/nce_func.sdc``, read and written out in a session on the final database that
+       is set up as the flow's own after the clock tree
+   * - ``nce_shift.sdc``
+     - The same for the scan shift mode
+     - ``constraints/nce_shift.sdc``, in the same session
+   * - ``sky130/nce_top.v``
+     - Synthesized netlist of the sky130 reference, ss, 1.60 V, 100 C at 87.5 MHz. It has no layout,
+       scan chains, clock tree or port buffers.
+     - A copy of the synthesis output
+   * - ``sky130/cells.rpt``
+     - Cells and area of the reference by class, and the count of instances whose cell is neither a
+       cell of the sky130 library nor one of the two SRAM macros
+     - The netlist file, each cell looked up in the Liberty that the synthesis reads
+   * - ``sky130/timing.rpt``
+     - Worst setup and hold slack of each clock and path group at ss, 1.60 V, 100 C, with the worst
+       paths. It is a synthesis-level figure with ideal clocks and no wires, and it leaves out the
+       buffers that layout would add to high-fanout nets such as the resets.
+     - A timing session on the netlist with ``constraints/nce_sky130_func.sdc``
+   * - ``sky130/gatesim.rpt``
+     - The sign-off verdict and every run of the bench on the reference's netlist. The runs on a
+       final netlist are left out, since the reference is never laid out.
+     - The sign-off's ``gatesim`` check of ``signoff/nce_sky130.toml``, run alone
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +82,16 @@ content of its inputs changes.
      - Fast, 1.32 V, -40 C (the SRAMs' view is characterized at -55 C)
      - Minimum, nominal resistance and capacitance times 0.89
 
-Both SDCs source ``/opt/signoff/sdc.tcl``, which places the port delays at the mean clock arrival
-at the registers, so a tool that reads them needs that file.
+The SDCs in ``constraints/`` source ``/opt/signoff/sdc.tcl``, which places the port delays at the
+mean clock arrival at the registers, and the chip team does not have that file. The hand-off SDCs
+need no other file. They are written out after the flow's own session has read the sources, so each
+port delay carries the register clock pin that the flow picked for its clock as ``-reference_pin``.
+The budget then follows the clock arrival at that pin at every corner, as it does in the flow. The
+driving cell is written without a library name, so that each corner's session finds it in its own
+library. ``make handoff`` reads each SDC in a session that has only the hand-off netlist, the slow
+SPEF and the kit's slow Liberty, and fails on any warning or error, on any ``source`` line, and on
+any port whose arrival or required time there differs from that in the flow's session at the slow
+corner.
 
 The kit's extraction rules that the flow uses describe nominal wires only. We extract once and
 scale the units of the SPEF for the two outer corners. The factors come from the kit's separate
