@@ -78,7 +78,8 @@ signoff-sky130-early: build/syn/sky130/nce_top.v
 # reference is synthesized only, so it gets the checks that need no layout:
 # every other check reads a routed database and stops without one.
 signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
-        xcheck xcheck-case bench-sizes bench-sizes-case
+        xcheck xcheck-case bench-sizes bench-sizes-case handoff-check-case handoff-sky130-case handoff-sdc-case \
+        handoff-gatesim-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
