@@ -151,20 +151,28 @@ SIGNOFF_PARASITICS ?= build/signoff/nce/parasitics
 # (revision 0.1.3), where the layout uses the kit's own (0.1.4), whose pin
 # capacitances are a few percent higher. The report follows sign-off.
 slow_PATHS_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(IHP_SRAM_LIB_SLOW)
+typ_PATHS_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(IHP_SRAM_LIB_TYP)
 fast_PATHS_LIBS = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(IHP_SRAM_LIB_FAST)
 slow_PATHS_SPEF = $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+typ_PATHS_SPEF = $(SIGNOFF_PARASITICS)/typ_1p20V_25C.spef
 fast_PATHS_SPEF = $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+
+# $(call paths_session,MODE,CORNER)
+define paths_session
+	@PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_LIBS="$($(2)_PATHS_LIBS)" PATHS_SPEF=$($(2)_PATHS_SPEF) \
+	    $(PNR_RUN) flow/paths.tcl > $(FLOW_DIR)/logs/paths_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/paths_$(1)_$(2).log; exit 1; }
+	@cat $(FLOW_DIR)/reports/paths_$(1)_$(2).rpt
+	@echo
+endef
 
 paths: $(FLOW_DIR)/final.odb
 	@mkdir -p $(FLOW_DIR)/logs
-	@for mode in func shift; do for corner in slow fast; do \
-	    libs="$(slow_PATHS_LIBS)"; spef=$(slow_PATHS_SPEF); \
-	    if [ $$corner = fast ]; then libs="$(fast_PATHS_LIBS)"; spef=$(fast_PATHS_SPEF); fi; \
-	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_LIBS="$$libs" PATHS_SPEF=$$spef \
-	        $(PNR_RUN) flow/paths.tcl > $(FLOW_DIR)/logs/paths_$${mode}_$${corner}.log 2>&1 \
-	        || { tail -n 20 $(FLOW_DIR)/logs/paths_$${mode}_$${corner}.log; exit 1; }; \
-	    cat $(FLOW_DIR)/reports/paths_$${mode}_$${corner}.rpt; echo; \
-	done; done
+	$(call paths_session,func,slow)
+	$(call paths_session,func,typ)
+	$(call paths_session,func,fast)
+	$(call paths_session,shift,slow)
+	$(call paths_session,shift,fast)
 
 # Floorplan and scan targets
 floorplan-check: $(FLOW_DIR)/6_place.odb

@@ -78,6 +78,27 @@ if {$mode eq "func" && $corner eq "slow"} {
     lappend lines [path_line "setup pick" [lindex $paths 0]]
 }
 
+# Clock latency
+# Earliest and latest arrival of each clock at the register clock pins,
+# from the clock pin through the tree, on this corner's wires.
+lappend lines "" [format "%-10s %9s %9s %9s" clock earliest latest registers]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set arrivals {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+        foreach property {arrival_min_rise arrival_max_rise} {
+            set time [get_property $pin $property]
+            if {[string is double -strict $time]} {
+                lappend arrivals $time
+            }
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no clock arrival found for $clock"
+    }
+    lappend lines [format "%-10s %9.3f %9.3f %9d" $clock [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] [expr {[llength $arrivals] / 2}]]
+}
+
 file mkdir $flow_dir/reports
 set file [open $flow_dir/reports/paths_${mode}_${corner}.rpt w]
 puts $file [join $lines \n]
