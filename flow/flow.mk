@@ -174,6 +174,11 @@ paths: $(FLOW_DIR)/final.odb
 	$(call paths_session,shift,slow)
 	$(call paths_session,shift,fast)
 
+# Feed points of sign-off's IR-drop analysis: the chip's TopMetal2 stripes,
+# 160 um apart, over the block's straps. The file is committed.
+feeds: $(FLOW_DIR)/final.odb
+	python3 scripts/feeds.py $(FLOW_DIR)/final.def 160 signoff/nce_feeds.toml
+
 # Floorplan and scan targets
 floorplan-check: $(FLOW_DIR)/6_place.odb
 	FLOOR_DEF=$(FLOW_DIR)/3_scan.def PLACED_DEF=$(FLOW_DIR)/6_place.def \
@@ -202,5 +207,5 @@ endpoints-check-case:
 	@echo "endpoint reader failed the reworded message, as it must"
 
 .PHONY: floorplan pins scan pdn stitch place cts grt drt hold gds final-report picture picture-routed \
-    floorplan-check floorplan-check-case endpoints-check-case paths FORCE
+    floorplan-check floorplan-check-case endpoints-check-case paths feeds FORCE
 .DELETE_ON_ERROR:

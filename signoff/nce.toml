@@ -1,5 +1,5 @@
 # NAND channel engine on IHP SG13G2, the hardened level
-include = "signoff/nce.limits.toml"
+include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -14,6 +14,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Static IR drop
+# The specification's 3% per rail covers the chip's grid and the block's
+# together. The block keeps 0.5% for itself, from the chip's TopMetal2
+# stripes down to its cells, and leaves 2.5% to the chip down to the
+# stripes. The feed points are where those stripes, at most 160 um apart,
+# cross the block's straps (signoff/nce_feeds.toml).
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
 
 # The kit's extra DRC rules run on one core for over half an hour at this
 # size; a release leaves them out above 10,000 cells too
