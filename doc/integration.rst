@@ -151,16 +151,40 @@ Supply
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``. Both are pins on
 TopMetal1 as straps 2.2 um wide that run north and south from y = 3.56 um to y = 820.48 um, one
-``VDD`` and one ``VSS`` strap every 75.6 um, 44 of each. The chip's grid reaches them with
+``VDD`` and one ``VSS`` strap every 75.6 um, 43 of each. The chip's grid reaches them with
 TopMetal2 stripes running east and west and a via wherever a stripe crosses a strap of its own
 net. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block, and ``VSS!`` to
 ``VSS``.
 
-The specification limits static IR drop to 3% on each rail. The block's share is taken from its
-own TopMetal1 pins down to its cells, since the block is analysed with its straps as the sources.
-The drop in the chip's grid down to those pins adds to it, so the chip must keep its own part
-within whatever the chip as a whole allows beyond the block's 3%. The block's own analysis has
-not been run yet, so the strap pitch is still the starting value of the plan.
+The specification limits the static IR drop to 3% of the supply on each rail, and that limit
+covers the chip's grid and the block's grid together, since their drops add. We share it out as
+below. The block's part runs from the points where the chip's TopMetal2 stripes cross its straps
+down to its cells, and the chip's part from its pads down to those points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget, each rail
+     - Measured
+   * - Block, from the TopMetal2 crossings to the cells
+     - 0.5% (6 mV)
+     - 0.043% (0.52 mV), sign-off run 11
+   * - Chip, from the pads to the TopMetal2 crossings
+     - 2.5% (30 mV)
+     - Not known here
+   * - Both
+     - 3% (36 mV)
+     -
+
+The block draws 13.8 mW in the bench's sustained workload at the typical corner (sign-off run 11),
+which is 11.5 mA on ``VDD`` and the same on ``VSS``. The four engines of a chip together draw
+46 mA on each rail. The block's share is small because its current is small and its straps are
+short. Sign-off measures it with the feed points at the crossings of TopMetal2 stripes of each
+net every 160 um (``VDD`` at y = 92, 252, 412, 572 and 732 um, ``VSS`` half a pitch above), so the
+chip's stripes must be at least that dense over the block. The 0.5% then leaves a margin of about
+ten times the measured drop for a busier workload than the bench's. The goal on the block's share
+stands in its sign-off configuration, so a layout that breaks it fails sign-off.
 
 Clocks and port budgets
 =======================
@@ -215,29 +239,36 @@ A scan port takes the 4.8 ns budget of the clock of its chain. In the shift mode
 at 40 ns and every port has a budget of 10 ns.
 
 The budgets assume inputs driven as by an ``sg13g2_buf_4`` and these loads on the outputs: 10 fF
-on ``ecc_``, 15 fF on ``phy_``, and 20 fF on ``cmd_``, ``cpl_``, ``apb_`` and ``scan_out``. The
-clock latency from each clock pin to the block's registers, from the final report on extracted
-wires, is given below as the earliest and latest arrival. The Liberty models hold the same delay.
+on ``ecc_``, 15 fF on ``phy_``, and 20 fF on ``cmd_``, ``cpl_``, ``apb_`` and ``scan_out``.
+
+The clock latency from each clock pin to the block's registers is given below as the earliest and
+latest arrival at a register clock pin. It is read by ``make paths`` on the wires that sign-off
+extracted from the released layout (run 11 in ``runs/``), with the cell views that sign-off
+uses. The Liberty models hold the same delay on the hand-off SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Registers
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk``
-     - 1.35 to 1.64
-     - 0.87 to 1.06
-     - 0.58 to 0.73
+     - 5,350
+     - 1.25 to 1.71
+     - 0.79 to 1.10
+     - 0.53 to 0.78
    * - ``phy_clk``
-     - 0.95 to 1.13
-     - 0.61 to 0.73
-     - 0.41 to 0.51
+     - 682
+     - 1.24 to 1.69
+     - 0.79 to 1.08
+     - 0.53 to 0.75
    * - ``apb_clk``
-     - 0.53 to 0.62
-     - 0.34 to 0.39
-     - 0.23 to 0.27
+     - 90
+     - 0.55 to 0.63
+     - 0.35 to 0.40
+     - 0.24 to 0.27
 
 Resets
 ======
@@ -253,15 +284,42 @@ budget above leaves 3.9 ns inside the block.
 ``test_mode`` and ``scan_en`` must be held at 0 in functional operation. The 10 scan chains run
 from ``scan_in`` to ``scan_out`` at 25 MHz under ``nce_shift.sdc``.
 
-Estimates and open items
+What the views leave out
 ========================
 
-* The wires of the slow and fast corners are the nominal extraction scaled by 1.11 and 0.89, not
-  an extraction with corner rules.
-* The fast corner pairs cells at -40 C with SRAMs characterized at -55 C.
-* The timing models leave out the exceptions that name an end point (the crossing bounds), so a
-  port path that ends at a synchronizer may read tighter than it is.
-* The latencies above come from the flow's final report, on nominal wires.
-* The block's static IR drop has not been measured yet.
-* The views are as good as the routed database they come from. The README gives its sign-off
-  state.
+Each view is exact for what it was made from, and the table below lists what it does not carry.
+The figures that sign-off judged (run 11) come from its own extraction and timing, not from these
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Leaves out
+   * - ``nce_top_CORNER.spef``
+     - Corner rules. The kit's extraction rules describe nominal wires only, so the slow and fast
+       files are the nominal extraction with resistance and capacitance scaled by 1.11 and 0.89.
+       Sign-off scales its own nominal extraction by 1.12 and 0.88 in the same way.
+   * - ``nce_top_fast_1p32V_m40C.lib``
+     - A fast SRAM view at -40 C. The kit characterizes its SRAMs at -55 C for the fast corner, so
+       the model pairs cells at -40 C with SRAMs at -55 C, which makes the SRAM arcs slightly
+       faster than at -40 C.
+   * - ``nce_top_CORNER.lib``
+     - The exceptions that name an end point inside the block, which are the bounds on the
+       crossing paths into the synchronizers and the asynchronous FIFOs (``set_max_delay -ignore_clock_latency``). A port path that
+       ends at a synchronizer may therefore read tighter at the chip than it is. The scan shift
+       mode has no model.
+   * - ``nce_func.sdc``, ``nce_shift.sdc``
+     - The comments and procedures of the sources. Each port delay keeps the register clock pin
+       that the flow picked as its reference, so the budget follows that register's clock arrival
+       at every corner.
+   * - ``nce_top.lef``
+     - Every shape below TopMetal2, which it covers with obstructions. The chip can only cross the
+       block on TopMetal2.
+   * - ``nce_top.v``
+     - Fill cells. ``nce_top_pg.v`` keeps them, with every supply pin, for LVS.
+   * - ``sky130/*``
+     - A layout. The reference is synthesized only, so its timing has ideal clocks and no wires,
+       and it has no scan chains, clock tree or port buffers.
+
+The views are as good as the routed database they come from. The README gives its sign-off state.
