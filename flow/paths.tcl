@@ -48,15 +48,17 @@ proc path_line {label path} {
 set lines [list "Mode $mode, corner $corner, extracted wires from $::env(PATHS_SPEF)" ""]
 lappend lines [format "%-14s %-50s %-50s %8s %5s" check startpoint endpoint slack depth]
 
-# Worst setup path of each capturing clock, and worst hold path
+# Worst setup and hold path in each clock's own path group
+# Reset recovery and the crossing bounds have groups of their own, which
+# sign-off's timing reports list.
 set delays [expr {$corner eq "fast" ? {min} : {max min}}]
 foreach delay $delays {
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-        set paths [find_timing_paths -path_delay $delay -to [get_clocks $clock] \
+        set paths [find_timing_paths -path_delay $delay -path_group $clock \
             -group_path_count 1 -sort_by_slack]
         if {[llength $paths] == 0} {
-            error "no $check path ends at $clock"
+            error "no $check path in the group of $clock"
         }
         lappend lines [path_line "$check $clock" [lindex $paths 0]]
     }
