@@ -114,3 +114,11 @@ adjusted capacity after the last global route. Area is the cell area without fil
      - 1
      - 0
      - 695,498
+   * - `11 <11-clean-checkout.rst>`_
+     - Sign-off from a clean checkout, PASS
+     - 1.039
+     - 0
+     - 0.082
+     - 1
+     - 0
+     - 695,498
