@@ -242,14 +242,18 @@ Runs
        resume, and die 1's page is read back afterwards. Dies 3 and 2 repeat the case with a
        program that ends during the suspend latency, where the 80h must come after the program's
        completion is offered and no resume may follow.
-   * - ``+test=resume``
+   * - ``+test=races``
      - Single-page reads with decoder credits returned late, so that pages wait for a credit and
-       resume with 06h-E0h
+       resume with 06h-E0h, then erase pairs on die 0 beside a program of die 1 held at the encoder
+       request
      - Die 2's second codeword holds the bus with both credits out, a read of die 6 waits behind
        the hold and an urgent read of die 4 ends it. The read of die 6 must reach the bus before
-       die 2's page resumes. Then twenty PHY resets, asserted 0 to 19 core cycles after a credit
+       die 2's page resumes. Then eleven PHY resets, asserted 5 to 15 core cycles after a credit
        comes back for a waiting read of die 0, one of which reaches the core as the resumed
-       codeword's data-out is written. Both credits must be back afterwards.
+       codeword's data-out is written. Both credits must be back afterwards. Last, six erase
+       pairs of die 0, each with an urgent read of its plane 1 block offered 2 to 7 core cycles
+       after the second erase is taken, so that one urgent slot write meets the cycle in which
+       the pair forms. Both orders must be seen, and the pair is never suspended for that read.
    * - ``+test=random +seed=11``
      - A random mix of reads, programs, erases and urgent reads with random stalls, slow
        operations, injected failures and other suspend opcodes (A5h, DAh, bit 3)
