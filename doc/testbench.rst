@@ -244,14 +244,14 @@ Runs
        completion is offered and no resume may follow.
    * - ``+test=races``
      - Single-page reads with decoder credits returned late, so that pages wait for a credit and
-       resume with 06h-E0h, then erase pairs on die 0 beside a program of die 1 held at the encoder
+       resume with 06h-E0h, then erase pairs on die 2 beside a program of die 3 held at the encoder
        request
      - Die 2's second codeword holds the bus with both credits out, a read of die 6 waits behind
        the hold and an urgent read of die 4 ends it. The read of die 6 must reach the bus before
        die 2's page resumes. Then eleven PHY resets, asserted 5 to 15 core cycles after a credit
        comes back for a waiting read of die 0, one of which reaches the core as the resumed
        codeword's data-out is written. Both credits must be back afterwards. Last, six erase
-       pairs of die 0, each with an urgent read of its plane 1 block offered 2 to 7 core cycles
+       pairs of die 2, each with an urgent read of its plane 1 block offered 2 to 7 core cycles
        after the second erase is taken, so that one urgent slot write meets the cycle in which
        the pair forms. Both orders must be seen, and the pair is never suspended for that read.
    * - ``+test=random +seed=11``
