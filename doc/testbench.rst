@@ -330,3 +330,32 @@ die goes first, a timing register written while the engine runs, an APB write me
 counter, chip enables between operations outside resets, the upper bound of any timer, the plane
 and block bits of a status poll's row, and ``NUM_DIES`` other than 16. Scan and test mode are left
 at 0.
+
+Surviving mutants
+=================
+
+Two mutants of the sign-off mutant check survive the bench, and no stimulus can tell either of them
+from the design at a port, a register or the bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``nce_die_ctx.v`` line 555, ``g_die[14].kind`` not reset
+     - The field is read only in states that die 14 enters from ``S_UNINIT`` through the start of
+       the reset sequence, which writes ``K_RESET`` into it, so the value left from before a core
+       reset never reaches an output.
+   * - ``nce_die_ctx.v`` line 306, ``state == S_UNINIT`` stuck at 1 in ``g_die[3].starting``
+     - The reset sequence starts only when no completion is owed and the writer and the completion
+       engine are idle, and by then every die is in ``S_UNINIT`` or ``S_IDLE``, because a PHY reset
+       turns every other state into ``S_UNINIT``, ``S_ABORT`` or ``S_DONE`` and the last two must
+       retire first, so the state term is true whenever ``reset_start`` is.
+
+Three more survived earlier and are caught by the ``races`` run: the urgent read pick that ends a
+held page (``nce_seq.v`` line 782), the PHY reset view in the write enable of the command FIFO
+(``nce_seq.v`` line 614), and the urgent slot write in a die's ordinary flag, which keeps its head
+descriptors from being picked in the cycle after the write (``nce_die_ctx.v`` line 696). Without
+the last one, a pair that forms as the slot is written is picked in the next cycle while the urgent
+read's hit check covered its first half only, and the pair is then suspended for a read of its own
+block.
