@@ -242,6 +242,18 @@ Runs
        resume, and die 1's page is read back afterwards. Dies 3 and 2 repeat the case with a
        program that ends during the suspend latency, where the 80h must come after the program's
        completion is offered and no resume may follow.
+   * - ``+test=races``
+     - Single-page reads with decoder credits returned late, so that pages wait for a credit and
+       resume with 06h-E0h, then erase pairs on die 2 beside a program of die 3 held at the encoder
+       request
+     - Die 2's second codeword holds the bus with both credits out, a read of die 6 waits behind
+       the hold and an urgent read of die 4 ends it. The read of die 6 must reach the bus before
+       die 2's page resumes. Then eleven PHY resets, asserted 5 to 15 core cycles after a credit
+       comes back for a waiting read of die 0, one of which reaches the core as the resumed
+       codeword's data-out is written. Both credits must be back afterwards. Last, six erase
+       pairs of die 2, each with an urgent read of its plane 1 block offered 2 to 7 core cycles
+       after the second erase is taken, so that one urgent slot write meets the cycle in which
+       the pair forms. Both orders must be seen, and the pair is never suspended for that read.
    * - ``+test=random +seed=11``
      - A random mix of reads, programs, erases and urgent reads with random stalls, slow
        operations, injected failures and other suspend opcodes (A5h, DAh, bit 3)
@@ -401,3 +413,32 @@ die goes first, a timing register written while the engine runs, an APB write me
 counter, chip enables between operations outside resets, the upper bound of any timer, the plane
 and block bits of a status poll's row, and ``NUM_DIES`` of 8 and 32 beyond the runs of "Other
 sizes". Scan and test mode are left at 0.
+
+Surviving mutants
+=================
+
+Two mutants of the sign-off mutant check survive the bench, and no stimulus can tell either of them
+from the design at a port, a register or the bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``nce_die_ctx.v`` line 555, ``g_die[14].kind`` not reset
+     - The field is read only in states that die 14 enters from ``S_UNINIT`` through the start of
+       the reset sequence, which writes ``K_RESET`` into it, so the value left from before a core
+       reset never reaches an output.
+   * - ``nce_die_ctx.v`` line 306, ``state == S_UNINIT`` stuck at 1 in ``g_die[3].starting``
+     - The reset sequence starts only when no completion is owed and the writer and the completion
+       engine are idle, and by then every die is in ``S_UNINIT`` or ``S_IDLE``, because a PHY reset
+       turns every other state into ``S_UNINIT``, ``S_ABORT`` or ``S_DONE`` and the last two must
+       retire first, so the state term is true whenever ``reset_start`` is.
+
+Three more survived earlier and are caught by the ``races`` run: the urgent read pick that ends a
+held page (``nce_seq.v`` line 782), the PHY reset view in the write enable of the command FIFO
+(``nce_seq.v`` line 614), and the urgent slot write in a die's ordinary flag, which keeps its head
+descriptors from being picked in the cycle after the write (``nce_die_ctx.v`` line 696). Without
+the last one, a pair that forms as the slot is written is picked in the next cycle while the urgent
+read's hit check covered its first half only, and the pair is then suspended for a read of its own
+block.
