@@ -365,12 +365,15 @@ figure and verdict lines in the simulator before and after these changes.
    * - ``+test=lun +seed=1``
      - pass
      - pass
+   * - ``+test=races``
+     - pass
+     - pass
    * - ``+test=random +seed=11``
      - pass
      - pass
 
-The table is from ``make -j 3 bench-sizes`` on commit 456df3f, which took 46 s of wall clock for
-the 22 runs. No run is left out at either size. The figures are those of 16 dies at both sizes:
+The table is from ``make -j 4 bench-sizes`` on commit 3793d93, which took 54 s of
+wall clock for the 24 runs. No run is left out at either size. The figures are those of 16 dies at both sizes:
 ``page_cycles`` 1,080, ``bus_page_cycles`` 4,320 and ``suspend_cycles`` 4. The other sizes were
 not run in Verilator, on a netlist, or under the coverage and mutant checks.
 
