@@ -83,6 +83,7 @@
    "+test=registers",
    "+test=reject",
    "+test=lun +seed=1",
+   "+test=races",
    "+test=random +seed=11"
   ]
  },
