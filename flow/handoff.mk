@@ -45,7 +45,7 @@ handoff_layout_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_LIBS_TYP)
 handoff_layout_WORDS = $(FLOW_LEFS) $(FLOW_LIBS_TYP)
 handoff_standalone_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_TIMING)
 handoff_standalone_WORDS = $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_LIBS_FAST)
-handoff_sky130_INPUTS = $(SKY130_NETLIST) flow/handoff_sky130.tcl $(SKY130_SDC) $(SKY130_LIB_SLOW)
+handoff_sky130_INPUTS = $(SKY130_NETLIST) flow/handoff_sky130.tcl flow/text.tcl $(SKY130_SDC) $(SKY130_LIB_SLOW)
 handoff_sky130_WORDS = $(SKY130_LEF) $(SKY130_LIB_SLOW)
 handoff_gatesim_INPUTS = $(SKY130_NETLIST) designs/nce_sky130.json $(wildcard tb/* model/*.sv) \
     signoff/nce_sky130.toml signoff/nce_sky130.limits.toml signoff/pending
@@ -119,7 +119,7 @@ $(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_DIR)/nce_shift.sdc $(HANDOFF_PORTS) &: \
 
 # Each stand-alone SDC is read on the hand-off views alone.
 $(HANDOFF_DIR)/work/sdc_check_%.rpt: $(HANDOFF_DIR)/nce_%.sdc $(HANDOFF_DIR)/work/ports_%_flow.txt \
-        $(HANDOFF_DIR)/nce_top.v $(HANDOFF_SPEF_SLOW) flow/handoff_sdc_check.tcl
+        $(HANDOFF_DIR)/nce_top.v $(HANDOFF_SPEF_SLOW) flow/handoff_sdc_check.tcl flow/text.tcl
 	$(call handoff_run,sdc_check_$*,flow/handoff_sdc_check.tcl,CHECK_SDC=$< CHECK_PORTS=$(word 2,$^) \
 	    CHECK_REPORT=$@ HANDOFF_LIBS="$(FLOW_LIBS)")
 

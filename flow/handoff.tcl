@@ -4,6 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set out_dir $::env(HANDOFF_DIR)
 set view $::env(HANDOFF_VIEW)
 set_thread_count $::env(THREADS)
+source flow/text.tcl
 
 foreach lef $::env(FLOW_LEFS) {
     read_lef $lef
@@ -31,16 +32,6 @@ if {$view eq "layout"} {
 # Every signal port of the database must be a pin of the LEF and of each
 # Liberty model, with the same bus width, and the LEF must have the die's
 # size and the supply pins on TopMetal1.
-proc read_text {path} {
-    if {![file exists $path] || [file size $path] == 0} {
-        error "$path is missing or empty"
-    }
-    set file [open $path]
-    set text [read $file]
-    close $file
-    return $text
-}
-
 proc port_widths {} {
     set widths {}
     foreach bterm [[ord::get_db_block] getBTerms] {

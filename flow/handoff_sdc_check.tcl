@@ -5,15 +5,7 @@ set sdc $::env(CHECK_SDC)
 set_thread_count $::env(THREADS)
 set faults {}
 
-proc read_text {path} {
-    if {![file exists $path] || [file size $path] == 0} {
-        error "$path is missing or empty"
-    }
-    set file [open $path]
-    set text [read $file]
-    close $file
-    return $text
-}
+source flow/text.tcl
 
 # The file itself must stand alone
 set sdc_text [read_text $sdc]

@@ -8,21 +8,7 @@ set macros $::env(SKY130_SRAMS)
 set_thread_count $::env(THREADS)
 file mkdir $out_dir
 
-proc read_text {path} {
-    if {![file exists $path] || [file size $path] == 0} {
-        error "$path is missing or empty"
-    }
-    set file [open $path]
-    set text [read $file]
-    close $file
-    return $text
-}
-
-proc write_text {path text} {
-    set file [open $path w]
-    puts -nonewline $file $text
-    close $file
-}
+source flow/text.tcl
 
 foreach lib [concat [list $cell_library] $::env(SKY130_SRAM_LIBS)] {
     read_liberty $lib
