@@ -12,7 +12,7 @@ APB bridge and registers take the east end.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of the clean-checkout layout of commit 8815602, cells coloured by unit
+   Placement of the released layout (runs 11 to 13), cells coloured by unit
 
 In the picture the PHY interface and the two asynchronous FIFOs sit in the west channel between
 the staging macros, and the staging logic lines the macro rows. The die contexts fill the middle,
@@ -398,8 +398,8 @@ and a dark bar with arrows marks its pin edge. The bars outside the die mark the
 west edge, ECC, command and completion on the north edge, APB and scan on the east edge.
 
 ``make picture-routed`` draws the routed layout with ``flow/picture.tcl``, the wiring over the
-cells, into ``layout.png``. The copy in ``doc/`` was drawn from the routed DEF of commit 2a7a8dd,
-and the clean-checkout layout of commit 8815602 gives the same picture.
+cells, into ``layout.png``. The copy in ``doc/`` was drawn from the routed DEF of commit 2a7a8dd (run 10),
+and the layouts of runs 11 to 13 give the same picture.
 
 .. figure:: layout.png
    :width: 100%

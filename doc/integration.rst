@@ -169,7 +169,7 @@ down to its cells, and the chip's part from its pads down to those points.
      - Measured
    * - Block, from the TopMetal2 crossings to the cells
      - 0.5% (6 mV)
-     - 0.043% (0.52 mV), sign-off run 12
+     - 0.043% (0.52 mV), sign-off run 13
    * - Chip, from the pads to the TopMetal2 crossings
      - 2.5% (30 mV)
      - Not known here
@@ -177,7 +177,7 @@ down to its cells, and the chip's part from its pads down to those points.
      - 3% (36 mV)
      -
 
-The block draws 13.8 mW in the bench's sustained workload at the typical corner (sign-off run 12),
+The block draws 13.8 mW in the bench's sustained workload at the typical corner (sign-off run 13),
 which is 11.5 mA on ``VDD`` and the same on ``VSS``. The four engines of a chip together draw
 46 mA on each rail. The block's share is small because its current is small and its straps are
 short. Sign-off measures it with the feed points at the crossings of TopMetal2 stripes of each
@@ -243,7 +243,7 @@ on ``ecc_``, 15 fF on ``phy_``, and 20 fF on ``cmd_``, ``cpl_``, ``apb_`` and ``
 
 The clock latency from each clock pin to the block's registers is given below as the earliest and
 latest arrival at a register clock pin. It is read by ``make paths`` on the wires that sign-off
-extracted from the released layout (run 12 in ``runs/``), with the cell views that sign-off
+extracted from the released layout (run 13 in ``runs/``), with the cell views that sign-off
 uses. The Liberty models hold the same delay on the hand-off SPEF.
 
 .. list-table::
@@ -288,7 +288,7 @@ What the views leave out
 ========================
 
 Each view is exact for what it was made from, and the table below lists what it does not carry.
-The figures that sign-off judged (run 12) come from its own extraction and timing, not from these
+The figures that sign-off judged (run 13) come from its own extraction and timing, not from these
 views.
 
 .. list-table::

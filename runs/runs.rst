@@ -122,3 +122,19 @@ adjusted capacity after the last global route. Area is the cell area without fil
      - 1
      - 0
      - 695,498
+   * - `12 <12-races-and-feeds.rst>`_
+     - Sign-off from a clean checkout, PASS; reference bench list short
+     - 1.039
+     - 0
+     - 0.082
+     - 1
+     - 0
+     - 695,498
+   * - `13 <13-release-candidate.rst>`_
+     - Sign-off from a clean checkout, PASS; release 1.0
+     - 1.039
+     - 0
+     - 0.082
+     - 1
+     - 0
+     - 695,498
