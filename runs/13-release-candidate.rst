@@ -36,7 +36,8 @@ and from all ones, and is open only by its ``tool:`` row.
      - passed; 10 chains, 6,102 flops, longest 674
      - failed as it must
    * - Unconstrained endpoint reader
-     - read the placement report's listing, 0 endpoints
+     - read the placement report's listing (none); the final report, run on the same build
+       afterwards, read its three inputs that reach no cell
      - failed as it must
    * - Scan shift through every chain
      - passed, 10 chains
