@@ -138,3 +138,11 @@ adjusted capacity after the last global route. Area is the cell area without fil
      - 1
      - 0
      - 695,498
+   * - `14 <14-release.rst>`_
+     - Release run on run 13's build, PASS
+     - 1.039
+     - 0
+     - 0.082
+     - 1
+     - 0
+     - 695,498
