@@ -202,8 +202,11 @@ left to signals everywhere else. The macro grid's halo is 1 um. At the macros' o
 the first rail above each descriptor queue macro had no via up to the straps.
 
 ``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The stage stops if any
-supply pin is left unconnected. The strap pitch of 75.6 um is a starting value. It is to be set
-from the static IR-drop analysis against the limit of 3% on each rail, which has not been run yet.
+supply pin is left unconnected. The strap pitch of 75.6 um was the plan's starting value, and the
+static IR-drop analysis of sign-off kept it. Fed where the chip's TopMetal2 stripes cross the
+straps every 160 um, the drop is 0.043% (run 13), against the block's share of 0.5% of the 3% on
+each rail (see the integration notes). A wider pitch would free a few via stacks, but the router
+already finishes with no violation, so the pitch stays.
 
 Scan
 ====
@@ -409,7 +412,7 @@ and the layouts of runs 11 to 13 give the same picture.
 Open points
 ===========
 
-The static IR-drop analysis that sets the strap pitch has not been run. The east end of the core,
+The east end of the core,
 429 um past the descriptor queue, holds only the APB bridge and part of the register file, so its
 rows stay mostly empty. The hold figures are taken with ideal clocks and mean little
 before the clock tree.

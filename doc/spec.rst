@@ -442,7 +442,8 @@ north from the queue macros. Both need horizontal tracks on Metal3 and Metal5, a
 Metal5 over the macros only. It has Metal1 rails, TopMetal1 straps running north and south and fed
 from TopMetal1 block pins, and Metal5 straps across each macro down to its ``VDD!``, ``VDDARRAY!``
 and ``VSS!`` pins on Metal4. Signals use Metal1 to Metal5, and TopMetal2 belongs to the chip. The
-strap pitch is set from the static IR-drop analysis against 3% per rail. Halos and blockages keep
+strap pitch is checked by the static IR-drop analysis against the block's share of the 3% per
+rail, which the integration notes give. Halos and blockages keep
 cells out of the gaps between macros.
 
 Clocking, scan and clock gating
