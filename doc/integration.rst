@@ -313,6 +313,9 @@ views.
      - The comments and procedures of the sources. Each port delay keeps the register clock pin
        that the flow picked as its reference, so the budget follows that register's clock arrival
        at every corner.
+   * - ``nce_top.gds``
+     - Density fill. The rows carry filler cells, but no metal or active fill is drawn and the
+       density rules were not checked, so the chip's fill step must cover the block.
    * - ``nce_top.lef``
      - Every shape below TopMetal2, which it covers with obstructions. The chip can only cross the
        block on TopMetal2.
