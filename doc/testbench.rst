@@ -417,6 +417,13 @@ counter, chip enables between operations outside resets, the upper bound of any 
 and block bits of a status poll's row, and ``NUM_DIES`` of 8 and 32 beyond the runs of "Other
 sizes". Scan and test mode are left at 0.
 
+Two weaknesses of the ``races`` run are known. Its erase-pair sweep fails when its window no
+longer covers the cycle in which the pair forms, but its PHY reset sweep has no such guard. If the
+core's latencies move, the reset may stop landing as the resumed codeword's data-out is written,
+and the run would still pass without reaching that case. The twelve runs also take about 30 to
+38 s together in the sign-off's Verilator build, close to the 40 s that the sign-off command asks
+for, and twelve is the most runs it takes, so a new case must join an existing run.
+
 Surviving mutants
 =================
 
