@@ -146,3 +146,11 @@ adjusted capacity after the last global route. Area is the cell area without fil
      - 1
      - 0
      - 695,498
+   * - `15 <15-extra-drc.rst>`_
+     - DRC with the kit's extra rules on run 11's GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
