@@ -22,5 +22,6 @@ The figures equal those of run 13. The project's own row in ``signoff/pending`` 
 cell count is not a sign-off key, so the release reads past it. The sky130 reference has no
 release run, because its one open item is a ``tool:`` row.
 
-Left out by the release: the kit's extra DRC rules, the metal density rules, and the inside of
-the kit's SRAMs, which both decks take as black boxes.
+Left out by the release: the kit's extra DRC rules, which passed in a run of their own on the
+same layout (run 15), the density rules, and the inside of the kit's SRAMs, which both decks take
+as black boxes.
