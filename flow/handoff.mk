@@ -43,7 +43,8 @@ handoff_gds_INPUTS = $(FLOW_SUMS)/gds.sum
 handoff_sdc_INPUTS = $(FLOW_SDC) $(FLOW_SDC_SHIFT)
 handoff_layout_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_LIBS_TYP)
 handoff_layout_WORDS = $(FLOW_LEFS) $(FLOW_LIBS_TYP)
-handoff_standalone_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_TIMING)
+handoff_standalone_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff_sdc.tcl flow/port_timing.tcl flow/text.tcl \
+    $(FLOW_COMMON) $(FLOW_TIMING)
 handoff_standalone_WORDS = $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_LIBS_FAST)
 handoff_sky130_INPUTS = $(SKY130_NETLIST) flow/handoff_sky130.tcl flow/text.tcl $(SKY130_SDC) $(SKY130_LIB_SLOW)
 handoff_sky130_WORDS = $(SKY130_LEF) $(SKY130_LIB_SLOW)
@@ -62,15 +63,6 @@ $(HANDOFF_SUMS)/layout.sum: $(FLOW_SUMS)/hold.sum
 $(HANDOFF_SUMS)/standalone.sum: $(FLOW_SUMS)/hold.sum
 $(HANDOFF_SUMS)/sky130.sum $(HANDOFF_SUMS)/gatesim.sum: $(SKY130_NETLIST)
 
-# $(call handoff_session,VIEW,LIBERTY FILES,WIRE SCALE)
-define handoff_session
-	@mkdir -p $(HANDOFF_DIR)/logs
-	@echo "hand-off: $(1)"
-	@HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(2)" HANDOFF_RC_SCALE=$(3) $(PNR_RUN) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
-	    || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; echo "hand-off: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
-endef
-
 # $(call handoff_run,LOG,SCRIPT,SETTINGS)
 define handoff_run
 	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/work
@@ -78,6 +70,9 @@ define handoff_run
 	@$(3) $(PNR_RUN) $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; echo "hand-off: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
 endef
+
+# $(call handoff_session,VIEW,LIBERTY FILES,WIRE SCALE)
+handoff_session = $(call handoff_run,$(1),flow/handoff.tcl,HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(2)" HANDOFF_RC_SCALE=$(3))
 
 # GDS, as built
 $(HANDOFF_DIR)/nce_top.gds: $(HANDOFF_SUMS)/gds.sum | $(FLOW_DIR)/final.gds
@@ -119,7 +114,8 @@ $(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_DIR)/nce_shift.sdc $(HANDOFF_PORTS) &: \
 
 # Each stand-alone SDC is read on the hand-off views alone.
 $(HANDOFF_DIR)/work/sdc_check_%.rpt: $(HANDOFF_DIR)/nce_%.sdc $(HANDOFF_DIR)/work/ports_%_flow.txt \
-        $(HANDOFF_DIR)/nce_top.v $(HANDOFF_SPEF_SLOW) flow/handoff_sdc_check.tcl flow/text.tcl
+        $(HANDOFF_DIR)/nce_top.v $(HANDOFF_SPEF_SLOW) flow/handoff_sdc_check.tcl flow/text.tcl \
+        flow/port_timing.tcl
 	$(call handoff_run,sdc_check_$*,flow/handoff_sdc_check.tcl,CHECK_SDC=$< CHECK_PORTS=$(word 2,$^) \
 	    CHECK_REPORT=$@ HANDOFF_LIBS="$(FLOW_LIBS)")
 

@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 set faults {}
 
 source flow/text.tcl
+source flow/port_timing.tcl
 
 # The file itself must stand alone
 set sdc_text [read_text $sdc]
@@ -58,17 +59,9 @@ proc pair_gap {first second} {
 }
 
 set found {}
-foreach port [lmap port [all_inputs] {get_full_name $port}] {
-    with_output_to_variable text [list report_arrival -digits 6 [get_ports $port]]
-    foreach {match clock rise fall} [regexp -all -inline -line {^\((\S+ [v^])\) r (\S+) f (\S+)$} $text] {
-        dict set found [list $port $clock arrival] [list $rise $fall]
-    }
-}
-foreach port [lmap port [all_outputs] {get_full_name $port}] {
-    with_output_to_variable text [list report_required -digits 6 [get_ports $port]]
-    foreach {match clock rise fall} [regexp -all -inline -line {^\((\S+ [v^])\) r (\S+) f (\S+)$} $text] {
-        dict set found [list $port $clock required] [list $rise $fall]
-    }
+foreach line [port_timing] {
+    lassign $line port clock kind rise fall
+    dict set found [list $port $clock $kind] [list $rise $fall]
 }
 
 # Both sessions time the same netlist on the same SPEF and Liberty, so the
@@ -113,9 +106,7 @@ if {[llength $faults] > 30} {
 }
 close $report
 
-set file [open $::env(CHECK_REPORT)]
-puts [read $file]
-close $file
+puts [read_text $::env(CHECK_REPORT)]
 if {[llength $faults] > 0} {
     error "$sdc: [llength $faults] faults"
 }
