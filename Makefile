@@ -82,7 +82,7 @@ signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case endpoints
         handoff-gatesim-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels -j $(SIGNOFF_CORES)
-	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory signoff-sky130-early
 
 # Continuous integration: each step is run, and the last line counts them
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
