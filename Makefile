@@ -51,6 +51,9 @@ include tests/xcheck/xcheck.mk
 # The bench at 8 and 32 dies
 include tests/sizes/sizes.mk
 
+# Release 1.1, an ECO on release 1.0's routed database
+include eco/eco1.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
