@@ -53,6 +53,7 @@ include tests/sizes/sizes.mk
 
 # Release 1.1, an ECO on release 1.0's routed database
 include eco/eco1.mk
+include tests/eco1/eco1.mk
 
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb

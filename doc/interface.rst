@@ -6,7 +6,8 @@ The engine runs one NAND channel. The flash translation processor hands it 64-bi
 descriptors on the command port and gets one completion back for each. Page data moves between the
 engine and the ECC codec on the north edge, and bus cycles go to the NAND PHY on the west edge. An
 APB3 slave on the east edge holds timings, the die map, the suspend opcodes and counters. This
-document gives everything that is seen at the ports, to the level a testbench needs.
+document gives everything that is seen at the ports, to the level a testbench needs. It describes
+release 1.1. How release 1.0 differs is given once, at the end.
 
 The numbers below are for the built configuration, ``NUM_DIES`` = 16. ``NUM_DIES`` can also be 8
 or 32. Queue depth per die is 256 / ``NUM_DIES`` and there are ``NUM_DIES`` / 2 chip enables, each
@@ -460,6 +461,19 @@ The engine then waits the suspend latency and polls the die. The poll gives one 
 An urgent read of a die that is reading waits until that read completes. A second urgent read for
 a die whose urgent slot is taken is rejected.
 
+Once the suspend opcode has been picked, the urgent read is in flight, and so is the operation it
+suspends. Clearing ``CTRL.ENABLE`` from then on stops neither. The suspend's wait and polls, the
+urgent read and the resume all run with ``ENABLE`` clear, and both the urgent read and the
+suspended operation complete. This holds wherever ``ENABLE`` clears: after the suspend has been
+picked but before its cycles have left the PHY command FIFO, during the suspend latency, during a
+poll, and while the die is suspended. It also holds where the poll finds the operation finished, in
+which case the urgent read runs with no resume. An urgent read whose suspend has not been picked
+when ``ENABLE`` clears is not in flight: no suspend is sent while ``ENABLE`` is clear, the
+operation on the array completes normally, and the urgent read waits in its slot until ``ENABLE``
+is set again. The ``ENABLE`` write reaches the core clock through the APB bridge, so for a suspend
+picked within a few core cycles of the write taking effect, which of these two cases applies is
+free.
+
 Reset of one domain
 ===================
 
@@ -528,7 +542,8 @@ Fields not listed read 0 and ignore writes.
      - RW
      - 0x2
      - The engine issues nothing until ``ENABLE`` is set. Clearing it stops new operations and
-       lets those in flight finish. ``PAIR`` allows multi-plane pairs.
+       lets those in flight finish, an urgent read whose suspend has been picked among them.
+       ``PAIR`` allows multi-plane pairs.
    * - 0x004
      - ``STATUS``
      - 0 ``INIT_DONE``, 1 ``PHY_RESET``
@@ -595,8 +610,8 @@ Fields not listed read 0 and ignore writes.
      - 3:0 chip enable, 4 LUN, 8 ``MAPPED``
      - RW
      - ``{1, d mod 2, d / 2}``
-     - Target and LUN of die ``d``. Two mapped dies must never share a chip enable and a LUN. A chip
-       enable of ``NUM_DIES`` / 2 or above counts as unmapped.
+     - Target and LUN of die ``d``. A chip enable of ``NUM_DIES`` / 2 or above counts as
+       unmapped. Writes are checked, as the section below gives.
    * - 0x200
      - ``CNT_READS``
      - 31:0
@@ -649,8 +664,49 @@ Fields not listed read 0 and ignore writes.
 
 A completion counter counts completions as they are offered on the completion port. Every counter
 wraps, and a write to a counter loads the written value. Timing registers are read by the engine
-when it loads a timer or starts a wait, so a write takes effect from the next one. Writing
-``DIE_MAP`` while ``ENABLE`` is set gives undefined results.
+when it loads a timer or starts a wait, so a write takes effect from the next one. 
+Die map writes
+--------------
+
+A die is mapped when its ``MAPPED`` bit is set and its chip enable is below ``NUM_DIES`` / 2. No
+two mapped dies may share a chip enable and a LUN, since an operation would then reach the wrong
+die. A write to ``DIE_MAP[d]`` is checked against the map as it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write to ``DIE_MAP[d]``
+     - Outcome
+   * - Any value while ``CTRL.ENABLE`` is set
+     - Refused
+   * - With ``ENABLE`` clear, a value that leaves die ``d`` mapped on the chip enable and LUN of
+       another mapped die
+     - Refused
+   * - With ``ENABLE`` clear, a value that leaves die ``d`` unmapped (``MAPPED`` clear, or a chip
+       enable of ``NUM_DIES`` / 2 or above)
+     - Taken
+   * - With ``ENABLE`` clear, any other value, die ``d``'s own present pair included
+     - Taken
+
+A refused write ends with ``apb_pslverr`` high and changes nothing. Die ``d``'s own present value
+is not compared, so rewriting a die with its own pair is taken. An unmapped die's pair is not
+compared either. Reads of ``DIE_MAP`` and every other register are not affected, and after a core
+reset each die has a pair of its own (LUN ``d`` mod 2 of chip enable ``d`` / 2), so any first write
+is checked against that map. Only the fields listed are compared: bits 7:5 and 31:9 of the written
+value are ignored, as for every register.
+
+Firmware remaps a die, for example when one is retired, in this order:
+
+1. Stop submitting descriptors.
+2. Clear ``CTRL.ENABLE`` and wait until every descriptor taken has completed. Operations in flight
+   finish with ``ENABLE`` clear, urgent reads whose suspend has been picked included.
+3. Write the new map. To swap the pairs of two dies, first unmap one of them, then write the other
+   with the freed pair, then write the first with the other freed pair.
+4. Set ``ENABLE`` again.
+
+The engine sends FFh at its reset sequence only to the chip enables that have a mapped die at that
+time. A target that was unmapped during that pass and is mapped later gets FFh only at the next
+core or PHY reset, so firmware that maps such a target must allow for that.
 
 Where an APB write and the engine meet on one register (a counter written in the cycle it counts),
 the write wins and the count is lost.
@@ -662,3 +718,15 @@ With reads and programs spread over every die, credits returned promptly and the
 urgent traffic, a page's data phase takes exactly 4,320 ``phy_clk`` cycles (86.4 us), and each of
 its codewords reaches the decoder in 135 consecutive ``core_clk`` cycles, 1,080 for the page. The
 bus, not the ECC side, bounds the channel.
+
+Differences from release 1.0
+============================
+
+Release 1.0 behaves as above with two exceptions.
+
+* An urgent read waits for ``CTRL.ENABLE`` in every case. Once a suspended operation's poll has
+  put its die in the suspended state, neither the urgent read nor the resumed operation completes
+  while ``ENABLE`` is clear, so firmware that clears ``ENABLE`` and waits for every completion
+  waits until it sets ``ENABLE`` again.
+* Every write to ``DIE_MAP`` is taken. A write while ``ENABLE`` is set gives undefined results, and
+  two mapped dies on one chip enable and LUN are not stopped.

@@ -1,0 +1,123 @@
+==========================
+Release 1.1: the first ECO
+==========================
+
+Release 1.1 makes two changes to release 1.0 as one ECO on release 1.0's routed database. Release
+1.0's RTL, constraints and layout scripts stay as they are, and ``make`` still rebuilds its
+database. The RTL change is ``eco/eco1-rtl.patch`` and the bench's is ``eco/eco1-bench.patch``.
+``make`` applies both to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/eco1/src`` and
+synthesizes that copy for both kits. The layout change is a script on the routed database.
+
+The changes
+===========
+
+A. A suspended operation finishes after ``ENABLE`` clears
+---------------------------------------------------------
+
+In release 1.0 the urgent read of a die waits for ``start_ok``, which the sequencer registers
+from ``CTRL.ENABLE`` and ``STATUS.INIT_DONE``. Once the suspend has gone out and the die is halted,
+clearing ``ENABLE`` stops the urgent read, and the resume that follows it, until ``ENABLE`` is set
+again. Firmware that clears ``ENABLE`` and waits for its completions waits for ever.
+
+From 1.1 the per-die flag that offers the urgent read to the scheduler takes ``start_ok`` or a
+new term, ``suspend_sent``:
+
+.. code-block:: verilog
+
+   suspend_sent[die]     = halted[die] | (idle[die] & (die_kind == K_SUSPEND));
+   urgent_read_next[die] = (start_ok | suspend_sent[die]) & (urgent_pending[die] | slot_written[die])
+                         & (idle[die] | halted[die]) & ~other_program_pending[die];
+
+A die is halted after a poll that showed it suspended. A die whose poll found the operation
+already done goes through the main completion back to idle, and keeps the suspend kind until its
+urgent read is picked, so the second term covers that case. The suspend's own wait and polls, the
+urgent read's data phase, the resume and the resumed operation's polls never needed ``start_ok``.
+The suspend itself still needs it, so no new suspend is sent while ``ENABLE`` is clear.
+
+B. A protected die map
+----------------------
+
+A ``DIE_MAP[d]`` write is refused (``apb_pslverr`` high, nothing changes) while ``ENABLE`` is set,
+and, with ``ENABLE`` clear, where it would leave die ``d`` mapped on the chip enable and LUN of
+another mapped die. In ``nce_regs`` a 16-way compare of the written chip enable and LUN against
+every other die's mapped pair gives ``map_refused``. It gates the die map's write enable and is
+ORed into ``reg_error`` for a write in the die map window. The bridge already returns
+``reg_error`` as ``apb_pslverr`` through its held answer, so the bridge is unchanged.
+
+How the netlist is changed
+==========================
+
+The patched RTL is synthesized as usual, and that netlist is what sign-off and the equivalence
+check compare the ECO's final netlist with. No tool here computes the smallest patch between two
+netlists, and a resynthesized netlist differs from release 1.0's in every gate name. The ECO
+therefore adds its own small patch logic to release 1.0's netlist:
+
+1. ``eco/eco1_logic.v`` holds the new logic as one module: the 16 ``start_ok | suspend_sent``
+   terms, the 16-way compare and the refusal. Synthesis maps it alone to the kit's cells.
+2. A planning script reads release 1.0's routed netlist and the mapped patch logic, and writes the
+   edit list. The patch logic's inputs connect to existing register outputs found by the
+   registers' names (the die states and kinds, ``start_ok``, ``cfg_enable``, the die map, the
+   bridge's ``reg_addr``, ``reg_wdata``, ``reg_write`` and ``reg_req``).
+3. Its outputs take the place of one input of an existing cone, which the plan finds by query:
+
+   * For each die, ``start_ok`` in the fan-in cone of ``flag_urgent_read[die]`` is replaced by that
+     die's ``start_ok | suspend_sent``. In release 1.0 ``start_ok`` enters each of these cones at
+     exactly one NAND3 whose only load is the gate in front of the flag's D pin.
+   * ``reg_req`` in the fan-in cones of the 96 die map registers is replaced by ``reg_req &
+     ~map_refused``. A gate on that path that also feeds other registers is copied, so that the
+     other registers keep the old function.
+   * ``answer_error``'s D input, which is ``reg_error``, becomes ``reg_error | (reg_write &
+     die_listed & map_refused)``.
+
+   Each replacement is the RTL change itself, because ``start_ok`` and ``reg_req`` appear in those
+   next-state functions only through the terms that the RTL changes. The equivalence check proves
+   the result against the patched synthesis.
+4. No register is added or removed, so the scan chains and the clock tree stay as they are. No
+   cell becomes dead, so none is removed.
+
+How the layout is changed
+=========================
+
+The ECO script reads release 1.0's routed database and runs these stages, saving the database
+after each:
+
+1. Netlist edit. New cells are created and placed at the centre of the pins they connect to, and
+   legalized into free sites with every release 1.0 cell locked. Fill cells in the way are removed
+   first and put back at the end.
+2. Routing. Global routing runs incrementally: every net whose pins changed or moved loses its
+   wires and is routed again, and the rest keep theirs. Detailed routing follows.
+3. Repair. Setup and hold are repaired on the extracted wires with only new cells free to change.
+   Antenna violations on rerouted nets get diodes. Each repair is followed by the incremental
+   routing of the nets it touched.
+4. Fill and supplies, then the final database, DEF, netlist and GDS.
+
+The ports, pins and their order, the outline, the clock tree and every release 1.0 cell's place
+stay unchanged. ``signoff/nce_eco1.toml`` holds this in its ``[frozen]`` table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept
+     - Why
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - The chip's floorplan and wiring to the block are unchanged.
+   * - ``clock_tree``
+     - No register is added, so no sink is added and no clock buffer changes.
+   * - ``placement``
+     - Every start cell stays where it is, new cells go into free sites.
+   * - (not kept) ``logic``, ``netlist``
+     - The function changes.
+   * - (not kept) ``base_layers``
+     - New cells need Activ and the lower metals.
+
+The ECO's own targets are goals on the ``[frozen]`` figures, each bound taken from the patch
+logic in the run record: cells added, cells moved 0, cells removed 0, and nets rerouted.
+
+Timing
+======
+
+Change A sits on the path from the die state registers to the urgent flag, inside the pick loop's
+state-to-flag half. The new term adds at most two gates to a path that had +1.36 ns of slack at
+release 1.0 (19 cells). Change B adds a compare of about six levels between the bridge's
+registers, the die map and ``answer_error`` or the die map's D pins, in a cycle with several
+nanoseconds to spare. Both are reported before and after in the run record.

@@ -1,0 +1,21 @@
+# NAND channel engine on IHP SG13G2: release 1.1, an ECO on release 1.0's
+# routed database
+include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
+design = "designs/nce_eco1.json"
+patience = 3
+
+[files]
+synth = "build/eco1/syn/ihp/nce_top.v"
+def = "build/eco1/final.def"
+gds = "build/eco1/final.gds"
+
+# The kit's extra DRC rules run on one core for over half an hour at this
+# size; a release leaves them out above 10,000 cells too
+[decks]
+extra_rules = false
+
+# Release 1.0's routed database is the start
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 adds the cells of two RTL changes to release 1.0's layout and moves nothing else"
