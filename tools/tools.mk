@@ -34,8 +34,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 EQUIV_SCRIPT = tools/equiv.sh
 SYNTH = $(SYNTH_RUN) $(SYNTH_SCRIPT)
 
-# $(SYNTH_CELLS) TOP -o OUT.v FILE.v: one small module mapped alone to the IHP cells at the slow
-# corner, with no clock, for an ECO's patch logic. The cells barred are those of the synthesis script.
+# $(SYNTH_CELLS) TOP [--sdc FILE] -o OUT.v FILES: one small module mapped alone to the IHP cells at the slow
+# corner, for an ECO's patch logic. The cells barred are those of the synthesis script.
 SYNTH_CELLS_DONT_USE = sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* \
                        sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 SYNTH_CELLS = $(SYNTH_TOOL) --lib $(IHP_CELL_LIB_SLOW) --lef $(IHP_TECH_LEF) --same-polarity --threads $(THREADS) \
