@@ -78,19 +78,41 @@ signoff-sky130-function:
 signoff-sky130-early: build/syn/sky130/nce_top.v
 	signoff run signoff/nce_sky130.toml --early build/syn/sky130/nce_top.v -j $(SIGNOFF_CORES)
 
+# Hand-off views: release 1.1 from the ECO's database and the patched RTL,
+# release 1.0 from its own
+HANDOFF_1_1 = HANDOFF_DIR=build/handoff HANDOFF_FLOW_DIR=$(ECO1_DIR) HANDOFF_DB_SUM=$(SUMS)/eco1-final.sum \
+    HANDOFF_GDS_SUM=$(SUMS)/eco1-gds.sum SKY130_NETLIST=$(ECO1_DIR)/syn/sky130/nce_top.v \
+    SKY130_CONFIG=signoff/nce_sky130_eco1.toml SKY130_BENCH_FILES="designs/nce_sky130_eco1.json $(SUMS)/eco1-src.sum"
+HANDOFF_1_0 = HANDOFF_DIR=build/handoff-1.0
+
+handoff:
+	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_1)
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_0)
+
+handoff-cases:
+	@$(MAKE) --no-print-directory handoff-check-case handoff-sky130-case handoff-sdc-case handoff-gatesim-case $(HANDOFF_1_1)
+
 # Sign-off of every level, with the project's own checks. The sky130
 # reference is synthesized only, so it gets the checks that need no layout:
 # every other check reads a routed database and stops without one.
-signoff: gds handoff synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
-        xcheck xcheck-case bench-sizes bench-sizes-case handoff-check-case handoff-sky130-case handoff-sdc-case \
-        handoff-gatesim-case
+# Release 1.0 is rebuilt first, then the ECO on its routed database.
+SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
+
+signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
+        xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/nce_sky130.toml --only lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory signoff-sky130-early
+	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130_eco1.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory signoff-sky130-early eco1-signoff-sky130-early
 
 # Continuous integration: each step is run, and the last line counts them
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
-    bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early
+    bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early \
+    eco1-src eco1-synth eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
+    eco1-signoff-sky130-early
 
 ci:
 	@passed=0; failed=0; \
@@ -105,5 +127,5 @@ ci:
 model:
 	$(MAKE) -C model/murphi
 
-.PHONY: signoff ci synth synth-sky130 synth-sizes equiv-placed equiv-synth signoff-function signoff-early \
+.PHONY: handoff handoff-1.0 handoff-cases signoff ci synth synth-sky130 synth-sizes equiv-placed equiv-synth signoff-function signoff-early \
     signoff-sky130-function signoff-sky130-early model FORCE

@@ -54,10 +54,12 @@ therefore adds its own small patch logic to release 1.0's netlist:
 
 1. ``eco/eco1_logic.v`` holds the new logic as one module: the 16 ``start_ok | suspend_sent``
    terms, the 16-way compare and the refusal. Synthesis maps it alone to the kit's cells.
-2. A planning script reads release 1.0's routed netlist and the mapped patch logic, and writes the
-   edit list. The patch logic's inputs connect to existing register outputs found by the
-   registers' names (the die states and kinds, ``start_ok``, ``cfg_enable``, the die map, the
-   bridge's ``reg_addr``, ``reg_wdata``, ``reg_write`` and ``reg_req``).
+2. A planning script (``eco/eco1_plan.py``) reads release 1.0's routed netlist and the mapped
+   patch logic, and writes the edit list. The patch logic's inputs connect to existing register
+   outputs found by the registers' names (the die states and kinds, ``cfg_enable``, the die map,
+   the bridge's ``reg_addr``, ``reg_wdata``, ``reg_write`` and ``reg_req``). ``start_ok`` comes
+   in once a die, from the buffered copy that the die's flag already reads, so the buffer tree
+   keeps its loads and its fanout.
 3. Its outputs take the place of one input of an existing cone, which the plan finds by query:
 
    * For each die, ``start_ok`` in the fan-in cone of ``flag_urgent_read[die]`` is replaced by that
@@ -73,7 +75,8 @@ therefore adds its own small patch logic to release 1.0's netlist:
    next-state functions only through the terms that the RTL changes. The equivalence check proves
    the result against the patched synthesis.
 4. No register is added or removed, so the scan chains and the clock tree stay as they are. No
-   cell becomes dead, so none is removed.
+   cell becomes dead, so none is removed. The plan stops if an edit would leave any cell without
+   a load, or if a replaced input reaches its cone through an inverter.
 
 How the layout is changed
 =========================
@@ -86,9 +89,10 @@ after each:
    first and put back at the end.
 2. Routing. Global routing runs incrementally: every net whose pins changed or moved loses its
    wires and is routed again, and the rest keep theirs. Detailed routing follows.
-3. Repair. Setup and hold are repaired on the extracted wires with only new cells free to change.
-   Antenna violations on rerouted nets get diodes. Each repair is followed by the incremental
-   routing of the nets it touched.
+3. Repair. Slew, fanout, setup and hold are repaired on the extracted wires. Release 1.0's cells
+   are held (``dont_touch``) during repair and locked during legalization, so repair can only
+   size the new cells and add buffers. Antenna violations on rerouted nets get diodes. The nets
+   that repair touched are routed again incrementally.
 4. Fill and supplies, then the final database, DEF, netlist and GDS.
 
 The ports, pins and their order, the outline, the clock tree and every release 1.0 cell's place
@@ -116,8 +120,10 @@ logic in the run record: cells added, cells moved 0, cells removed 0, and nets r
 Timing
 ======
 
-Change A sits on the path from the die state registers to the urgent flag, inside the pick loop's
-state-to-flag half. The new term adds at most two gates to a path that had +1.36 ns of slack at
-release 1.0 (19 cells). Change B adds a compare of about six levels between the bridge's
-registers, the die map and ``answer_error`` or the die map's D pins, in a cycle with several
-nanoseconds to spare. Both are reported before and after in the run record.
+Change A sits on the path from the die state registers to the urgent flag register, which the
+pick reads in the next cycle. It is outside the one-cycle loop from the flags through the pick
+into the contexts, and adds about two gates to the state-to-flag path. The pick loop had +1.36 ns
+of slack at release 1.0 (19 cells). Change B adds a compare of the written pair against the die
+map, about ten levels from the bridge's registers through the refusal into the die map's write
+enable and D pins (17 cells in all), in a cycle that had several nanoseconds to spare. Both are
+reported before and after in the run record.

@@ -467,7 +467,9 @@ urgent read and the resume all run with ``ENABLE`` clear, and both the urgent re
 suspended operation complete. This holds wherever ``ENABLE`` clears: after the suspend has been
 picked but before its cycles have left the PHY command FIFO, during the suspend latency, during a
 poll, and while the die is suspended. It also holds where the poll finds the operation finished, in
-which case the urgent read runs with no resume. An urgent read whose suspend has not been picked
+which case the urgent read runs with no resume. A PHY reset ends the suspend as the section on
+resets gives. An urgent read still in its slot after that reset is no longer in flight, and waits
+for ``ENABLE`` and the reset sequence like any other. An urgent read whose suspend has not been picked
 when ``ENABLE`` clears is not in flight: no suspend is sent while ``ENABLE`` is clear, the
 operation on the array completes normally, and the urgent read waits in its slot until ``ENABLE``
 is set again. The ``ENABLE`` write reaches the core clock through the APB bridge, so for a suspend
@@ -695,14 +697,21 @@ reset each die has a pair of its own (LUN ``d`` mod 2 of chip enable ``d`` / 2),
 is checked against that map. Only the fields listed are compared: bits 7:5 and 31:9 of the written
 value are ignored, as for every register.
 
+A die's map entry must not change while the die has a descriptor queued or in flight, or an urgent
+read in its slot. The engine does not check this, and the outcome of such a write is undefined.
 Firmware remaps a die, for example when one is retired, in this order:
 
 1. Stop submitting descriptors.
-2. Clear ``CTRL.ENABLE`` and wait until every descriptor taken has completed. Operations in flight
-   finish with ``ENABLE`` clear, urgent reads whose suspend has been picked included.
-3. Write the new map. To swap the pairs of two dies, first unmap one of them, then write the other
+2. Wait, with ``ENABLE`` still set, until every descriptor taken has completed. Queued descriptors
+   and urgent reads whose suspend has not been picked are issued only while ``ENABLE`` is set, so
+   clearing it first would leave them waiting.
+3. Clear ``ENABLE``.
+4. Write the new map. To swap the pairs of two dies, first unmap one of them, then write the other
    with the freed pair, then write the first with the other freed pair.
-4. Set ``ENABLE`` again.
+5. Set ``ENABLE`` again.
+
+Firmware that clears ``ENABLE`` for another reason, with work still queued, gets the completions
+of the operations in flight only, as the ``CTRL`` row gives.
 
 The engine sends FFh at its reset sequence only to the chip enables that have a mapped die at that
 time. A target that was unmapped during that pass and is mapped later gets FFh only at the next

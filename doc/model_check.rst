@@ -125,6 +125,11 @@ finishing, so both models were cut down to the following.
   entry per pick, and a data burst is one entry.
 * In the message model the pick and the FIFO write are one step. The pick
   register and its cycle are in the pick model.
+* ``CTRL.ENABLE`` is not modelled: both models run with it set throughout.
+  Release 1.1 changes what an urgent read needs once its suspend has gone
+  out, and only when ``ENABLE`` is clear, so the models do not cover that
+  change and ``make model`` runs them as they were. The testbench's
+  ``urgent`` cases cover it (testbench document).
 
 Results
 -------

@@ -483,6 +483,11 @@ Timing repair buffers                           3,000             added in layou
 Total standard cells                            32,700 to 36,200  32,344 before layout
 ==============================================  ================  ========================
 
+The specification estimates about 32,000 placed cells, and the locked limits plan 64,000, twice
+that. Sign-off's size check allows 1.5 times the planned figure, so its bar is 96,000 cells. Release
+1.0 has 30,550 synthesized cells (buffers and ties aside, as the size check counts them) and 39,274
+placed cells, under both the estimate's bar of 48,000 and the check's.
+
 With the six macros the netlist holds 32,350 cells. Its other cells come out about 40% above the
 plan, and 5,497 of them are inverters that the mapper chose as logic. At 8 and 32 dies the first
 synthesis gives 20,995 and 53,521 cells. The plan's estimate by group and the flops of each unit

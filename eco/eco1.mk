@@ -44,20 +44,28 @@ eco1-synth-sky130: $(ECO1_DIR)/syn/sky130/nce_top.v
 
 .PHONY: eco1-src eco1-synth eco1-synth-sky130
 
-# Patch logic, mapped alone
-$(eval $(call content_sum,eco1-patch,eco/eco1_logic.v tools/tools.mk))
+# Patch logic, mapped alone behind a wrapper that takes each register as
+# release 1.0 stores it
+$(ECO1_DIR)/patch/nce_eco1_stored.v: $(FLOW_SUMS)/hold.sum eco/eco1_plan.py | $(FLOW_DIR)/final.odb
+	@mkdir -p $(@D)
+	python3 eco/eco1_plan.py stored $(FLOW_DIR)/final.v $@
+
+$(eval $(call content_sum,eco1-patch,eco/eco1_logic.v eco/eco1_logic.sdc $(ECO1_DIR)/patch/nce_eco1_stored.v tools/tools.mk))
+$(SUMS)/eco1-patch.sum: $(ECO1_DIR)/patch/nce_eco1_stored.v
 
 $(ECO1_DIR)/patch/nce_eco1_logic.v: $(SUMS)/eco1-patch.sum
 	@mkdir -p $(@D)
-	$(SYNTH_CELLS) nce_eco1_logic -o $@ eco/eco1_logic.v > $(@D)/synth.log 2>&1 \
+	$(SYNTH_CELLS) nce_eco1_stored --sdc eco/eco1_logic.sdc -o $@ eco/eco1_logic.v $(ECO1_DIR)/patch/nce_eco1_stored.v > $(@D)/synth.log 2>&1 \
 	    || { tail -n 20 $(@D)/synth.log; exit 1; }
 
 # Edit list, from release 1.0's routed netlist
 $(eval $(call content_sum,eco1-edits,eco/eco1_plan.py $(ECO1_DIR)/patch/nce_eco1_logic.v $(FLOW_SUMS)/hold.sum))
+$(SUMS)/eco1-edits.sum: $(FLOW_SUMS)/hold.sum $(ECO1_DIR)/patch/nce_eco1_logic.v $(FLOW_DIR)/final.odb
 
 $(ECO1_DIR)/edits.tcl: $(SUMS)/eco1-edits.sum $(ECO1_DIR)/patch/nce_eco1_logic.v $(FLOW_DIR)/final.odb
 	@mkdir -p $(ECO1_DIR)/reports
-	python3 eco/eco1_plan.py $(FLOW_DIR)/final.v $(ECO1_DIR)/patch/nce_eco1_logic.v $@ $(ECO1_DIR)/reports/plan.rpt
+	python3 eco/eco1_plan.py $(FLOW_DIR)/final.v $(ECO1_DIR)/patch/nce_eco1_logic.v $(ECO1_DIR)/patch/nce_eco1_stored.v \
+	    $@ $(ECO1_DIR)/reports/plan.rpt
 
 # Layout stages on release 1.0's routed database, each from the one before
 ECO1_COMMON := flow/load.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SDC_SHIFT)
@@ -74,7 +82,6 @@ define eco1_stage
 	    || { tail -n 40 $(ECO1_DIR)/logs/$(1).log; echo "eco1: $(1) failed, see $(ECO1_DIR)/logs/$(1).log"; exit 1; }
 endef
 
-$(SUMS)/eco1-edits.sum: $(FLOW_SUMS)/hold.sum $(ECO1_DIR)/patch/nce_eco1_logic.v $(FLOW_DIR)/final.odb
 $(SUMS)/eco1-edit.sum: $(ECO1_DIR)/edits.tcl
 $(SUMS)/eco1-route.sum: $(SUMS)/eco1-edit.sum
 $(SUMS)/eco1-final.sum: $(SUMS)/eco1-route.sum
@@ -110,3 +117,44 @@ eco1-layout: $(ECO1_DIR)/final.odb
 eco1-gds: $(ECO1_DIR)/final.gds
 
 .PHONY: eco1-patch eco1-edit eco1-route eco1-layout eco1-gds eco1-final-report
+
+# Sign-off checks that need only the sources, and the early runs on the
+# synthesized netlists, which is all that the ECO has before its layout
+ECO1_SIGNOFF_CORES ?= 12
+
+eco1-signoff-function: $(ECO1_SRC)/.patched
+	signoff run signoff/nce_eco1.toml --only lock,design,bench,coverage,mutants -j $(ECO1_SIGNOFF_CORES)
+
+eco1-signoff-early: $(ECO1_DIR)/syn/ihp/nce_top.v
+	signoff run signoff/nce_eco1.toml --early $(ECO1_DIR)/syn/ihp/nce_top.v -j $(ECO1_SIGNOFF_CORES)
+
+eco1-signoff-sky130-function: $(ECO1_SRC)/.patched
+	signoff run signoff/nce_sky130_eco1.toml --only lock,design,bench -j $(ECO1_SIGNOFF_CORES)
+
+eco1-signoff-sky130-early: $(ECO1_DIR)/syn/sky130/nce_top.v
+	signoff run signoff/nce_sky130_eco1.toml --early $(ECO1_DIR)/syn/sky130/nce_top.v -j $(ECO1_SIGNOFF_CORES)
+
+# The project's own checks on the ECO: scan shift through every chain of the
+# final netlist (the chains are release 1.0's), the four-state reset check on
+# the patched RTL and its netlist, the floorplan and scan targets on the final
+# layout, equivalence of the final netlist with the patched RTL, and the
+# bench at 8 and 32 dies
+eco1-scan-sim: $(ECO1_DIR)/final.odb
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO1_DIR)/final.v SCAN_CHAIN_LIST=$(FLOW_DIR)/scan_chains.txt \
+	    SCAN_DIR=$(ECO1_DIR)/scan-sim
+
+eco1-xcheck: $(ECO1_DIR)/syn/ihp/nce_top.v
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ECO1_DIR)/syn/ihp/nce_top.v XCHECK_DIR=$(ECO1_DIR)/xcheck \
+	    XCHECK_RTL="$$(cat $(ECO1_SRC)/rtl/files.f $(ECO1_SRC)/rtl/ihp/files.f | sed 's#^#$(ECO1_SRC)/#' | tr '\n' ' ')"
+
+eco1-floorplan-check: $(ECO1_DIR)/final.odb
+	FLOOR_DEF=$(FLOW_DIR)/3_scan.def PLACED_DEF=$(ECO1_DIR)/final.def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+eco1-equiv: $(ECO1_DIR)/final.odb $(ECO1_DIR)/syn/ihp/nce_top.v
+	cd $(ECO1_SRC) && $(CURDIR)/$(EQUIV) KIT=ihp RTL=rtl NETLIST=$(CURDIR)/$(ECO1_DIR)/final.v \
+	    STAGES=$(CURDIR)/$(ECO1_DIR)/syn/ihp/stages SCAN=1 OUT=$(CURDIR)/$(ECO1_DIR)/eq
+
+eco1-own-checks: eco1-scan-sim eco1-xcheck eco1-floorplan-check eco1-equiv eco1-bench-sizes
+
+.PHONY: eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function eco1-signoff-sky130-early \
+    eco1-scan-sim eco1-xcheck eco1-floorplan-check eco1-equiv eco1-own-checks

@@ -1,6 +1,11 @@
 # Hand-off views of nce_top from the final database
 
 HANDOFF_DIR ?= build/handoff
+# The database that the views are written from, and the sums of its last
+# layout stage and of its GDS
+HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
+HANDOFF_DB_SUM ?= $(FLOW_SUMS)/hold.sum
+HANDOFF_GDS_SUM ?= $(FLOW_SUMS)/gds.sum
 HANDOFF_SUMS := $(HANDOFF_DIR)/sums
 HANDOFF_SDC := $(HANDOFF_DIR)/work/nce_func_views.sdc
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -24,13 +29,15 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/nce_top.gds $(HANDOFF_DIR)/nce_top.lef $(HANDOFF
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/nce_top_$(corner).lib $(HANDOFF_DIR)/nce_top_$(corner).spef)
 
 # sky130 reference, synthesized only
-SKY130_NETLIST := build/syn/sky130/nce_top.v
+SKY130_NETLIST ?= build/syn/sky130/nce_top.v
+SKY130_CONFIG ?= signoff/nce_sky130.toml
+SKY130_BENCH_FILES ?= designs/nce_sky130.json $(wildcard tb/* model/*.sv)
 SKY130_SDC := constraints/nce_sky130_func.sdc
 SKY130_HANDOFF := $(HANDOFF_DIR)/sky130
 SKY130_VIEWS := $(SKY130_HANDOFF)/nce_top.v $(SKY130_HANDOFF)/cells.rpt $(SKY130_HANDOFF)/timing.rpt \
     $(SKY130_HANDOFF)/gatesim.rpt
 SKY130_GATESIM_DIR := $(HANDOFF_DIR)/work/sky130-gatesim
-SKY130_GATESIM = signoff run signoff/nce_sky130.toml --only gatesim --out $(SKY130_GATESIM_DIR) -j $(THREADS)
+SKY130_GATESIM = signoff run $(SKY130_CONFIG) --only gatesim --out $(SKY130_GATESIM_DIR) -j $(THREADS)
 
 # Stand-alone constraints, and the port delays of the flow's session
 HANDOFF_MODES := func shift
@@ -39,17 +46,17 @@ HANDOFF_SDC_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/work/sdc_che
 HANDOFF_SPEF_SLOW = $(HANDOFF_DIR)/nce_top_slow_1p08V_125C.spef
 
 # View inputs
-handoff_gds_INPUTS = $(FLOW_SUMS)/gds.sum
+handoff_gds_INPUTS = $(HANDOFF_GDS_SUM)
 handoff_sdc_INPUTS = $(FLOW_SDC) $(FLOW_SDC_SHIFT)
-handoff_layout_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_LIBS_TYP)
+handoff_layout_INPUTS = $(HANDOFF_DB_SUM) flow/handoff.tcl $(FLOW_LIBS_TYP)
 handoff_layout_WORDS = $(FLOW_LEFS) $(FLOW_LIBS_TYP)
-handoff_standalone_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff_sdc.tcl flow/port_timing.tcl flow/text.tcl \
+handoff_standalone_INPUTS = $(HANDOFF_DB_SUM) flow/handoff_sdc.tcl flow/port_timing.tcl flow/text.tcl \
     $(FLOW_COMMON) $(FLOW_TIMING)
 handoff_standalone_WORDS = $(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_LIBS_FAST)
 handoff_sky130_INPUTS = $(SKY130_NETLIST) flow/handoff_sky130.tcl flow/text.tcl $(SKY130_SDC) $(SKY130_LIB_SLOW)
 handoff_sky130_WORDS = $(SKY130_LEF) $(SKY130_LIB_SLOW)
-handoff_gatesim_INPUTS = $(SKY130_NETLIST) designs/nce_sky130.json $(wildcard tb/* model/*.sv) \
-    signoff/nce_sky130.toml signoff/nce_sky130.limits.toml signoff/pending
+handoff_gatesim_INPUTS = $(SKY130_NETLIST) $(SKY130_BENCH_FILES) $(SKY130_CONFIG) signoff/nce_sky130.limits.toml \
+    signoff/pending
 
 # As in the layout flow, a sum file is rewritten only when its content
 # changes, so a view is rebuilt on a change of content, not of dates.
@@ -58,16 +65,16 @@ $(HANDOFF_SUMS)/%.sum: FORCE
 	@{ cat $(handoff_$*_INPUTS); echo "$(handoff_$*_WORDS)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF_SUMS)/gds.sum: $(FLOW_SUMS)/gds.sum
-$(HANDOFF_SUMS)/layout.sum: $(FLOW_SUMS)/hold.sum
-$(HANDOFF_SUMS)/standalone.sum: $(FLOW_SUMS)/hold.sum
+$(HANDOFF_SUMS)/gds.sum: $(HANDOFF_GDS_SUM)
+$(HANDOFF_SUMS)/layout.sum: $(HANDOFF_DB_SUM)
+$(HANDOFF_SUMS)/standalone.sum: $(HANDOFF_DB_SUM)
 $(HANDOFF_SUMS)/sky130.sum $(HANDOFF_SUMS)/gatesim.sum: $(SKY130_NETLIST)
 
 # $(call handoff_run,LOG,SCRIPT,SETTINGS)
 define handoff_run
 	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/work
 	@echo "hand-off: $(1)"
-	@$(3) $(PNR_RUN) $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+	@FLOW_DIR=$(HANDOFF_FLOW_DIR) $(3) $(PNR_RUN) $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 40 $(HANDOFF_DIR)/logs/$(1).log; echo "hand-off: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }
 endef
 
@@ -75,12 +82,12 @@ endef
 handoff_session = $(call handoff_run,$(1),flow/handoff.tcl,HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(2)" HANDOFF_RC_SCALE=$(3))
 
 # GDS, as built
-$(HANDOFF_DIR)/nce_top.gds: $(HANDOFF_SUMS)/gds.sum | $(FLOW_DIR)/final.gds
-	cp $(FLOW_DIR)/final.gds $@
+$(HANDOFF_DIR)/nce_top.gds: $(HANDOFF_SUMS)/gds.sum | $(HANDOFF_FLOW_DIR)/final.gds
+	cp $(HANDOFF_FLOW_DIR)/final.gds $@
 
 # Abstract and netlists
 $(HANDOFF_DIR)/nce_top.lef $(HANDOFF_DIR)/nce_top.v $(HANDOFF_DIR)/nce_top_pg.v &: \
-        $(HANDOFF_SUMS)/layout.sum | $(FLOW_DIR)/final.odb
+        $(HANDOFF_SUMS)/layout.sum | $(HANDOFF_FLOW_DIR)/final.odb
 	$(call handoff_session,layout,$(FLOW_LIBS_TYP),1)
 
 # Constraints of the timing models
@@ -95,11 +102,11 @@ $(HANDOFF_SDC): $(HANDOFF_SUMS)/sdc.sum
 # because a session with several corners gives every model the slow
 # corner's clock-to-output delays.
 define handoff_corner
-handoff_$(1)_INPUTS = $(FLOW_SUMS)/hold.sum flow/handoff.tcl $(FLOW_RCX) $$($(1)_LIBS) $(HANDOFF_SDC)
+handoff_$(1)_INPUTS = $(HANDOFF_DB_SUM) flow/handoff.tcl $(FLOW_RCX) $$($(1)_LIBS) $(HANDOFF_SDC)
 handoff_$(1)_WORDS = $(FLOW_LEFS) $$($(1)_LIBS) $$($(1)_RC_SCALE)
-$(HANDOFF_SUMS)/$(1).sum: $(FLOW_SUMS)/hold.sum $(HANDOFF_SDC)
+$(HANDOFF_SUMS)/$(1).sum: $(HANDOFF_DB_SUM) $(HANDOFF_SDC)
 
-$(HANDOFF_DIR)/nce_top_$(1).lib $(HANDOFF_DIR)/nce_top_$(1).spef &: $(HANDOFF_SUMS)/$(1).sum | $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/nce_top_$(1).lib $(HANDOFF_DIR)/nce_top_$(1).spef &: $(HANDOFF_SUMS)/$(1).sum | $(HANDOFF_FLOW_DIR)/final.odb
 	$$(call handoff_session,$(1),$$($(1)_LIBS),$$($(1)_RC_SCALE))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
@@ -109,7 +116,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 # tree, so every port delay names the register clock pin that the flow took
 # for it. The slow SPEF gives the port timing that the read check compares.
 $(HANDOFF_DIR)/nce_func.sdc $(HANDOFF_DIR)/nce_shift.sdc $(HANDOFF_PORTS) &: \
-        $(HANDOFF_SUMS)/standalone.sum $(HANDOFF_SPEF_SLOW) | $(FLOW_DIR)/final.odb
+        $(HANDOFF_SUMS)/standalone.sum $(HANDOFF_SPEF_SLOW) | $(HANDOFF_FLOW_DIR)/final.odb
 	$(call handoff_run,standalone_sdc,flow/handoff_sdc.tcl,HANDOFF_MODES="$(HANDOFF_MODES)")
 
 # Each stand-alone SDC is read on the hand-off views alone.
@@ -144,7 +151,7 @@ $(SKY130_HANDOFF)/gatesim.rpt: $(SKY130_GATESIM_DIR)/report.json flow/handoff_ga
 # Every view is checked on each call: present, not empty, the LEF at the
 # die's size with every port, every port in each Liberty model, each sky130
 # report with its sections, and no SDC that sources another file.
-handoff: $(HANDOFF_VIEWS) $(SKY130_VIEWS) $(HANDOFF_SDC_CHECKS)
+handoff-views: $(HANDOFF_VIEWS) $(SKY130_VIEWS) $(HANDOFF_SDC_CHECKS)
 	$(call handoff_session,check,,1)
 	@grep -v "^\[\|^generated-by\|^read " $(HANDOFF_DIR)/logs/check.log
 
@@ -207,4 +214,4 @@ handoff-gatesim-case:
 	@cat $(HANDOFF_CASE_DIR)/gatesim.log
 	@echo "handoff-gatesim-case: the failed report failed, as it must"
 
-.PHONY: handoff handoff-check-case handoff-sky130-case handoff-sdc-case handoff-gatesim-case FORCE
+.PHONY: handoff-views handoff-check-case handoff-sky130-case handoff-sdc-case handoff-gatesim-case FORCE

@@ -335,7 +335,8 @@ pass "routing layers checked"
 
 # Scan chains
 # Each chain is followed from scan_in through SCD and Q to its scan_out,
-# past the buffers and inverter pairs that placement may have added. A load
+# past the buffers, inverter pairs and hold delay cells that placement and
+# repair may have added. A load
 # comes with the count of inversions in front of it.
 proc loads_through_buffers {net} {
     set loads {}
@@ -348,7 +349,7 @@ proc loads_through_buffers {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
                 set next [expr {$inversions + [string match *inv* $master]}]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
