@@ -201,3 +201,108 @@ all of them pass on the RTL.
        model check document in the ``lun`` run. The other LUN's 80h must wait for the resume, or
        for the program's completion when the suspend comes too late, and the suspended program's
        page reads back correctly. The NAND model spoils a suspended program on 80h.
+
+Release 1.1
+===========
+
+The plan of release 1.1 (the ECO document, with the interface and specification documents and the
+RTL change) was given, with the requirements, to one reviewer who had no part in it. The reviewer
+worked the cases of the table below through it without the RTL and reported eleven faults. Where a
+finding depended on RTL that the reviewer could not see, the row says what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Die 4's suspend poll finds its program done, so the die is idle with the suspend kind and its
+       urgent read waits in the slot. A PHY reset then clears ``INIT_DONE``. If the new term
+       ``suspend_sent`` still held, the urgent read would go out before the FFh sequence.
+     - Serious, if it held
+     - None needed in the RTL. The PHY-reset flush takes every idle die to the uninitialised state
+       and every halted die to the aborted state, the reset sequence rewrites the kind, and a core
+       reset clears it, so ``suspend_sent`` is 0 from the flush until the die has been reset and
+       picked again. The interface document now says that an urgent read left in its slot by a PHY
+       reset waits for ``ENABLE`` and the reset sequence like a new one.
+     - The ``phy_reset`` run, in which a PHY reset falls in a suspend with ``ENABLE`` clear and no
+       command but FFh and the polls may reach a die before ``INIT_DONE``.
+   * - ECO-2
+     - The remap procedure cleared ``ENABLE`` before waiting for completions. Queued descriptors
+       and urgent reads whose suspend was not yet picked are issued only with ``ENABLE`` set, so
+       firmware waited for ever.
+     - Serious
+     - The procedure now waits for every completion with ``ENABLE`` set, then clears it, writes the
+       map and sets it again (interface document, section "Die map writes").
+     - The ``registers`` run, which remaps with the procedure and a queued descriptor.
+   * - ECO-3
+     - A ``DIE_MAP`` write with ``ENABLE`` clear to a die that is suspended moves its target while
+       its urgent read and resume are still to go out. The outcome was not stated.
+     - Moderate
+     - Stated as undefined in the interface document: a die's entry must not change while it has
+       work queued, in flight or in its urgent slot, which the remap procedure ensures. The engine
+       does not check it, because release 1.1 keeps to the two rules of its change.
+     - None. Listed as a weakness in the README.
+   * - ECO-4
+     - The plan named no bench cases, and nothing ran at 8 or 32 dies, where the chip enable field
+       and the die index have other widths, so a mutant of ``< NUM_CE`` to ``< 8`` would survive.
+     - Moderate
+     - The bench checks both changes at 16 dies and through the other sizes' runs at 8 and 32
+       (testbench document, release 1.1).
+     - ``make eco1-bench-sizes`` and the mutant check of ``nce_eco1``.
+   * - ECO-5
+     - The Murphi models do not model ``ENABLE``, so they neither cover change A nor would find a
+       fault in it.
+     - Moderate
+     - The model check document says so. Change A is checked by the bench.
+     - The ``urgent`` run's cases with ``ENABLE`` clear.
+   * - ECO-6
+     - Hooking 16 new gates to the ``start_ok`` register output breaks the fanout limit, and the
+       buffer that fed only the replaced NAND3 pins would be left without a load.
+     - Moderate
+     - Each die's term takes ``start_ok`` from the buffered copy that its flag already reads, so
+       the tree keeps its loads. The plan stops on any cell left without a load, and repair
+       buffers the register outputs that the patch loads past the fanout limit.
+     - The final report of the ECO (no slew, load or fanout miss) and sign-off's electrical and
+       structure checks.
+   * - ECO-7
+     - If ``answer_error`` were held by a mux in front of its D pin, ORing the refusal into D would
+       change the held value between accesses.
+     - Serious, if it held
+     - None needed. The register is clocked through a clock gate enabled by ``reg_req``, and its D
+       pin is ``reg_error`` itself, which the equivalence check confirms.
+     - Sign-off's equiv and rtl checks, and ``make eco1-equiv``.
+   * - ECO-8
+     - Fill cells are removed where new cells go, which would count as removed start cells in the
+       ``placement`` row of ``[frozen]``, and the grid was in no row of it.
+     - Moderate
+     - The rows are filled again with the same names wherever the gaps are unchanged. Sign-off's
+       frozen check counts the cells of the netlist, and passed with ``placement`` kept. The grid
+       is not changed by the ECO and is checked by sign-off's grid and IR checks.
+     - Sign-off's frozen, grid and ir checks of ``nce_eco1``.
+   * - ECO-9
+     - New cells need pin access where kept wires run, and nets whose pins changed lose all their
+       wires, which changes release 1.0's wire delays on those nets.
+     - Moderate
+     - The router may move neighbouring wires, and each net rerouted is counted in the frozen
+       figure ``nets_rerouted``, which a goal bounds. Timing is judged again on the extracted
+       wires of the whole block.
+     - Sign-off's frozen, routing, drc and slack checks of ``nce_eco1``.
+   * - ECO-10
+     - The final netlist was to be proved equal only to the patched synthesis, which leaves a
+       synthesis fault undetected.
+     - Moderate
+     - Sign-off's rtl check proves the final netlist against the patched RTL as well, and so does
+       the project's own equivalence run.
+     - Sign-off's equiv and rtl checks, ``make eco1-equiv``.
+   * - ECO-11
+     - The plan placed change A inside the pick loop and gave change B six levels of logic. The
+       compare and refusal take about eleven levels before release 1.0's write decode.
+     - Minor
+     - The ECO document now places change A on the state-to-flag path ahead of the loop and gives
+       change B's depth. The patch logic is mapped against a timing budget.
+     - The run record's worst paths before and after.

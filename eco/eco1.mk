@@ -158,3 +158,36 @@ eco1-own-checks: eco1-scan-sim eco1-xcheck eco1-floorplan-check eco1-equiv eco1-
 
 .PHONY: eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function eco1-signoff-sky130-early \
     eco1-scan-sim eco1-xcheck eco1-floorplan-check eco1-equiv eco1-own-checks
+
+# Picture of the new cells' region, committed as doc/eco1_region.png
+$(ECO1_DIR)/region.png: $(ECO1_DIR)/final.odb eco/eco1_picture.py flow/placement_picture.py
+	$(PYTHON_EXE) eco/eco1_picture.py $(FLOW_DIR)/final.def $(ECO1_DIR)/final.def $@ > $(ECO1_DIR)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/logs/picture.log; exit 1; }
+
+eco1-picture: $(ECO1_DIR)/region.png
+
+.PHONY: eco1-picture
+
+# Worst paths of each mode and corner on sign-off's extracted wires of the
+# ECO, as make paths gives them for release 1.0
+ECO1_PARASITICS ?= build/signoff/nce_eco1/parasitics
+
+# $(call eco1_paths_session,MODE,CORNER)
+define eco1_paths_session
+	@FLOW_DIR=$(ECO1_DIR) PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_LIBS="$($(2)_PATHS_LIBS)" \
+	    PATHS_SPEF=$(ECO1_PARASITICS)/$(notdir $($(2)_PATHS_SPEF)) \
+	    $(PNR_RUN) flow/paths.tcl > $(ECO1_DIR)/logs/paths_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/logs/paths_$(1)_$(2).log; exit 1; }
+	@cat $(ECO1_DIR)/reports/paths_$(1)_$(2).rpt
+	@echo
+endef
+
+eco1-paths: $(ECO1_DIR)/final.odb
+	@mkdir -p $(ECO1_DIR)/logs
+	$(call eco1_paths_session,func,slow)
+	$(call eco1_paths_session,func,typ)
+	$(call eco1_paths_session,func,fast)
+	$(call eco1_paths_session,shift,slow)
+	$(call eco1_paths_session,shift,fast)
+
+.PHONY: eco1-paths

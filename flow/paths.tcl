@@ -78,6 +78,20 @@ if {$mode eq "func" && $corner eq "slow"} {
         error "no path found in the pick loop"
     }
     lappend lines [path_line "setup pick" [lindex $paths 0]]
+
+    # The urgent read flags, whose term release 1.1 changes, and the die
+    # map, whose writes it checks
+    foreach {label pattern} {"setup urgent" u_die_ctx.flag_urgent_read*/D "setup die map" u_regs.cfg_die_*/D} {
+        set ends [get_pins -quiet $pattern]
+        if {[llength $ends] == 0} {
+            error "no register matches $pattern"
+        }
+        set paths [find_timing_paths -path_delay max -to $ends -group_path_count 1]
+        if {[llength $paths] == 0} {
+            error "no path found to $pattern"
+        }
+        lappend lines [path_line $label [lindex $paths 0]]
+    }
 }
 
 # Clock latency

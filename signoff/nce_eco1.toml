@@ -19,3 +19,25 @@ extra_rules = false
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 adds the cells of two RTL changes to release 1.0's layout and moves nothing else"
+
+# The ECO's own targets, on the [frozen] figures; the run record derives
+# each bound from the changes' logic
+[[goal]]
+figure = "cells_added"
+max = 330
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 860
