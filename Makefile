@@ -101,7 +101,7 @@ handoff-cases:
 SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
 
 signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
-        xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks
+        xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks eco1-plan-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
