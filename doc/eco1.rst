@@ -127,3 +127,41 @@ of slack at release 1.0 (19 cells). Change B adds a compare of the written pair 
 map, about ten levels from the bridge's registers through the refusal into the die map's write
 enable and D pins (17 cells in all), in a cycle that had several nanoseconds to spare. Both are
 reported before and after in the run record.
+
+Targets of the ECO
+==================
+
+The ECO's goals stand in ``signoff/nce_eco1.toml`` on the figures of sign-off's ``frozen`` check.
+Each bound follows from the patch logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 330
+     - The edit adds the 253 cells of the mapped patch logic and the 2 gates copied from the shared
+       write decode, 255 in all. Repair then adds a fanout or slew buffer where the new loads or
+       wires break a limit, and a hold cell where a new path is shorter than the routed hold margin.
+       We allow 30% of the edit for them, 75 cells.
+   * - ``cells_moved``, ``cells_removed``, ``cells_resized``
+     - 0
+     - Release 1.0's cells are locked during legalization and held during repair. Fill cells are
+       not counted.
+   * - ``nets_rerouted``
+     - 860
+     - The edit changes the pins of 492 nets: the 255 new ones, the register outputs that gain a
+       patch input, and the nets whose loads move to the patch outputs. Repair touches about 80
+       more. The router may also move aside the wires of neighbouring nets, for which half as many
+       again are allowed: 1.5 x 572.
+
+Figures
+=======
+
+The run records give the figures of each layout (run 16 and later). The patch logic moves the
+block's worst setup path from the sequencer's row address (+1.039 ns at release 1.0) to the die
+map's write enable, which the new compare feeds (+0.930 ns). The urgent read flags, which change
+A feeds, keep +1.634 ns (+1.718 at release 1.0), and the pick loop +1.338 ns (+1.362). These are
+sign-off's extracted wires at the slow corner, read by ``make eco1-paths``.

@@ -10,9 +10,14 @@ and three asynchronous clocks, each with its own reset.
 Views
 =====
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed database of the layout
-flow (``make gds``), and ends with a check of what it wrote. Each view is rebuilt when the
-content of its inputs changes.
+``make handoff`` builds every view of release 1.1 into ``build/handoff/`` from the ECO's routed
+database (``make eco1-gds``, release 1.0's layout with the cells of the two changes added), and
+the sky130 reference from the patched RTL. It ends with a check of what it wrote. Each view is
+rebuilt when the content of its inputs changes. ``make handoff-1.0`` builds release 1.0's views
+into ``build/handoff-1.0/`` from release 1.0's own database (``make gds``). Release 1.1 keeps
+release 1.0's outline, pins, pin order, clock tree and the place of every cell, so the LEF of the
+two releases is the same apart from its obstructions' detail, and the chip's floorplan and
+wiring to the block need no change.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +69,8 @@ content of its inputs changes.
    * - ``sky130/gatesim.rpt``
      - The sign-off verdict and every run of the bench on the reference's netlist. The runs on a
        final netlist are left out, since the reference is never laid out.
-     - The sign-off's ``gatesim`` check of ``signoff/nce_sky130.toml``, run alone
+     - The sign-off's ``gatesim`` check of ``signoff/nce_sky130_eco1.toml`` (release 1.1) or
+       ``signoff/nce_sky130.toml`` (release 1.0), run alone
 
 .. list-table::
    :header-rows: 1

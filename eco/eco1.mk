@@ -164,7 +164,12 @@ $(ECO1_DIR)/region.png: $(ECO1_DIR)/final.odb eco/eco1_picture.py flow/placement
 	$(PYTHON_EXE) eco/eco1_picture.py $(FLOW_DIR)/final.def $(ECO1_DIR)/final.def $@ > $(ECO1_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(ECO1_DIR)/logs/picture.log; exit 1; }
 
-eco1-picture: $(ECO1_DIR)/region.png
+# The placement by unit, as make picture draws release 1.0's
+$(ECO1_DIR)/placement.png: $(ECO1_DIR)/final.odb flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(ECO1_DIR)/final.def $@ > $(ECO1_DIR)/logs/placement_picture.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/logs/placement_picture.log; exit 1; }
+
+eco1-picture: $(ECO1_DIR)/region.png $(ECO1_DIR)/placement.png
 
 .PHONY: eco1-picture
 
