@@ -3,9 +3,32 @@
 # The bench at 8 and 32 dies on the patched RTL and bench
 ECO1_SIZES_DIR := $(ECO1_DIR)/bench-sizes
 
+# The patched tree's file lists are those of the released one, so they are read from it.
+ECO1_BENCH_SOURCES = $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_CELL_VERILOG) $(IHP_SRAM_VERILOG) \
+                     $(addprefix $(ECO1_SRC)/,$(shell cat rtl/files.f rtl/ihp/files.f tb/files.f))
+
 eco1-bench-sizes: $(ECO1_SRC)/.patched
 	@$(MAKE) --no-print-directory bench-sizes SIZES_DIR=$(ECO1_SIZES_DIR) SIZES_RUNS=$(ECO1_SRC)/tb/runs.txt \
-	    SIZES_SOURCES="$(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_CELL_VERILOG) $(IHP_SRAM_VERILOG) \
-	    $$(cat $(ECO1_SRC)/rtl/files.f $(ECO1_SRC)/rtl/ihp/files.f $(ECO1_SRC)/tb/files.f | sed 's#^#$(ECO1_SRC)/#')"
+	    SIZES_SOURCES="$(ECO1_BENCH_SOURCES)"
 
 .PHONY: eco1-bench-sizes
+
+# The races run's check on where its aimed PHY reset lands, seen to fail: +reset_shift moves the
+# resets four core cycles off their aim, and the target passes only if the run then fails with
+# that check's message and no other error.
+ECO1_GUARD_DIR := $(ECO1_DIR)/races-guard
+ECO1_GUARD_MESSAGE := the aimed reset no longer lands as the resumed data-out is written
+
+eco1-races-guard-case: $(ECO1_SRC)/.patched
+	@mkdir -p $(ECO1_GUARD_DIR)
+	@printf '%s\n' $(ECO1_BENCH_SOURCES) > $(ECO1_GUARD_DIR)/files.f
+	@timeout 300 $(SIM_BENCH) -f $(ECO1_GUARD_DIR)/files.f --top nce_tb --seed 1 +test=races +reset_shift=4 \
+	    > $(ECO1_GUARD_DIR)/races.log 2>&1; echo "eco1-races-guard-case: the simulator exited with $$?"
+	@grep -q '^BENCH FAIL' $(ECO1_GUARD_DIR)/races.log \
+	    || { echo "eco1-races-guard-case: the run with its resets off their aim did not fail, see $(ECO1_GUARD_DIR)/races.log"; exit 1; }
+	@test "$$(grep -c 'ERROR' $(ECO1_GUARD_DIR)/races.log)" -eq 1 && grep 'ERROR' $(ECO1_GUARD_DIR)/races.log | grep -q '$(ECO1_GUARD_MESSAGE)' \
+	    || { echo "eco1-races-guard-case: the run failed otherwise than by the landing check, see $(ECO1_GUARD_DIR)/races.log"; exit 1; }
+	@grep 'ERROR' $(ECO1_GUARD_DIR)/races.log
+	@echo "eco1-races-guard-case: the landing check failed, as it must"
+
+.PHONY: eco1-races-guard-case
