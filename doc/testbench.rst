@@ -452,3 +452,305 @@ descriptors from being picked in the cycle after the write (``nce_die_ctx.v`` li
 the last one, a pair that forms as the slot is written is picked in the next cycle while the urgent
 read's hit check covered its first half only, and the pair is then suspended for a read of its own
 block.
+
+Release 1.1
+===========
+
+The release 1.1 bench is the bench above with ``eco/eco1-bench.patch`` applied on top of the RTL
+patch, as ``make eco1-src`` builds it in ``build/eco1/src``. The sign-off level ``nce_eco1`` runs
+it at 16 dies in Verilator, and ``make eco1-bench-sizes`` runs it at 8 and 32 dies in the simulator.
+The released ``tb/`` and ``model/`` are unchanged. Everything above holds for release 1.1 except
+where this section says otherwise. The new behaviour is given in the interface document, sections
+"Urgent reads and suspend" and "Die map writes".
+
+Reference model
+---------------
+
+The model takes two rules of release 1.1.
+
+* A ``DIE_MAP[d]`` write is refused while ``CTRL.ENABLE`` is set, and with ``ENABLE`` clear when
+  the written value leaves die ``d`` mapped on the chip enable and LUN of another mapped die. The
+  bench asks the model before every register write, expects ``apb_pslverr`` from its answer, and
+  updates the register shadow only for a write that was taken. A case that means to hit one rule
+  also checks that the model gives the outcome it was written for, so that a case cannot drift
+  into the other outcome unseen.
+* With ``ENABLE`` clear, nothing new may start. The NAND model stamps each operation with the time
+  of its first command cycle, and the model fails a read, an erase, a suspend or an FFh that starts
+  more than 1 us after ``ENABLE`` was seen clear. The 1 us covers an operation that was picked just
+  before the write took effect and still has to cross to the bus. A program is judged at its
+  encoder request instead, because the engine makes the request when it picks the program and the
+  program's first cycle can come much later. An urgent read may start with ``ENABLE`` clear only
+  after a suspend was sent for it. Resumes, polls and the codewords of reads in flight are not
+  new operations.
+
+The PHY model can hold ``phy_ready`` low (``phy_hold``) and hold back the words it returns for
+data-out cycles (``dq_hold``). Both are within the interface, which bounds neither.
+
+New checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What the run does and checks
+   * - Suspend pending
+     - ``urgent``
+     - The last die's erase gets an urgent read while ``phy_ready`` is held low with the bus
+       idle. ``ENABLE`` clears in an access that starts six core cycles after the handshake, the
+       goal for the suspend's FIFO entry. No suspend is picked with ``ENABLE`` clear, so
+       ``CNT_SUSPENDS`` reading one more than the bus has seen shows that the suspend was picked
+       first and was still in the command FIFO. ``SUSPEND_LATENCY`` (4) must put the FIFO write
+       before the access ended. The urgent read and the erase complete with ``ENABLE`` clear.
+   * - Suspend latency
+     - ``urgent``
+     - Die 2's slow suspend. ``ENABLE`` clears after the suspend opcode and before the first poll.
+       The urgent read, the resume and the suspended program complete with ``ENABLE`` clear, and
+       the program queued behind them is not issued within 10 us.
+   * - During a poll, operation done
+     - ``urgent``
+     - Die 4's failing program has ended when its suspend comes. The PHY holds back the status of
+       the suspend's poll while ``ENABLE`` clears. The program completes with ``FAIL`` and the
+       urgent read runs with no resume, with ``ENABLE`` clear.
+   * - Die suspended
+     - ``reject``
+     - ``ENABLE`` clears once die 6's urgent read has started on the bus, with die 6 suspended and
+       die 8 (7 at 8 dies) suspended or polled. Both urgent reads, both resumes, both erases and
+       die 1's program, which was picked before and waits for encoder data, complete with
+       ``ENABLE`` clear. Die 0's queue, a read and 16 erases, is not issued.
+   * - Suspend not picked
+     - ``registers``
+     - ``ENABLE`` clears during die 5's erase, and an urgent read of die 5 and an erase of die 4
+       are taken after it. No suspend is sent, the erase completes, and neither of the other two
+       is issued until ``ENABLE`` is set again. The urgent read is also the read that makes
+       ``CNT_READS`` wrap, in place of the ordinary read of die 2 that did so before.
+   * - Die map rules
+     - ``registers``
+     - After a core reset, with ``ENABLE`` clear: a write refused for the chip enable and one for
+       the LUN of another mapped die, a die's own pair with the ignored bits set, a swap of two
+       dies by unmapping one first, an unmapping write onto a mapped die's pair, a chip enable of
+       ``NUM_DIES`` / 2 with ``MAPPED`` set, written to two dies in turn (8 and 16 dies only,
+       since the 4-bit field cannot reach it at 32), then with ``ENABLE`` set two refused writes
+       and the whole map read back.
+   * - Die map writes after resets
+     - ``core_reset``, ``phy_reset``, ``apb_reset``
+     - A ``DIE_MAP`` write in the first ``apb_clk`` cycle after the second core reset (taken, an
+       unmap), the second PHY reset and the third APB reset (both refused, ``ENABLE`` is set),
+       with ``apb_pslverr`` from the model and the register read back.
+
+Under the die map rules the ``reject`` run's moves and the ``registers`` run's all-ones and random
+``DIE_MAP`` values would be refused, so both runs now unmap a die before moving another onto its
+pair. The ``reject`` run first tries die 2 onto die 4's pair, which must be refused, then unmaps
+die 4, moves die 2 and puts die 4 on die 2's old pair, and does the same with dies 12 and 10. The
+map it leaves is the one of release 1.0. The ``registers`` run unmaps the last die first and each
+die after its turn, so that every die can still take all ones and a random value and read them
+back. At 32 dies all ones is chip enable 15 LUN 1, which the last die holds from reset.
+
+Bench time
+----------
+
+The sign-off takes at most 40 s for all runs together, and a clean sign-off elsewhere had read
+43 s for the release 1.0 bench. The release 1.1 bench gains its new cases without new page
+transfers, and saves time where a run repeated itself or waited longer than its case needs.
+
+* The ``races`` run's erase-pair sweep offers the urgent read 3 to 6 core cycles after the second
+  erase instead of 2 to 7. The order changes between 4 and 5 at 8, 16 and 32 dies, so one offset
+  of margin is left on each side.
+* The ``races`` run's PHY reset sweep resets at three offsets around its aim instead of eleven,
+  and now checks where the aimed reset lands (below).
+* The credit check after PHY resets returns the first two credits of its page 1,600 core cycles
+  late instead of 6,000, which still leaves the second codeword to start before the first credit
+  is back, and the rest promptly.
+* The ``lun`` run returns the rest of die 0's page promptly once the program beside it was taken.
+
+PHY reset landing check
+-----------------------
+
+The ``races`` run aims its PHY reset so that the core sees it in the cycle in which the resumed
+codeword's data-out entry is written into the command FIFO. That aim, 10 core cycles after the
+credit, was found once by watching the FIFO write in a simulation outside the bench. The bench
+sees only the ports, so it checks the aim against two port figures of the same run.
+
+* The latency from a credit to the resumed page's 06h on the bus, from the credit check's read.
+  Less 5.25 ``phy_clk`` cycles for the FIFO's crossing, it gives the core cycle of the 06h's
+  FIFO write. The data-out entry is written eight entries after it.
+* The cycle in which ``cmd_ready`` falls after the aimed reset, which is the cycle after the core
+  sees the reset.
+
+For the aimed reset ``cmd_ready`` must fall 9 core cycles after the 06h's write, give or take 2
+for the phase of the crossing. The runs read 9.5 at 16 dies and 8.7 at 8 and 32 dies with the
+8.695 ns core clock, and 8.5 with the sky130 level's 11.428 ns. A change of the core's latency
+from credit to FIFO write, or of the reset's path into the core, moves one figure against the
+other and fails the run with "the aimed reset no longer lands as the resumed data-out is
+written".
+
+``make eco1-races-guard-case`` runs the ``races`` run at 16 dies with ``+reset_shift=4``, which
+moves the resets four cycles off their aim and is read only by this run. The target passes only
+if the run fails with that message and no other error.
+
+Readings of the interface document for release 1.1
+--------------------------------------------------
+
+* A program that was picked and waits for its encoder data is in flight, so it runs and
+  completes after ``ENABLE`` clears.
+* An operation whose first command cycle reaches the bus within 1 us after the ``ENABLE`` write
+  was seen to end may have been picked before the write took effect.
+* The halted state, from the poll that shows the die suspended to the pick of its urgent read,
+  lasts a cycle or two while the command FIFO has room, and no port shows whether a write of
+  ``ENABLE`` took effect inside it. The bench therefore covers it from both sides: dies that
+  enter it with ``ENABLE`` already clear (suspend pending, suspend latency, poll) and a die that
+  has left it for its urgent read when ``ENABLE`` clears (die suspended). A write that takes
+  effect inside the two cycles is aimed at by none of the runs.
+
+The ECO's own lines
+-------------------
+
+The sign-off's mutant draw has no mutant on the lines that the RTL patch adds, so each of its
+terms was also broken by hand in a copy of the patched tree and run in the simulator at 16 dies,
+and so was the start condition that the new check of operations started with ``ENABLE`` clear
+watches. Every one fails a run of the 1.1 bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the patched RTL
+     - Run
+     - First error
+   * - ``urgent_read_next`` takes ``start_ok`` alone, as in release 1.0
+     - ``urgent``
+     - no completion with ``ENABLE`` cleared in the suspend latency
+   * - ``suspend_sent`` is ``halted`` alone
+     - ``urgent``
+     - no completion with ``ENABLE`` cleared during the poll of a finished program
+   * - ``suspend_sent`` is the suspend-kind term alone
+     - ``urgent``
+     - no completion with ``ENABLE`` cleared in the suspend latency
+   * - ``map_refused`` without ``cfg_enable``
+     - ``registers``
+     - write while ``ENABLE`` is set ends without pslverr
+   * - ``map_usable`` without the chip enable range
+     - ``registers``
+     - write of a chip enable out of range ends with pslverr
+   * - ``map_clash`` without ``die_select != other``
+     - ``registers``
+     - own pair refused
+   * - ``map_clash`` without the LUN compare, the chip enable compare or ``cfg_die_mapped``
+     - ``registers``
+     - a write that is taken ends with pslverr
+   * - ``reg_error`` without ``map_refused``
+     - ``registers``
+     - a refused write ends without pslverr
+   * - ``urgent_read_next`` without ``start_ok`` or ``suspend_sent``
+     - ``registers``
+     - urgent read started with ``ENABLE`` clear and no suspend sent for it
+   * - ``may_start`` without ``start_ok``
+     - ``urgent``
+     - program picked with ``ENABLE`` clear
+
+With ``urgent_read_next`` as in release 1.0, the ``reject`` run's case still passes, because
+there ``ENABLE`` clears once the urgent read has started, which release 1.0 also finishes.
+
+Other sizes
+-----------
+
+``make -j 6 eco1-bench-sizes`` runs every line of the run list at 8 and 32 dies on the patched
+tree. All 24 runs passed on the bench of commit 69c0799, in 26 s of wall clock. The rule now
+builds its file list from the released tree's lists, which the patches leave as they are,
+because the list it was given expanded in the recipe into one path per shell command and
+stopped at the second file. The case lists of "Other sizes" hold for release 1.1 as well, with two additions:
+the ``registers`` run's out-of-range chip enable cases are left out at 32 dies, and at 8 dies the
+``reject`` run has die 3, not 13, on chip enable 9.
+
+Sign-off results
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``nce_eco1``
+     - 99.75 % (1,596 of 1,600)
+     - 99.22 % (639 of 644)
+     - 29 of 30
+     - 19 of 20
+   * - ``nce_sky130_eco1``
+     - 99.75 % (1,596 of 1,600)
+     - 99.22 % (639 of 644)
+     - 29 of 30
+     - 18 of 20
+
+The figures are from ``signoff run signoff/nce_eco1.toml --only lock,design,bench,coverage,mutants
+-j 6`` and the same for ``nce_sky130_eco1``, with the bench patch of commit 69c0799. Both levels
+leave the same lines and branches unreached as the release 1.0 sign-off did, and both draw the
+same mutants as release 1.0, with every one that the release 1.0 bench caught caught again. At
+the ``nce_eco1`` level eleven of them now end in a hang of the ``apb_reset`` run where the
+release 1.0 bench failed a check in the ``registers`` run, and the sign-off counts both as caught.
+
+The survivors of both levels include the two of "Surviving mutants" above, on the same lines of
+the patched ``nce_die_ctx.v`` (555 and 306), for the reasons given there. The sky130 level has a
+third, below.
+
+The sky130 read enable mutant
+-----------------------------
+
+The sky130 level's mutant sample has had a survivor on line 16 of the sky130
+``nce_sram_2p_256x32.v``: ``test_mode`` stuck at 0 in the macro's read enable, so that the macro
+also reads with ``test_mode`` high. No port shows it within the specification. The interface
+document gives the ports' behaviour with the test ports held at 0 only, and with ``test_mode`` at
+0 the mutant's read enable equals the design's. What ``test_mode`` does to the macro enables is a
+rule of the specification's sections on the SRAM wrappers and on scan, for the layout's test mode,
+and the bench may neither drive the engine outside the interface nor look inside it. A check of
+that rule belongs with the scan checks on the netlist, not with this bench. The mutant survives
+the ``nce_sky130_eco1`` run above in the control draw, which is why that draw reads 18 of 20. At
+the IHP level the sign-off sets such a mutant aside, because ``[[inserted]]`` holds ``test_mode``
+at 0 there.
+
+Bench time figures
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Simulated time of the twelve runs
+     - The runs took, as sign-off reads it
+   * - Release 1.0, ``signoff/nce.toml``
+     - 13,078 us
+     - 37.3 s, then 32.8 s
+   * - Release 1.1, ``signoff/nce_eco1.toml``
+     - 12,123 us
+     - 32.2 s, then 29.6 s
+
+The sign-off reads the runs' wall-clock times, which move with the load of the machine, so the
+two benches were run one after the other with ``signoff run ... --only bench -j 6``, once in
+each order, at a load average of 3 to 4 from other work on the machine. The simulated time does
+not move with the load and is 7 % shorter. The release 1.1 bench also read 33.2 s and 33.8 s in
+the two levels' function runs above.
+
+What is open
+------------
+
+* The bench time is below the sign-off's 40 s on this machine but only once down to 30 s, so
+  with the 43 s read elsewhere for release 1.0 it would still come close to 40 s there. Nearly
+  all of it is page data on the bus, 4,320 ``phy_clk`` cycles a page, and each remaining page
+  belongs to a case that a run lists, so no further cut was made. The largest runs are
+  ``urgent`` (20 pages), ``workload`` (16, also the activity for the power check) and ``races``
+  (four erase-pair offsets of two pages each).
+* The halted state proper, with ``ENABLE`` written inside the cycle or two between the poll's
+  result and the urgent read's pick, is not aimed at, as "Readings of the interface document for
+  release 1.1" explains.
+* The aim of the ``races`` run's PHY reset and the crossing of 5.25 ``phy_clk`` cycles in its
+  landing check were found by looking inside the engine in a simulation outside the bench. The
+  landing check cannot tell a change of the command FIFO's crossing from a change of the core's
+  latency.
+* The 1 us after an ``ENABLE`` write in which a new operation may still start lets through an
+  operation that the engine picks in that time with ``ENABLE`` clear. The halted-state reading
+  above has the same limit.
+* The intent checks of the die map cases, which fail a case whose write the model would judge
+  otherwise than the case means, have not been seen to fail, since no case was written wrongly
+  on purpose.
