@@ -655,7 +655,7 @@ Other sizes
 -----------
 
 ``make -j 6 eco1-bench-sizes`` runs every line of the run list at 8 and 32 dies on the patched
-tree. All 24 runs passed on the bench of commit 69c0799, in 26 s of wall clock. The rule now
+tree. All 24 runs passed on the bench of commits 69c0799 and 3b066f3, in 26 s of wall clock. The rule now
 builds its file list from the released tree's lists, which the patches leave as they are,
 because the list it was given expanded in the recipe into one path per shell command and
 stopped at the second file. The case lists of "Other sizes" hold for release 1.1 as well, with two additions:
@@ -685,7 +685,8 @@ Sign-off results
      - 18 of 20
 
 The figures are from ``signoff run signoff/nce_eco1.toml --only lock,design,bench,coverage,mutants
--j 6`` and the same for ``nce_sky130_eco1``, with the bench patch of commit 69c0799. Both levels
+-j 6`` and the same for ``nce_sky130_eco1``, with the bench patch of commit 3b066f3, and
+were the same with that of commit 69c0799. Both levels
 leave the same lines and branches unreached as the release 1.0 sign-off did, and both draw the
 same mutants as release 1.0, with every one that the release 1.0 bench caught caught again. At
 the ``nce_eco1`` level eleven of them now end in a hang of the ``apb_reset`` run where the
@@ -716,27 +717,34 @@ Bench time figures
 .. list-table::
    :header-rows: 1
 
-   * - Bench
+   * - Level
      - Simulated time of the twelve runs
      - The runs took, as sign-off reads it
-   * - Release 1.0, ``signoff/nce.toml``
+   * - ``nce`` (release 1.0 bench)
      - 13,078 us
-     - 37.3 s, then 32.8 s
-   * - Release 1.1, ``signoff/nce_eco1.toml``
+     - 37.3 s, 32.8 s, 32.6 s
+   * - ``nce_eco1`` (release 1.1 bench)
      - 12,123 us
-     - 32.2 s, then 29.6 s
+     - 32.2 s, 29.6 s, 33.9 s, and 33.2 s and 28.9 s in its function runs
+   * - ``nce_sky130`` (release 1.0 bench)
+     -
+     - 42.3 s
+   * - ``nce_sky130_eco1`` (release 1.1 bench)
+     -
+     - 38.2 s, and 33.8 s and 40.1 s in its function runs
 
-The sign-off reads the runs' wall-clock times, which move with the load of the machine, so the
-two benches were run one after the other with ``signoff run ... --only bench -j 6``, once in
-each order, at a load average of 3 to 4 from other work on the machine. The simulated time does
-not move with the load and is 7 % shorter. The release 1.1 bench also read 33.2 s and 33.8 s in
-the two levels' function runs above.
+The sign-off reads the runs' wall-clock times, which move with the load of the machine. The
+readings above come from ``signoff run ... --only bench -j 6``, with the release 1.0 and 1.1
+benches run one after the other in alternating order at a load average of 3 to 5 from other
+work on the machine. They spread by more than the gain, so the figure to compare is the
+simulated time, which does not move with the load and is 7 % shorter at the IHP level.
 
 What is open
 ------------
 
-* The bench time is below the sign-off's 40 s on this machine but only once down to 30 s, so
-  with the 43 s read elsewhere for release 1.0 it would still come close to 40 s there. Nearly
+* The bench time is not down to 30 s. The IHP level read 28.9 s to 33.9 s on this machine, and
+  the sky130 level, whose bench runs the same twelve runs, read up to 40.1 s, so with the 43 s
+  read elsewhere for release 1.0 it would still come close to 40 s there. Nearly
   all of it is page data on the bus, 4,320 ``phy_clk`` cycles a page, and each remaining page
   belongs to a case that a run lists, so no further cut was made. The largest runs are
   ``urgent`` (20 pages), ``workload`` (16, also the activity for the power check) and ``races``
