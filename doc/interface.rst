@@ -466,7 +466,8 @@ suspends. Clearing ``CTRL.ENABLE`` from then on stops neither. The suspend's wai
 urgent read and the resume all run with ``ENABLE`` clear, and both the urgent read and the
 suspended operation complete. This holds wherever ``ENABLE`` clears: after the suspend has been
 picked but before its cycles have left the PHY command FIFO, during the suspend latency, during a
-poll, and while the die is suspended. It also holds where the poll finds the operation finished, in
+poll, and after a poll has shown the die suspended (the suspended status bit set, and the
+urgent read not yet picked). It also holds where the poll finds the operation finished, in
 which case the urgent read runs with no resume. A PHY reset ends the suspend as the section on
 resets gives. An urgent read still in its slot after that reset is no longer in flight, and waits
 for ``ENABLE`` and the reset sequence like any other. An urgent read whose suspend has not been picked
@@ -544,8 +545,9 @@ Fields not listed read 0 and ignore writes.
      - RW
      - 0x2
      - The engine issues nothing until ``ENABLE`` is set. Clearing it stops new operations and
-       lets those in flight finish, an urgent read whose suspend has been picked among them.
-       ``PAIR`` allows multi-plane pairs.
+       lets those in flight finish, an urgent read whose suspend has been picked among them. An
+       operation is in flight from its pick, and its cycles can reach the bus well after the
+       clear, behind those queued ahead of it. ``PAIR`` allows multi-plane pairs.
    * - 0x004
      - ``STATUS``
      - 0 ``INIT_DONE``, 1 ``PHY_RESET``
@@ -666,7 +668,8 @@ Fields not listed read 0 and ignore writes.
 
 A completion counter counts completions as they are offered on the completion port. Every counter
 wraps, and a write to a counter loads the written value. Timing registers are read by the engine
-when it loads a timer or starts a wait, so a write takes effect from the next one. 
+when it loads a timer or starts a wait, so a write takes effect from the next one.
+
 Die map writes
 --------------
 
@@ -733,9 +736,10 @@ Differences from release 1.0
 
 Release 1.0 behaves as above with two exceptions.
 
-* An urgent read waits for ``CTRL.ENABLE`` in every case. Once a suspended operation's poll has
-  put its die in the suspended state, neither the urgent read nor the resumed operation completes
-  while ``ENABLE`` is clear, so firmware that clears ``ENABLE`` and waits for every completion
-  waits until it sets ``ENABLE`` again.
+* An urgent read that has not been picked waits for ``CTRL.ENABLE``, also after its suspend has
+  gone out. Once a poll has shown the die suspended, neither the urgent read nor the resumed
+  operation completes while ``ENABLE`` is clear, so firmware that clears ``ENABLE`` and waits for
+  every completion waits until it sets ``ENABLE`` again. An urgent read that was already picked
+  when ``ENABLE`` cleared completes in both releases.
 * Every write to ``DIE_MAP`` is taken. A write while ``ENABLE`` is set gives undefined results, and
   two mapped dies on one chip enable and LUN are not stopped.
