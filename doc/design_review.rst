@@ -229,8 +229,10 @@ finding depended on RTL that the reviewer could not see, the row says what the R
        reset clears it, so ``suspend_sent`` is 0 from the flush until the die has been reset and
        picked again. The interface document now says that an urgent read left in its slot by a PHY
        reset waits for ``ENABLE`` and the reset sequence like a new one.
-     - The ``phy_reset`` run, in which a PHY reset falls in a suspend with ``ENABLE`` clear and no
-       command but FFh and the polls may reach a die before ``INIT_DONE``.
+     - No directed run. The reference model fails any operation that starts with ``ENABLE`` clear
+       in every run, and the ``phy_reset`` run aborts suspended operations with ``ENABLE`` set. A
+       PHY reset that falls in a suspend with ``ENABLE`` clear is not aimed at by any run, which
+       the README lists.
    * - ECO-2
      - The remap procedure cleared ``ENABLE`` before waiting for completions. Queued descriptors
        and urgent reads whose suspend was not yet picked are issued only with ``ENABLE`` set, so
@@ -238,7 +240,9 @@ finding depended on RTL that the reviewer could not see, the row says what the R
      - Serious
      - The procedure now waits for every completion with ``ENABLE`` set, then clears it, writes the
        map and sets it again (interface document, section "Die map writes").
-     - The ``registers`` run, which remaps with the procedure and a queued descriptor.
+     - The ``registers`` run's case of a suspend not picked, in which an urgent read and an erase
+       taken with ``ENABLE`` clear are not issued until it is set again. No run follows the whole
+       remap procedure.
    * - ECO-3
      - A ``DIE_MAP`` write with ``ENABLE`` clear to a die that is suspended moves its target while
        its urgent read and resume are still to go out. The outcome was not stated.
@@ -253,13 +257,15 @@ finding depended on RTL that the reviewer could not see, the row says what the R
      - Moderate
      - The bench checks both changes at 16 dies and through the other sizes' runs at 8 and 32
        (testbench document, release 1.1).
-     - ``make eco1-bench-sizes`` and the mutant check of ``nce_eco1``.
+     - The ``registers`` run's die map cases at 8, 16 and 32 dies (``make eco1-bench-sizes``),
+       with a chip enable of ``NUM_DIES`` / 2 at 8 and 16, and the mutant check of ``nce_eco1``.
    * - ECO-5
      - The Murphi models do not model ``ENABLE``, so they neither cover change A nor would find a
        fault in it.
      - Moderate
      - The model check document says so. Change A is checked by the bench.
-     - The ``urgent`` run's cases with ``ENABLE`` clear.
+     - The ``urgent`` run's cases with ``ENABLE`` clear (suspend pending, during the suspend
+       latency, during a poll), and the ``reject`` run's suspended dies.
    * - ECO-6
      - Hooking 16 new gates to the ``start_ok`` register output breaks the fanout limit, and the
        buffer that fed only the replaced NAND3 pins would be left without a load.
