@@ -73,3 +73,30 @@ so that the other registers keep their function), rewires 18 pins, and routes 49
 repair stage adds 44 buffers and diodes, for the register outputs that the patch loads past the
 fanout limit, and reroutes 80 nets. The router leaves no violation and no antenna net, global
 routing has no overflow, and the final report lists no fault.
+
+The ECO's goals in ``signoff/nce_eco1.toml`` bound the ``frozen`` check's figures, and the first
+whole sign-off of ``nce_eco1`` (on the release 1.0 bench, whose ``registers`` and ``reject`` runs
+the new rules refuse) gave them as below. Every layout, logic and timing check passed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Measured
+     - Derivation of the bound
+   * - ``cells_added``
+     - 330
+     - 299
+     - The edit's 255 cells (253 of patch logic, 2 copied gates), and 30% of that, 75 cells, for
+       repair: fanout and slew buffers where the new loads and wires break a limit (23 here) and
+       hold cells on new short paths (21 here).
+   * - ``cells_moved``, ``cells_removed``, ``cells_resized``
+     - 0
+     - 0
+     - Release 1.0's cells are locked during legalization and held during repair.
+   * - ``nets_rerouted``
+     - 860
+     - 791
+     - The 492 nets whose pins the edit changes and about 80 that repair touches, 572 in all, and
+       half as many again for the neighbours that the router moves aside.

@@ -14,7 +14,9 @@ gds = "build/eco1/final.gds"
 [decks]
 extra_rules = false
 
-# Release 1.0's routed database is the start
+# Release 1.0's routed database is the start. The logic and the netlist
+# change with the function, and the new cells need the base layers, so those
+# three are not kept; fill cells are not counted.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
