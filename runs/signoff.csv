@@ -15,3 +15,19 @@ nce,setup_slack_ns,1.03916
 nce,synth_cells,32344
 nce,timed_endpoints,30559
 nce,wire_length_um,2.57375e+06
+nce_eco1,bench_bus_page_cycles,4320
+nce_eco1,bench_page_cycles,1080
+nce_eco1,bench_suspend_cycles,4
+nce_eco1,cell_area_um2,698656
+nce_eco1,core_area_um2,2.66656e+06
+nce_eco1,die_area_um2,2.69916e+06
+nce_eco1,excepted_endpoints,706
+nce_eco1,exceptions,26
+nce_eco1,hold_slack_ns,0.082312
+nce_eco1,max_delays_ns,8.695
+nce_eco1,period_ns,8.695
+nce_eco1,power_mw,13.8062
+nce_eco1,setup_slack_ns,0.930701
+nce_eco1,synth_cells,31804
+nce_eco1,timed_endpoints,30559
+nce_eco1,wire_length_um,2.59505e+06
