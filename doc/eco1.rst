@@ -95,6 +95,13 @@ after each:
    that repair touched are routed again incrementally.
 4. Fill and supplies, then the final database, DEF, netlist and GDS.
 
+.. figure:: eco1_region.png
+   :width: 100%
+
+   The region of the patch logic in release 1.1 (run 17), drawn by ``make eco1-picture``. The
+   compare and refusal of change B sit beside the register file, and the terms of change A
+   beside each die's context. Repair buffers elsewhere in the block are counted in the legend.
+
 The ports, pins and their order, the outline, the clock tree and every release 1.0 cell's place
 stay unchanged. ``signoff/nce_eco1.toml`` holds this in its ``[frozen]`` table:
 

@@ -12,7 +12,8 @@ APB bridge and registers take the east end.
 .. figure:: placement.png
    :width: 100%
 
-   Placement of the released layout (runs 11 to 13), cells coloured by unit
+   Placement of release 1.1 (run 17), cells coloured by unit. Release 1.0's (runs 11 to 13)
+   differs only by the ECO's cells, which ``eco1_region.png`` shows.
 
 In the picture the PHY interface and the two asynchronous FIFOs sit in the west channel between
 the staging macros, and the staging logic lines the macro rows. The die contexts fill the middle,

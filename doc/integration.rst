@@ -249,8 +249,9 @@ on ``ecc_``, 15 fF on ``phy_``, and 20 fF on ``cmd_``, ``cpl_``, ``apb_`` and ``
 
 The clock latency from each clock pin to the block's registers is given below as the earliest and
 latest arrival at a register clock pin. It is read by ``make paths`` on the wires that sign-off
-extracted from the released layout (run 13 in ``runs/``), with the cell views that sign-off
-uses. The Liberty models hold the same delay on the hand-off SPEF.
+extracted from release 1.0's layout (run 13 in ``runs/``), with the cell views that sign-off
+uses, and ``make eco1-paths`` reads the same figures on release 1.1's (run 16), whose clock tree
+is release 1.0's. The Liberty models hold the same delay on the hand-off SPEF.
 
 .. list-table::
    :header-rows: 1

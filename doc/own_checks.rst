@@ -149,3 +149,32 @@ matched the RTL of the run.
    * - ``xcheck-case``
      - Failed as required, ``cpl_valid`` unknown from 105.2 ns while all resets were asserted
      - 1 s
+
+Release 1.1
+-----------
+
+The same checks run on the ECO: ``make eco1-scan-sim`` on the final netlist ``build/eco1/final.v``
+with release 1.0's chains, which the ECO leaves as they are, and ``make eco1-xcheck`` on the
+patched RTL and its synthesized netlist. Both passed in run 17 with the figures above. The ECO
+adds three checks of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Failing case
+   * - ``eco1-equiv``
+     - The ECO's final netlist is proved equal to the patched RTL, with scan held off
+     - The second layout of run 16, whose plan read 48 registers with the wrong polarity, was
+       found not equal
+   * - ``eco1-plan-case``
+     - The ECO plan refuses a polarity wrapper that no longer matches release 1.0's registers
+     - A wrapper with one die map bit's inversion dropped (``tests/cases/eco1_stale_wrapper.py``)
+   * - ``eco1-races-guard-case``
+     - The ``races`` run's check on where its aimed PHY reset lands (testbench document)
+     - The run with its resets four cycles off their aim
+
+``make eco1-floorplan-check`` holds the ECO's final layout to the floorplan and scan targets. It
+follows the chains through the hold delay cells of the routed netlist as well as through
+buffers and inverter pairs, and passed in run 17.

@@ -5,7 +5,9 @@ Runs
 Each row is one run of the layout from the placed database on. Setup and hold are the worst
 slack over every scene that the run read, in ns, on extracted wires where the run got that far,
 and setup TNS is the sum over the endpoints of the worst scene. Overflow counts tracks over the
-adjusted capacity after the last global route. Area is the cell area without fill.
+adjusted capacity after the last global route. Area is the cell area without fill. From run 16
+on, the figures are those of release 1.1's ECO on release 1.0's database, and run 17 rebuilt
+release 1.0 with run 13's figures.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +150,38 @@ adjusted capacity after the last global route. Area is the cell area without fil
      - 695,498
    * - `15 <15-extra-drc.rst>`_
      - DRC with the kit's extra rules on run 11's GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - `16 <16-eco1-layout.rst>`_
+     - Release 1.1 ECO on run 13's database, sign-off PASS with ``--record``
+     - 0.931
+     - 0
+     - 0.082
+     - 0
+     - 0
+     - 698,656
+   * - `17 <17-release-1.1-candidate.rst>`_
+     - Sign-off from a clean checkout of both releases, PASS for ``nce`` and ``nce_eco1``
+     - 0.931
+     - 0
+     - 0.082
+     - 0
+     - 0
+     - 698,656
+   * - `18 <18-release-1.1.rst>`_
+     - Release run of ``nce_eco1`` on run 17's build, PASS
+     - 0.931
+     - 0
+     - 0.082
+     - 0
+     - 0
+     - 698,656
+   * - `19 <19-extra-drc-eco1.rst>`_
+     - DRC with the kit's extra rules on the ECO's GDS, PASS
      - 
      - 
      - 
