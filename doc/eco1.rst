@@ -152,7 +152,7 @@ Each bound follows from the patch logic:
      - The edit adds the 253 cells of the mapped patch logic and the 2 gates copied from the shared
        write decode, 255 in all. Repair then adds a fanout or slew buffer where the new loads or
        wires break a limit, and a hold cell where a new path is shorter than the routed hold margin.
-       We allow 30% of the edit for them, 75 cells.
+       The bound allows 30% of the edit for them, 75 cells.
    * - ``cells_moved``, ``cells_removed``, ``cells_resized``
      - 0
      - Release 1.0's cells are locked during legalization and held during repair. Fill cells are

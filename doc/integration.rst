@@ -99,8 +99,8 @@ SPEF and the kit's slow Liberty, and fails on any warning or error, on any ``sou
 any port whose arrival or required time there differs from that in the flow's session at the slow
 corner.
 
-The kit's extraction rules that the flow uses describe nominal wires only. We extract once and
-scale the units of the SPEF for the two outer corners. The factors come from the kit's separate
+The kit's extraction rules that the flow uses describe nominal wires only. The flow extracts once and
+scales the units of the SPEF for the two outer corners. The factors come from the kit's separate
 minimum and maximum rule sets, which on this layout give about 11% less and 11% more resistance
 and capacitance than their own nominal set.
 
@@ -163,7 +163,7 @@ net. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the bloc
 ``VSS``.
 
 The specification limits the static IR drop to 3% of the supply on each rail, and that limit
-covers the chip's grid and the block's grid together, since their drops add. We share it out as
+covers the chip's grid and the block's grid together, since their drops add. It is shared out as
 below. The block's part runs from the points where the chip's TopMetal2 stripes cross its straps
 down to its cells, and the chip's part from its pads down to those points.
 

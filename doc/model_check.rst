@@ -2,8 +2,8 @@ Model check of the scheduling and suspend protocol
 ==================================================
 
 The scheduler, the sequencer and the NAND LUNs talk through the die contexts,
-the command FIFO and the response FIFO. Before the scheduler RTL was written we
-checked that protocol in two Murphi models under ``model/murphi``. Both have
+the command FIFO and the response FIFO. Before the scheduler RTL was written,
+that protocol was checked in two Murphi models under ``model/murphi``. Both have
 two dies on one chip enable (LUN 0 and LUN 1 of one target) and two queue
 entries per die, the smallest size at which a suspend, a poll, a data phase and
 the other LUN's program can meet. ``make model`` (``make -C model/murphi``)
@@ -85,8 +85,8 @@ stale context field.
        idle has its suspend entry written later than the third cycle after the
        handshake cycle, which is four cycles counting the handshake.
 
-To see that the checks can fire, we seeded one fault at a time into copies of
-the models and ran them with smaller workloads. The faults were a suspend with
+To see that the checks can fire, one fault at a time was seeded into copies of
+the models, which were run with smaller workloads. The faults were a suspend with
 a poll in flight, no 06h-E0h after a poll, a suspend on a hit page, a lost
 resume, a held operation dropped at a PHY reset, credits kept at a PHY reset,
 no FFh after a reset, and a program issued during another LUN's data-in. Each
@@ -96,7 +96,7 @@ firings.
 Size and what is left out
 -------------------------
 
-Our first message model let the host submit without limit and used every page
+The first message model let the host submit without limit and used every page
 for every operation. It passed 170 million states in 15 minutes without
 finishing, so both models were cut down to the following.
 
@@ -172,7 +172,7 @@ Return to data output
    Before a codeword, the sequencer sends 06h-E0h with the LUN address and the
    codeword's column unless the previous entry on that target was the same
    read's previous codeword. The first codeword after the completion poll is
-   included. We do not use 00h alone, because with two LUNs it returns to data
+   included. 00h alone is not used, because with two LUNs it returns to data
    output the LUN that the last 78h addressed, which may be the other one.
 
 Status while the urgent read runs

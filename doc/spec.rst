@@ -57,7 +57,7 @@ about 12.0 us after its start (10.8 us on the bus, 1.2 us of drain), which leave
 
 Two credits hold at most two codewords, 270 beats, in the read buffer. A 256-deep macro pair holds
 only 256 beats, which makes 512 the smallest depth that works. With two credits the check for 135
-free beats does not stall, but we keep it because it is what protects the buffer, whatever the
+free beats does not stall, but it stays because it is what protects the buffer, whatever the
 credit count.
 
 On the program side, data-in starts once one codeword is buffered, which is 10.8 us of bus time.

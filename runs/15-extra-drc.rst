@@ -3,7 +3,7 @@
 =================================
 
 Sign-off leaves the kit's extra DRC rules out above 10,000 cells, because they run on one core.
-We ran the drc check once with them, alone, on the GDS of run 11, from a copy of
+The drc check ran once with them, alone, on the GDS of run 11, from a copy of
 ``signoff/nce.toml`` with ``extra_rules = true`` that was not committed:
 
 .. code-block:: text

@@ -3,7 +3,7 @@
 ==============================================
 
 As for release 1.0 (run 15), sign-off leaves the kit's extra DRC rules out above 10,000 cells,
-because they run on one core. We ran the drc check once with them, alone, on the ECO's GDS of run
+because they run on one core. The drc check ran once with them, alone, on the ECO's GDS of run
 16, from a copy of ``signoff/nce_eco1.toml`` with ``extra_rules = true`` that was not committed:
 
 .. code-block:: text
