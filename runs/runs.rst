@@ -188,3 +188,20 @@ release 1.0 with run 13's figures.
      - 
      - 0
      - 
+   * - `20 <20-clean-checkout-signoff-1.6d.rst>`_
+     - Sign-off from a clean checkout of both releases with sign-off 1.6d, PASS for ``nce`` and
+       ``nce_eco1``
+     - 0.931
+     - 0
+     - 0.082
+     - 0
+     - 0
+     - 698,656
+   * - `21 <21-release-runs-1.6d.rst>`_
+     - Release runs of ``nce_eco1`` and ``nce`` on run 20's build, PASS
+     - 0.931
+     - 0
+     - 0.082
+     - 0
+     - 0
+     - 698,656
