@@ -205,3 +205,11 @@ release 1.0 with run 13's figures.
      - 0
      - 0
      - 698,656
+   * - `22 <22-strict-antenna-probe.rst>`_
+     - A stricter antenna reading of release 1.1's GDS, 0 items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
