@@ -275,12 +275,12 @@ Placement
 
 Global placement is timing-driven, with the functional constraints and the platform's wire values,
 and it works with the scan flops in place. Its target density is 0.62. At 53% with the macros
-counted, the cells fill only 34% of the rows, so a density near that figure would spread the
-logic over the whole strip and stretch the pick loop and the port paths. A higher target keeps
-each unit together. The target stops at 0.62 because the clock tree and the timing repair are expected
-to add 15 to 20% of cell area, which takes the local density to about 0.73 before routing, and
-signals have only Metal2 to Metal5. The choice was made at global placement, on the first
-synthesis of the whole RTL:
+counted, the cells fill only 34% of the rows, so a density near that figure would spread the logic
+over the whole strip and stretch the pick loop and the port paths. A higher target keeps each unit
+together. The target stops at 0.62 because the clock tree and the timing repair are expected to add
+15 to 20% of cell area, which takes the local density to about 0.73 before routing, and signals have
+only Metal2 to Metal5. The choice was made at global placement, on the first synthesis of the whole
+RTL:
 
 .. list-table::
    :header-rows: 1

@@ -99,10 +99,10 @@ SPEF and the kit's slow Liberty, and fails on any warning or error, on any ``sou
 any port whose arrival or required time there differs from that in the flow's session at the slow
 corner.
 
-The kit's extraction rules that the flow uses describe nominal wires only. The flow extracts once and
-scales the units of the SPEF for the two outer corners. The factors come from the kit's separate
-minimum and maximum rule sets, which on this layout give about 11% less and 11% more resistance
-and capacitance than their own nominal set.
+The kit's extraction rules that the flow uses describe nominal wires only. The flow extracts once
+and scales the units of the SPEF for the two outer corners. The factors come from the kit's separate
+minimum and maximum rule sets, which on this layout give about 11% less and 11% more resistance and
+capacitance than their own nominal set.
 
 Each timing model is written in a session that has only its own corner loaded, because with
 several corners loaded every model gets the slow corner's clock-to-output delays. The models are

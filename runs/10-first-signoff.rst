@@ -1,6 +1,6 @@
-=====================================
+======================================
 10: First full sign-off, and its fixes
-=====================================
+======================================
 
 The first whole sign-off run (``signoff run signoff/nce.toml``) read the layout of run 04, with the
 bench and mutant work still in progress. It failed three checks:
@@ -15,10 +15,10 @@ bench and mutant work still in progress. It failed three checks:
 
 The hold miss into the descriptor queue's SRAM was the one that runs 05 to 09 mend with the hold
 repair after routing. The crossings were listed in ``signoff/nce.toml``, each with its scheme and
-reason. The two address bits below a word and ``apb_penable`` are listed as unread. A bridge that used
-``apb_penable`` to take an access only in its setup phase was tried, and the ``apb_reset`` run then hung: an
-access whose setup phase falls inside an APB reset is never taken. The bridge keeps taking an
-access in its first cycle with ``psel``.
+reason. The two address bits below a word and ``apb_penable`` are listed as unread. A bridge that
+used ``apb_penable`` to take an access only in its setup phase was tried, and the ``apb_reset`` run
+then hung: an access whose setup phase falls inside an APB reset is never taken. The bridge keeps
+taking an access in its first cycle with ``psel``.
 
 The second run, on run 09's layout, failed one item of the crossing check:
 

@@ -2,7 +2,7 @@
 11: Sign-off from a clean checkout
 ======================================
 
-``make signoff`` had never been run whole. This run is one from a fresh clone of commit 8815602,
+``make signoff`` had never been run whole. Run 11 ran it once from a fresh clone of commit 8815602,
 with an empty build folder, 8 layout threads and ``SIGNOFF_CORES=8``. The commit differs from
 run 10's by the die-area goal in the locked limits, bench cases and make targets, and the layout
 gave the same figures as run 10. The whole run took 36 minutes, of which the block's sign-off

@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 12: Clean checkout with the races run and the IR feed points
-===========================================================
+============================================================
 
 Run 12 repeated ``make signoff`` from a fresh clone of commit ecbdf52, as run 11 did, after four
 changes that reach sign-off: the ``races`` bench run, which catches three of the five mutants that

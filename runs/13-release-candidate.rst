@@ -1,6 +1,6 @@
-=======================================
+==========================================
 13: Clean-checkout sign-off of release 1.0
-=======================================
+==========================================
 
 Run 13 is ``make signoff`` from a fresh clone of commit 189f340, with an empty build folder, 8
 layout threads and ``SIGNOFF_CORES=8``. It took 44 minutes. The commit adds the ``races`` run to

@@ -5,11 +5,11 @@
 The sign-off command's notes say that the kit's antenna deck passes most nets that a driver joins
 only through a higher metal, because it counts any diode area on the finished net, and that
 sign-off's own antenna check does not see them. Run 22 is a probe, not a project check: the kit's
-antenna deck was read with two changes, in a run-time copy outside the repository: at each metal
-and via, a net's ratio is counted with the connections up to that layer only, and the net is held
-to the limit without a diode (ratio 200) unless more than 0.16 um2 of diode or driver diffusion
-joins it through those layers. The kit's deck decides the diode once, on the finished net. KLayout ran it on release 1.1's hand-off GDS of
-run 20 (``build/handoff/nce_top.gds``, top cell ``nce_top``).
+antenna deck was read with two changes, in a run-time copy outside the repository: at each metal and
+via, a net's ratio is counted with the connections up to that layer only, and the net is held to the
+limit without a diode (ratio 200) unless more than 0.16 um2 of diode or driver diffusion joins it
+through those layers. The kit's deck decides the diode once, on the finished net. KLayout ran it on
+release 1.1's hand-off GDS of run 20 (``build/handoff/nce_top.gds``, top cell ``nce_top``).
 
 .. code-block:: text
 
