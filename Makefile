@@ -55,6 +55,9 @@ include tests/sizes/sizes.mk
 include eco/eco1.mk
 include tests/eco1/eco1.mk
 
+# Release 1.2, the 130 MHz grade: a new layout of release 1.1's function
+include grade/grade.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
