@@ -58,6 +58,7 @@ include tests/eco1/eco1.mk
 # Release 1.2, the 130 MHz grade: a new layout of release 1.1's function
 include grade/grade.mk
 include tests/timers/timers.mk
+include tests/grade/grade_checks.mk
 
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb

@@ -37,9 +37,10 @@ model of ``sg13g2_slgcp_1`` the clock passes whenever ``SCE`` is high, which is 
 flops reach the chains. ``test_mode`` and ``scan_en`` are held at 1. In test mode each reset comes
 straight from its port, and the ports are pulsed low once before the shift starts.
 
-All three clocks run at 25 MHz. They are 5 ns apart rather than in phase, so a flop on the wrong
-clock in a chain would let the data through one stage early and show as a short chain. The inputs
-change and the outputs are read at the falling edge of ``core_clk``.
+All three clocks run at the shift period of 40 ns (25 MHz). They are an eighth of a period (5 ns)
+apart rather than in phase, so a flop on the wrong clock in a chain would let the data through one
+stage early and show as a short chain. The inputs change and the outputs are read at the falling
+edge of ``core_clk``.
 
 The chain lengths are taken from ``build/flow/scan_chains.txt``. The script
 ``tests/scan/scan_chains.py`` walks each chain in the netlist from ``scan_out`` back to a scan
@@ -79,10 +80,10 @@ Reset check
 
 The testbench ``tests/xcheck/xcheck_tb.sv`` runs ``nce_top`` from X, first as RTL (``rtl/files.f``
 and ``rtl/ihp/files.f`` with the kit's clock gate and SRAM models), then as the synthesized netlist
-with the cell models. The clocks run at their functional periods, 8.695 ns for
-``core_clk``, 20 ns for ``phy_clk`` and 25 ns for ``apb_clk``. Every input is held at 0, including
-``cpl_ready``, ``phy_ready``, ``test_mode`` and ``scan_en``, except for two APB reads that must
-end with ``apb_pready`` within 400 cycles.
+with the cell models. The clocks run at their functional periods, 8.695 ns for ``core_clk`` in
+releases 1.0 and 1.1, 20 ns for ``phy_clk`` and 25 ns for ``apb_clk``. Every input is held at 0,
+including ``cpl_ready``, ``phy_ready``, ``test_mode`` and ``scan_en``, except for two APB reads
+that must end with ``apb_pready`` within 400 cycles.
 
 These outputs are sampled every nanosecond, a quarter nanosecond off the whole nanoseconds, from
 four APB cycles after the first reset is asserted to the end of the run:
@@ -121,6 +122,107 @@ The check leaves out:
 
 RTL simulation is optimistic about X in ``if`` and ``case`` conditions, which is why the
 synthesized netlist is run as well.
+
+Clock period
+============
+
+Each check takes the period it runs at from a make variable. The default is the period of
+releases 1.0 and 1.1, so their targets run as before. The testbenches read it as ``+period_ns``,
+as the functional bench does, and print it in their log. After the run the target compares the
+printed period with the one asked for, to three decimals, and fails on any other. A testbench that
+ignored the setting would otherwise run at its default and pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Variable
+     - Default
+     - Line in the log
+   * - Scan shift
+     - ``SCAN_PERIOD``
+     - 40.0
+     - ``scan-sim: shift period 40.000 ns``
+   * - Reset check
+     - ``XCHECK_PERIOD``
+     - 8.695
+     - ``xcheck: core_clk period 8.695 ns``
+   * - Bench at 8 and 32 dies
+     - ``SIZES_PERIOD``
+     - 8.695
+     - the bench's first note, ``run workload, seed 1, 8 dies, core_clk period 8.695 ns``
+   * - PHY reset landing check (``eco1-races-guard-case``)
+     - ``ECO1_GUARD_PERIOD``
+     - 8.695
+     - the same note, and ``eco1-races-guard-case: core_clk period 8.695 ns``
+   * - Floorplan and scan targets
+     - ``FLOOR_PERIOD`` (environment)
+     - 8.695
+     - ``ok   core_clk period 8.695 ns in constraints/nce_func.sdc``
+
+The bench at 8 and 32 dies passes the period after each run list line's own plusargs. The
+simulator takes the first match, so a line that sets ``+period_ns`` itself is run at that period
+and fails with ``FAIL core_clk period 8.695 ns, not 7.692 ns``. The floorplan check has no clock
+of its own. It reads the functional constraints of the layout (``FLOW_SDC``) with the slow
+Liberty views and holds the ``core_clk`` period found there to ``FLOOR_PERIOD``.
+
+The 130 MHz grade
+=================
+
+``tests/grade/grade_checks.mk`` runs the same checks for the grade, on release 1.1's patched RTL
+and bench and on the grade's own layout in ``build/130mhz``, with ``GRADE_PERIOD`` (7.692 ns).
+Each product of the layout has a variable of its own (``GRADE_SYNTH_NETLIST``,
+``GRADE_FINAL_NETLIST``, ``GRADE_CHAIN_LIST``, ``GRADE_SCAN_DEF``, ``GRADE_FINAL_DEF``), so the
+targets can also be pointed at another release's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Build folder
+   * - ``make 130mhz-scan-sim``
+     - Scan shift of the grade's final netlist, at 7.692 ns
+     - ``build/130mhz/scan-sim``
+   * - ``make 130mhz-xcheck``
+     - Reset check of the patched RTL and of the grade's synthesized netlist
+     - ``build/130mhz/xcheck``
+   * - ``make 130mhz-floorplan-check``
+     - Floorplan and scan targets of the grade's scan and final DEFs, with its settings and
+       constraints
+     - ``build/130mhz/floorplan-check``
+   * - ``make -j 3 130mhz-bench-sizes``
+     - Every run of the patched run list at 8 and 32 dies
+     - ``build/130mhz/bench-sizes``
+   * - ``make 130mhz-races``
+     - The ``races`` run at 16 dies, which must end in BENCH PASS and print its landing figure
+     - ``build/130mhz/races``
+   * - ``make 130mhz-races-guard-case``
+     - The ``races`` run with ``+reset_shift=4``, which must fail on the landing check alone
+     - ``build/130mhz/races-guard``
+   * - ``make 130mhz-period-case``
+     - Each check on a run at another period, which must fail
+     - ``build/130mhz/period-case``
+
+``make 130mhz-own-checks`` runs the first five and ``make 130mhz-own-check-cases`` the two cases.
+
+The scan shift also runs at 7.692 ns (``GRADE_SHIFT_PERIOD``). The tester shifts at 40 ns, but the
+netlist runs without delays, so the period sets only the stimulus timing. The grade's outline,
+rows and pins are taken from release 1.1's final DEF, so the utilization setting sizes nothing.
+With ``FLOOR_OUTLINE=fixed`` the floorplan check leaves that setting out and holds the measured
+utilization of the scan DEF (cells and macros over the core, the flops already at their scan size)
+to 53% within one point, as for release 1.0. The grade's netlist gives 52.9%. Every other target
+holds as for release 1.0.
+
+``130mhz-period-case`` gives each check a run at another period:
+
+- the bench at 8 dies gets ``tests/cases/period_runs.txt``, whose second line sets
+  ``+period_ns=8.695``, and only that run must fail,
+- the reset check, the ``races`` run and the scan shift get a copy of their testbench made by
+  ``tests/cases/period_ignored.py``, without the line that reads ``+period_ns``, so they run at
+  their defaults (the scan shift is asked for 20 ns, because its testbench's default is 40 ns),
+- the floorplan check reads ``constraints/nce_func.sdc`` and must report exactly one miss, the
+  period.
 
 Last run
 ========

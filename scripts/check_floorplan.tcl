@@ -2,8 +2,19 @@
 
 source $::env(FLOW_SETTINGS)
 set lefs $::env(FLOW_LEFS)
+set libs $::env(FLOW_LIBS)
+set sdc $::env(FLOW_SDC)
 set floor_def $::env(FLOOR_DEF)
 set placed_def $::env(PLACED_DEF)
+
+# A sized outline is the floorplan stage's, cells and macros over the target
+# utilization. A fixed one is taken from another layout's DEF, so the
+# settings' utilization sizes nothing, and only the measured figure is held
+# to the target.
+set outline [expr {[info exists ::env(FLOOR_OUTLINE)] ? $::env(FLOOR_OUTLINE) : "sized"}]
+if {$outline ni {sized fixed}} {
+    error "FLOOR_OUTLINE is $outline, not sized or fixed"
+}
 
 set misses 0
 proc miss {text} {
@@ -15,6 +26,10 @@ proc pass {text} {
 }
 
 # Targets
+set target_period [expr {[info exists ::env(FLOOR_PERIOD)] ? $::env(FLOOR_PERIOD) : 8.695}]
+if {![string is double -strict $target_period]} {
+    error "FLOOR_PERIOD is $target_period, not a period in ns"
+}
 set target_utilization 0.53
 set target_aspect 4.0
 set least_halo 5.0
@@ -32,7 +47,7 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set clock_ports {core_clk phy_clk apb_clk}
 
 # Settings
-if {abs($core_utilization - $target_utilization) > 1e-6} {
+if {$outline eq "sized" && abs($core_utilization - $target_utilization) > 1e-6} {
     miss "settings: utilization $core_utilization, target $target_utilization"
 }
 if {abs($core_aspect - $target_aspect) > 1e-6} {
@@ -93,12 +108,16 @@ set utilization [expr {double($area) / ([$core dx] * [$core dy])}]
 if {abs($utilization - $target_utilization) > 0.01} {
     miss [format "utilization at the floorplan %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 } else {
-    pass [format "utilization at the floorplan %.1f%%" [expr {100 * $utilization}]]
+    pass [format "utilization at the floorplan %.1f%%%s" [expr {100 * $utilization}] \
+        [expr {$outline eq "fixed" ? ", on a fixed outline" : ""}]]
 }
 
 # Placed layout
 foreach lef $lefs {
     read_lef $lef
+}
+foreach lib $libs {
+    read_liberty $lib
 }
 read_def $placed_def
 set block [ord::get_db_block]
@@ -512,6 +531,17 @@ if {$longest > $best + 1} {
     miss "longest chain $longest flops, $best at best"
 } else {
     pass "$chain_count chains, $flop_count flops, longest $longest ($best at best)"
+}
+
+# Clock period of the functional constraints
+# They are read last, because they set global variables of their own, core
+# among them, which the checks above use for other things.
+read_sdc $sdc
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - $target_period) > 0.0005} {
+    miss [format "core_clk period %.3f ns in %s, target %.3f ns" $period $sdc $target_period]
+} else {
+    pass [format "core_clk period %.3f ns in %s" $period $sdc]
 }
 
 if {$misses > 0} {

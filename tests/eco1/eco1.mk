@@ -30,22 +30,35 @@ eco1-plan-case: $(ECO1_DIR)/edits.tcl
 
 .PHONY: eco1-plan-case
 
+# $(call bench_period_check,NAME,LOG,PERIOD) prints the core_clk period of the bench's first note
+# and stops unless it is the period asked for
+bench_period_check = printed=$$(sed -n 's/^\[[0-9.]* ns\] run .* dies, core_clk period \([0-9.]*\) ns$$/\1/p' $(2) | head -n 1); \
+    asked=$$(LC_ALL=C printf '%.3f' $(3)); echo "$(1): core_clk period $${printed:-missing} ns"; \
+    test "$$printed" = "$$asked" || { echo "$(1): the run was asked for $$asked ns, see $(2)"; exit 1; }
+
 # The races run's check on where its aimed PHY reset lands, seen to fail: +reset_shift moves the
 # resets four core cycles off their aim, and the target passes only if the run then fails with
 # that check's message and no other error.
 ECO1_GUARD_DIR := $(ECO1_DIR)/races-guard
 ECO1_GUARD_MESSAGE := the aimed reset no longer lands as the resumed data-out is written
+ECO1_GUARD_PERIOD ?= 8.695
+
+# $(call races_guard_case,NAME,FOLDER,SOURCES,PERIOD)
+define races_guard_case
+	@mkdir -p $(2)
+	@printf '%s\n' $(3) > $(2)/files.f
+	@timeout 300 $(SIM_BENCH) -f $(2)/files.f --top nce_tb --seed 1 +test=races +reset_shift=4 +period_ns=$(4) \
+	    > $(2)/races.log 2>&1; echo "$(1): the simulator exited with $$?"
+	@$(call bench_period_check,$(1),$(2)/races.log,$(4))
+	@grep -q '^BENCH FAIL' $(2)/races.log \
+	    || { echo "$(1): the run with its resets off their aim did not fail, see $(2)/races.log"; exit 1; }
+	@test "$$(grep -c 'ERROR' $(2)/races.log)" -eq 1 && grep 'ERROR' $(2)/races.log | grep -q '$(ECO1_GUARD_MESSAGE)' \
+	    || { echo "$(1): the run failed otherwise than by the landing check, see $(2)/races.log"; exit 1; }
+	@grep 'ERROR' $(2)/races.log
+	@echo "$(1): the landing check failed, as it must"
+endef
 
 eco1-races-guard-case: $(ECO1_SRC)/.patched
-	@mkdir -p $(ECO1_GUARD_DIR)
-	@printf '%s\n' $(ECO1_BENCH_SOURCES) > $(ECO1_GUARD_DIR)/files.f
-	@timeout 300 $(SIM_BENCH) -f $(ECO1_GUARD_DIR)/files.f --top nce_tb --seed 1 +test=races +reset_shift=4 \
-	    > $(ECO1_GUARD_DIR)/races.log 2>&1; echo "eco1-races-guard-case: the simulator exited with $$?"
-	@grep -q '^BENCH FAIL' $(ECO1_GUARD_DIR)/races.log \
-	    || { echo "eco1-races-guard-case: the run with its resets off their aim did not fail, see $(ECO1_GUARD_DIR)/races.log"; exit 1; }
-	@test "$$(grep -c 'ERROR' $(ECO1_GUARD_DIR)/races.log)" -eq 1 && grep 'ERROR' $(ECO1_GUARD_DIR)/races.log | grep -q '$(ECO1_GUARD_MESSAGE)' \
-	    || { echo "eco1-races-guard-case: the run failed otherwise than by the landing check, see $(ECO1_GUARD_DIR)/races.log"; exit 1; }
-	@grep 'ERROR' $(ECO1_GUARD_DIR)/races.log
-	@echo "eco1-races-guard-case: the landing check failed, as it must"
+	$(call races_guard_case,eco1-races-guard-case,$(ECO1_GUARD_DIR),$(ECO1_BENCH_SOURCES),$(ECO1_GUARD_PERIOD))
 
 .PHONY: eco1-races-guard-case

@@ -5,7 +5,6 @@ module scan_tb;
 
     import scan_chains_pkg::*;
 
-    localparam real PERIOD = 40.0;
     localparam int MARGIN = 8;
 
     // Each chain takes an alternating block, a walking one in zeros and a
@@ -29,6 +28,7 @@ module scan_tb;
         return lfsr[0];
     endfunction
 
+    real period = 40.0;
     reg core_clk = 1'b0;
     reg phy_clk = 1'b0;
     reg apb_clk = 1'b0;
@@ -36,19 +36,27 @@ module scan_tb;
     reg [CHAINS-1:0] scan_in = '0;
     wire [CHAINS-1:0] scan_out;
 
-    // The clocks are 5 ns apart rather than in phase. A flop clocked later
-    // than the flop before it in its chain then takes that flop's new value,
-    // and the chain comes out one shorter than listed.
-    always #(PERIOD / 2) core_clk = ~core_clk;
-
+    // The clocks are an eighth of a period apart (5 ns at 40 ns) rather than
+    // in phase. A flop clocked later than the flop before it in its chain
+    // then takes that flop's new value, and the chain comes out one shorter
+    // than listed. The clocks start from the block that reads the period, so
+    // none of them runs a first cycle at the default.
     initial begin
-        #5;
-        forever #(PERIOD / 2) phy_clk = ~phy_clk;
-    end
-
-    initial begin
-        #10;
-        forever #(PERIOD / 2) apb_clk = ~apb_clk;
+        void'($value$plusargs("period_ns=%f", period));
+        $display("scan-sim: shift period %0.3f ns", period);
+        if (period <= 0.0)
+            $fatal(1, "scan-sim: the shift period must be positive");
+        fork
+            forever #(period / 2) core_clk = ~core_clk;
+            begin
+                #(period / 8);
+                forever #(period / 2) phy_clk = ~phy_clk;
+            end
+            begin
+                #(period / 4);
+                forever #(period / 2) apb_clk = ~apb_clk;
+            end
+        join_none
     end
 
     nce_top dut (

@@ -8,6 +8,7 @@ BENCH_SIZES ?= 8 32
 SIZES_RUNS ?= tb/runs.txt
 SIZES_DIR ?= build/bench-sizes
 SIZES_SECONDS ?= 300
+SIZES_PERIOD ?= 8.695
 
 # Runs left out at a size, by name, each with its reason here and in the testbench document.
 # Every run of the list holds at both sizes at present.
@@ -28,8 +29,10 @@ $(SIZES_DIR)/files.f: FORCE
 	@printf '%s\n' $(SIZES_SOURCES) > $@
 
 # $(call sizes_run,SIZE,LINE) writes the run's verdict, PASS or FAIL with the reason. A run passes
-# only when the simulator ends by itself with exit 0, the bench names the size it was built at,
-# and the last BENCH line is BENCH PASS.
+# only when the simulator ends by itself with exit 0, the bench names the size it was built at and
+# the core_clk period asked for, and the last BENCH line is BENCH PASS. The line's own plusargs
+# come first and the simulator takes the first match, so a line that sets +period_ns itself
+# fails on the period.
 define sizes_run
 $(SIZES_DIR)/n$(1)/$(call sizes_name,$(2)).verdict: $(SIZES_DIR)/files.f FORCE
 	@mkdir -p $$(@D)
@@ -37,10 +40,14 @@ $(SIZES_DIR)/n$(1)/$(call sizes_name,$(2)).verdict: $(SIZES_DIR)/files.f FORCE
 	if ! echo '$(2)' | grep -Eq '^\+test=[a-z0-9_]+(,\+[a-z_]+=[A-Za-z0-9_.]+)*$$$$'; then \
 	    echo "FAIL unparsed line of $(SIZES_RUNS): $(call sizes_args,$(2))" > $$@; exit 0; fi; \
 	timeout $(SIZES_SECONDS) $(SIM_BENCH) $(SIM_DEFINE)NCE_NUM_DIES=$(1) -f $(SIZES_DIR)/files.f --top nce_tb --seed 1 \
-	    $(call sizes_args,$(2)) > $$$$log 2>&1 || rc=$$$$?; \
+	    $(call sizes_args,$(2)) +period_ns=$(SIZES_PERIOD) > $$$$log 2>&1 || rc=$$$$?; \
 	last=$$$$(grep '^BENCH ' $$$$log | tail -n 1); \
+	period=$$$$(sed -n 's/^\[[0-9.]* ns\] run .* dies, core_clk period \([0-9.]*\) ns$$$$/\1/p' $$$$log | head -n 1); \
+	asked=$$$$(LC_ALL=C printf '%.3f' $(SIZES_PERIOD)); \
 	if [ $$$$rc -eq 124 ]; then verdict="FAIL time-out after $(SIZES_SECONDS) s"; \
 	elif ! grep -q '\] run [a-z0-9_]*, seed [0-9]*, $(1) dies,' $$$$log; then verdict="FAIL no bench line at $(1) dies, exit $$$$rc"; \
+	elif [ -z "$$$$period" ]; then verdict="FAIL no core_clk period in the bench line, exit $$$$rc"; \
+	elif [ "$$$$period" != "$$$$asked" ]; then verdict="FAIL core_clk period $$$$period ns, not $$$$asked ns, exit $$$$rc"; \
 	elif grep -q '^BENCH FAIL' $$$$log; then verdict="FAIL BENCH FAIL, exit $$$$rc"; \
 	elif [ "$$$$last" != "BENCH PASS" ]; then verdict="FAIL no BENCH PASS, exit $$$$rc"; \
 	elif [ $$$$rc -ne 0 ]; then verdict="FAIL exit $$$$rc after BENCH PASS"; \
@@ -56,6 +63,7 @@ $(foreach size,$(BENCH_SIZES),$(foreach line,$(SIZES_LINES),$(eval $(call sizes_
 # Each run's log lies beside its verdict. Use make -j 3 to run three at a time.
 bench-sizes: $(sizes_verdicts)
 	@test -n "$(SIZES_LINES)" || { echo "bench-sizes: no runs in $(SIZES_RUNS)"; exit 1; }
+	@echo "bench-sizes: core_clk period $$(LC_ALL=C printf '%.3f' $(SIZES_PERIOD)) ns"
 	@passed=0; failed=0; \
 	for verdict in $^; do \
 	    size=$$(basename $$(dirname $$verdict)); result=$$(cat $$verdict); \

@@ -6,19 +6,24 @@ endif
 
 XCHECK_DIR ?= build/xcheck
 XCHECK_SEED ?= 1
+XCHECK_PERIOD ?= 8.695
+XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
 XCHECK_RTL := $(shell cat rtl/files.f rtl/ihp/files.f)
 XCHECK_NETLIST ?= build/syn/ihp/nce_top.v
 XCHECK_MODELS = $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_CELL_VERILOG) $(IHP_SRAM_VERILOG)
-XCHECK_SIM = $(SIM_RUN) --top xcheck_tb --seed $(XCHECK_SEED) -f
+XCHECK_SIM = $(SIM_RUN) --top xcheck_tb --seed $(XCHECK_SEED) +period_ns=$(XCHECK_PERIOD) -f
 
 # $(call xcheck_sim,FOLDER,SOURCES)
 define xcheck_sim
 	@mkdir -p $(1)
-	@printf '%s\n' $(XCHECK_MODELS) $(2) tests/xcheck/xcheck_tb.sv > $(1)/files.f
+	@printf '%s\n' $(XCHECK_MODELS) $(2) $(XCHECK_TB) > $(1)/files.f
 	$(XCHECK_SIM) $(1)/files.f > $(1)/sim.log 2>&1 \
 	    || { tail -n 30 $(1)/sim.log; echo "xcheck: failed, see $(1)/sim.log"; exit 1; }
 	@grep '^xcheck:' $(1)/sim.log
 	@grep -q '^xcheck: passed' $(1)/sim.log
+	@printed=$$(sed -n 's/^xcheck: core_clk period \([0-9.]*\) ns$$/\1/p' $(1)/sim.log); \
+	asked=$$(LC_ALL=C printf '%.3f' $(XCHECK_PERIOD)); \
+	test "$$printed" = "$$asked" || { echo "xcheck: the run was asked for $$asked ns, see $(1)/sim.log"; exit 1; }
 endef
 
 xcheck: $(XCHECK_NETLIST)
@@ -32,7 +37,7 @@ xcheck-case:
 	@mkdir -p $(XCHECK_CASE_DIR)
 	python3 tests/cases/xcheck_drop_reset.py rtl/nce_cpl.v cpl_valid $(XCHECK_CASE_DIR)/nce_cpl.v
 	@printf '%s\n' $(XCHECK_MODELS) $(patsubst rtl/nce_cpl.v,$(XCHECK_CASE_DIR)/nce_cpl.v,$(XCHECK_RTL)) \
-	    tests/xcheck/xcheck_tb.sv > $(XCHECK_CASE_DIR)/files.f
+	    $(XCHECK_TB) > $(XCHECK_CASE_DIR)/files.f
 	@if $(XCHECK_SIM) $(XCHECK_CASE_DIR)/files.f > $(XCHECK_CASE_DIR)/sim.log 2>&1; then \
 	    echo "xcheck-case: the design without the reset passed"; exit 1; fi
 	@grep -q '^xcheck: cpl_valid unknown' $(XCHECK_CASE_DIR)/sim.log \

@@ -3,11 +3,11 @@
 
 module xcheck_tb;
 
-    localparam real CORE_PERIOD = 8.695;
     localparam real PHY_PERIOD = 20.0;
     localparam real APB_PERIOD = 25.0;
     localparam int APB_WAIT_LIMIT = 400;
 
+    real core_period = 8.695;
     reg core_clk = 1'b0;
     reg phy_clk = 1'b0;
     reg apb_clk = 1'b0;
@@ -16,8 +16,12 @@ module xcheck_tb;
     reg apb_rst_n = 1'b1;
 
     initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        $display("xcheck: core_clk period %0.3f ns", core_period);
+        if (core_period <= 0.0)
+            $fatal(1, "xcheck: the core_clk period must be positive");
         #1.3;
-        forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+        forever #(core_period / 2) core_clk = ~core_clk;
     end
 
     initial begin
@@ -183,9 +187,9 @@ module xcheck_tb;
 
         // Each domain alone
         core_rst_n = 1'b0;
-        run("core reset asserted alone", 20 * CORE_PERIOD);
+        run("core reset asserted alone", 20 * core_period);
         core_rst_n = 1'b1;
-        run("after the core reset", 300 * CORE_PERIOD);
+        run("after the core reset", 300 * core_period);
 
         phy_rst_n = 1'b0;
         run("PHY reset asserted alone", 20 * PHY_PERIOD);
