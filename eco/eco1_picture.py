@@ -46,33 +46,43 @@ def main():
     region = db.Box()
     count = Counter()
     for name in added:
-        box = box_of(final, sizes, name)
         kind = kind_of(name)
-        top.shapes(layers[kind]).insert(box)
         if kind != "repair":
-            region += box
+            region += box_of(final, sizes, name)
         count[kind] += 1
     margin = round(MARGIN_UM * final["dbu"])
     region = region.enlarged(margin, margin)
+
+    # Every shape is cut at the region's edge, so that nothing is drawn under the legend
+    for name in added:
+        box = box_of(final, sizes, name)
+        if box.overlaps(region):
+            top.shapes(layers[kind_of(name)]).insert(box & region)
     for name, key in colour.items():
         if name in added or name.startswith("FILLER"):
             continue
         box = box_of(final, sizes, name)
         if box.overlaps(region):
-            top.shapes(layers["macro" if key == "macro" else "start"]).insert(box)
+            top.shapes(layers["macro" if key == "macro" else "start"]).insert(box & region)
     for kind, number in sorted(count.items()):
         print(f"{TITLES[kind]:28s} {number:5d}")
 
-    # Legend under the region
+    # Frame round the region, and the legend under it, clear of the layout
     px = region.width() / WIDTH_PX
+    line = round(px)
+    for edge in (db.Box(region.left, region.bottom - line, region.right, region.bottom),
+                 db.Box(region.left, region.top, region.right, region.top + line),
+                 db.Box(region.left - line, region.bottom, region.left, region.top),
+                 db.Box(region.right, region.bottom, region.right + line, region.top)):
+        top.shapes(layers["ink"]).insert(edge)
     swatch = round(10 * px)
-    y = region.bottom - 18 * px
+    y = region.bottom - 24 * px
     x = region.left
     for kind in ("logic", "copy", "repair", "start"):
         top.shapes(layers[kind]).insert(db.Box(round(x), round(y - swatch / 2), round(x + swatch), round(y + swatch / 2)))
         label = TITLES[kind] if kind == "start" else f"{TITLES[kind]} ({count[kind]})"
         place_text(top.shapes(layers["ink"]), label, x + swatch + 6 * px, y)
-        x += 250 * px
+        x += 275 * px
 
     view = lay.LayoutView()
     for option, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
@@ -89,10 +99,10 @@ def main():
         props.frame_color = int(COLOURS[key][1:], 16)
         props.width = 1
         view.insert_layer(view.end_layers(), props)
-    bottom = region.bottom - 36 * px
-    width = WIDTH_PX
-    height = round((region.top - bottom) / px)
-    target = db.DBox(region.left, bottom, region.right, region.top) * layout.dbu
+    bottom = region.bottom - 42 * px
+    width = WIDTH_PX + 4
+    height = round((region.top - bottom) / px) + 4
+    target = db.DBox(region.left - 2 * px, bottom, region.right + 2 * px, region.top + 2 * px) * layout.dbu
     view.save_image_with_options(png_path, width, height, 1, 3, 1.0 / 3, target, False)
     print(f"wrote {png_path}, {width} x {height} pixels, region {region.width() / final['dbu']:.0f} x "
           f"{region.height() / final['dbu']:.0f} um")
