@@ -59,6 +59,7 @@ include tests/eco1/eco1.mk
 include grade/grade.mk
 include tests/timers/timers.mk
 include tests/grade/grade_checks.mk
+include grade/handoff.mk
 
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
@@ -102,22 +103,26 @@ handoff-cases:
 # Sign-off of every level, with the project's own checks. The sky130
 # reference is synthesized only, so it gets the checks that need no layout:
 # every other check reads a routed database and stops without one.
-# Release 1.0 is rebuilt first, then the ECO on its routed database.
+# Release 1.0 is rebuilt first, then the ECO on its routed database, then
+# the 130 MHz grade on release 1.1's outline.
 SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
 
 signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
-        xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks eco1-plan-case eco1-races-guard-case
+        xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks eco1-plan-case eco1-races-guard-case \
+        130mhz-gds handoff-130mhz handoff-130mhz-cases 130mhz-lef-pins 130mhz-lef-pins-case 130mhz-own-checks \
+        130mhz-own-check-cases 130mhz-timer-poll 130mhz-equiv
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130_eco1.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory signoff-sky130-early eco1-signoff-sky130-early
+	signoff run signoff/nce_130mhz.toml -j $(SIGNOFF_CORES)
 
 # Continuous integration: each step is run, and the last line counts them
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
     bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early \
     eco1-src eco1-synth eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
-    eco1-signoff-sky130-early
+    eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early
 
 ci:
 	@passed=0; failed=0; \

@@ -146,3 +146,67 @@ $(GRADE_DIR)/6_place.v: $(GRADE_DIR)/6_place.odb
 	@sed -n '1,40p' $(GRADE_DIR)/reports/final.rpt
 
 .PHONY: 130mhz-final-report
+
+# Equivalence of the placed and the final netlist with the patched RTL, scan
+# held off, run inside the patched tree as for release 1.1
+130mhz-equiv-placed: $(GRADE_DIR)/6_place.odb
+	cd $(ECO1_SRC) && $(CURDIR)/$(EQUIV) KIT=ihp RTL=rtl NETLIST=$(CURDIR)/$(GRADE_DIR)/6_place.v \
+	    STAGES=$(CURDIR)/$(GRADE_DIR)/syn/stages SCAN=1 OUT=$(CURDIR)/$(GRADE_DIR)/eq/placed
+
+130mhz-equiv: $(GRADE_DIR)/final.odb
+	cd $(ECO1_SRC) && $(CURDIR)/$(EQUIV) KIT=ihp RTL=rtl NETLIST=$(CURDIR)/$(GRADE_DIR)/final.v \
+	    STAGES=$(CURDIR)/$(GRADE_DIR)/syn/stages SCAN=1 OUT=$(CURDIR)/$(GRADE_DIR)/eq/final
+
+# Sign-off checks that need only the sources, and the early run on the
+# synthesized netlist, each in a folder of its own
+GRADE_SIGNOFF_CORES ?= 12
+
+130mhz-signoff-function: $(ECO1_SRC)/.patched
+	signoff run signoff/nce_130mhz.toml --only lock,design,bench -j $(GRADE_SIGNOFF_CORES) \
+	    --out $(GRADE_DIR)/signoff-function
+
+130mhz-signoff-early: $(GRADE_NETLIST)
+	signoff run signoff/nce_130mhz.toml --early $(GRADE_NETLIST) -j $(GRADE_SIGNOFF_CORES) \
+	    --out $(GRADE_DIR)/signoff-early
+
+# Worst paths of each mode and corner on sign-off's extracted wires, with the
+# read paths of all six SRAMs
+GRADE_PARASITICS ?= build/signoff/nce_130mhz/parasitics
+
+# $(call grade_paths_session,MODE,CORNER)
+define grade_paths_session
+	@$(GRADE_ENV) PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_LIBS="$($(2)_PATHS_LIBS)" \
+	    PATHS_SPEF=$(GRADE_PARASITICS)/$(notdir $($(2)_PATHS_SPEF)) \
+	    $(PNR_RUN) grade/paths.tcl > $(GRADE_DIR)/logs/paths_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(GRADE_DIR)/logs/paths_$(1)_$(2).log; exit 1; }
+	@cat $(GRADE_DIR)/reports/paths_$(1)_$(2).rpt
+	@echo
+endef
+
+130mhz-paths: $(GRADE_DIR)/final.odb
+	@mkdir -p $(GRADE_DIR)/logs
+	$(call grade_paths_session,func,slow)
+	$(call grade_paths_session,func,typ)
+	$(call grade_paths_session,func,fast)
+	$(call grade_paths_session,shift,slow)
+	$(call grade_paths_session,shift,fast)
+
+# Gap between the flow's view of setup and sign-off's, on the same endpoints
+# at the slow corner
+130mhz-gap: $(GRADE_DIR)/final.odb
+	@$(GRADE_ENV) GAP_VIEW=flow GAP_LIBS="$(FLOW_LIBS)" $(PNR_RUN) grade/gap.tcl > $(GRADE_DIR)/logs/gap_flow.log 2>&1 \
+	    || { tail -n 20 $(GRADE_DIR)/logs/gap_flow.log; exit 1; }
+	@$(GRADE_ENV) GAP_VIEW=signoff GAP_LIBS="$(slow_PATHS_LIBS)" GAP_SPEF=$(GRADE_PARASITICS)/$(notdir $(slow_PATHS_SPEF)) \
+	    $(PNR_RUN) grade/gap.tcl > $(GRADE_DIR)/logs/gap_signoff.log 2>&1 \
+	    || { tail -n 20 $(GRADE_DIR)/logs/gap_signoff.log; exit 1; }
+	python3 grade/gap.py $(GRADE_DIR)/reports/gap_flow.tsv $(GRADE_DIR)/reports/gap_signoff.tsv $(GRADE_DIR)/reports/gap.rpt
+
+# Placement by unit, as make picture draws release 1.0's
+$(GRADE_DIR)/placement.png: $(GRADE_DIR)/final.odb flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(GRADE_DIR)/final.def $@ > $(GRADE_DIR)/logs/placement_picture.log 2>&1 \
+	    || { tail -n 20 $(GRADE_DIR)/logs/placement_picture.log; exit 1; }
+
+130mhz-picture: $(GRADE_DIR)/placement.png
+
+.PHONY: 130mhz-equiv-placed 130mhz-equiv 130mhz-signoff-function 130mhz-signoff-early 130mhz-paths 130mhz-gap \
+    130mhz-picture
