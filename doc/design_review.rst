@@ -312,3 +312,113 @@ finding depended on RTL that the reviewer could not see, the row says what the R
      - The ECO document now places change A on the state-to-flag path ahead of the loop and gives
        change B's depth. The patch logic is mapped against a timing budget.
      - The run record's worst paths before and after.
+
+Release 1.2, the 130 MHz grade
+==============================
+
+The plan of the 130 MHz grade was reviewed twice. The first review gave GRADE-1 to GRADE-5. A
+second reviewer, who had no part in the plan, then got the requirements and the plan with the
+released documents, scripts and run records, worked the grade's budgets through from release 1.1's
+sign-off figures, and reported five more faults, GR-1 to GR-5. Both reviews found the crossing and
+raw-reset bounds, the descriptor queue paths, the shift mode, the IR drop and the cycle-count
+goals sound at 7.692 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GRADE-1
+     - The floorplan stage sizes the core from the netlist. A netlist mapped for a period 1 ns
+       shorter gets 217 rows and a die of about 3,290.9 x 827.8 um, over the die area goal, and
+       the ``core_clk`` pin and the east pins move with the edge's middle.
+     - Serious
+     - The grade's floorplan stage reads die, core, rows, tracks, pins, SRAM places and blockages
+       from release 1.1's final DEF, and its grid stage builds the straps at the pitch and offset
+       read there and compares every strap. The stages are the grade's own, in ``build/130mhz``.
+       The starting utilization is measured, 52.9%.
+     - Sign-off's ``frozen`` check against release 1.1's final DEF (ports, pins, pin order,
+       outline), and ``make 130mhz-lef-pins``, which compares the grade's LEF with release 1.1's
+       pin by pin (runs 24 and 26).
+   * - GRADE-2
+     - A tick is 0.985 us at 130 MHz. With the reset values a read's first poll comes 44.3 us after
+       its 30h, before tR (50 us), and programs and erases poll about 12 and 39 times too often.
+       The bench can't show it, because its NAND model scales its tick with the engine's period.
+     - Serious
+     - The interface and integration documents give the grade's tick, the firmware values 51, 915,
+       3,047, 21 and 11 written before ``ENABLE`` is set, and the 4.03 ms range.
+     - ``make 130mhz-timer-poll``: 50.700 us from 30h to the first 78h with the grade's values,
+       45.140 us with the reset values, and the rule of at least 50 us seen to fail on the
+       latter.
+   * - GRADE-3
+     - The flow read run 11 0.16 ns slower than sign-off and release 1.1 0.186 ns faster on the die
+       map write enable. A flow closed at +0.16 ns there would leave about -0.03 ns at sign-off.
+     - Serious
+     - The gap was measured on the grade's first routed layout on every endpoint in both views. It
+       ran from -0.083 to +0.435 ns, sign-off reading slower on the die context's flags. The flow
+       repairs setup with a margin of 0.55 ns. The sentences of run 11 and the README that gave
+       the gap one sign are corrected.
+     - Runs 23 and 24, and ``make 130mhz-gap`` on every layout.
+   * - GRADE-4
+     - The reset check's bench has a fixed 8.695 ns period, the bench at other sizes and the races
+       landing check pass none, and the shared sign-off table binds both modes to the 115 MHz
+       constraints.
+     - Moderate
+     - The grade has its own constraints and mode table, with every crossing and reset bound
+       from one period variable. The own checks take a period setting whose default stays
+       8.695 ns.
+     - Each grade check's log prints 7.692 ns (``make 130mhz-own-checks``),
+       ``make 130mhz-period-case`` fails each check run at another period, and sign-off's
+       ``sdc`` check holds the grade's constraints to its limits.
+   * - GRADE-5
+     - The 512x32 read staging macros give their data 6.56 to 6.78 ns after the clock at the slow
+       corner. With derate and setup that leaves about 0.16 ns for wire and skew, and the
+       0.1 ns skew bound gives no room.
+     - Serious
+     - After the tree is built with the 0.1 ns bound, the clock stage moves each read staging
+       macro's clock pin up the tree and delays the clock behind its capture registers' gate,
+       a step at a time, until the read path has 0.5 ns on estimated wires and while the next
+       stage keeps 2 ns. Two levels and two buffers were taken on each macro.
+     - The grade's path report lists the read paths of all six SRAMs with their clock arrivals
+       (``make 130mhz-paths``, run 24).
+   * - GR-1
+     - The plan's port figure, +0.54 ns on the core reset, is not the worst. From release 1.1's
+       figures ``scan_out[1]``, whose chain ends 2,358 um from its pin, keeps +0.20 ns, and
+       ``cpl_ready`` +0.40 ns.
+     - Moderate
+     - None needed in the stitch. Port buffers and repair on the grade's own netlist give
+       ``scan_out[1]`` +0.744 ns and ``cpl_ready`` to ``u_cpl.count_erase`` +0.819 ns in
+       sign-off's view of the first routed layout.
+     - Sign-off's port budgets in every run, and the run 23 record.
+   * - GR-2
+     - Replacing the 0.1 ns skew bound with planned arrivals loosens it for all 5,350 core
+       registers. Run 04 failed hold at an SRAM input with a 0.2 ns bound.
+     - Moderate
+     - The bound stays for the whole tree, and the two offsets are a step of their own after it,
+       on the read staging macros and the gated branch of their capture registers only.
+     - Sign-off's hold at the fast corner on every SRAM input (run 24).
+   * - GR-3
+     - The hand-off check reads the sky130 reference views and stops without them, and the
+       grade's plan leaves the reference out.
+     - Minor
+     - The grade's function is release 1.1's RTL, so its hand-off carries release 1.1's sky130
+       reference views.
+     - ``make handoff-130mhz``.
+   * - GR-4
+     - ``T_ERASE`` = 3,047 ticks is 3,000.003 us at 7.692 ns, 1 ppm over tBERS. The
+       specification's range of 1.5 times tBERS becomes 1.34 times.
+     - Minor
+     - The values stay as planned. The interface document gives each value's margin over its
+       reference time and the range, and 3,048 for a core clock that may run fast of 130 MHz.
+     - The interface document. ``make 130mhz-timer-poll`` times ``T_READ`` only.
+   * - GR-5
+     - The floorplan check holds the starting utilization to 53% within a point, and a grade
+       netlist more than about 4% larger would fail it on the fixed outline.
+     - Minor
+     - The target stands. On the fixed outline the check leaves out the utilization setting,
+       which sizes nothing, and holds the measured figure, 52.9%, to 53%.
+     - ``make 130mhz-floorplan-check``.

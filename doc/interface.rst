@@ -731,6 +731,48 @@ urgent traffic, a page's data phase takes exactly 4,320 ``phy_clk`` cycles (86.4
 its codewords reaches the decoder in 135 consecutive ``core_clk`` cycles, 1,080 for the page. The
 bus, not the ECC side, bounds the channel.
 
+The 130 MHz grade
+=================
+
+Release 1.2 is the same engine as release 1.1, with ``core_clk`` at 7.692 ns (130 MHz). Its
+ports, registers and cycle counts are release 1.1's. The completion timers tick every 128
+``core_clk`` cycles, which is 0.985 us in the grade, so the timing registers' reset values, rounded
+for the 1.113 us tick, would poll before the reference times (45 ticks are 44.3 us against tR of
+50 us). Firmware must write the grade's values before it sets ``CTRL.ENABLE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Value
+     - Time at 7.692 ns
+     - Reference time
+   * - ``T_READ``
+     - 51
+     - 50.213 us
+     - tR, 50 us
+   * - ``T_PROG``
+     - 915
+     - 900.887 us
+     - tPROG, 900 us
+   * - ``T_ERASE``
+     - 3,047
+     - 3,000.003 us
+     - tBERS, 3 ms
+   * - ``T_SUSPEND``
+     - 21
+     - 20.676 us
+     - suspend latency, 20 us
+   * - ``T_POLL``
+     - 11
+     - 10.830 us
+     - poll interval, 10 us
+
+The 12-bit registers reach 4.03 ms in the grade, 1.34 times tBERS. ``T_ERASE`` = 3,047 lies only
+1 ppm over tBERS at 7.692 ns, so the first poll of an erase can come a few nanoseconds early if
+the core clock runs fast. With a core clock that may run fast of 130 MHz, firmware should write
+3,048 (3,001.0 us), which costs at most one tick per erase.
+
 Differences from release 1.0
 ============================
 

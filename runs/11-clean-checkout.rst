@@ -119,8 +119,11 @@ pick one cycle later, whose 16 cells include a NAND4 that drives 79 fF with a 1.
 
 Sign-off times the cells with the flow platform's copy of their Liberty (revision 0.1.3), while
 the layout uses the kit's own (revision 0.1.4), whose pin capacitances are a few percent higher.
-On the worst path the layout's view reads 0.16 ns less slack, so the flow closes with that margin
-against sign-off. The path report follows sign-off's views.
+On this run's worst path the layout's view read 0.16 ns less slack than sign-off's. The gap has
+no fixed sign: on release 1.1's database the layout's view read the die map write enable 0.186 ns
+faster than sign-off, and on the 130 MHz grade's first routed layout the gap ran from 0.083 ns
+one way to 0.435 ns the other over the same endpoints (run 23). The path report follows sign-off's
+views.
 
 What this run did not check: the kit's extra DRC rules, left out above 10,000 cells as at a
 release, and the ``tool:`` row of the reference.

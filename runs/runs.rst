@@ -7,7 +7,8 @@ slack over every scene that the run read, in ns, on extracted wires where the ru
 and setup TNS is the sum over the endpoints of the worst scene. Overflow counts tracks over the
 adjusted capacity after the last global route. Area is the cell area without fill. From run 16
 on, the figures are those of release 1.1's ECO on release 1.0's database, and run 17 rebuilt
-release 1.0 with run 13's figures.
+release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz grade (release
+1.2), a new layout at 7.692 ns on release 1.1's outline.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,19 @@ release 1.0 with run 13's figures.
      - 
      - 
      - 
+   * - `23 <23-130mhz-first-layout.rst>`_
+     - 130 MHz grade, first layout, sign-off's timing groups PASS
+     - 0.095
+     - 0
+     - 0.077
+     - 25
+     - 0
+     - 
+   * - `24 <24-130mhz-margin.rst>`_
+     - 130 MHz grade with the setup margin, sign-off PASS with ``--record``
+     - 0.535
+     - 0
+     - 0.057
+     - 25
+     - 0
+     - 686,262

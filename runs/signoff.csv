@@ -15,6 +15,22 @@ nce,setup_slack_ns,1.03916
 nce,synth_cells,32344
 nce,timed_endpoints,30559
 nce,wire_length_um,2.57375e+06
+nce_130mhz,bench_bus_page_cycles,4320
+nce_130mhz,bench_page_cycles,1080
+nce_130mhz,bench_suspend_cycles,4
+nce_130mhz,cell_area_um2,686262
+nce_130mhz,core_area_um2,2.66656e+06
+nce_130mhz,die_area_um2,2.69916e+06
+nce_130mhz,excepted_endpoints,706
+nce_130mhz,exceptions,26
+nce_130mhz,hold_slack_ns,0.056936
+nce_130mhz,max_delays_ns,7.692
+nce_130mhz,period_ns,7.692
+nce_130mhz,power_mw,13.8626
+nce_130mhz,setup_slack_ns,0.534729
+nce_130mhz,synth_cells,31040
+nce_130mhz,timed_endpoints,30559
+nce_130mhz,wire_length_um,2.6091e+06
 nce_eco1,bench_bus_page_cycles,4320
 nce_eco1,bench_page_cycles,1080
 nce_eco1,bench_suspend_cycles,4
