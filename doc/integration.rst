@@ -291,6 +291,65 @@ budget above leaves 3.9 ns inside the block.
 ``test_mode`` and ``scan_en`` must be held at 0 in functional operation. The 10 scan chains run
 from ``scan_in`` to ``scan_out`` at 25 MHz under ``nce_shift.sdc``.
 
+The 130 MHz grade
+=================
+
+Release 1.2 is a faster grade of release 1.1 for a chip whose core clock runs at 130 MHz. It has
+release 1.1's function, registers and cycle counts, and a new layout made for ``core_clk`` at
+7.692 ns. It takes release 1.1's place in the chip's floorplan unchanged: its outline, rows, pins,
+pin order, SRAM places and TopMetal1 straps were read from release 1.1's final DEF.
+
+``make handoff-130mhz`` builds its views into ``build/handoff-130mhz/`` from the grade's routed
+database (``make 130mhz-gds``), with the same files, checks and corners as release 1.1's. Its
+sky130 reference views are release 1.1's, since the RTL is the same. ``make 130mhz-lef-pins``
+compares the grade's LEF with release 1.1's pin by pin: the macro's name, size and origin, and for
+each of the 408 pins, supply straps included, its name, direction, use and every port shape. It
+finds no difference in 492 shapes. Antenna data and obstructions follow the grade's own routing
+and are not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - The 130 MHz grade
+   * - ``core_clk`` period and setup uncertainty
+     - 8.695 ns, 0.261 ns
+     - 7.692 ns, 0.231 ns
+   * - ``phy_clk``, ``apb_clk``, shift mode
+     - 20 ns, 25 ns, 40 ns
+     - the same
+   * - Port budgets outside the block
+     - as in the table above
+     - the same in ns, so the block's share of each ``core_clk`` port path is 1.0 ns shorter
+   * - Reset pin to its synchronizers
+     - 3.9 ns inside the block
+     - 2.9 ns inside the block
+   * - ``core_clk`` latency, slow, typical, fast
+     - 1.25 to 1.71, 0.79 to 1.10, 0.53 to 0.78 ns
+     - 0.99 to 1.83, 0.63 to 1.18, 0.43 to 0.82 ns
+   * - ``phy_clk`` latency, slow, typical, fast
+     - 1.24 to 1.69, 0.79 to 1.08, 0.53 to 0.75 ns
+     - 0.97 to 1.70, 0.62 to 1.10, 0.42 to 0.77 ns
+   * - ``apb_clk`` latency, slow, typical, fast
+     - 0.55 to 0.63, 0.35 to 0.40, 0.24 to 0.27 ns
+     - 0.56 to 0.63, 0.35 to 0.40, 0.24 to 0.27 ns
+   * - Power in the bench's workload, typical corner
+     - 13.8 mW, 11.5 mA a rail
+     - 13.9 mW, 11.6 mA a rail
+   * - Static IR drop of the block, worst rail
+     - 0.043%
+     - 0.051% (0.61 mV on ``VSS``)
+
+The grade's latencies come from ``make 130mhz-paths`` on the wires that sign-off extracted (run 24).
+The wider spread of ``core_clk`` is planned: the read staging SRAMs' clock pins are clocked early
+and their 64 capture registers late, so that the SRAMs' read data has time to arrive. The port
+registers stay within 0.06 ns of the mean arrival, and the budgets still count from that mean.
+
+The completion timers tick every 0.985 us in the grade. Firmware must write the grade's timer
+values before it sets ``CTRL.ENABLE``, as the interface description gives them in its section on
+the 130 MHz grade. With the reset values, reads would be polled before tR.
+
 What the views leave out
 ========================
 
