@@ -16,9 +16,10 @@ extra_rules = false
 
 # Release 1.1's final layout is the start. The grade keeps its ports, pins,
 # pin order and outline, so that it takes release 1.1's place in the chip.
-# Its cells come from a new synthesis against the shorter period, so their
-# placement, the clock tree and the netlist are new, and the base layers
-# follow them.
+# The rest is new by design and left out: netlist and logic, because the
+# cells come from a new synthesis against the shorter period; placement and
+# base layers, because those cells are placed anew; and the clock tree,
+# which is built anew with the read staging SRAMs' planned offsets.
 [frozen]
 start = "build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
