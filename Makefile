@@ -58,6 +58,7 @@ include tests/eco1/eco1.mk
 # Release 1.2, the 130 MHz grade: a new layout of release 1.1's function
 include grade/grade.mk
 include tests/timers/timers.mk
+include tests/urgent_slot/urgent_slot.mk
 include tests/grade/grade_checks.mk
 include grade/handoff.mk
 
@@ -110,7 +111,7 @@ SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,fro
 signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
         xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks eco1-plan-case eco1-races-guard-case \
         130mhz-gds handoff-130mhz handoff-130mhz-cases 130mhz-lef-pins 130mhz-lef-pins-case 130mhz-own-checks \
-        130mhz-own-check-cases 130mhz-timer-poll 130mhz-equiv
+        130mhz-own-check-cases 130mhz-timer-poll 130mhz-urgent-slot 130mhz-equiv
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)

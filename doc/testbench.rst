@@ -762,3 +762,28 @@ What is open
 * The intent checks of the die map cases, which fail a case whose write the model would judge
   otherwise than the case means, have not been seen to fail, since no case was written wrongly
   on purpose.
+
+The 130 MHz grade
+=================
+
+Release 1.2 runs release 1.1's bench unchanged at ``+period_ns=7.692``. The NAND model scales its
+tick with the engine's period, so the bench can't see the timer values that the grade needs, and
+the directed timer run (own checks document, "Completion timers at 130 MHz") measures a read's
+first poll instead.
+
+At the ``nce_130mhz`` level the mutant check drew a survivor that release 1.1's draw did not have,
+on line 621 of the patched ``nce_die_ctx.v``: the condition of the urgent slot's storage write,
+stuck at 1 in ``g_die[7]``. The slot then loads the urgent write bus on every edge of the die's
+gated clock and clears its status. That bus holds the last descriptor taken on the command port,
+so an urgent read that waits in its slot takes over the tag and row of any descriptor taken after
+it. The bench can't change in this release, so ``make 130mhz-urgent-slot`` runs a directed
+testbench of its own (``tests/urgent_slot/urgent_slot_tb.sv``) at 7.692 ns. Die 7 erases, its
+urgent read is taken and the erase is suspended, and an urgent read of die 0 is taken 1 us later,
+during the suspend latency. The testbench checks both reads' rows on the bus, their data at the
+decoder port, the suspend and resume rows, and the three completions with their tags, statuses
+and codes, and it fails if die 7's read no longer waits in its slot when die 0's is taken. The
+target then runs it on a copy of ``nce_die_ctx.v`` with the condition replaced by ``1'b1``, which
+must fail on die 7's read row. In that run die 7 reads row 10b0c8h instead of 1bb92dh, and its
+completion carries die 0's tag with status 0. The directed run's NAND model is small: it reports
+ready at every poll and decodes only the sequences of this case. Sign-off's mutant score at the
+level still counts the mutant as a survivor, since it judges the bench alone.
