@@ -224,6 +224,49 @@ holds as for release 1.0.
 - the floorplan check reads ``constraints/nce_func.sdc`` and must report exactly one miss, the
   period.
 
+Completion timers at 130 MHz
+============================
+
+The completion timers tick every 128 core cycles, which is 0.985 us at the 130 MHz grade's
+7.692 ns period. The reset values of the timing registers were rounded for the 115 MHz tick, so
+at 130 MHz they would poll a read before the NAND reference time. The functional testbench can't
+show this, because its NAND model scales its tick with the engine's period. The testbench
+``tests/timers/timer_poll_tb.sv`` therefore runs ``nce_top`` with release 1.1's patched RTL and the
+kit's SRAM and cell models, with ``core_clk`` at 7.692 ns, ``phy_clk`` at 20 ns and ``apb_clk`` at
+25 ns. Its PHY takes every cycle and returns a ready status byte for each data-out.
+
+After the reset sequence one read is sent to die 5, which is LUN 1 of chip enable 2. The time is
+measured on the PHY port, from the read's 30h to the first 78h on that chip enable whose row
+carries the read's LUN and row. The run stops at that poll. A poll missing 200 us after the 30h,
+or any other command on that chip enable before the poll, fails the run. Each log gives the
+measured clock periods, the timing register values read back and the time.
+``tests/timers/poll_time.py`` checks the time against tR (50 us) and the log's ``core_clk`` period
+against 7.692 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Timing registers
+     - Must give
+     - Last result
+   * - ``grade.log``
+     - The grade's values (51, 915, 3,047, 21, 11), written before ``ENABLE``
+     - at least 50 us
+     - 50.700 us (51.49 ticks)
+   * - ``reset.log``
+     - Reset values, none written
+     - below 50 us
+     - 45.140 us (45.85 ticks)
+
+The failing case applies the rule of at least 50 us to ``reset.log``, and must fail on the time,
+not on a line that could not be read. ``make 130mhz-timer-poll`` runs both simulations and the
+failing case in ``build/130mhz/timers``. Each simulation takes about a second.
+
+The check leaves out ``T_PROG``, ``T_ERASE``, ``T_SUSPEND`` and ``T_POLL``, which are written and
+read back but not timed. It also leaves out tick phases other than the one of this run, NAND
+timing, and the synthesized and routed netlists.
+
 Last run
 ========
 
