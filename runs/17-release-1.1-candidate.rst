@@ -39,7 +39,7 @@ of run 16, on which the extra-rule DRC ran (run 19). Both sky130 references are 
      - passed on the patched RTL and its netlist, 25,849 samples of 11 outputs each
    * - Equivalence of the final netlist with the RTL
      - 
-     - proved (eqcheck, scan held off)
+     - proved (equivalence check, scan held off)
    * - Bench at 8 and 32 dies
      - 24 of 24; failing case failed as it must
      - 24 of 24
