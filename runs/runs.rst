@@ -230,3 +230,12 @@ release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz
      - 25
      - 0
      - 686,262
+   * - `26 <26-release-1.2-candidate.rst>`_
+     - Sign-off from a clean checkout of all three releases, PASS for ``nce``, ``nce_eco1`` and
+       ``nce_130mhz``
+     - 0.535
+     - 0
+     - 0.057
+     - 25
+     - 0
+     - 686,262
