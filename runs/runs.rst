@@ -239,3 +239,11 @@ release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz
      - 25
      - 0
      - 686,262
+   * - `27 <27-release-1.2.rst>`_
+     - Release run of ``nce_130mhz`` on run 26's build, PASS
+     - 0.535
+     - 0
+     - 0.057
+     - 25
+     - 0
+     - 686,262
