@@ -230,6 +230,14 @@ release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz
      - 25
      - 0
      - 686,262
+   * - `25 <25-extra-drc-130mhz.rst>`_
+     - DRC with the kit's extra rules on the grade's GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
    * - `26 <26-release-1.2-candidate.rst>`_
      - Sign-off from a clean checkout of all three releases, PASS for ``nce``, ``nce_eco1`` and
        ``nce_130mhz``
