@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 26: Clean-checkout sign-off of releases 1.0, 1.1 and the 130 MHz grade
-=====================================================================
+========================================================================
 
 Run 26 is ``make signoff`` from a fresh clone of commit e76d4e1, with an empty build folder, 8
 layout threads and ``SIGNOFF_CORES=8``, with sign-off 1.6d. It rebuilt release 1.0 to GDS, the
