@@ -410,6 +410,34 @@ and the layouts of runs 11 to 13 give the same picture.
 
    Routed layout of commit 2a7a8dd (run 10), supply straps and fill left out
 
+The 130 MHz grade
+=================
+
+Release 1.2 runs the same stages in ``build/130mhz`` from its own synthesis, with three of them
+replaced by scripts of its own in ``grade/`` (``make 130mhz-gds``). Its floorplan stage
+(``grade/floorplan.tcl``) does not size the core. ``grade/start_floorplan.py`` writes the outline,
+rows, tracks, the six SRAMs, the signal pins and the placement blockages of release 1.1's final
+DEF into a small DEF, and the stage reads it with ``read_def -floorplan_initialize`` onto the
+grade's netlist. It then checks that the start gave rows, five track grids, six placed SRAMs, a
+pin for every port and no placed cell, and reports the starting utilization (52.9%). The pins come
+with the start, so this stage stands for both the floorplan and the pin stage. The grid stage
+(``grade/pdn.tcl``) takes the TopMetal1 straps' width, pitch and offset from the same DEF and
+compares every strap it builds with release 1.1's.
+
+The clock stage (``grade/cts.tcl``) builds the trees as release 1.0's does, with the 0.1 ns skew
+bound, and then plans the read staging SRAMs' clocks. Each macro's read clock pin is moved one
+level up the tree at a time, onto the net that drives its leaf buffer, while that net has room
+under the fanout limit, and the clock behind the capture registers' gate gets one buffer at a time.
+Each step is taken only while the read path has less than 0.5 ns on estimated wires, and a delay
+only while the capture registers' next stage keeps 2 ns. Two levels and two buffers were taken on
+each macro, as the stage prints. Setup is repaired to a margin of 0.55 ns in this stage and at
+global route (``grade/grt.tcl``). Placement, scan, routing and the hold stage are release 1.0's
+scripts.
+
+The grade's global route leaves 25 tracks over the adjusted capacity, on gcell edges that all have
+free tracks, in the sequencer's row address bus around (2,218, 418) um, against 1 track for release
+1.0, and detailed routing ends with no violation.
+
 Open points
 ===========
 

@@ -182,6 +182,39 @@ core, the core is 2.68 mm2 (plan 2.64 mm2), which as a 4:1 strip is 3,273 x 818 
 3,250 x 810 um). Two 220 um rows of staging macros then leave a channel of about 378 um between
 them at the west end. The outline is recomputed from each synthesis and frozen with the RTL.
 
+The 130 MHz grade
+-----------------
+
+Release 1.2 keeps every size above and runs ``core_clk`` at 7.692 ns. A core register path then has
+7.692 - 0.231 = 7.461 ns less setup at the slow corner, 1.003 ns less than at 115 MHz, and each
+``core_clk`` port path leaves the block that much less of its share. Every crossing and raw-reset
+bound is 7.692 ns, which still covers the faster clock of every pair. The 512x32 read path takes
+about 7.3 ns with derate and setup, since the kit's slow Liberty gives 6.56 to 6.78 ns from clock
+to DOUT, which leaves about 0.16 ns for wire and skew. The grade's clock stage therefore clocks the
+two read staging macros about 0.27 ns early and their capture registers about 0.26 ns late,
+because the capture registers' next stage has more than 5 ns to spare (run 24 gives the
+arrivals). The layout's own timing view and sign-off's differ from one endpoint to another by
+-0.09 to +0.44 ns, sign-off mostly the slower, so the grade's repair aims 0.55 ns over its own
+view: the largest gap and about 0.1 ns for its movement between layouts (runs 23 and 24).
+
+The outline is release 1.1's, so the core is not recomputed from the grade's synthesis. Its
+616,624 um2 of cells, with every flop at its scan twin's area, and the macros fill 52.9% of the
+core.
+
+The timer tick is 128 cycles of 7.692 ns, or 0.985 us, and twelve bits reach 4.03 ms, 1.34 times
+tBERS. The reset values above would run out before the reference times, so firmware writes the
+grade's values before it sets ``ENABLE``:
+
+=============  =========  =============  ===========  ============
+Wait           Reference  Register       Grade value  Time
+=============  =========  =============  ===========  ============
+tR             50 us      ``T_READ``     51           50.213 us
+tPROG          900 us     ``T_PROG``     915          900.887 us
+tBERS          3 ms       ``T_ERASE``    3,047        3,000.003 us
+Suspend wait              ``T_SUSPEND``  21           20.676 us
+Poll interval             ``T_POLL``     11           10.830 us
+=============  =========  =============  ===========  ============
+
 Units and data flow
 ===================
 

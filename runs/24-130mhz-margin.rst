@@ -94,8 +94,9 @@ row address is no longer among the worst.
      - +0.535
 
 Read paths of the six SRAMs at the slow corner, with the clock arrival at each macro's read clock
-pin and at the capturing register. The read staging pair's clock pins arrive 0.33 ns before the
-tree's mean and its capture registers 0.26 ns after it, as the clock stage planned. Hold into the
+pin and at the capturing register. The read staging pair's clock pins arrive 0.27 ns before the
+tree's mean arrival at the registers (1.57 ns) and its capture registers 0.26 ns after it, as the
+clock stage planned. Hold into the
 capture registers keeps more than 2 ns at the fast corner.
 
 .. code-block:: text
