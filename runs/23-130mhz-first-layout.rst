@@ -2,9 +2,10 @@
 23: The 130 MHz grade's first layout, and the gap between the two views
 ==========================================================================
 
-Run 23 is the first layout of the 130 MHz grade, ``make 130mhz-gds`` on commit cc468ab's
-scripts without the setup margin, judged by sign-off's timing groups alone (``--only corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions``). The whole layout, from
+Run 23 is the first layout of the 130 MHz grade, ``make 130mhz-gds`` with the stages that commit
+963f521 holds, but before the setup margin was added to its settings and to the repair in the
+clock tree and global route stages. It was judged by sign-off's timing groups alone (``--only
+corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions``). The whole layout, from
 synthesis to GDS, takes about two and a half minutes on 8 threads.
 
 Synthesis of the patched RTL against 7.692 ns at effort high gave fewer cells than release 1.1's
