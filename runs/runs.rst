@@ -215,7 +215,8 @@ release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz
      - 
      - 
    * - `23 <23-130mhz-first-layout.rst>`_
-     - 130 MHz grade, first layout, sign-off's timing groups PASS
+     - 130 MHz grade, first layout: to the clock tree without the read plan, then to GDS with it,
+       sign-off's timing groups PASS
      - 0.095
      - 0
      - 0.077
