@@ -12,3 +12,12 @@ gds = "build/flow/final.gds"
 # size; a release leaves them out above 10,000 cells too
 [decks]
 extra_rules = false
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nce_shift.sdc"]

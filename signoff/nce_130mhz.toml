@@ -1,6 +1,6 @@
 # NAND channel engine on IHP SG13G2: release 1.2, the 130 MHz grade of release
 # 1.1, a new layout on release 1.1's outline and pins
-include = ["signoff/nce_130mhz.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_130mhz_common.toml"]
+include = ["signoff/nce_130mhz.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
 design = "designs/nce_130mhz.json"
 patience = 3
 
@@ -24,3 +24,12 @@ extra_rules = false
 start = "build/eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 130 MHz grade is a new layout of release 1.1's function that must drop into release 1.1's place in the chip's floorplan"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nce_130mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nce_130mhz_shift.sdc"]

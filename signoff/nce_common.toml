@@ -1,4 +1,5 @@
-# NAND channel engine on IHP SG13G2: what every layout of the block shares
+# NAND channel engine on IHP SG13G2: what every layout of the block shares. Each
+# level names its own modes, since their constraints follow its clock and ports.
 
 # Macros
 [[macro]]
@@ -16,15 +17,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.5
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/nce_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/nce_shift.sdc"]
 
 # Scan is added in the layout
 [[inserted]]

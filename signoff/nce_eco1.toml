@@ -43,3 +43,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 860
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nce_shift.sdc"]
