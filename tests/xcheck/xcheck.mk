@@ -11,7 +11,9 @@ XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
 XCHECK_RTL := $(shell cat rtl/files.f rtl/ihp/files.f)
 XCHECK_NETLIST ?= build/syn/ihp/nce_top.v
 XCHECK_MODELS = $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_CELL_VERILOG) $(IHP_SRAM_VERILOG)
-XCHECK_SIM = $(SIM_RUN) --top xcheck_tb --seed $(XCHECK_SEED) +period_ns=$(XCHECK_PERIOD) -f
+XCHECK_CHIP_ENABLES ?= 8
+XCHECK_SIM = $(SIM_RUN) $(SIM_DEFINE)XCHECK_CHIP_ENABLES=$(XCHECK_CHIP_ENABLES) --top xcheck_tb --seed $(XCHECK_SEED) \
+    +period_ns=$(XCHECK_PERIOD) -f
 
 # $(call xcheck_sim,FOLDER,SOURCES)
 define xcheck_sim
@@ -31,12 +33,13 @@ xcheck: $(XCHECK_NETLIST)
 	$(call xcheck_sim,$(XCHECK_DIR)/netlist,$(XCHECK_NETLIST))
 
 # Bad input: cpl_valid without its reset, which must show as unknown
-XCHECK_CASE_DIR := $(XCHECK_DIR)/case
+XCHECK_CASE_DIR = $(XCHECK_DIR)/case
+XCHECK_CASE_SOURCE ?= rtl/nce_cpl.v
 
 xcheck-case:
 	@mkdir -p $(XCHECK_CASE_DIR)
-	python3 tests/cases/xcheck_drop_reset.py rtl/nce_cpl.v cpl_valid $(XCHECK_CASE_DIR)/nce_cpl.v
-	@printf '%s\n' $(XCHECK_MODELS) $(patsubst rtl/nce_cpl.v,$(XCHECK_CASE_DIR)/nce_cpl.v,$(XCHECK_RTL)) \
+	python3 tests/cases/xcheck_drop_reset.py $(XCHECK_CASE_SOURCE) cpl_valid $(XCHECK_CASE_DIR)/nce_cpl.v
+	@printf '%s\n' $(XCHECK_MODELS) $(patsubst $(XCHECK_CASE_SOURCE),$(XCHECK_CASE_DIR)/nce_cpl.v,$(XCHECK_RTL)) \
 	    $(XCHECK_TB) > $(XCHECK_CASE_DIR)/files.f
 	@if $(XCHECK_SIM) $(XCHECK_CASE_DIR)/files.f > $(XCHECK_CASE_DIR)/sim.log 2>&1; then \
 	    echo "xcheck-case: the design without the reset passed"; exit 1; fi

@@ -45,7 +45,11 @@ module xcheck_tb;
     wire ecc_enc_ready;
     wire ecc_dec_valid;
     wire ecc_dec_last;
-    wire [7:0] phy_ce_n;
+    // one chip enable for two dies
+`ifndef XCHECK_CHIP_ENABLES
+`define XCHECK_CHIP_ENABLES 8
+`endif
+    wire [`XCHECK_CHIP_ENABLES-1:0] phy_ce_n;
     wire phy_cyc_valid;
     wire [1:0] phy_cyc_type;
     wire apb_pready;
