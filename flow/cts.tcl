@@ -67,8 +67,115 @@ set ::clock_tree_built 1
 read_func_constraints
 estimate_parasitics -placement
 
+# Read clock plan
+# Each macro of read_plan_kind has its read clock pin hung higher up the
+# tree, a level at a time, and the clock behind its capture registers' gate
+# delayed, a buffer at a time, until the read path has read_plan_slack. A
+# delay is added only while the capture registers' next stage keeps
+# read_plan_next_slack.
+proc read_slack {macro} {
+    set paths [find_timing_paths -scenes func_slow -path_delay max -through [get_pins $macro/B_DOUT*] \
+        -group_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc next_slack {registers} {
+    set paths [find_timing_paths -scenes func_slow -path_delay max -from $registers -group_path_count 1]
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc clock_arrival {pin} {
+    return [format %.3f [get_property [get_pins $pin] arrival_max_rise]]
+}
+
+proc load_count {net} {
+    return [expr {[llength [$net getITerms]] - 1}]
+}
+
+if {$read_plan_kind ne {}} {
+    set read_macros {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] && [lrange [dict get $macro_kinds $read_plan_kind] 0 2]
+                eq [list $master [clock_source [$inst findITerm A_CLK]] [clock_source [$inst findITerm B_CLK]]]} {
+            lappend read_macros $inst
+        }
+    }
+    if {[llength $read_macros] != 2} {
+        error "expected 2 [string map {_ { }} $read_plan_kind] macros, found [llength $read_macros]"
+    }
+
+    foreach inst $read_macros {
+        set macro [$inst getName]
+        set clock_pin [$inst findITerm B_CLK]
+        set before [clock_arrival $macro/B_CLK]
+        set slack_before [read_slack $macro]
+
+        # Macro clock pin up the tree
+        set moves 0
+        while {[read_slack $macro] < $read_plan_slack && $moves < $read_plan_macro_levels} {
+            set net [$clock_pin getNet]
+            set driver [driver_of $net]
+            set buffer [$driver getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+                break
+            }
+            set parent [[lindex [signal_inputs $buffer] 0] getNet]
+            if {[load_count $parent] >= $clock_cluster_size} {
+                break
+            }
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            if {[load_count $net] == 0} {
+                $driver disconnect
+                [lindex [signal_inputs $buffer] 0] disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            estimate_parasitics -placement
+            incr moves
+        }
+
+        # Capture registers behind their gate
+        set captures [get_fanout -from [get_pins $macro/B_DOUT*] -flat -endpoints_only -only_cells]
+        set gates {}
+        foreach capture $captures {
+            set gate [driver_of [[[$block findInst [get_full_name $capture]] findITerm CLK] getNet]]
+            while {$gate ne {} && [[[$gate getInst] getMaster] findMTerm GCLK] eq "NULL"} {
+                set gate [driver_of [[lindex [signal_inputs [$gate getInst]] 0] getNet]]
+            }
+            if {$gate eq {}} {
+                error "capture register [get_full_name $capture] of $macro has no clock gate"
+            }
+            dict set gates [[$gate getInst] getName] 1
+        }
+        if {[dict size $gates] != 1} {
+            error "the capture registers of $macro sit behind [dict size $gates] clock gates, expected 1"
+        }
+        set gate [$block findInst [lindex [dict keys $gates] 0]]
+        set gated [get_fanout -from [get_pins [$gate getName]/GCLK] -flat -endpoints_only -only_cells]
+        if {[llength $gated] != [llength $captures]} {
+            error "the gate [$gate getName] clocks [llength $gated] registers, not only the [llength $captures] captures"
+        }
+        set delays 0
+        while {[read_slack $macro] < $read_plan_slack && $delays < $read_plan_delays
+                && [next_slack $captures] > $read_plan_next_slack} {
+            insert_buffer -net [[$gate findITerm GCLK] getNet] -buffer_cell $read_plan_delay_cell \
+                -buffer_name [$gate getName]_delay$delays -net_name [$gate getName]_delay$delays
+            estimate_parasitics -placement
+            incr delays
+        }
+        set first [get_full_name [lindex $captures 0]]
+        puts [format "CTS read plan %s: clock pin %s to %s ns (%d levels up), captures %s ns (%d delays),\
+            read slack %.3f to %.3f ns, next stage %.3f ns" $macro $before [clock_arrival $macro/B_CLK] $moves \
+            [clock_arrival $first/CLK] $delays $slack_before [read_slack $macro] [next_slack $captures]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Setup, then hold with the shift scenes too
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 read_shift_scenes
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

@@ -45,7 +45,7 @@ set antenna_nets [check_antennas]
 # need, which the placement's estimate did not foresee.
 estimate_parasitics -global_routing
 route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 read_shift_scenes
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin

@@ -18,11 +18,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 
-# Strap pitch, one VDD and one VSS strap in each. Set from the static IR-drop
-# analysis against the 3% limit on each rail.
-set strap_pitch 75.6
-add_pdn_stripe -grid core_grid -layer $top_supply_layer -width 2.2 -pitch $strap_pitch \
-    -offset [expr {$strap_pitch / 4}]
+# Straps, from the strap file where one is given
+if {$strap_file ne {}} {
+    source $strap_file
+    set strap_centres [lsort -real [lmap strap [concat $start_straps(VDD) $start_straps(VSS)] {lindex $strap 0}]]
+    set strap_width [lindex $start_straps(VDD) 0 1]
+    set strap_pitch [expr {[lindex $start_straps(VDD) 1 0] - [lindex $start_straps(VDD) 0 0]}]
+    set core_x0 [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDefUnits]}]
+    set strap_offset [expr {[lindex $strap_centres 0] - $core_x0}]
+    puts [format "GRID straps %.3f um wide, pitch %.3f um, offset %.3f um" $strap_width $strap_pitch $strap_offset]
+} else {
+    set strap_offset [expr {$strap_pitch / 4}]
+}
+add_pdn_stripe -grid core_grid -layer $top_supply_layer -width $strap_width -pitch $strap_pitch \
+    -offset $strap_offset
 add_pdn_connect -grid core_grid -layers [list Metal1 $top_supply_layer]
 
 # SRAM grid
@@ -52,6 +61,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$unconnected > 0} {
     error "$unconnected supply pins are not connected"
+}
+
+# The straps against the strap file's
+if {$strap_file ne {}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    foreach net {VDD VSS} {
+        set built {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $top_supply_layer} {
+                    continue
+                }
+                lappend built [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {double([$box xMax] - [$box xMin]) / $dbu}]]
+            }
+        }
+        set built [lsort -unique $built]
+        set wanted [lsort -unique [lmap strap $start_straps($net) {format "%.3f %.3f" {*}$strap}]]
+        if {$built ne $wanted} {
+            error "$net straps differ from release 1.1's: [llength $built] built, [llength $wanted] wanted"
+        }
+        puts "GRID $net [llength $built] straps as in release 1.1"
+    }
 }
 
 write_stage 4_pdn

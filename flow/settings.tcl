@@ -50,6 +50,16 @@ set pin_layers_north {Metal2 Metal4}
 set pin_layers_side {Metal3 Metal5}
 set pin_pitch 2.4
 
+# Power grid
+# One VDD and one VSS TopMetal1 strap in each pitch, set from the static
+# IR-drop analysis against the 3% limit on each rail. The first strap stands
+# a quarter pitch in from the core's west edge. Where a strap file is given,
+# with each net's strap centres and widths, the grid takes its width, pitch
+# and offset from that file instead and is checked against it.
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_file {}
+
 # Clock trees
 # IHP's fanout limit of 8 holds for clock nets too, so no leaf drives more.
 # The tree builder spends skew on timing unless it is bounded. Setup has
@@ -58,6 +68,9 @@ set pin_pitch 2.4
 set clock_cluster_size 8
 set clock_max_skew 0.1
 
+# Macro kind whose read clock is planned once the tree is built, none here
+set read_plan_kind {}
+
 # Timing repair
 # The SRAMs need about 0.9 ns of hold at the slow corner. Hold is padded to
 # 0.1 ns past the need on estimated wires. The estimates overstate the long
@@ -65,6 +78,7 @@ set clock_max_skew 0.1
 # 0.05 ns, which covers sign-off's lighter wires at the fast corner.
 set hold_margin 0.1
 set routed_hold_margin 0.05
+set setup_margin 0.0
 
 # Cells that the tree and the repairs may not add
 set dont_use {

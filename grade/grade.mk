@@ -34,22 +34,22 @@ $(GRADE_START)/floorplan.def: $(SUMS)/130mhz-start.sum | $(ECO1_DIR)/final.odb
 	python3 grade/start_floorplan.py $(ECO1_DIR)/final.def $@ $(GRADE_START)/straps.tcl
 
 # Layout stages
-# Each runs the flow's stage script where the grade's stage is the same, in
-# the grade's own folder, with its own settings and constraints.
+# Each but the floorplan runs the flow's stage script, in the grade's own
+# folder, with its own settings and constraints. The grid stage reads the
+# straps from the start folder, as grade/settings.tcl sets.
 GRADE_ENV = FLOW_DIR=$(GRADE_DIR) FLOW_NETLIST=$(GRADE_NETLIST) FLOW_SETTINGS=$(GRADE_SETTINGS) \
-    FLOW_SDC=$(GRADE_SDC) FLOW_SDC_SHIFT=$(GRADE_SDC_SHIFT) GRADE_START_DEF=$(GRADE_START)/floorplan.def \
-    GRADE_STRAPS=$(GRADE_START)/straps.tcl
+    FLOW_SDC=$(GRADE_SDC) FLOW_SDC_SHIFT=$(GRADE_SDC_SHIFT) GRADE_START_DEF=$(GRADE_START)/floorplan.def
 
 GRADE_COMMON := flow/load.tcl flow/settings.tcl $(GRADE_SETTINGS)
 GRADE_TIMING := flow/scenes.tcl $(GRADE_SDC) $(GRADE_SDC_SHIFT) $(FLOW_LIBS_FAST)
 
 floorplan_SCRIPT := grade/floorplan.tcl
 scan_SCRIPT := flow/scan.tcl
-pdn_SCRIPT := grade/pdn.tcl
+pdn_SCRIPT := flow/pdn.tcl
 stitch_SCRIPT := flow/stitch.tcl
 place_SCRIPT := flow/place.tcl
-cts_SCRIPT := grade/cts.tcl
-grt_SCRIPT := grade/grt.tcl
+cts_SCRIPT := flow/cts.tcl
+grt_SCRIPT := flow/grt.tcl
 drt_SCRIPT := flow/drt.tcl
 hold_SCRIPT := flow/hold.tcl
 

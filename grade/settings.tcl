@@ -2,11 +2,20 @@
 
 source flow/settings.tcl
 
+# Power grid
+# The chip's TopMetal2 stripes and feed points sit over release 1.1's
+# straps, so the grid rebuilds them from the strap file that
+# grade/start_floorplan.py writes from release 1.1's final DEF.
+set strap_file [file join $::env(FLOW_DIR) start straps.tcl]
+
 # Clock trees
-# The read staging macros' clock pins move up the tree by at most two
-# levels, and the clock of their capture registers gets at most four
-# buffers, until each read path keeps 0.5 ns on estimated wires. The capture
-# registers' next stage has more than 5 ns, and keeps at least 2 ns.
+# The read staging macros give their data 6.6 to 6.8 ns after the clock at
+# the slow corner, which leaves little of the 7.46 ns for wire and skew.
+# Their clock pins move up the tree by at most two levels, and the clock of
+# their capture registers gets at most four buffers, until each read path
+# keeps 0.5 ns on estimated wires. The capture registers' next stage has
+# more than 5 ns, and keeps at least 2 ns.
+set read_plan_kind read_staging
 set read_plan_slack 0.5
 set read_plan_macro_levels 2
 set read_plan_delays 4
