@@ -23,7 +23,7 @@ pictures below says how the units are found.
 
 The layout is built in six stages, each a script of OpenROAD commands under ``flow/`` that reads
 the previous stage's database and writes its own database and DEF under ``build/flow/``. The
-settings that more than one stage reads, and that the floorplan check holds to the targets, are in
+stages' settings, some of which the floorplan check holds to the targets, are in
 ``flow/settings.tcl``.
 
 .. list-table::
@@ -413,26 +413,88 @@ and the layouts of runs 11 to 13 give the same picture.
 The 130 MHz grade
 =================
 
-Release 1.2 runs the same stages in ``build/130mhz`` from its own synthesis, with three of them
-replaced by scripts of its own in ``grade/`` (``make 130mhz-gds``). Its floorplan stage
-(``grade/floorplan.tcl``) does not size the core. ``grade/start_floorplan.py`` writes the outline,
-rows, tracks, the six SRAMs, the signal pins and the placement blockages of release 1.1's final
-DEF into a small DEF, and the stage reads it with ``read_def -floorplan_initialize`` onto the
-grade's netlist. It then checks that the start gave rows, five track grids, six placed SRAMs, a
-pin for every port and no placed cell, and reports the starting utilization (52.9%). The pins come
-with the start, so this stage stands for both the floorplan and the pin stage. The grid stage
-(``grade/pdn.tcl``) takes the TopMetal1 straps' width, pitch and offset from the same DEF and
-compares every strap it builds with release 1.1's.
+Release 1.2 runs the same stages in ``build/130mhz`` from its own synthesis (``make 130mhz-gds``).
+Every stage but the floorplan runs release 1.0's script, and the grade's settings
+(``grade/settings.tcl``, which sources ``flow/settings.tcl``) switch on what the grade adds. Its
+floorplan stage (``grade/floorplan.tcl``) does not size the core. ``grade/start_floorplan.py``
+writes the outline, rows, tracks, the six SRAMs, the signal pins and the placement blockages of
+release 1.1's final DEF into a small DEF, and the stage reads it with
+``read_def -floorplan_initialize`` onto the grade's netlist. It then checks that the start gave rows, five
+track grids, six placed SRAMs, a pin for every port and no placed cell, and reports the starting
+utilization (52.9%). The pins come with the start, so this stage stands for both the floorplan and
+the pin stage. ``grade/start_floorplan.py`` also writes the TopMetal1 straps of each net into a
+strap file (``build/130mhz/start/straps.tcl``). The grid stage takes the straps' width, pitch and
+offset from that file and compares every strap it builds with release 1.1's.
 
-The clock stage (``grade/cts.tcl``) builds the trees as release 1.0's does, with the 0.1 ns skew
-bound, and then plans the read staging SRAMs' clocks. Each macro's read clock pin is moved one
-level up the tree at a time, onto the net that drives its leaf buffer, while that net has room
-under the fanout limit, and the clock behind the capture registers' gate gets one buffer at a time.
-Each step is taken only while the read path has less than 0.5 ns on estimated wires, and a delay
-only while the capture registers' next stage keeps 2 ns. Two levels and two buffers were taken on
-each macro, as the stage prints. Setup is repaired to a margin of 0.55 ns in this stage and at
-global route (``grade/grt.tcl``). Placement, scan, routing and the hold stage are release 1.0's
-scripts.
+The clock stage builds the trees as release 1.0's does, with the 0.1 ns skew bound, and then plans
+the read staging SRAMs' clocks. Each macro's read clock pin is moved one level up the tree at a
+time, onto the net that drives its leaf buffer, while that net has room under the fanout limit, and
+the clock behind the capture registers' gate gets one buffer at a time. Each step is taken only
+while the read path has less than 0.5 ns on estimated wires, and a delay only while the capture
+registers' next stage keeps 2 ns. Two levels and two buffers were taken on each macro, as the stage
+prints. Setup is repaired to a margin of 0.55 ns in this stage and at global route.
+
+The settings below switch these additions on. Release 1.0 leaves the read plan's limits unset,
+since the plan does not run there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Stage
+     - Meaning
+     - Release 1.0
+     - 130 MHz grade
+   * - ``strap_file``
+     - ``pdn``
+     - Strap centres and widths of each net, which set the straps and are checked
+     - none
+     - ``build/130mhz/start/straps.tcl``
+   * - ``strap_width``
+     - ``pdn``
+     - TopMetal1 strap width without a strap file
+     - 2.2 um
+     - 2.2 um, from the file
+   * - ``strap_pitch``
+     - ``pdn``
+     - Pitch of a VDD and a VSS strap without a strap file, the first a quarter pitch in
+     - 75.6 um
+     - 75.6 um, from the file
+   * - ``read_plan_kind``
+     - ``cts``
+     - Macro kind whose read clock is planned, none for no plan
+     - none
+     - ``read_staging``
+   * - ``read_plan_slack``
+     - ``cts``
+     - Read path slack on estimated wires that ends the plan
+     - unset
+     - 0.5 ns
+   * - ``read_plan_macro_levels``
+     - ``cts``
+     - Levels that a macro's read clock pin may move up the tree
+     - unset
+     - 2
+   * - ``read_plan_delays``
+     - ``cts``
+     - Buffers that the capture registers' clock may get
+     - unset
+     - 4
+   * - ``read_plan_delay_cell``
+     - ``cts``
+     - Cell of those buffers
+     - unset
+     - ``sg13g2_buf_2``
+   * - ``read_plan_next_slack``
+     - ``cts``
+     - Slack that the capture registers' next stage keeps
+     - unset
+     - 2.0 ns
+   * - ``setup_margin``
+     - ``cts``, ``grt``
+     - Setup repair margin over the flow's own view
+     - 0
+     - 0.55 ns
 
 The grade's global route leaves 25 tracks over the adjusted capacity, on gcell edges that all have
 free tracks, in the sequencer's row address bus around (2,218, 418) um, against 1 track for release
