@@ -10,8 +10,10 @@ document gives everything that is seen at the ports, to the level a testbench ne
 release 1.1. How release 1.0 differs is given once, at the end.
 
 The numbers below are for the built configuration, ``NUM_DIES`` = 16. ``NUM_DIES`` can also be 8
-or 32. Queue depth per die is 256 / ``NUM_DIES`` and there are ``NUM_DIES`` / 2 chip enables, each
-carrying two LUNs.
+or 32, and there are ``NUM_DIES`` / 2 chip enables, each carrying two LUNs. Each die queue holds
+``QUEUE_DEPTH`` descriptors. It defaults to 16, or to 32 at 8 dies, so setting ``NUM_DIES`` alone
+gives 256 queue entries in all below 32 dies and 512 at 32. Release 1.1's RTL has no such
+parameter, and its depth is 256 / ``NUM_DIES``.
 
 Clocks and resets
 =================
@@ -772,6 +774,149 @@ The 12-bit registers reach 4.03 ms in the grade, 1.34 times tBERS. ``T_ERASE`` =
 1 ppm over tBERS at 7.692 ns, so the first poll of an erase can come a few nanoseconds early if
 the core clock runs fast. With a core clock that may run fast of 130 MHz, firmware should write
 3,048 (3,001.0 us), which costs at most one tick per erase.
+
+The 32-die derivative
+=====================
+
+Release 1.3 is release 1.1 built with ``NUM_DIES`` = 32 and ``QUEUE_DEPTH`` = 16. Clocks, resets,
+the descriptor and completion formats, bus sequences, scheduling and the timer tick are release
+1.1's, and so are the reset values of the timing registers. The throughput and the suspend latency
+given above hold with all 32 dies mapped. What changes is the chip enable bus, the die beside the
+tag on both ECC streams, the meaning of a tag, and the die map.
+
+Ports
+-----
+
+Every port not listed here is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``phy_ce_n``
+     - out
+     - 16
+     - ``phy_clk``
+     - Chip enables, active low, two LUNs each
+   * - ``ecc_enc_req_die``
+     - out
+     - 5
+     - ``core_clk``
+     - Die of the program descriptor whose page is requested
+   * - ``ecc_dec_die``
+     - out
+     - 5
+     - ``core_clk``
+     - Die of the read descriptor that the beat belongs to
+
+``ecc_enc_req_die`` is loaded together with ``ecc_enc_req_tag`` in the cycle in which
+``ecc_enc_req_valid`` rises, and both hold until the next request, also after the handshake and
+across a ``phy_rst_n`` reset. Both pages of a two-plane program carry the same die.
+``ecc_dec_die`` is loaded together with ``ecc_dec_tag`` on every beat with ``ecc_dec_valid``, and
+it holds between codewords. Both new ports are driven from registers, are 0 after ``core_rst_n``
+and belong to the ``ecc_`` interface in timing and placement.
+
+Tags
+----
+
+A descriptor is named by its die and its tag. With 16 descriptors a die guaranteed, 32 dies can
+have 512 outstanding, twice the number of tag values. Firmware must keep a tag unique among the
+outstanding descriptors of its die, urgent reads included, and may use the same tag on other dies.
+For example, die 3 and die 17 may both have tag 0x25 outstanding. Their completions differ in the
+``die`` field, and their pages differ in ``ecc_enc_req_die`` or ``ecc_dec_die``, so the codec
+must key its pages by die and tag. The engine does not check tags.
+
+Queue
+-----
+
+Each die queue holds 16 ordinary descriptors that have not yet been moved into the die context,
+and the context holds two more, as at 16 dies. The engine therefore never rejects an ordinary
+descriptor for a full queue while at most 16 of that die's ordinary descriptors are outstanding,
+and the descriptor that makes 16 outstanding is the last one guaranteed. With more outstanding,
+acceptance depends on timing, but while nothing of the die has been issued at most 18 fit, so a
+19th is rejected. Each die keeps one urgent slot, which frees when its urgent read completes. Every
+value of the 5-bit ``die`` field is a die, so no descriptor is rejected for its die number.
+
+Registers
+---------
+
+The register map holds 32 ``DIE_MAP`` entries, at 0x100 to 0x17C. Only the die map grows with
+``NUM_DIES``. Every other register, the counters included, keeps release 1.1's address, width and
+reset value. An access to 0x180 to 0x1FC ends with ``apb_pslverr`` like any address not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x100 + 4d, d from 0 to 31
+     - ``DIE_MAP[d]``
+     - 3:0 chip enable (0 to 15), 4 LUN, 8 ``MAPPED``
+     - RW
+     - 0x100 + 0x10 x (d mod 2) + d / 2
+     - Target and LUN of die ``d``
+
+At reset die ``d`` is mapped to LUN ``d`` mod 2 of chip enable ``d`` / 2, so every die is mapped
+and each of the 16 chip enables carries two dies. After a core or PHY reset, FFh therefore goes to
+all 16 chip enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - Address
+     - Reset value
+     - Chip enable
+     - LUN
+   * - 0
+     - 0x100
+     - 0x100
+     - 0
+     - 0
+   * - 1
+     - 0x104
+     - 0x110
+     - 0
+     - 1
+   * - 3
+     - 0x10C
+     - 0x111
+     - 1
+     - 1
+   * - 16
+     - 0x140
+     - 0x108
+     - 8
+     - 0
+   * - 17
+     - 0x144
+     - 0x118
+     - 8
+     - 1
+   * - 30
+     - 0x178
+     - 0x10F
+     - 15
+     - 0
+   * - 31
+     - 0x17C
+     - 0x11F
+     - 15
+     - 1
+
+At 32 dies every chip enable value from 0 to 15 is a real chip enable, so the rule that a chip
+enable of ``NUM_DIES`` / 2 or above counts as unmapped cannot apply. A die is unmapped only by
+clearing its ``MAPPED`` bit, and a die map write is refused only while ``ENABLE`` is set or when it
+would clash with another mapped die. Bits 7:5 of a write are ignored as before, so 0x10 in bits 4:0
+means LUN 1 of chip enable 0 and never a chip enable 16.
 
 Differences from release 1.0
 ============================

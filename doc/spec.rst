@@ -78,6 +78,9 @@ NUM_DIES  Chip enables  Queue depth per die  Outstanding per die, never rejected
 32        16            8                    8
 ========  ============  ===================  =================================================
 
+The 32-die row is release 1.1's RTL. Release 1.3 keeps 16 entries a die at 32 dies in a memory
+of 512 (section "The 32-die derivative").
+
 A descriptor for a full die queue is rejected rather than held. The command port is in order, and
 a held descriptor would stop every descriptor behind it, urgent reads to other dies included. A
 queue full of programs frees its first entry only when a program completes, up to 900 us later
@@ -466,7 +469,7 @@ North  ECC ports east of the program staging macros,        254
        ``core_clk`` and ``core_rst_n`` at the middle,
        ``cmd_`` and ``cpl_`` over the contexts
 West   ``phy_`` with ``phy_clk`` and ``phy_rst_n``          47 (55 at 32 dies)
-East   ``apb_``, ``test_mode``, ``scan_en``, scan chains    101
+East   ``apb_``, ``test_mode``, ``scan_en``, scan chains    105
 South  None                                                 0
 =====  ===================================================  ==================
 
@@ -681,3 +684,152 @@ synthesis is final with it: a die of 3,275.52 x 824.04 um (2.699 mm2) and a core
 816.48 um. From here on an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit, and a change asked for as an ECO is made on the routed database, with
 any RTL or test change as a patch under ``eco/``.
+
+The 32-die derivative
+=====================
+
+Release 1.3 is release 1.1 built at ``NUM_DIES`` = 32 with ``QUEUE_DEPTH`` = 16, as the levels
+``nce_d32`` and ``nce_sky130_d32``. Clocks, modes, port budgets, the timer tick and its reset values
+are release 1.1's, and the workload and urgent goals hold with all 32 dies mapped. The interface
+document (section "The 32-die derivative") gives the ports and registers that change. The
+derivative has an outline of its own, and the sizes and margins that change are derived below.
+
+Queue
+-----
+
+Thirty-two dies of 16 entries need 512 descriptors of 64 bits. As in release 1.1 the low and high
+descriptor words lie side by side in two 32-bit macros, now two
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um) in place of the 256x32 pair, and two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` on sky130. The address is the die number (5 bits) above the
+queue pointer (4 bits), so die ``d`` owns entries 16d to 16d + 15. The SRAM wrapper picks its
+macro from the entry count, and builds at 8 and 16 dies keep the 256x32 pair. Release 1.1's RTL
+at 32 dies splits 256 entries into 8 a die, and the larger memory keeps the guarantee of 16
+outstanding a die that firmware has at 16 dies. The block now holds six 512x32 macros, of which
+the four staging macros are unchanged.
+
+Cells
+-----
+
+===========================  ====================  ============================  ==========
+Synthesis                    Release 1.1, 16 dies  Release 1.1's RTL at 32 dies  Derivative
+===========================  ====================  ============================  ==========
+IHP cells, macros included   32,350                53,521                        54,302
+Flops                        6,102                 9,006                         9,122
+sky130 cells                 23,910                                              41,309
+Unmapped cells               0                     0 (IHP only)                  0
+===========================  ====================  ============================  ==========
+
+The derivative has 116 flops more than release 1.1's RTL at 32 dies. Each die's write pointer,
+read pointer and count gain a bit (96), the two die ports take 10, and the program staging
+buffer keeps a die beside each of its two queued requests (10).
+
+The plan estimates about 71,000 placed IHP cells, 1.3 times the netlist, to allow for the clock
+tree, a tie cell for each macro input, hold cells and repair. Release 1.1 has 39,573 placed cells
+without fill. The locked ceiling of 142,000 cells is twice the estimate, as 64,000 was for release
+1.1, and sign-off's size check stops at 1.5 times that, 213,000. The sky130 reference has a ceiling
+of 80,000 cells.
+
+Outline and macro rows
+----------------------
+
+The outline follows release 1.0's rule. The core area is the cells, with every flop at the area of
+its scan twin, plus the six macros, over 0.53. The core is a 4:1 strip of whole rows (3.78 um) and
+whole sites (0.48 um), with margins of 4.80 um east and west and 3.78 um north and south, so that
+the tracks start at the die corner as before. The floorplan stage gives:
+
+============  ======================================================================
+Item          Value
+============  ======================================================================
+Cells         54,296 (the netlist less its six macros), of which 9,122 flops,
+              995,391 um2 with every flop at scan size
+Macros        6 x 685.49 x 219.77 um = 903,901 um2
+Core area     (995,391 + 903,901) / 0.53 = 3,583,569 um2
+Core height   sqrt(3,583,569 / 4) = 946.5 um, 250 rows = 945.00 um
+Core width    4 x 945.00 um = 3,780.00 um, 7,875 sites
+Utilization   53.2% (the rows round the core down to 3,572,100 um2)
+Die           3,789.60 x 952.56 um = 3.610 mm2
+============  ======================================================================
+
+The plan's estimate was about 3,790 x 953 um, and the die keeps 5% below its limit of 3.80 mm2.
+It is 34% larger than release 1.1's 2.699 mm2. The north row holds the two program staging
+macros as before. The south row now holds four 685.49 um macros, the read staging pair and then
+the queue pair, 20 um apart, and ends at x = 2,807.09 um, which leaves 978 um at the east end. The
+west channel between the rows is 505.46 um high, against 376.94 um in release 1.1.
+
+Pins
+----
+
+The pins are counted from the port list of ``nce_top`` at 32 dies and stand on release 1.1's
+edges in its order.
+
+=====  ==============================================================  ===========  ==========
+Edge   Ports                                                           Release 1.1  Derivative
+=====  ==============================================================  ===========  ==========
+North  ``cmd_`` and ``cpl_``                                           102          102
+North  ECC encoder, ``ecc_enc_req_die`` added                          77           82
+North  ECC decoder, ``ecc_dec_die`` added                              75           80
+North  ``core_clk``, ``core_rst_n``                                    2            2
+West   ``phy_`` with ``phy_clk`` and ``phy_rst_n``, 16 chip enables    47           55
+East   ``apb_`` with ``apb_clk`` and ``apb_rst_n``                     83           83
+East   ``test_mode``, ``scan_en``, 10 ``scan_in``, 10 ``scan_out``     22           22
+South  None                                                            0            0
+All                                                                    406          424
+=====  ==============================================================  ===========  ==========
+
+The north edge grows from 254 to 264 pins and the west edge from 47 to 55. The 162 ECC pins at
+2.4 um take 389 um from the end of the program staging row (1,405.92 to 1,792.32 um), so the
+middle of the north edge (1,894.80 um) now falls among the command pins, and ``core_clk`` sits at
+1,895.52 um. The 55 PHY pins at 2.52 um take 139 um of the west channel.
+
+Scan chains
+-----------
+
+``nce_top`` keeps ``SCAN_CHAINS`` = 10. The layout's stitch stage finds 8,350 ``core_clk`` flops,
+682 ``phy_clk`` flops and 90 ``apb_clk`` flops, 9,122 in all. Each domain gets one chain, and each
+further chain goes to the domain whose longest chain is then the longest, so the core domain takes
+eight. Its 8,350 flops give six chains of 1,044 and two of 1,043, and the PHY and APB chains keep
+682 and 90. The longest chain is now a core chain, where release 1.1's was the PHY chain of 674. No
+chain crosses a domain, so 1,044 is the shortest longest chain that 10 chains allow. A load takes
+1,044 cycles of the 40 ns shift clock, 41.8 us.
+
+Timing margins
+--------------
+
+The queue is read on ``core_clk`` like the read staging buffer, and its 512x32 macros give DOUT
+later than the 256x32 pair. The slow Liberty gives 6.56 ns from the clock against 5.25 ns, and
+the setup of the scan capture flop is about 0.35 ns at the slow corner.
+
+=================================  ================  ==================
+Queue read path (ns)               256x32, 16 dies   512x32, derivative
+=================================  ================  ==================
+Period                             8.695             8.695
+Setup uncertainty                  0.261             0.261
+Clock to DOUT, slow Liberty        5.25              6.56
+Derate, 5% of DOUT                 0.263             0.328
+Setup of the capture flop          0.35              0.35
+Left for wire and clock skew       2.571             1.196
+=================================  ================  ==================
+
+Without the derate 1.524 ns is left. With a slow clock edge and a full load the macro takes up to
+6.86 ns, and about 0.9 ns is left. The queue's capture registers must therefore sit at the macro
+pins, as the read staging buffer's already do. Their next stage, into the 32 die contexts, has the
+whole cycle.
+
+The pick loop runs from the flag registers through the round-robin finds and the class select into
+the chosen context and the round-robin registers. At 32 dies each of its prefix and OR trees is
+five levels deep against four, which costs about 0.2 ns a level at the slow corner. By synthesis's
+estimate of the layout the loop is the worst ``core_clk`` path of the derivative, from a context's
+first-codeword flag to the scheduler's continuation pointer, with 23 ps to spare. The contexts and
+the scheduler must therefore stay together in placement, as in release 1.1. The new die ports
+leave from registers at the edge like their tags, and the port budgets are unchanged.
+
+Power grid
+----------
+
+The TopMetal1 straps keep release 1.1's pitch of 75.6 um and are fed from the chip's TopMetal2 at
+most 160 um apart. The 3,780 um core takes 50 pairs of straps. With feed points that close, the
+drop follows the current drawn per unit of area more than the block's size. The derivative's
+cells cover 27.9% of its core (995,391 of 3,572,100 um2), against 23.4% in release 1.1 (624,524 of
+2,666,558 um2), so release 1.1's drop of 0.043% scales by 1.19 to about 0.05%. That is a tenth of
+the 0.5% that the block keeps of the 3% on each rail. Sign-off's IR-drop analysis checks the
+figure on the derivative's own layout.

@@ -84,6 +84,11 @@ sky130 it gives DOUT after the falling edge, so the capture register gives both 
 boundary. A read and a write of one address in the same cycle are never issued. The IHP wrapper
 ties the macro's BIST inputs off, its bit masks to all ones and ``A_DLY``/``B_DLY`` to 1.
 
+Release 1.3 adds ``nce_sram_2p_x32``, whose parameter ``ENTRIES`` (256 or 512) selects the wrapper
+of that size. Elaboration stops on any other value. The descriptor queue uses it for its two
+memories of ``NUM_DIES`` x ``QUEUE_DEPTH`` entries, addressed by the die number above the queue
+pointer.
+
 Storage flops (descriptor caches, FIFO words, staging capture registers) have no reset, so
 synthesis ties their reset pins off. Every control flop is reset.
 
@@ -104,7 +109,8 @@ Units
      - Skid buffer on the command port, descriptor checks, rejections, queue writes, urgent slot writes
    * - ``nce_desc_queue``
      - core
-     - Per-die circular queues in the two 256x32 macros, head prefetch into the die contexts
+     - Per-die circular queues of ``QUEUE_DEPTH`` entries in two 256x32 macros (512x32 at 32 dies
+       in release 1.3), head prefetch into the die contexts
    * - ``nce_die_ctx``
      - core
      - Die context array in flops, one clock gate per entry
@@ -229,7 +235,8 @@ Sequencer to staging buffers
      - The eighth codeword of a page has left on the decoder port
    * - ``pg_req_valid``, ``pg_req_tag[7:0]``, ``pg_req_ready``
      - ``nce_seq``
-     - Ask the encoder for a page (queue of two requests)
+     - Ask the encoder for a page (queue of two requests). In release 1.3 ``pg_req_die[4:0]``
+       goes with the tag and leaves on ``ecc_enc_req_die``.
    * - ``pg_ready``
      - ``nce_pg_stage``
      - The oldest requested page not yet started on the bus has a codeword or more buffered
