@@ -286,7 +286,7 @@ def main():
             raise SystemExit(f"{name}: pins on the {side} edge are not drawn")
         for shape in edge_mark(box, side, px):
             shapes("ink").insert(shape)
-        role, bits = MACRO_ROLES.get(name.rsplit(".", 1)[0], (name, master))
+        role, bits = MACRO_ROLES.get(".".join(name.split(".")[:2]), (name, master))
         place_text(shapes("ink"), role, box.center().x, box.center().y + 7 * px, "centre")
         place_text(shapes("ink"), bits, box.center().x, box.center().y - 7 * px, "centre")
 

@@ -33,11 +33,14 @@ if {![string is double -strict $target_period]} {
 set target_utilization 0.53
 set target_aspect 4.0
 set least_halo 5.0
-set target_macros {
-    program_staging  {RM_IHPSG13_2P_512x32_c2_bm_bist core_clk phy_clk  north R0}
-    read_staging     {RM_IHPSG13_2P_512x32_c2_bm_bist phy_clk  core_clk south MX}
-    descriptor_queue {RM_IHPSG13_2P_256x32_c2_bm_bist core_clk core_clk south MX}
-}
+# The descriptor queue's master follows its depth: 256 descriptors in the
+# 16-die block, 512 in the 32-die derivative (FLOOR_QUEUE_MASTER).
+set queue_master [expr {[info exists ::env(FLOOR_QUEUE_MASTER)] ? $::env(FLOOR_QUEUE_MASTER)
+    : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
+set target_macros [list \
+    program_staging  {RM_IHPSG13_2P_512x32_c2_bm_bist core_clk phy_clk  north R0} \
+    read_staging     {RM_IHPSG13_2P_512x32_c2_bm_bist phy_clk  core_clk south MX} \
+    descriptor_queue [list $queue_master core_clk core_clk south MX]]
 set target_edges {
     ecc_* north  cmd_* north  cpl_* north  core_* north
     phy_* west

@@ -1,0 +1,43 @@
+# Layout settings of the 32-die derivative, on top of the 16-die block's
+
+source flow/settings.tcl
+
+# Macros
+# With 16 entries for each of 32 dies the descriptor queue holds 512
+# descriptors, so all six macros are 512x32 and the kinds differ only by the
+# clocks of their ports. Rows, orientations, halo and gap stay as they are.
+dict set macro_kinds descriptor_queue {RM_IHPSG13_2P_512x32_c2_bm_bist core_clk core_clk MX}
+
+# Placement guides
+# A unit held in a region takes its registers, found by the unit's name, and
+# their fan-in. The scheduler's box sits at the middle of the die contexts,
+# as a first placement puts them, and the contexts are left free around it.
+# The register file's box stands at the east end, clear of the array. Boxes
+# are sized from their cells at guide_density, and guide_channel stays free
+# between each box and the macro halos.
+set guide_array u_die_ctx
+set guide_units {
+    scheduler u_sched
+    registers u_regs
+}
+set guide_density 0.50
+set guide_channel 12.0
+
+# Placement
+# With the register file at the east end, a density of 0.62 left 21 tracks
+# of overflow in the context array, 0.55 left one and 0.50 two, so the
+# cells are spread a little further than in the 16-die block.
+set place_density 0.55
+
+# Routing
+# At 32 dies the context array's buses run east and west across a strip of
+# about 1,400 um. With the flow's shares kept back, the global route left
+# about 380 tracks of horizontal overflow there, on edges that all had free
+# tracks, and a placement density of 0.55 instead of 0.62 did not change it.
+# Metal3 and Metal5, the horizontal layers, keep back less. That left 42
+# tracks on Metal2 at the east end of the descriptor queue pair, where the
+# descriptors turn north into the array, so Metal2 gives up a little of its
+# pin access.
+dict set route_adjustments Metal2 0.55
+dict set route_adjustments Metal3 0.30
+dict set route_adjustments Metal5 0.10
