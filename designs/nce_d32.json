@@ -85,12 +85,13 @@
    "+test=reject",
    "+test=lun +seed=1",
    "+test=races",
-   "+test=random +seed=11"
+   "+test=full_queues"
   ]
  },
  "spec": "doc/spec.rst",
  "model": "build/d32/src/model/nce_ref_model.sv",
  "macros": [
+  "RM_IHPSG13_2P_256x32_c2_bm_bist",
   "RM_IHPSG13_2P_512x32_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",

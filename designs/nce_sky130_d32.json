@@ -85,12 +85,13 @@
    "+test=reject",
    "+test=lun +seed=1",
    "+test=races",
-   "+test=random +seed=11"
+   "+test=full_queues"
   ]
  },
  "spec": "doc/spec.rst",
  "model": "build/d32/src/model/nce_ref_model.sv",
  "macros": [
+  "sky130_sram_1kbyte_1rw1r_32x256_8",
   "sky130_sram_2kbyte_1rw1r_32x512_8"
  ],
  "platform": "sky130hd",
