@@ -35,9 +35,10 @@ D32_SKY130_SDC := constraints/nce_sky130_d32_func.sdc
 D32_NETLIST := $(D32_DIR)/syn/ihp/nce_top.v
 D32_SKY130_NETLIST := $(D32_DIR)/syn/sky130/nce_top.v
 
-$(eval $(call content_sum,d32-synth-ihp,$(SUMS)/d32-src.sum $(SYNTH_SCRIPT) $(D32_SDC)))
-$(eval $(call content_sum,d32-synth-sky130,$(SUMS)/d32-src.sum $(SYNTH_SCRIPT) $(D32_SKY130_SDC)))
-$(SUMS)/d32-synth-ihp.sum $(SUMS)/d32-synth-sky130.sum: $(SUMS)/d32-src.sum
+# The bench patch touches only tb/ and model/, so it is left out of these sums.
+$(eval $(call content_sum,d32-synth-ihp,$(SUMS)/eco1-src.sum d32/d32-rtl.patch $(SYNTH_SCRIPT) $(D32_SDC)))
+$(eval $(call content_sum,d32-synth-sky130,$(SUMS)/eco1-src.sum d32/d32-rtl.patch $(SYNTH_SCRIPT) $(D32_SKY130_SDC)))
+$(SUMS)/d32-synth-ihp.sum $(SUMS)/d32-synth-sky130.sum: $(SUMS)/eco1-src.sum
 
 # $(call d32_synth,KIT,SDC,OUT)
 define d32_synth
@@ -48,10 +49,10 @@ define d32_synth
 	@cat $(3)/classes.txt
 endef
 
-$(D32_NETLIST): $(SUMS)/d32-synth-ihp.sum $(D32_SRC)/.patched
+$(D32_NETLIST): $(SUMS)/d32-synth-ihp.sum | $(D32_SRC)/.patched
 	$(call d32_synth,ihp,$(D32_SDC),$(@D))
 
-$(D32_SKY130_NETLIST): $(SUMS)/d32-synth-sky130.sum $(D32_SRC)/.patched
+$(D32_SKY130_NETLIST): $(SUMS)/d32-synth-sky130.sum | $(D32_SRC)/.patched
 	$(call d32_synth,sky130,$(D32_SKY130_SDC),$(@D))
 
 d32-synth: $(D32_NETLIST)
@@ -251,13 +252,25 @@ d32-paths: $(D32_DIR)/final.odb
 	$(call d32_paths_session,shift,slow)
 	$(call d32_paths_session,shift,fast)
 
+# The flow's routed view takes sign-off's slow-corner capacitance factor
+# (wire_capacitance_scale), and gap.rpt holds what is left. The estimates
+# before routing have no such factor, so gap_nominal.rpt compares the
+# nominal extraction, the view that the repairs' margin must cover.
+D32_SLOW_CAPACITANCE := 1.12
+
+# $(call d32_gap_view,VIEW,VARIABLES)
+define d32_gap_view
+	@$(D32_ENV) GAP_VIEW=$(1) $(2) $(PNR_RUN) grade/gap.tcl > $(D32_DIR)/logs/gap_$(1).log 2>&1 \
+	    || { tail -n 20 $(D32_DIR)/logs/gap_$(1).log; exit 1; }
+endef
+
 d32-gap: $(D32_DIR)/final.odb
-	@$(D32_ENV) GAP_VIEW=flow GAP_LIBS="$(D32_LIBS)" $(PNR_RUN) grade/gap.tcl > $(D32_DIR)/logs/gap_flow.log 2>&1 \
-	    || { tail -n 20 $(D32_DIR)/logs/gap_flow.log; exit 1; }
-	@$(D32_ENV) GAP_VIEW=signoff GAP_LIBS="$(slow_PATHS_LIBS)" GAP_SPEF=$(D32_PARASITICS)/$(notdir $(slow_PATHS_SPEF)) \
-	    $(PNR_RUN) grade/gap.tcl > $(D32_DIR)/logs/gap_signoff.log 2>&1 \
-	    || { tail -n 20 $(D32_DIR)/logs/gap_signoff.log; exit 1; }
-	python3 grade/gap.py $(D32_DIR)/reports/gap_flow.tsv $(D32_DIR)/reports/gap_signoff.tsv $(D32_DIR)/reports/gap.rpt
+	$(call d32_gap_view,flow,GAP_LIBS="$(D32_LIBS)")
+	$(call d32_gap_view,flow_scaled,GAP_LIBS="$(D32_LIBS)" GAP_CAPACITANCE_SCALE=$(D32_SLOW_CAPACITANCE))
+	$(call d32_gap_view,signoff,GAP_LIBS="$(slow_PATHS_LIBS)" GAP_SPEF=$(D32_PARASITICS)/$(notdir $(slow_PATHS_SPEF)))
+	python3 grade/gap.py $(D32_DIR)/reports/gap_flow_scaled.tsv $(D32_DIR)/reports/gap_signoff.tsv $(D32_DIR)/reports/gap.rpt
+	python3 grade/gap.py $(D32_DIR)/reports/gap_flow.tsv $(D32_DIR)/reports/gap_signoff.tsv \
+	    $(D32_DIR)/reports/gap_nominal.rpt
 
 .PHONY: d32-paths d32-gap
 
