@@ -62,6 +62,11 @@ include tests/urgent_slot/urgent_slot.mk
 include tests/grade/grade_checks.mk
 include grade/handoff.mk
 
+# Release 1.3, the 32-die derivative: patches over release 1.1's tree, a new layout
+include d32/d32.mk
+include tests/d32/d32_checks.mk
+include d32/handoff.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
@@ -105,25 +110,30 @@ handoff-cases:
 # reference is synthesized only, so it gets the checks that need no layout:
 # every other check reads a routed database and stops without one.
 # Release 1.0 is rebuilt first, then the ECO on its routed database, then
-# the 130 MHz grade on release 1.1's outline.
+# the 130 MHz grade on release 1.1's outline, then the 32-die derivative.
 SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
 
 signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
         xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks eco1-plan-case eco1-races-guard-case \
         130mhz-gds handoff-130mhz handoff-130mhz-cases 130mhz-lef-pins 130mhz-lef-pins-case 130mhz-own-checks \
-        130mhz-own-check-cases 130mhz-timer-poll 130mhz-urgent-slot 130mhz-equiv
+        130mhz-own-check-cases 130mhz-timer-poll 130mhz-urgent-slot 130mhz-equiv \
+        d32-gds d32-synth-sky130 handoff-d32 handoff-d32-cases d32-own-checks d32-own-check-cases d32-equiv
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130_eco1.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory signoff-sky130-early eco1-signoff-sky130-early
 	signoff run signoff/nce_130mhz.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_d32.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130_d32.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory d32-sky130-signoff-early
 
 # Continuous integration: each step is run, and the last line counts them
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
     bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early \
     eco1-src eco1-synth eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
-    eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early
+    eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early \
+    d32-synth d32-synth-sky130 d32-signoff-function d32-signoff-early d32-sky130-signoff-function d32-sky130-signoff-early
 
 ci:
 	@passed=0; failed=0; \
