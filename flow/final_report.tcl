@@ -22,8 +22,15 @@ set report [open $flow_dir/reports/final.rpt w]
 set faults {}
 
 # Wires
-# The kit's rules give one set of values, which both corners take.
-extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+# The kit's rules give one set of values, which every corner takes unless
+# wire_capacitance_scale sets its own.
+if {[dict size $wire_capacitance_scale] == 0} {
+    extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
+} else {
+    extract_parasitics -ext_model_file $::env(FLOW_RCX)
+    write_spef $flow_dir/reports/final.spef
+    read_routed_parasitics $flow_dir/reports/final.spef
+}
 
 # Slack by clock
 puts $report "Slack by capturing clock (ns), extracted wires\n"

@@ -54,11 +54,30 @@ route -end_incremental
 check_placement
 estimate_parasitics -global_routing
 
+# Overflow gate
+# Past route_overflow_limit the stage stops before its database is written,
+# so detailed routing can't start. The routes are kept under another name
+# to be read.
+set overflow 0
+regexp {exceed the adjusted capacity by ([0-9]+) tracks} $route_log -> overflow
+if {$route_overflow_limit ne {} && $overflow > $route_overflow_limit} {
+    write_db $flow_dir/8_grt_overflow.odb
+    set report [open $flow_dir/reports/grt.rpt w]
+    puts $report "Overflow after the last route: $overflow tracks over the adjusted capacity,\
+        $route_overflow_limit allowed\n"
+    foreach line [split $route_log \n] {
+        if {[regexp {GRT-9038|GRT-9010|GRT-9011} $line]} {
+            puts $report $line
+        }
+    }
+    close $report
+    error "global route left $overflow tracks over the adjusted capacity, $route_overflow_limit allowed;\
+        routes in $flow_dir/8_grt_overflow.odb"
+}
+
 write_stage 8_grt
 
 # Report
-set overflow 0
-regexp {exceed the adjusted capacity by ([0-9]+) tracks} $route_log -> overflow
 set report [open $flow_dir/reports/grt.rpt w]
 puts $report "Global route, capacity kept back: $route_adjustments\n"
 foreach line [split $first_log \n] {

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_func_scenes
 read_shift_scenes
 set_dont_use $dont_use
-read_spef $flow_dir/9_route.spef
+read_routed_parasitics $flow_dir/9_route.spef
 
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports

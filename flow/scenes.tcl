@@ -40,6 +40,40 @@ proc read_shift_scenes {} {
     set_mode func
 }
 
+# Extracted wires for every scene
+# Where wire_capacitance_scale gives a factor for a scene's corner (the last
+# part of its name), that scene reads a copy of the file whose capacitance
+# unit carries the factor, as sign-off scales the kit's nominal rules.
+proc read_routed_parasitics {spef} {
+    if {[dict size $::wire_capacitance_scale] == 0} {
+        read_spef $spef
+        return
+    }
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    set written {}
+    foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+        set corner [lindex [split $scene _] end]
+        if {![dict exists $::wire_capacitance_scale $corner]} {
+            read_spef -corner $scene $spef
+            continue
+        }
+        set scale [dict get $::wire_capacitance_scale $corner]
+        set copy [file rootname $spef]_$corner.spef
+        if {![dict exists $written $copy]} {
+            if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+                error "$spef has no capacitance unit of 1 PF"
+            }
+            set file [open $copy w]
+            puts -nonewline $file $scaled
+            close $file
+            dict set written $copy 1
+        }
+        read_spef -corner $scene $copy
+    }
+}
+
 # Worst and total slack of each capturing clock in each scene, setup and
 # hold, as lines of a table
 proc slack_table {} {

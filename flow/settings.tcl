@@ -80,6 +80,10 @@ set hold_margin 0.1
 set routed_hold_margin 0.05
 set setup_margin 0.0
 
+# Capacitance of the extracted wires by corner (slow, typ, fast), as a factor
+# on the kit's nominal rules. Empty leaves every corner at the rules' values.
+set wire_capacitance_scale {}
+
 # Cells that the tree and the repairs may not add
 set dont_use {
     sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
@@ -96,6 +100,10 @@ set top_supply_layer TopMetal1
 # access, since crowding it slows detailed routing.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Tracks over the adjusted capacity that the global route stage accepts.
+# Empty accepts any overflow that the router itself lets through.
+set route_overflow_limit {}
+
 # Antenna ratios are kept 30% below the rule's, in percent
 set antenna_margin 30
 
@@ -105,6 +113,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Placement
 set place_density 0.62
+
+# Sites of padding on each side of the cells that match a pattern, kept in
+# global and legal placement
+set place_padding {}
 
 # Clocks and scan
 set clock_ports {core_clk phy_clk apb_clk}

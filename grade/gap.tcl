@@ -13,11 +13,25 @@ foreach lib $::env(GAP_LIBS) {
 read_db $flow_dir/final.odb
 
 # The flow extracts its own wires with the kit's rules; sign-off's view reads
-# the wires that sign-off extracted for its slow corner.
-if {$view eq "flow"} {
+# the wires that sign-off extracted for its slow corner. A flow view with
+# GAP_CAPACITANCE_SCALE takes its capacitance times that factor, as sign-off
+# does for the slow corner.
+if {$view ne "signoff"} {
+    set spef $flow_dir/reports/gap_$view.spef
     extract_parasitics -ext_model_file $::env(FLOW_RCX)
-    write_spef $flow_dir/reports/gap_flow.spef
-    read_spef $flow_dir/reports/gap_flow.spef
+    write_spef $spef
+    if {[info exists ::env(GAP_CAPACITANCE_SCALE)]} {
+        set file [open $spef]
+        set text [read $file]
+        close $file
+        if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::env(GAP_CAPACITANCE_SCALE) PF" text] != 1} {
+            error "$spef has no capacitance unit of 1 PF"
+        }
+        set file [open $spef w]
+        puts -nonewline $file $text
+        close $file
+    }
+    read_spef $spef
 } else {
     read_spef $::env(GAP_SPEF)
 }
