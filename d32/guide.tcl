@@ -1,5 +1,6 @@
 # Placement guides of the 32-die derivative: the scheduler at the middle of
-# the die contexts, and the register file at the east end
+# the die contexts, the register file at the east end, and a keep-out beside
+# the program staging pair
 
 source flow/load.tcl
 read_stage 3_scan
@@ -170,6 +171,24 @@ dict for {region box} $boxes {
         [llength [dict get $members $unit]] $unit [expr {[dict get $cell_area $unit] / $dbu / $dbu}] \
         [microns $x0] [microns $y0] [microns $x1] [microns $y1] [expr {100 * [dict get $cell_area $unit] / $area}]]
 }
+
+# Keep-out beside the program staging pair
+# The north edge's ports come down past the pair's east end, where the
+# macro takes part of each gcell's Metal2 tracks. A strip a channel wide
+# east of its halo stays free of cells, so their pins go elsewhere.
+set pair_east {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_pg_stage.* [$inst getName]]
+            && ($pair_east eq {} || [[$inst getBBox] xMax] > [[$pair_east getBBox] xMax])} {
+        set pair_east $inst
+    }
+}
+set macro [$pair_east getBBox]
+set keepout [list [expr {[$macro xMax] + $halo}] [expr {[$macro yMin] - $halo}] \
+    [expr {[$macro xMax] + $halo + $channel}] [$core yMax]]
+odb::dbBlockage_create $block {*}$keepout
+puts "GUIDE keep-out east of [$pair_east getName], ([microns [lindex $keepout 0]], [microns [lindex $keepout 1]])\
+    ([microns [lindex $keepout 2]], [microns [lindex $keepout 3]])"
 
 # The scan stage's database takes the guides, so the grid stage reads them.
 write_stage 3_scan

@@ -6,8 +6,8 @@ set stage $::env(D32_STAGE)
 read_stage $stage
 
 # Behind the tree the port budgets count from its mean arrival. Placement
-# has ideal clocks and estimated wires, later stages the tree and, once
-# routed, extracted wires or those of a SPEF file (D32_SPEF).
+# has ideal clocks and estimated wires, later stages the tree, the global
+# routes and, once routed, extracted wires or those of a SPEF file (D32_SPEF).
 if {$stage ne "6_place"} {
     set ::clock_tree_built 1
 }
@@ -16,8 +16,14 @@ if {[info exists ::env(D32_SPEF)]} {
     read_spef $::env(D32_SPEF)
     set wires "wires from $::env(D32_SPEF)"
 } elseif {$stage in {9_route final}} {
+    # Extraction reaches the timer only through a SPEF file.
     extract_parasitics -ext_model_file $::env(FLOW_RCX)
+    write_spef $flow_dir/reports/watch_$stage.spef
+    read_routed_parasitics $flow_dir/reports/watch_$stage.spef
     set wires "extracted wires"
+} elseif {$stage eq "8_grt"} {
+    estimate_parasitics -global_routing
+    set wires "global-route estimate"
 } else {
     estimate_parasitics -placement
     set wires "placement estimate"

@@ -29,6 +29,21 @@ set guide_channel 12.0
 # cells are spread a little further than in the 16-die block.
 set place_density 0.55
 
+# Every cell keeps a site free on each side. Without it the global route
+# left one to three tracks of horizontal overflow in the context array's
+# east half, on its own logic between the scheduler's box and the sequencer.
+# Padding only the contexts' registers left two, since that logic has no
+# unit in its names.
+set place_padding {* 1}
+
+# Timing repair
+# The slow corner's wires carry 1.12 times the rules' capacitance at
+# sign-off and 0.88 at the fast corner, which the extracted views take too.
+# The estimates before routing can't take a factor by corner.
+set wire_capacitance_scale {slow 1.12 fast 0.88}
+# Sign-off read the first routed layout up to 0.667 ns slower than the nominal extraction.
+set setup_margin 0.7
+
 # Routing
 # At 32 dies the context array's buses run east and west across a strip of
 # about 1,400 um. With the flow's shares kept back, the global route left
@@ -41,3 +56,13 @@ set place_density 0.55
 dict set route_adjustments Metal2 0.55
 dict set route_adjustments Metal3 0.30
 dict set route_adjustments Metal5 0.10
+
+# With every cell padded the horizontal overflow went, and the last tracks
+# short were vertical, on Metal2 and Metal4 beside the east end of the
+# program staging pair, where the north edge's ports come down past the
+# macro. Metal4 is under a third used, so it keeps back a little less, and
+# the guide stage keeps a strip there free of cells for Metal2.
+dict set route_adjustments Metal4 0.10
+
+# Detailed routing starts only from a global route without overflow
+set route_overflow_limit 0
