@@ -765,7 +765,7 @@ edges in its order.
 =====  ==============================================================  ===========  ==========
 Edge   Ports                                                           Release 1.1  Derivative
 =====  ==============================================================  ===========  ==========
-North  ``cmd_`` and ``cpl_``                                           102          102
+North  ``cmd_`` and ``cpl_``                                           100          100
 North  ECC encoder, ``ecc_enc_req_die`` added                          77           82
 North  ECC decoder, ``ecc_dec_die`` added                              75           80
 North  ``core_clk``, ``core_rst_n``                                    2            2
