@@ -13,8 +13,10 @@ D32_BENCH_SOURCES = $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_CELL_VE
 # Every run of the patched tree's list at 32, 16 and 8 dies, each size with its own default depth
 # (16, 16 and 32 a die). Sign-off's bench takes at most 12 runs, so it leaves out random, which
 # runs here. Use make -j 3 to run three at a time.
+D32_BENCH_SIZES ?= 32 16 8
+
 d32-bench-sizes: $(D32_SRC)/.patched
-	@$(MAKE) --no-print-directory bench-sizes BENCH_SIZES="32 16 8" SIZES_DIR=$(D32_DIR)/bench-sizes \
+	@$(MAKE) --no-print-directory bench-sizes BENCH_SIZES="$(D32_BENCH_SIZES)" SIZES_DIR=$(D32_DIR)/bench-sizes \
 	    SIZES_RUNS=$(D32_SRC)/tb/runs.txt SIZES_SOURCES="$(D32_BENCH_SOURCES)"
 
 # Scan shift through every chain of the final netlist, and the same with two chains crossed
