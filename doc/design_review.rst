@@ -422,3 +422,78 @@ goals sound at 7.692 ns.
      - The target stands. On the fixed outline the check leaves out the utilization setting,
        which sizes nothing, and holds the measured figure, 52.9%, to 53%.
      - ``make 130mhz-floorplan-check``.
+
+Release 1.3, the 32-die derivative
+==================================
+
+One reviewer read the derivative's plan with the specification, interface, synthesis and
+floorplan documents, the scheduler, die contexts and queue, the bench's package and top, and the
+released sign-off configurations, and reported D32-1 to D32-3. Once the patches, constraints and
+floorplan scripts existed, a second reviewer who had no part in them read the RTL patch, the bench
+patch, the three constraint files and the floorplan settings and scripts once, worked the queue
+addresses, the tag rule, the die map, the port lists, the outline and the pins through, ran eight
+bench runs at 32 dies, and reported D32R-1 and D32R-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D32-1
+     - The bench's ``reject`` run at 32 dies with 16 entries a die, engine disabled, queues 18
+       erases on die 0 and 9 on each of 30 more dies, 291 tags against a pool of 256, and ends
+       with "no free tag". On the ECC streams a page is named only by its tag, so the codec can't
+       tell two live pages apart once tags repeat.
+     - Serious
+     - A descriptor is named by its die and tag. The tag is unique among its die's outstanding
+       descriptors, and both ECC streams carry the die beside the tag (``ecc_enc_req_die``,
+       ``ecc_dec_die``). The bench keeps a tag pool per die and matches by die and tag.
+     - The ``reject`` run at 32 dies, and the new ``full_queues`` run, which fills all 32 queues
+       to 16 with the same tags on every die and matches every completion, encoder request and
+       decoder codeword by die and tag (run 30).
+   * - D32-2
+     - The plan read the synthesis estimate of the pick loop (0.04 ns at 32 dies) as a figure
+       before wires, and listed restructurings that the RTL already has. A multicycle on the
+       loop would pass a half-settled pick, since the flags reload every cycle.
+     - Serious
+     - The first layout is of the 32-die RTL with only the depth and tag changes, and the four
+       paths are read on sign-off's wires. None missed, so the RTL is unchanged and the loop
+       has no exception.
+     - The watched paths of runs 28 and 29: pick loop +0.680 ns, urgent flags +0.974 ns, pick to
+       row address +0.367 ns, die map write enable +1.713 ns on the closing layout.
+   * - D32-3
+     - With the released defaults ``nce_top`` elaborates 16 dies, the bench sets the size by a
+       define that also overrides the design's parameter, and gate simulation can't set
+       ``NUM_DIES`` on a flat netlist.
+     - Serious
+     - The derivative's patch sets ``nce_top``'s defaults to 32 dies and 16 entries a die, and the
+       bench's and model's to match. The bench passes no parameter without a size define. The
+       released trees never take the patch.
+     - Sign-off's ``design``, ``bench``, ``gatesim`` and ``equiv`` on the derivative's RTL and
+       netlists, every run noting 32 dies (run 30), and the clean-checkout rebuild of releases 1.0
+       to 1.2 with their final DEFs byte-equal.
+   * - D32R-2
+     - The specification's pin table gave the command and completion ports 102 pins. The port list
+       and the pin stage give 66 + 34 = 100, and with 102 neither column adds up to its total.
+     - Minor
+     - Corrected to 100.
+     - The pin stage's DEF, 424 pins.
+   * - D32R-1
+     - The plan puts the sequencer beside the scheduler, but in the closing layout only 3% of the
+       sequencer's 250 registers lie within 100 um of the scheduler's box, and their median lies
+       616 um from it, near the register file at the east end.
+     - Minor
+     - Three placements were tried and judged at placement and global route (runs 28 and 29): a
+       fence of the sequencer with its fan-in (19,885 congested places), a box of its registers
+       alone beside the scheduler (12 tracks of overflow, pick loop -0.401 ns at placement), and
+       the register file's box moved to the south-east corner so that the die walk would follow
+       it (7 tracks of overflow, the median register 695 um away). The sequencer's control
+       registers follow the die map's 160 registers, the contexts' east half and the scan order,
+       so none of them brought it closer without overflow. The layout keeps the sequencer where
+       the placer puts it, and sign-off's worst path, its row address, keeps +0.337 ns. The
+       README lists it as open.
+     - The three attempts' figures in run 29, and the watched paths of every layout.

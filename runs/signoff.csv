@@ -31,6 +31,22 @@ nce_130mhz,setup_slack_ns,0.534729
 nce_130mhz,synth_cells,31040
 nce_130mhz,timed_endpoints,30559
 nce_130mhz,wire_length_um,2.6091e+06
+nce_d32,bench_bus_page_cycles,4320
+nce_d32,bench_page_cycles,1080
+nce_d32,bench_suspend_cycles,4
+nce_d32,cell_area_um2,1.10021e+06
+nce_d32,core_area_um2,3.5721e+06
+nce_d32,die_area_um2,3.60982e+06
+nce_d32,excepted_endpoints,706
+nce_d32,exceptions,26
+nce_d32,hold_slack_ns,0.087677
+nce_d32,max_delays_ns,8.695
+nce_d32,period_ns,8.695
+nce_d32,power_mw,16.5458
+nce_d32,setup_slack_ns,0.339361
+nce_d32,synth_cells,54296
+nce_d32,timed_endpoints,45693
+nce_d32,wire_length_um,5.72563e+06
 nce_eco1,bench_bus_page_cycles,4320
 nce_eco1,bench_page_cycles,1080
 nce_eco1,bench_suspend_cycles,4
