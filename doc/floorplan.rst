@@ -500,6 +500,370 @@ The grade's global route leaves 25 tracks over the adjusted capacity, on gcell e
 free tracks, in the sequencer's row address bus around (2,218, 418) um, against 1 track for release
 1.0, and detailed routing ends with no violation.
 
+The 32-die derivative
+=====================
+
+Release 1.3 runs the same stages in ``build/d32`` from its own synthesis (``make d32-gds``). The
+stages are release 1.0's scripts, and ``d32/settings.tcl`` sources ``flow/settings.tcl`` and sets
+what the derivative changes. After the scan stage ``d32/guide.tcl`` adds the placement guides to
+the same database, so the grid stage and the first placement already see them. The stages time
+the cells with the same Liberty copies as sign-off. A whole layout takes about 4 minutes with 8
+threads.
+
+Two layouts were built from the same netlist and floorplan. The first (run 28) showed where the
+flow and sign-off disagree and where the router runs short. The closing layout (run 29) adds four
+settings for that, and is the one described here. The full sign-off with the derivative's bench
+(run 30) passed on it with the same slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Run 28, first layout
+     - Run 29, closing layout
+   * - Setup and hold, sign-off's wires (ns)
+     - +0.278, +0.081
+     - +0.339, +0.088
+   * - Setup and hold, flow's final report (ns)
+     - +0.934, +0.103
+     - +0.438, +0.094 (capacitance scaled)
+   * - Tracks over the adjusted capacity after global route
+     - 1, routed anyway
+     - 0
+   * - Router's violations, antenna nets
+     - 0, 0
+     - 0, 0
+   * - Cells without fill, utilization
+     - 65,383, 55.9%
+     - 66,305, 56.1%
+
+Outline and macros
+------------------
+
+The floorplan stage sizes the core by release 1.0's rule and prints the derivation that the
+specification gives in its section "Outline and macro rows", with the same figures. The only macro
+setting that changes is the descriptor queue's master, now ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+like the other four, so all six macros have one size and the kinds differ only by the clocks of
+their ports. Rows, orientations, halos and gaps are as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Instances
+     - Lower left corner (um)
+     - Orientation
+   * - Program staging
+     - ``u_pg_stage.u_macro_hi``, ``u_pg_stage.u_macro_lo``
+     - (4.80, 729.01), (710.40, 729.01)
+     - R0
+   * - Read staging
+     - ``u_rd_stage.u_macro_hi``, ``u_rd_stage.u_macro_lo``
+     - (4.80, 3.78), (710.40, 3.78)
+     - MX
+   * - Descriptor queue
+     - ``u_desc_queue.u_ram_high.g_512.u_sram``, ``u_desc_queue.u_ram_low.g_512.u_sram``
+     - (1,416.00, 3.78), (2,121.60, 3.78)
+     - MX
+
+The pin stage runs unchanged. Its patterns put ``phy_ce_n`` with the rest of ``phy_`` on the west
+edge and the two new die ports with ``ecc_`` on the north edge, in the order and counts of the
+specification's section "Pins". Every pin is on Metal2 to Metal5, and the south edge stays empty.
+
+Placement guides
+----------------
+
+The specification's section "Timing margins" needs the scheduler in the middle of the die
+contexts, because the pick loop reaches every context, and the array of 32 contexts spans about
+1,400 um of the core. A placement box holds a unit where the floorplan puts it. The placer treats
+every region as a fence both ways: its members stay in and every other cell stays out, whatever
+the region's type. Buffers that placement and the repairs add join no region. So a guide can only
+hold a unit whose cells are all known before placement, and the contexts themselves are left free.
+
+``d32/guide.tcl`` finds each guided unit's cells by query on the netlist. It takes the registers
+that carry the unit's name (``u_sched.*``) and walks their fan-in back to other registers, macros
+and ports, so that no gate of the unit's own logic is left outside its box. The box is square,
+sized from those cells at a density of 0.50, and must stay a channel of 12 um clear of every
+macro halo. The scheduler's box is centred on the median of the 5,160 context registers after a
+trial global placement, which is then thrown away. The register file's box stands at the east
+end, a channel inside the core edge. Its read multiplexer had crowded the east edge of the array
+and was the last overflow hotspot before it moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide
+     - Cells
+     - Cell area (um2)
+     - Box (um)
+   * - Scheduler
+     - 2,024 of ``u_sched`` and its fan-in
+     - 26,713
+     - (2,230.4, 436.5) to (2,461.5, 667.6), 50% full
+   * - Register file
+     - 2,951 of ``u_regs`` and its fan-in
+     - 55,548
+     - (3,439.5, 309.6) to (3,772.8, 642.9), 50% full
+   * - Keep-out, no cells
+     -
+     -
+     - (1,405.9, 719.0) to (1,417.9, 948.8)
+
+The guides were chosen at placement of the first layout (run 28), by the pick loop's slack on the
+placement's estimate and by the congested places in the placement's route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide
+     - Pick loop (ns)
+     - Worst ``core_clk`` (ns)
+     - Congested places
+   * - None
+     - +1.009
+     - +0.425
+     - 287
+   * - Scheduler and sequencer, cells by majority of their neighbours
+     - -1.169
+     - -1.519
+     - 1,411
+   * - Scheduler and sequencer, registers and fan-in
+     - -0.372
+     - -3.850
+     - 19,885
+   * - Scheduler only, registers and fan-in, at the contexts' median
+     - +0.104
+     - -1.495
+     - 284
+
+Holding the contexts in a region of their own gave -3.05 ns and 2,642 congested places in a trial
+at 16 dies, so that was dropped at once. The free placement read better at this stage. The box
+was kept because it holds the scheduler where the specification asks, whatever the placer weighs,
+and the pick loop kept positive slack at every later stage of both layouts.
+
+The sequencer
+-------------
+
+The plan put the sequencer beside the scheduler, since the pick goes on to the sequencer's row
+address. Its fan-in cone pulls in 7,699 cells of context logic, so it can't be boxed with its
+fan-in. The closing layout's work tried a box of its 250 registers alone, of the scheduler's width
+just south of the scheduler's box, (2,230.4, 287.1) to (2,461.5, 424.5) um. It was judged against
+the same layout without the box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At placement / global route
+     - No box
+     - Sequencer box
+   * - Congested places at placement
+     - 1
+     - 11
+   * - Tracks of overflow after global route
+     - 2
+     - 12
+   * - Pick loop (ns)
+     - +0.593 / +0.993
+     - -0.401 / +0.942
+   * - Pick to row address (ns)
+     - +0.336 / +1.094
+     - +0.181 / +0.957
+
+The row address multiplexers over the 32 contexts stay spread through the array. With the
+registers in one small box every such net ends there, and wires and congestion gather on the box's
+edges. Even the path the box was meant to shorten got longer, so the box was not kept. The
+sequencer now lies in two clusters, one at the west end of the array near the descriptor queue
+and one east of the scheduler. Sign-off's worst path is the sequencer's row address, from
+``u_seq.writing`` to ``u_seq.row_first[4]`` through 23 cells, at +0.337 ns on sign-off's wires
+(``make d32-gap``, run 29), against +0.339 ns in sign-off's own timer. Padding stretched the array
+and with it the distance between the two clusters.
+
+Routing and placement settings
+------------------------------
+
+The first layout's global route was short of horizontal tracks in the east half of the context
+array, about (2,590 to 2,710, 420 to 660) um. Of the 873 nets through that area, 704 join only
+synthesized logic, mostly inverters, nand2, nor2, o21ai and a21oi cells. Each change below was made
+after reading the congestion report and the nets through the tight gcells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.0
+     - Derivative
+     - Reason
+   * - ``route_adjustments`` Metal3, Metal5
+     - 0.5, 0.15
+     - 0.30, 0.10
+     - The context buses run east and west across the array, and with release 1.0's shares the
+       route left about 380 tracks over. Metal3 and Metal5 are the horizontal layers.
+   * - ``route_adjustments`` Metal2
+     - 0.65
+     - 0.55
+     - 42 tracks were then left on Metal2 where the descriptors turn north from the queue pair's
+       east end. Detailed routing stayed clean with less kept for pin access.
+   * - ``place_density``
+     - 0.62
+     - 0.55
+     - With the register file at the east end, 0.62 left 21 tracks, 0.55 one and 0.50 two.
+   * - ``place_padding``
+     - none
+     - ``{* 1}``
+     - One free site on each side of every cell removed the horizontal overflow. Padding only the
+       contexts' registers left 2 tracks, because the crowded logic has no unit in its names.
+   * - ``route_adjustments`` Metal4
+     - 0.15
+     - 0.10
+     - The last track was vertical, in the gcell at (1,397, 720) um where the north edge's ports
+       come down past the program staging pair. Metal4 is 28% used.
+   * - Keep-out east of the program staging pair
+     - none
+     - 12 um wide, up to the core's north edge
+     - Clears the Metal2 part of that track, since no cell pins land beside the macro.
+   * - ``route_overflow_limit``
+     - none
+     - 0
+     - The first layout was detail-routed with one track over. The global route stage now stops
+       on any overflow, writes ``8_grt_overflow.odb`` and a short ``grt.rpt``, and leaves no
+       ``8_grt.odb`` for detailed routing.
+
+The gate stopped the stage five times while these settings were found. Setting the shares before
+placement, so that the placer would judge routability with them, cleared the placement's route but
+left 9 tracks after the repairs and was dropped. The keep-out and the Metal4 share were not tried
+apart. The closing layout's route has no overflow, its tightest area at 99% of what detailed
+routing can fill, and the layers are 28% to 37% used.
+
+Wires and setup margin
+----------------------
+
+Sign-off extracts with the same rules file as the flow, and then writes the slow corner's SPEF
+with a capacitance unit of 1.12 and the fast corner's with 0.88, because the kit's rules are
+nominal. The first layout's flow read 1.0 at both corners, and that factor made most of the gap
+between the two views. Gaps are on the endpoints under 1 ns at sign-off, slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Endpoints
+     - Largest gap (ns)
+     - Mean gap (ns)
+     - Worst flow / sign-off (ns)
+   * - Run 28, flow's nominal extraction against sign-off
+     - 75
+     - 0.667
+     - 0.446
+     - +0.934 / +0.278
+   * - Run 28, flow against sign-off's wires read at 1.0
+     - 75
+     - 0.102
+     - 0.026
+     -
+   * - Run 29, flow scaled by 1.12 against sign-off
+     - 82
+     - 0.123
+     - 0.046
+     - +0.438 / +0.337
+   * - Run 29, flow's nominal extraction against sign-off
+     - 82
+     - 0.613
+     - 0.341
+     - +0.860 / +0.337
+
+``wire_capacitance_scale`` is ``{slow 1.12 fast 0.88}``, and the routed views (the hold stage, the
+final report and the watched paths) read their extraction through a copy of the SPEF with the
+factor in ``*C_UNIT``. The 0.12 ns left is the difference between the two extractors, which the
+flow can't remove. The estimates before routing stay nominal, because a capacitance set by corner
+replaced the rules-based estimate in every scene (on the first layout, slow setup at global route
+fell from +0.910 to -0.285 ns). ``setup_margin`` of 0.7 ns therefore covers the nominal gap of both layouts at the
+clock tree and global route stages. ``make d32-gap`` writes both comparisons, ``gap.rpt`` and
+``gap_nominal.rpt``.
+
+Watched paths
+-------------
+
+``d32/paths.tcl`` reports the paths of the specification's section "Timing margins" after
+placement, global route and the hold stage, and on a given SPEF. On sign-off's wires (slow corner,
+setup):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Run 28 (ns)
+     - Run 29 (ns)
+   * - Pick loop
+     - +1.085
+     - +0.680
+   * - Urgent flags
+     - +0.780
+     - +0.974
+   * - Pick to row address
+     - +0.837
+     - +0.367
+   * - Die map write enable
+     - +1.673
+     - +1.713
+   * - Descriptor queue read, high / low
+     - +0.969 / +0.932
+     - +1.008 / +0.842
+   * - Read staging read, high / low
+     - +0.904 / +0.960
+     - +0.906 / +1.026
+   * - Program staging read, high / low (``phy_clk``)
+     - +11.72 / +11.12
+     - +11.59 / +10.75
+
+Run 28's worst path was the die map, from ``u_regs.cfg_die_mapped[30]`` in the register file's box
+to the context flags, at +0.278 ns. Note that the first layout's watch at the final stage read
++3 to +4 ns, because the extraction never reached the timer. Extracted wires reach it only through
+a SPEF file, which the watch now writes and reads back.
+
+Power grid and scan
+-------------------
+
+The grid keeps the flow's strap settings (2.2 um wide, a pair every 75.6 um, no strap file), which
+gives 50 straps of each net on the new outline from y = 3.56 to 949.00 um. ``make d32-feeds`` writes
+the feed points of sign-off's IR-drop analysis from the final DEF, where TopMetal2 stripes every
+160 um cross the straps, 250 a net. The measured drop is in the integration notes, section "The
+32-die derivative".
+
+The stitch stage needs no setting. It finds 84 synchronizer first stages, all named ``*sync*``,
+and the chains of the specification's section "Scan chains".
+
+Settings shared with releases 1.0 to 1.2
+----------------------------------------
+
+Three settings are new in ``flow/settings.tcl``, and each is empty by default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Stage
+     - With the default
+   * - ``wire_capacitance_scale``
+     - ``hold``, final report
+     - The routed SPEF is read with ``read_spef`` alone, and the final report keeps its old
+       extraction line
+   * - ``route_overflow_limit``
+     - ``grt``
+     - The gate is skipped, and the overflow is read at the same point as before
+   * - ``place_padding``
+     - ``place``
+     - The padding loop runs over an empty list
+
+With these defaults the shared scripts issue the same commands as before, and releases 1.0 to 1.2
+set none of them, so their databases and GDS do not change. They were not rebuilt, and the
+argument rests on reading the scripts. ``setup_margin``, the strap settings and the route shares
+were already settings, and each release keeps its own values. The floorplan check takes the queue
+master from ``FLOOR_QUEUE_MASTER``, whose default is release 1.0's 256x32, and the grade's gap
+script keeps its view name and file name unless another view is asked for.
+
+``make d32-floorplan-check`` holds the derivative to the same targets with the 512x32 queue
+master. Without that master the check fails on the two queue macros, as it should.
+
 Open points
 ===========
 

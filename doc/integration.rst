@@ -350,6 +350,135 @@ The completion timers tick every 0.985 us in the grade. Firmware must write the 
 values before it sets ``CTRL.ENABLE``, as the interface description gives them in its section on
 the 130 MHz grade. With the reset values, reads would be polled before tR.
 
+The 32-die derivative
+=====================
+
+Release 1.3 is release 1.1's engine built for 32 dies, with a new layout and a new outline. Its
+function, clocks, resets and port budgets are release 1.1's, apart from what the interface
+document's section "The 32-die derivative" lists: the 16 chip enables, the die beside the tag on
+both ECC streams, and the die map. It does not fit release 1.1's place in the chip, so the chip's
+floorplan and its wiring to the block must be redone.
+
+Outline and pins
+----------------
+
+The block is a strip of 3,789.60 x 952.56 um (3.610 mm2), 34% larger than release 1.1, with the
+same neighbours on the same sides. The specification derives it in its section "Outline and macro
+rows". Pins keep release 1.1's edges, layers, pitches and order, and the south edge still has
+none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - North
+     - ``ecc_`` with ``ecc_enc_req_die`` and ``ecc_dec_die`` (5 bits each), ``core_rst_n``,
+       ``core_clk``, ``cmd_``, ``cpl_``
+     - Metal2, Metal4
+     - 264
+   * - West
+     - ``phy_`` with the 16-bit ``phy_ce_n``, ``phy_clk`` and ``phy_rst_n``
+     - Metal3, Metal5
+     - 55
+   * - East
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``apb_``, with ``apb_clk`` and
+       ``apb_rst_n``
+     - Metal3, Metal5
+     - 105
+   * - South
+     - None
+     -
+     - 0
+
+``core_clk`` is on Metal2 at x = 1,895.52 um on the north edge, ``phy_clk`` on Metal5 at
+y = 478.38 um on the west edge and ``apb_clk`` on Metal5 at y = 509.04 um on the east edge.
+
+Firmware must keep each tag unique among the outstanding descriptors of its die only, and the
+codec must key its pages by die and tag, as the interface document gives in its section "The
+32-die derivative", "Tags".
+
+Clocks
+------
+
+Periods, uncertainties, port budgets, loads and drivers are release 1.1's (table above). The
+budgets count from the mean clock arrival at the block's registers, which sign-off gives for each
+clock and corner on its own extraction of the closing layout (run 30, the same as run 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Mean arrival, slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``core_clk``
+     - 8.695
+     - 1.90
+     - 1.21
+     - 0.83
+   * - ``phy_clk``
+     - 20.0
+     - 0.87
+     - 0.55
+     - 0.37
+   * - ``apb_clk``
+     - 25.0
+     - 0.74
+     - 0.47
+     - 0.32
+
+The ``core_clk`` tree reaches 8,350 flops over a core 16% longer than release 1.1's, whose
+registers saw 1.25 to 1.71 ns at the slow corner. Sign-off reads a clock skew of 0.165 ns
+and the port registers within 0.096 ns of the mean arrival. The shift mode has the same tree.
+
+Supply
+------
+
+The supply pins are 50 ``VDD`` and 50 ``VSS`` straps on TopMetal1, 2.2 um wide and a pair every
+75.6 um as before, running from y = 3.56 um to y = 949.00 um. Sign-off feeds them where TopMetal2
+stripes of each net cross them every 160 um (``VDD`` at y = 156.28, 316.28, 476.28, 636.28 and
+796.28 um, ``VSS`` 80 um above each), 250 points a net, so the chip's stripes over the block must
+be at least that dense.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Derivative (run 30)
+   * - Power in the bench's workload, typical corner
+     - 13.8 mW, 11.5 mA a rail
+     - 16.55 mW, 13.8 mA a rail, 6.25 mW of it in the clocks
+   * - Static IR drop of the block
+     - 0.043%
+     - 0.109% (1.31 mV) on ``VDD``, 0.083% (1.0 mV) on ``VSS``
+
+The drop stays a fifth of the block's 0.5% share. The derivative's workload programs and reads 32
+pages where release 1.1's has 16, so the power figures are not a like-for-like comparison.
+
+Views
+-----
+
+``make handoff-d32`` builds the derivative's views into ``build/handoff-d32/`` from its routed
+database and GDS (``make d32-gds``), with the same files, corners and checks as release 1.1's:
+
+* ``nce_top.gds`` and ``nce_top.lef``,
+* ``nce_top.v`` without fill cells and ``nce_top_pg.v`` with every cell and supply pin,
+* ``nce_top_CORNER.spef`` and ``nce_top_CORNER.lib`` at the slow, typical and fast corners,
+* ``nce_func.sdc`` and ``nce_shift.sdc``, standing alone, written from the derivative's own
+  constraints,
+* ``sky130/nce_top.v``, ``sky130/cells.rpt``, ``sky130/timing.rpt`` and ``sky130/gatesim.rpt``
+  from the derivative's own sky130 reference (``nce_sky130_d32``) and its gate simulation.
+
+``make handoff-d32-cases`` runs the hand-off checks' failing cases on these views. The views had
+not been built at this point. Note that the hand-off SPEFs scale the nominal extraction by 1.11
+and 0.89 at the outer corners, as for release 1.1, while sign-off and the derivative's own flow
+scale the capacitance by 1.12 and 0.88.
+
 What the views leave out
 ========================
 

@@ -323,3 +323,69 @@ adds three checks of its own.
 ``make eco1-floorplan-check`` holds the ECO's final layout to the floorplan and scan targets. It
 follows the chains through the hold delay cells of the routed netlist as well as through
 buffers and inverter pairs, and passed in run 17.
+
+The 32-die derivative
+=====================
+
+``tests/d32/d32_checks.mk`` runs the checks on release 1.3, at its own size of 32 dies and 16
+entries a die, on the derivative's tree in ``build/d32/src`` and its layout in ``build/d32``. The
+floorplan check and its case are in ``d32/d32.mk``. ``make d32-own-checks`` runs the five checks
+and ``make d32-own-check-cases`` the four failing cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Failing case
+   * - ``d32-scan-sim``
+     - Scan shift of the final netlist ``build/d32/final.v`` through the ten chains of
+       ``build/d32/scan_chains.txt``, as above
+     - ``d32-scan-sim-case`` swaps the ``SCD`` nets of two flops in chains 0 and 9, and the
+       shift must fail with a mismatch
+   * - ``d32-xcheck``
+     - Reset check of the derivative's RTL and synthesized netlist with 16 chip enables, so that
+       all 16 bits of ``phy_ce_n`` are sampled
+     - ``d32-xcheck-case`` drops the reset of ``cpl_valid`` from the derivative's
+       ``nce_cpl.v``, and the run must fail on ``cpl_valid``
+   * - ``d32-floorplan-check``
+     - Floorplan and scan targets of the scan and placed DEFs, with the 512x32 queue master
+     - ``d32-floorplan-check-case`` reads settings with the descriptor queue turned to R0 and the
+       PHY pins on the south edge, and must report both misses
+   * - ``d32-races``
+     - The ``races`` run alone at 32 dies, which must print its landing figure, end in BENCH
+       PASS and name 32 dies and the 8.695 ns period in its first line
+     - ``d32-races-guard-case`` runs it with ``+reset_shift=4``, and it must fail on the landing
+       check and nothing else
+   * - ``d32-bench-sizes``
+     - Every line of the derivative's run list at 32, 16 and 8 dies, each size at its own default
+       depth (16, 16 and 32 a die), with ``make -j 3`` three at a time
+     - None of its own. The release's ``bench-sizes-case`` covers the same rule.
+
+``d32-bench-sizes`` is also where ``random +seed=11`` runs, since sign-off's list of twelve leaves
+it out (testbench document, section "The 32-die derivative").
+
+Only the reset check has run so far, on the derivative's RTL and on its synthesized netlist, which
+synthesis wrote again unchanged after the bench patch arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``d32-xcheck``
+     - Passed. 25,849 samples of 11 outputs, none unknown, in the RTL and in the netlist, at
+       8.695 ns
+   * - ``d32-xcheck-case``
+     - Failed as required, ``cpl_valid`` unknown from 105.2 ns while all resets were asserted
+   * - ``d32-scan-sim``, ``d32-scan-sim-case``
+     - Defined, not yet run
+   * - ``d32-floorplan-check``, ``d32-floorplan-check-case``
+     - Defined, not yet run as targets. The same commands on the first layout (run 28) passed,
+       and the case failed with its three misses.
+   * - ``d32-races``, ``d32-races-guard-case``
+     - Defined, not yet run. The bench's own runs at 32 dies read a landing of 8.69 cycles after
+       the 06h's write, inside the check's 9 plus or minus 2.
+   * - ``d32-bench-sizes``
+     - Defined, not yet run as a target. All 13 runs passed at the three sizes with the same
+       command line (testbench document, section "The 32-die derivative").

@@ -216,3 +216,78 @@ three clocks listed and glitches on clocks and resets left to the crossing
 check. All four proofs passed (IHP at 8, 16 and 32 dies, sky130 at 16), each
 in 7 to 18 seconds, with no assumption on the reset or on values that the RTL
 leaves open.
+
+The 32-die derivative
+---------------------
+
+Release 1.3 is synthesized from the derivative's own tree (``make d32-synth`` and
+``make d32-synth-sky130``), which is release 1.1's patched RTL with the derivative's RTL patch on
+top, against its own constraints (``constraints/nce_d32_func.sdc`` and
+``constraints/nce_sky130_d32_func.sdc``). These add the two new die ports to the ECC outputs'
+loads and budgets. The synthesis script always sets ``NUM_DIES``, with 16 as its own default, so
+the derivative's rule gives it 32, which is also the default of the patched ``nce_top``. Leaving
+the parameter out would have meant changing the script, whose content is part of the synthesis
+sums of releases 1.0 to 1.2, and those would all have run again. The sums of the derivative cover
+the RTL patch but not the bench patch, so a bench change does not resynthesize the block.
+
+.. list-table:: Cells by class, the 32-die derivative
+   :header-rows: 1
+
+   * - Class
+     - IHP cells
+     - IHP area (um2)
+     - sky130 cells
+     - sky130 area (um2)
+   * - Flops
+     - 9,122
+     - 446,883
+     - 9,122
+     - 234,556
+   * - Clock gates
+     - 118
+     - 3,640
+     - 118
+     - 2,215
+   * - Buffers and inverters
+     - 10,979
+     - 74,470
+     - 3,261
+     - 15,425
+   * - Ties
+     - 2
+     - 15
+     - 2
+     - 8
+   * - Other logic
+     - 34,075
+     - 337,551
+     - 28,800
+     - 182,290
+   * - Latches
+     - 0
+     - 0
+     - 0
+     - 0
+   * - SRAM macros
+     - 6
+     - 903,901
+     - 6
+     - 1,707,231
+   * - Unmapped
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 54,302
+     - 1,766,459
+     - 41,309
+     - 2,141,724
+
+Both netlists hold the six 512x32 SRAMs, two of which are the descriptor queue. By the synthesis
+estimate of the layout the IHP netlist meets 8.695 ns with 0.02 ns to spare, on the pick loop
+from ``u_die_ctx.flag_first_codeword[0]`` to ``u_sched.after_cont[31]``, and the sky130 netlist
+meets 11.428 ns with 0.01 ns, from the command skid register to ``u_desc_queue.queue_full[9]``.
+The specification's section "The 32-die derivative" compares the counts with release 1.1 and
+derives the outline from them. Synthesis ran again once the bench patch was in the tree, and the
+IHP netlist came out the same.

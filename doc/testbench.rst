@@ -787,3 +787,345 @@ must fail on die 7's read row. In that run die 7 reads row 10b0c8h instead of 1b
 completion carries die 0's tag with status 0. The directed run's NAND model is small: it reports
 ready at every poll and decodes only the sequences of this case. Sign-off's mutant score at the
 level still counts the mutant as a survivor, since it judges the bench alone.
+
+The 32-die derivative
+=====================
+
+The bench of release 1.3 is release 1.1's bench with ``d32/d32-bench.patch`` applied after the
+derivative's RTL patch, as ``make d32-src`` builds it in ``build/d32/src``. The patch touches only
+``tb/`` and ``model/``. Everything above holds for the derivative except where this section says
+otherwise. The engine's new behaviour is given in the interface document, section "The 32-die
+derivative".
+
+Sizes
+-----
+
+Without a size define the bench builds at 32 dies and 16 entries a die, and instantiates
+``nce_top`` with no parameter, as sign-off and gate simulation need. The reference model's queue
+guarantee is the depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defines
+     - Dies
+     - Entries a die
+     - Parameters on ``nce_top``
+   * - None
+     - 32
+     - 16
+     - None
+   * - ``NCE_NUM_DIES=16``, optionally ``NCE_QUEUE_DEPTH=16``
+     - 16
+     - 16
+     - ``NUM_DIES``, ``QUEUE_DEPTH``
+   * - ``NCE_NUM_DIES=8``, optionally ``NCE_QUEUE_DEPTH=32``
+     - 8
+     - 32
+     - ``NUM_DIES``, ``QUEUE_DEPTH``
+
+Without ``NCE_QUEUE_DEPTH`` the depth is 16, or 256 / ``NUM_DIES`` below 16 dies, which is the
+RTL's own default. The run line keeps its format, and the depth follows on a line of its own,
+because the size checks match the period at the end of the run line:
+
+.. code-block:: text
+
+   [0.0 ns] run full_queues, seed 1, 32 dies, core_clk period 8.695 ns
+   [0.0 ns] queue depth 16 a die, 512 entries
+
+Tags and dies
+-------------
+
+A descriptor is known by its die and tag together, wherever the bench or the model matched by tag.
+
+* Each die has its own pool of 256 tags. All pools of a run start at the same tag, so dies hand
+  out the same tags side by side. Each run starts at a tag of its own, taken from the seed and the
+  run name without touching the random sequence, so the runs together set and clear every tag bit.
+* The model keeps its descriptors by die and tag. A completion, an encoder request or a decoder
+  codeword that names no outstanding descriptor of that die fails, and so does a descriptor taken
+  while its die has another one with the same tag.
+* The encoder model checks that a waiting request keeps its die and tag, and its page seed holds
+  the die as well as the tag. The decoder model checks die and tag on every beat against the
+  codeword's first.
+* Both ECC models check in every cycle, from early in the power-on reset, that
+  ``ecc_enc_req_die`` and ``ecc_dec_die`` name no die above the last one. That covers the unused
+  high bits at 8 and 16 dies.
+* The bench's per-tag arrays (handshake times, completions, encoder requests, decoder codewords)
+  are indexed by die and tag.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change at 32 dies
+   * - ``full_queues`` (new)
+     - Every die's queue is filled to 16 and 4 beyond with the engine disabled, the same 20 tags on
+       every die. The first 16 must be taken and at least 2 of the last 4 rejected on every die.
+       Dies 9 and 25, which differ only in die bit 4, program a page under one tag and read it
+       back under the next, and die 16 takes an urgent read with its queue full. Then everything
+       drains. Every descriptor must complete once under its own die and tag, each program must
+       make one encoder request and each read eight decoder codewords.
+   * - ``multiplane``
+     - The two-plane program read back runs on die 27 instead of die 7.
+   * - ``phy_reset``
+     - The last PHY reset also has die 31 erasing and die 18 suspended for an urgent read, beside
+       dies 10 and 12.
+   * - ``reject``
+     - Die 17 is also unmapped, which leaves die 16 alone on chip enable 8 for the FFh sequence.
+       The per-die pools remove the case of no free tag.
+   * - Others
+     - Unchanged apart from the tags. ``workload`` programs and reads 32 pages on 32 mapped dies.
+
+The three moved cases reach the upper 16 dies, which no run reached before, and each one kills a
+mutant that survived the first draw at 32 dies (below). The ``phy_reset`` run keeps dies 10 and
+12, because moving them let the mutants on their own flush terms survive. At 8 and 16 dies the
+runs are as before. The interface leaves the 17th and 18th descriptor of a die free, so
+``full_queues`` checks that 16 are taken and no more than 18 fit. The RTL fits 18 on every die at
+every size.
+
+Every line of ``tb/runs.txt``, 13 runs, passes at 32 x 16, 16 x 16 and 8 x 32 in the simulator.
+Verilator was run at 32 x 16 only, with sign-off's build options, one run at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 32 x 16 (us)
+     - Verilator (s)
+     - 16 x 16 (us)
+     - 8 x 32 (us)
+   * - ``workload``
+     - 2,815
+     - 7.0
+     - 1,409
+     - 710
+   * - ``urgent``
+     - 1,853
+     - 4.7
+     - 1,849
+     - 1,850
+   * - ``multiplane``
+     - 958
+     - 2.3
+     - 952
+     - 950
+   * - ``backpressure``
+     - 893
+     - 2.6
+     - 918
+     - 922
+   * - ``core_reset``
+     - 801
+     - 2.0
+     - 789
+     - 782
+   * - ``phy_reset``
+     - 968
+     - 2.5
+     - 948
+     - 938
+   * - ``apb_reset``
+     - 467
+     - 1.3
+     - 460
+     - 456
+   * - ``registers``
+     - 532
+     - 1.3
+     - 490
+     - 468
+   * - ``reject``
+     - 1,242
+     - 3.0
+     - 1,115
+     - 1,354
+   * - ``lun +seed=1``
+     - 1,390
+     - 3.7
+     - 1,213
+     - 1,378
+   * - ``races``
+     - 1,254
+     - 3.1
+     - 1,247
+     - 1,246
+   * - ``random +seed=11``
+     - 816
+     - 2.2
+     - 733
+     - 917
+   * - ``full_queues``
+     - 623
+     - 1.7
+     - 566
+     - 639
+   * - All
+     - 14,612
+     - 37.4
+     - 12,689
+     - 12,609
+
+At 32 dies the ``races`` run's landing check reads 8.69 cycles. The ``workload``
+run's 32 pages take 7 s, and a profile of it is spread over the RTL's evaluation, with no bench
+function near the top.
+
+Sign-off's run list
+-------------------
+
+Sign-off takes at most 12 runs, and a list of all 13 fails its design check. The list of
+``designs/nce_d32.json`` is therefore release 1.1's twelve with ``full_queues`` in place of
+``random +seed=11``, the one run that the specification's run table does not list. The random run
+is still made at every size by ``make d32-bench-sizes`` (own checks document, section "The 32-die
+derivative"). In the mutant draw at 32 dies ``random`` was never the first run to catch a
+mutant, while ``full_queues`` is the only run that kills mutant 9 (below).
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a copy of the tree with one change, at 32 dies unless given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - First error
+   * - ``ecc_dec_die`` loses bit 4
+     - ``full_queues``
+     - decoder codeword for die 0 tag 79, which is not outstanding
+   * - ``ecc_enc_req_die`` always from entry 0
+     - ``full_queues``
+     - encoder request for die 9 tag 35, which is not outstanding
+   * - ``ecc_enc_req_die`` toggles while the request waits
+     - ``reject``
+     - encoder request changes from die 1 tag 03 to die 0 tag 03 while it waits
+   * - ``ecc_dec_die`` is 16 between codewords, at 16 dies
+     - ``full_queues``
+     - ecc_dec_die is 16, above the last die
+   * - ``ecc_dec_die`` bit 0 flips on a codeword's last beat
+     - ``full_queues``
+     - codeword for die 16 tag 79 changes to die 17 tag 79 on beat 134
+   * - A completion of die 25 reports die 9
+     - ``full_queues``
+     - completion 3f4c0003 for die 9 tag 3f, which is not outstanding
+   * - Die 20's queue full at 13
+     - ``full_queues``
+     - descriptor 16 of die 20 rejected, 16 fit
+   * - Die 20's queue full at 17
+     - ``full_queues``
+     - 19 descriptors of die 20 taken, no more than 18 fit
+   * - Queue address loses die bit 4
+     - ``full_queues``, ``reject``
+     - status poll of die 0 with no operation in flight
+   * - Urgent read refused behind a full queue
+     - ``full_queues``
+     - urgent read of die 16 rejected behind its own full queue
+   * - The bench sends a tag twice on one die
+     - ``full_queues``
+     - die 3 tag 6f is outstanding
+
+A queue full at 15 entries, where 17 fit, passes both runs, since the interface leaves the 17th and
+18th descriptor free.
+
+Sign-off results
+----------------
+
+The full sign-off of the closing layout with this bench (run 30) passed every check. All twelve
+runs of its list passed in Verilator, and in gate simulation on the synthesized and the final
+netlist from every starting state. Its mutant check built its bench later in the run than the
+other checks, after the bench patch in the tree had gained a late-suspend case in ``phy_reset``
+(dies 22 and 23) and a ``lun`` case on die 25, which this section does not describe. Its mutant
+figures below belong to that bench. The goals read ``page_cycles`` 1,080, ``bus_page_cycles``
+4,320 and ``suspend_cycles`` 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run list
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - 13 runs, first draw at 32 dies
+     - 99.75 %
+     - 99.23 %
+     - 23 of 30
+     - 17 of 20
+   * - 13 runs, with the moved cases
+     - 99.75 %
+     - 99.23 %
+     - 27 of 30
+     - 17 of 20
+   * - Sign-off's twelve, run 30
+     - 99.75 % (1,598 of 1,602)
+     - 99.23 % (641 of 646)
+     - 28 of 30 (93.3 %), one more proved equivalent
+     - 19 of 20 (95 %)
+
+The first two rows come from sign-off's coverage and mutant checks on the derivative's tree before
+its run list was settled. The first draw at 32 dies fell on the contexts of the upper half, which
+no run reached. The moved cases kill mutant 20 (``g_die[31]``'s flush at a PHY reset), 27
+(``cfg_die_mapped[16]`` in chip enable 8's use) and 29 (``g_die[27]``'s first-drained flag), and
+only ``full_queues`` kills mutant 9, bit 16 of the urgent class's first-set mask in
+``nce_sched.v``. Release 1.1's twelve runs without ``full_queues`` leave it and read 26 of 30.
+
+Run 30 leaves three survivors. Mutant 30 (``g_die[14].kind`` not reset) and mutant 101
+(``g_die[3].starting`` with ``state == S_UNINIT`` stuck at 1) are the two of "Surviving mutants"
+above. Mutant 17 inverts ``g_die[18].slot_draining_next`` in the PHY reset flush. Die 18 is
+suspended for an urgent read at the last PHY reset of ``phy_reset``, and the run still passes. As
+far as the RTL reads, the aborted slot's completion clears the flag before the reset sequence lets
+die 18 start anything, so no order was found in which the wrong flag shows. It is not proven
+equivalent. Mutants 18, 93 and 99 survived the earlier draws. In run 30 the ``lun`` run catches
+18 and the ``phy_reset`` run 93 and 99, with the cases named above.
+
+Bench time
+----------
+
+Sign-off reads the runs' wall-clock time, which moves with the machine's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run list
+     - Sign-off checks
+     - Load average
+     - Bench time (s)
+   * - Release 1.1's twelve
+     - lock, design, bench
+     - 3.8, a layout running
+     - 37.0
+   * - 13 runs, before the moved cases
+     - design, bench
+     - about 3
+     - 35.5
+   * - 13 runs
+     - design, bench, mutants, coverage
+     - 8.5
+     - 46.3
+   * - Release 1.1's twelve
+     - design, bench, mutants, coverage
+     - 5 to 8
+     - 43.3
+   * - Sign-off's twelve, run 30
+     - all
+     - not recorded
+     - 39.5
+
+Above 40 s sign-off adds only the note that gate simulation and mutants get slow. The 13 runs at
+32 dies simulate 2,489 us more than release 1.1's twelve at 16 dies (12,123 us), and more than half
+of that is the ``workload`` run's 32 pages.
+
+What is open
+------------
+
+* The sizes at 16 and 8 dies ran in the simulator only, and on a netlist only sign-off's twelve
+  runs were made (run 30), not ``random``.
+* Codewords of two dies never interleave on the decoder port, since a page's next codeword
+  outranks another page's first, and the bench does not check that order.
+* A waiting encoder request must keep its die and tag while ``ecc_enc_req_valid`` is high. The
+  bench allows a change once the request has dropped without a handshake, as at a PHY reset.
+* At 32 dies die 7 no longer gets the two-plane program read back, and die 17's nine erases in
+  ``reject`` are rejected as unmapped, as die 15's are.
