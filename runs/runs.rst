@@ -8,7 +8,8 @@ and setup TNS is the sum over the endpoints of the worst scene. Overflow counts 
 adjusted capacity after the last global route. Area is the cell area without fill. From run 16
 on, the figures are those of release 1.1's ECO on release 1.0's database, and run 17 rebuilt
 release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz grade (release
-1.2), a new layout at 7.692 ns on release 1.1's outline.
+1.2), a new layout at 7.692 ns on release 1.1's outline, and from run 28 on those of the 32-die
+derivative (release 1.3), a new layout on its own outline.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +257,27 @@ release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz
      - 25
      - 0
      - 686,262
+   * - `28 <28-d32-first-layout.rst>`_
+     - Final, sign-off slack and electrical, 1 track of overflow routed
+     - 0.278
+     - 0
+     - 0.081
+     - 1
+     - 0
+     - 
+   * - `29 <29-d32-closing-layout.rst>`_
+     - Final, sign-off slack, electrical, IR and power
+     - 0.339
+     - 0
+     - 0.088
+     - 0
+     - 0
+     - 1,100,209
+   * - `30 <30-d32-signoff.rst>`_
+     - Full sign-off of ``nce_d32`` with ``--record``, PASS
+     - 0.339
+     - 0
+     - 0.088
+     - 0
+     - 0
+     - 1,100,209
