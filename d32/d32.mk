@@ -279,9 +279,15 @@ $(D32_DIR)/placement.png: $(D32_DIR)/final.odb flow/placement_picture.py
 	$(PYTHON_EXE) flow/placement_picture.py $(D32_DIR)/final.def $@ > $(D32_DIR)/logs/placement_picture.log 2>&1 \
 	    || { tail -n 20 $(D32_DIR)/logs/placement_picture.log; exit 1; }
 
-d32-picture: $(D32_DIR)/placement.png
+# The routed layout, straps and fill left out
+$(D32_DIR)/layout.png: $(D32_DIR)/final.odb flow/picture.tcl
+	FLOW_DIR=$(D32_DIR) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl \
+	    > $(D32_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(D32_DIR)/logs/picture.log; exit 1; }
 
-.PHONY: d32-picture
+d32-picture: $(D32_DIR)/placement.png
+d32-picture-routed: $(D32_DIR)/layout.png
+
+.PHONY: d32-picture d32-picture-routed
 
 # Floorplan and scan targets on the derivative's outline, utilization and
 # queue master
