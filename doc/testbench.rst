@@ -1035,11 +1035,42 @@ Sign-off results
 
 The full sign-off of the closing layout with this bench (run 30) passed every check. All twelve
 runs of its list passed in Verilator, and in gate simulation on the synthesized and the final
-netlist from every starting state. Its mutant check built its bench later in the run than the
-other checks, after the bench patch in the tree had gained a late-suspend case in ``phy_reset``
-(dies 22 and 23) and a ``lun`` case on die 25, which this section does not describe. Its mutant
-figures below belong to that bench. The goals read ``page_cycles`` 1,080, ``bus_page_cycles``
-4,320 and ``suspend_cycles`` 4.
+netlist from every starting state. The goals read ``page_cycles`` 1,080, ``bus_page_cycles``
+4,320 and ``suspend_cycles`` 4. Its mutant check built its bench later in the run than the other
+checks, from an early version of the cases below.
+
+The last four survivors got cases inside ``phy_reset`` and ``lun``, so the run list keeps its
+length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What a port shows
+     - Case
+   * - 17, ``g_die[18].slot_draining_next`` inverted in the PHY reset flush
+     - After a PHY reset aborts die 18's urgent read, die 18's next ordinary page is taken for
+       the urgent read's: a completion that names no outstanding descriptor, and a read that
+       never completes
+     - At 32 dies the read held across ``phy_reset``'s third reset is on die 18
+   * - 18, the chip enable compare of the LUN interlock inverted
+     - A program goes out on one LUN while the other LUN of its chip enable is reading, once die
+       25 shares a chip enable numbered 5 or below
+     - ``lun`` swaps die 25 onto die 3's chip enable for its "program beside a read" case
+   * - 93, ``g_die[23].age`` counting by 2
+     - ``SUSPEND_LATENCY`` is wrong after a suspend of die 23
+     - ``phy_reset``: die 23's urgent read waits 2.5 us with ``ENABLE`` clear, and the register
+       must read 255, where it stops
+   * - 99, ``g_die[22].suspending`` stuck on in ``S_TIMED``
+     - A PHY reset aborts an urgent read whose suspend came too late, although the interface
+       keeps it in its slot to run after the reset
+     - ``phy_reset``: die 22's erase ends before its first poll, and a full completion FIFO keeps
+       it from retiring through the reset, so the urgent read must complete with code OK
+
+Each case was seen to fail on its mutant applied by hand at 32 dies: for 17 an unknown completion
+and then none for 400 us, for 18 "80h on LUN 1 of chip enable 1 while LUN 0 is reading", for 93
+``SUSPEND_LATENCY`` reading 3, and for 99 the urgent read completing with code 2. The new case
+also checks its own timing, so a change that stops it reaching its state fails it.
 
 .. list-table::
    :header-rows: 1
@@ -1059,10 +1090,10 @@ figures below belong to that bench. The goals read ``page_cycles`` 1,080, ``bus_
      - 99.23 %
      - 27 of 30
      - 17 of 20
-   * - Sign-off's twelve, run 30
+   * - Sign-off's twelve, with the four cases above
      - 99.75 % (1,598 of 1,602)
      - 99.23 % (641 of 646)
-     - 28 of 30 (93.3 %), one more proved equivalent
+     - 29 of 30 (96.7 %), one more proved equivalent
      - 19 of 20 (95 %)
 
 The first two rows come from sign-off's coverage and mutant checks on the derivative's tree before
@@ -1072,14 +1103,9 @@ no run reached. The moved cases kill mutant 20 (``g_die[31]``'s flush at a PHY r
 only ``full_queues`` kills mutant 9, bit 16 of the urgent class's first-set mask in
 ``nce_sched.v``. Release 1.1's twelve runs without ``full_queues`` leave it and read 26 of 30.
 
-Run 30 leaves three survivors. Mutant 30 (``g_die[14].kind`` not reset) and mutant 101
-(``g_die[3].starting`` with ``state == S_UNINIT`` stuck at 1) are the two of "Surviving mutants"
-above. Mutant 17 inverts ``g_die[18].slot_draining_next`` in the PHY reset flush. Die 18 is
-suspended for an urgent read at the last PHY reset of ``phy_reset``, and the run still passes. As
-far as the RTL reads, the aborted slot's completion clears the flag before the reset sequence lets
-die 18 start anything, so no order was found in which the wrong flag shows. It is not proven
-equivalent. Mutants 18, 93 and 99 survived the earlier draws. In run 30 the ``lun`` run catches
-18 and the ``phy_reset`` run 93 and 99, with the cases named above.
+Two survivors are left, mutant 30 (``g_die[14].kind`` not reset) and mutant 101
+(``g_die[3].starting`` with ``state == S_UNINIT`` stuck at 1), the two of "Surviving mutants"
+above. Neither argument depends on the number of dies, so both hold at 32.
 
 Bench time
 ----------
@@ -1113,6 +1139,10 @@ Sign-off reads the runs' wall-clock time, which moves with the machine's load.
      - all
      - not recorded
      - 39.5
+   * - Sign-off's twelve, with the four cases
+     - lock, design, bench
+     - about 3
+     - 36.5
 
 Above 40 s sign-off adds only the note that gate simulation and mutants get slow. The 13 runs at
 32 dies simulate 2,489 us more than release 1.1's twelve at 16 dies (12,123 us), and more than half
