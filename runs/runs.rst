@@ -281,3 +281,11 @@ derivative (release 1.3), a new layout on its own outline.
      - 0
      - 0
      - 1,100,209
+   * - `31 <31-release-1.3-candidate.rst>`_
+     - Clean-checkout ``make signoff`` of bdbfe12, PASS at every IHP level
+     - 0.339
+     - 0
+     - 0.088
+     - 0
+     - 0
+     - 1,100,209
