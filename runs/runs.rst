@@ -289,3 +289,19 @@ derivative (release 1.3), a new layout on its own outline.
      - 0
      - 0
      - 1,100,209
+   * - `32 <32-release-1.3.rst>`_
+     - Release run of ``nce_d32`` on run 31's build, PASS
+     - 0.339
+     - 0
+     - 0.088
+     - 0
+     - 0
+     - 1,100,209
+   * - `33 <33-extra-drc-d32.rst>`_
+     - DRC with the kit's extra rules on run 29's GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
