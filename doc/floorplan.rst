@@ -678,6 +678,19 @@ and one east of the scheduler. Sign-off's worst path is the sequencer's row addr
 (``make d32-gap``, run 29), against +0.339 ns in sign-off's own timer. Padding stretched the array
 and with it the distance between the two clusters.
 
+A third placement looked at why the registers settle where they do. About 65 completion
+registers sit in the west, each driving 16 registers of the completion unit, and about 150
+control registers (row addresses, step, mode, die walk) in the east. The die walk reads the die
+map's 160 registers through about 1,500 cells beside the register file's box, and the scan chains,
+stitched from the stitch stage's placement, tie each register to its neighbours there. Moving the
+register file's box to the south-east corner brought the die walk 100 to 200 um west, but the
+contexts spread east into the room it left and the control registers followed them: 18 congested
+places and 7 tracks of overflow, with the median register 695 um from the scheduler's box against
+624 um (run 29). So the sequencer stays where the placer puts it, and the design review lists it as
+D32R-1. The placer here takes given starting positions only when more than half of the cells are
+placed, so seeding the sequencer's registers beside the scheduler would be ignored, and stitching
+the chains again after the real placement was not tried.
+
 Routing and placement settings
 ------------------------------
 

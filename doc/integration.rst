@@ -474,8 +474,9 @@ database and GDS (``make d32-gds``), with the same files, corners and checks as 
 * ``sky130/nce_top.v``, ``sky130/cells.rpt``, ``sky130/timing.rpt`` and ``sky130/gatesim.rpt``
   from the derivative's own sky130 reference (``nce_sky130_d32``) and its gate simulation.
 
-``make handoff-d32-cases`` runs the hand-off checks' failing cases on these views. The views had
-not been built at this point. Note that the hand-off SPEFs scale the nominal extraction by 1.11
+``make handoff-d32-cases`` runs the hand-off checks' failing cases on these views. Both ran in
+the clean-checkout sign-off of the release (run 31), and the reference's gate simulation passed
+its twelve runs on the synthesized netlist. Note that the hand-off SPEFs scale the nominal extraction by 1.11
 and 0.89 at the outer corners, as for release 1.1, while sign-off and the derivative's own flow
 scale the capacitance by 1.12 and 0.88.
 

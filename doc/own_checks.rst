@@ -365,27 +365,31 @@ and ``make d32-own-check-cases`` the four failing cases.
 ``d32-bench-sizes`` is also where ``random +seed=11`` runs, since sign-off's list of twelve leaves
 it out (testbench document, section "The 32-die derivative").
 
-Only the reset check has run so far, on the derivative's RTL and on its synthesized netlist, which
-synthesis wrote again unchanged after the bench patch arrived.
+Every check and failing case ran in the clean-checkout sign-off of the release (run 31).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Result
+     - Result in run 31
+   * - ``d32-scan-sim``
+     - Passed, 10 chains, the longest 1,044 flops, at a 40 ns shift period
+   * - ``d32-scan-sim-case``
+     - Failed as required, chain 0 reading 0 where 1 was expected from cycle 91
    * - ``d32-xcheck``
      - Passed. 25,849 samples of 11 outputs, none unknown, in the RTL and in the netlist, at
        8.695 ns
    * - ``d32-xcheck-case``
      - Failed as required, ``cpl_valid`` unknown from 105.2 ns while all resets were asserted
-   * - ``d32-scan-sim``, ``d32-scan-sim-case``
-     - Defined, not yet run
-   * - ``d32-floorplan-check``, ``d32-floorplan-check-case``
-     - Defined, not yet run as targets. The same commands on the first layout (run 28) passed,
-       and the case failed with its three misses.
-   * - ``d32-races``, ``d32-races-guard-case``
-     - Defined, not yet run. The bench's own runs at 32 dies read a landing of 8.69 cycles after
-       the 06h's write, inside the check's 9 plus or minus 2.
+   * - ``d32-floorplan-check``
+     - Passed, 53.2% at the floorplan, a 4:1 core of 3,780.00 x 945.00 um, 6 macros and 426
+       pins checked, 10 chains of at most 1,044 flops
+   * - ``d32-floorplan-check-case``
+     - Failed as required, with its three misses
+   * - ``d32-races``
+     - Passed, the aimed PHY reset landing 8.69 cycles after the 06h's write, inside the
+       check's 9 plus or minus 2
+   * - ``d32-races-guard-case``
+     - Failed as required, on the landing check alone (12.69 cycles)
    * - ``d32-bench-sizes``
-     - Defined, not yet run as a target. All 13 runs passed at the three sizes with the same
-       command line (testbench document, section "The 32-die derivative").
+     - Passed, 39 of 39 runs at 32, 16 and 8 dies
