@@ -256,8 +256,6 @@ d32-paths: $(D32_DIR)/final.odb
 # (wire_capacitance_scale), and gap.rpt holds what is left. The estimates
 # before routing have no such factor, so gap_nominal.rpt compares the
 # nominal extraction, the view that the repairs' margin must cover.
-D32_SLOW_CAPACITANCE := 1.12
-
 # $(call d32_gap_view,VIEW,VARIABLES)
 define d32_gap_view
 	@$(D32_ENV) GAP_VIEW=$(1) $(2) $(PNR_RUN) grade/gap.tcl > $(D32_DIR)/logs/gap_$(1).log 2>&1 \
@@ -266,7 +264,7 @@ endef
 
 d32-gap: $(D32_DIR)/final.odb
 	$(call d32_gap_view,flow,GAP_LIBS="$(D32_LIBS)")
-	$(call d32_gap_view,flow_scaled,GAP_LIBS="$(D32_LIBS)" GAP_CAPACITANCE_SCALE=$(D32_SLOW_CAPACITANCE))
+	$(call d32_gap_view,flow_scaled,GAP_LIBS="$(D32_LIBS)")
 	$(call d32_gap_view,signoff,GAP_LIBS="$(slow_PATHS_LIBS)" GAP_SPEF=$(D32_PARASITICS)/$(notdir $(slow_PATHS_SPEF)))
 	python3 grade/gap.py $(D32_DIR)/reports/gap_flow_scaled.tsv $(D32_DIR)/reports/gap_signoff.tsv $(D32_DIR)/reports/gap.rpt
 	python3 grade/gap.py $(D32_DIR)/reports/gap_flow.tsv $(D32_DIR)/reports/gap_signoff.tsv \

@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/scenes.tcl
+source flow/logic_depth.tcl
 set stage $::env(D32_STAGE)
 read_stage $stage
 
@@ -29,16 +30,6 @@ if {[info exists ::env(D32_SPEF)]} {
     set wires "placement estimate"
 }
 
-proc logic_depth {path} {
-    set cells {}
-    foreach point [lrange [get_property $path points] 1 end] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-            lappend cells [get_full_name [get_cells -of_objects $pin]]
-        }
-    }
-    return [llength [lsort -unique $cells]]
-}
 
 set lines [list "Stage $stage, func_slow, $wires" ""]
 lappend lines [format "%-18s %-46s %-46s %8s %5s" path startpoint endpoint slack depth]

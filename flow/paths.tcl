@@ -26,17 +26,7 @@ if {[regexp -all -line {not found|does nothing} $messages] > 0} {
     error "constraints in $sdc match nothing"
 }
 
-# Cells on the data path, the launching register left out
-proc logic_depth {path} {
-    set cells {}
-    foreach point [lrange [get_property $path points] 1 end] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-            lappend cells [get_full_name [get_cells -of_objects $pin]]
-        }
-    }
-    return [llength [lsort -unique $cells]]
-}
+source flow/logic_depth.tcl
 
 proc path_line {label path} {
     return [format "%-14s %-50s %-50s %8.3f %5d" $label \

@@ -13,18 +13,20 @@ foreach lib $::env(GAP_LIBS) {
 read_db $flow_dir/final.odb
 
 # The flow extracts its own wires with the kit's rules; sign-off's view reads
-# the wires that sign-off extracted for its slow corner. A flow view with
-# GAP_CAPACITANCE_SCALE takes its capacitance times that factor, as sign-off
-# does for the slow corner.
+# the wires that sign-off extracted for its slow corner. The flow_scaled view
+# takes its capacitance times the settings' slow factor, as the layout's own
+# timing of routed wires does.
 if {$view ne "signoff"} {
     set spef $flow_dir/reports/gap_$view.spef
     extract_parasitics -ext_model_file $::env(FLOW_RCX)
     write_spef $spef
-    if {[info exists ::env(GAP_CAPACITANCE_SCALE)]} {
+    if {$view eq "flow_scaled"} {
+        source $::env(FLOW_SETTINGS)
+        set scale [dict get $wire_capacitance_scale slow]
         set file [open $spef]
         set text [read $file]
         close $file
-        if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::env(GAP_CAPACITANCE_SCALE) PF" text] != 1} {
+        if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1} {
             error "$spef has no capacitance unit of 1 PF"
         }
         set file [open $spef w]
