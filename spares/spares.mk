@@ -1,0 +1,87 @@
+# Release 1.4: spare cell clusters in release 1.1's routed layout
+
+SPARES_DIR := build/spares
+SPARES_START := $(ECO1_DIR)/final.odb
+SPARES_START_DEF := $(ECO1_DIR)/final.def
+SPARES_PLAN_REACH ?= 146
+
+# Plan, from release 1.1's final DEF
+$(eval $(call content_sum,spares-plan,spares/plan.py spares/layout.py $(SUMS)/eco1-final.sum))
+$(SUMS)/spares-plan.sum: $(SUMS)/eco1-final.sum
+
+$(SPARES_DIR)/plan.tcl: $(SUMS)/spares-plan.sum | $(ECO1_DIR)/final.odb
+	@mkdir -p $(SPARES_DIR)/reports
+	python3 spares/plan.py $(SPARES_START_DEF) $@ $(SPARES_DIR)/reports/plan.rpt --plan-reach $(SPARES_PLAN_REACH)
+
+# Layout stages, each from the one before
+SPARES_COMMON := flow/load.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SDC_SHIFT)
+$(eval $(call content_sum,spares-edit,$(SPARES_DIR)/plan.tcl spares/spares_edit.tcl $(SPARES_COMMON)))
+$(eval $(call content_sum,spares-route,$(SUMS)/spares-edit.sum spares/spares_route.tcl $(SPARES_COMMON)))
+$(eval $(call content_sum,spares-final,$(SUMS)/spares-route.sum spares/spares_final.tcl $(SPARES_COMMON)))
+$(eval $(call content_sum,spares-gds,$(SUMS)/spares-final.sum flow/gds.py))
+$(eval $(call content_sum,spares-map,$(SUMS)/spares-final.sum spares/spare_map.py spares/layout.py))
+
+$(SUMS)/spares-edit.sum: $(SPARES_DIR)/plan.tcl
+$(SUMS)/spares-route.sum: $(SUMS)/spares-edit.sum
+$(SUMS)/spares-final.sum: $(SUMS)/spares-route.sum
+$(SUMS)/spares-gds.sum: $(SUMS)/spares-final.sum
+$(SUMS)/spares-map.sum: $(SUMS)/spares-final.sum
+
+# $(call spares_stage,NAME)
+define spares_stage
+	@mkdir -p $(SPARES_DIR)/logs
+	@echo "spares: $(1)"
+	@SPARES_DIR=$(SPARES_DIR) SPARES_START=$(SPARES_START) $(PNR_RUN) spares/spares_$(1).tcl > $(SPARES_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -n 40 $(SPARES_DIR)/logs/$(1).log; echo "spares: $(1) failed, see $(SPARES_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+$(SPARES_DIR)/spares_1_edit.odb: $(SUMS)/spares-edit.sum | $(ECO1_DIR)/final.odb
+	$(call spares_stage,edit)
+
+$(SPARES_DIR)/spares_2_route.odb: $(SUMS)/spares-route.sum | $(SPARES_DIR)/spares_1_edit.odb
+	$(call spares_stage,route)
+
+$(SPARES_DIR)/final.odb: $(SUMS)/spares-final.sum | $(SPARES_DIR)/spares_2_route.odb
+	$(call spares_stage,final)
+
+$(SPARES_DIR)/final.def $(SPARES_DIR)/final.v: $(SPARES_DIR)/final.odb
+
+$(SPARES_DIR)/final.gds: $(SUMS)/spares-gds.sum | $(SPARES_DIR)/final.odb
+	@echo "spares: gds"
+	@FLOW_DIR=$(SPARES_DIR) $(PYTHON_EXE) flow/gds.py > $(SPARES_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(SPARES_DIR)/logs/gds.log; echo "spares: gds failed, see $(SPARES_DIR)/logs/gds.log"; exit 1; }
+
+# Spare map, from the final DEF
+$(SPARES_DIR)/spare_map.csv: $(SUMS)/spares-map.sum | $(SPARES_DIR)/final.odb
+	python3 spares/spare_map.py $(SPARES_DIR)/final.def $(SPARES_DIR)/spare_map.csv $(SPARES_DIR)/spare_clusters.csv
+
+$(SPARES_DIR)/spare_clusters.csv: $(SPARES_DIR)/spare_map.csv
+
+spares-plan: $(SPARES_DIR)/plan.tcl
+spares-edit: $(SPARES_DIR)/spares_1_edit.odb
+spares-route: $(SPARES_DIR)/spares_2_route.odb
+spares-layout: $(SPARES_DIR)/final.odb
+spares-gds: $(SPARES_DIR)/final.gds
+spares-map: $(SPARES_DIR)/spare_map.csv
+
+.PHONY: spares-plan spares-edit spares-route spares-layout spares-gds spares-map
+
+# Picture of the clusters, committed as doc/spares.png
+$(SPARES_DIR)/spares.png: $(SUMS)/spares-final.sum spares/spares_picture.py flow/placement_picture.py | $(SPARES_DIR)/final.odb
+	$(PYTHON_EXE) spares/spares_picture.py $(SPARES_DIR)/final.def $@ > $(SPARES_DIR)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(SPARES_DIR)/logs/picture.log; exit 1; }
+
+spares-picture: $(SPARES_DIR)/spares.png
+
+.PHONY: spares-picture
+
+# The spare map is committed with its generator, for the hand-off; the
+# committed copy must be the one that the final DEF gives
+spares-map-check: $(SPARES_DIR)/spare_map.csv
+	@for file in spare_map.csv spare_clusters.csv; do \
+	    cmp -s spares/$$file $(SPARES_DIR)/$$file \
+	        || { echo "spares-map-check: spares/$$file differs from $(SPARES_DIR)/$$file (make spares-map, then copy it)"; exit 1; }; \
+	done
+	@echo "spares-map-check: the committed spare map is the final DEF's"
+
+.PHONY: spares-map-check
