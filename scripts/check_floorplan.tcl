@@ -427,6 +427,53 @@ proc data_source {iterm} {
     return {}
 }
 
+# Spare flops, listed in the spare map, stand in no chain
+set spare_flops {}
+if {[info exists ::env(SPARE_MAP)]} {
+    set spare_map $::env(SPARE_MAP)
+    set map_misses $misses
+    if {[catch {open $spare_map} channel]} {
+        miss "spare map $spare_map can't be read"
+        set lines {}
+    } else {
+        set lines [split [string trimright [read $channel] "\n"] "\n"]
+        close $channel
+        if {![string match #* [lindex $lines 0]]
+                || [lindex $lines 1] ne "name,kind,master,cluster,x_um,y_um,orient,domain,clock_net,reset_net"} {
+            miss "spare map $spare_map has no comment and header line"
+        }
+    }
+    foreach line [lrange $lines 2 end] {
+        set fields [split $line ,]
+        lassign $fields name kind master
+        if {[llength $fields] != 10 || $name eq {}} {
+            miss "spare map line not parsed: $line"
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            miss "spare $name is not in $placed_def"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            miss "spare $name is a [[$inst getMaster] getName], $master in the map"
+        } elseif {$kind ne "flop"} {
+            continue
+        } elseif {[dict exists $spare_flops $inst]} {
+            miss "spare flop $name is listed twice"
+        } elseif {![dict exists $domain_of $inst]} {
+            miss "spare flop $name is a $master, not a scan flop"
+        } else {
+            dict set spare_flops $inst 1
+            dict unset domain_of $inst
+        }
+    }
+    set left_out "[dict size $spare_flops] spare flops of $spare_map left out of the chains"
+    if {$misses == $map_misses} {
+        pass $left_out
+    } else {
+        puts "     $left_out"
+    }
+}
+
 set chain_count 0
 foreach bterm [$block getBTerms] {
     if {[string match {scan_in\[*\]} [$bterm getName]]} {
@@ -460,6 +507,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         if {[dict exists $chained $next]} {
             miss "flop [$next getName] is in two chains or a loop"
+            break
+        }
+        if {[dict exists $spare_flops $next]} {
+            miss "spare flop [$next getName] is in chain $index"
             break
         }
         dict set chained $next $index
@@ -498,6 +549,31 @@ set flop_count [dict size $domain_of]
 set unchained [expr {$flop_count - [dict size $chained]}]
 if {$unchained > 0} {
     miss "$unchained of $flop_count scan flops are in no chain"
+}
+
+# With a spare map, the flops where a chain breaks are named: those in no
+# chain whose SCD no scan flop drives. The older levels' logs stay as they were.
+proc scan_driver {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [driver_of $net]] eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
+            return [expr {[dict exists $::domain_of $inst] ? $inst : {}}]
+        }
+        set iterm [lindex [signal_inputs $inst] 0]
+    }
+    return {}
+}
+if {[info exists spare_map] && $unchained > 0} {
+    foreach inst [dict keys $domain_of] {
+        if {![dict exists $chained $inst] && [scan_driver [$inst findITerm SCD]] eq {}} {
+            set net [[$inst findITerm SCD] getNet]
+            miss "flop [$inst getName] is in no chain, SCD [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+        }
+    }
 }
 foreach inst [dict keys $domain_of] {
     if {![dict exists $enabled $inst]} {
