@@ -15,6 +15,7 @@ from layout import Layout  # noqa: E402
 
 CLUSTER = [
     ("flop", "sg13g2_sdfrbpq_1", 2),
+    ("tie", "sg13g2_tielo", 4),
     ("mux", "sg13g2_mux2_1", 1),
     ("delay", "sg13g2_dlygate4sd3_1", 2),
     ("xor", "sg13g2_xor2_1", 1),
@@ -26,14 +27,17 @@ CLUSTER = [
     ("nor", "sg13g2_nor2_1", 2),
     ("inv", "sg13g2_inv_1", 2),
     ("diode", "sg13g2_antennanp", 1),
-    ("tie", "sg13g2_tielo", 4),
 ]
 TIE_FANOUT = 8
 UNTIED_PINS = {"CLK", "RESET_B"}
 BIN = 10.0
 GATED_PENALTY = 20.0
 LEVEL_PENALTY = 150.0
+RESET_TRUNK_PENALTY = 150.0
+HOLD_FLOOR = 0.12
 SHIFT_LIMIT = 25.0
+PACK_ROWS = float(os.environ.get("PACK_ROWS", 12.0))
+PACK_REACH = float(os.environ.get("PACK_REACH", 30.0))
 DOMAIN_PENALTY = 40.0
 
 
@@ -215,7 +219,7 @@ def pack(layout, rows, centre, cluster):
             best = None
             for index, row in enumerate(rows.rows):
                 row_y = row["y"] / units + 1.89
-                if abs(row_y - cy) > 40:
+                if abs(row_y - cy) > PACK_ROWS:
                     continue
                 step = row["step"] / units
                 sites = round(width / step)
@@ -228,7 +232,7 @@ def pack(layout, rows, centre, cluster):
                     distance = abs(x + width / 2 - cx) + abs(row_y - cy)
                     if best is None or distance < best[0]:
                         best = (distance, index, site, sites)
-            if best is None or best[0] > 50:
+            if best is None or best[0] > PACK_REACH:
                 raise PackError(f"no free sites for {master} near ({cx:.1f}, {cy:.1f})")
             _distance, index, site, sites = best
             rows.free[index][site:site + sites] = False
@@ -313,14 +317,49 @@ def depth_ok(layout, tree, net):
         if layout.pin_nets.get((source[0], "A")) in layout.nets else False
 
 
+def hold_margins(layout, tree, path):
+    # The least hold slack of the registers and macros below each clock net
+    slacks = {}
+    with open(path) as file:
+        for line in file:
+            if line.startswith("#"):
+                continue
+            name, slack = line.split()
+            slacks[name] = float(slack)
+    if len(slacks) < 1000:
+        raise SystemExit(f"plan: {path} holds only {len(slacks)} registers")
+    margins = {}
+
+    def margin(net):
+        if net in margins:
+            return margins[net]
+        margins[net] = math.inf
+        least = math.inf
+        for inst, pin in layout.loads(net):
+            master = layout.cells[inst]["master"]
+            following = [layout.pin_nets.get((inst, out)) for out in ("X", "Y", "GCLK")]
+            following = [name for name in following if name in tree]
+            if following and master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_slgcp", "sg13g2_lgcp")):
+                least = min([least] + [margin(name) for name in following])
+            else:
+                least = min(least, slacks.get(inst.replace("\\", ""), math.inf))
+        margins[net] = least
+        return least
+
+    for net in tree:
+        margin(net)
+    return margins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("plan")
     parser.add_argument("report")
     parser.add_argument("--reach", type=float, default=150.0)
-    parser.add_argument("--plan-reach", type=float, default=146.0)
+    parser.add_argument("--plan-reach", type=float, default=145.0)
     parser.add_argument("--halo", type=float, default=10.0)
+    parser.add_argument("--hold", required=True, help="hold slack of release 1.1's registers")
     args = parser.parse_args()
 
     layout = Layout(args.def_file, lefs())
@@ -358,13 +397,24 @@ def main():
     # one or two buffers above the leaves, whose driver is strong enough for
     # the stub, and is clocked early by those buffers. Such a net takes one
     # spare at most, since its load delays every register below it.
+    # A load on a clock net clocks every register below it later, and takes
+    # that much from the hold of the paths that those registers capture, so
+    # a net is taken only where every register below it has HOLD_FLOOR of
+    # hold in release 1.1.
+    margins = hold_margins(layout, tree, args.hold)
     clock_points = {domain: {net: net_points(layout, net) for net in tree
                              if tree[net]["domain"] == domain and tree[net]["height"] <= 2
                              and not tree[net]["macro"] and depth_ok(layout, tree, net)
-                             and (tree[net]["leaf"] or strong_driver(layout, net))}
+                             and (tree[net]["leaf"] or strong_driver(layout, net))
+                             and margins[net] >= HOLD_FLOOR}
                     for domain in domains}
-    reset_points = {domain: {net: net_points(layout, net) for net in resets if resets[net] == domain}
+    # A spare flop's reset joins a net that drives flops' resets, and one that
+    # drives further reset buffers only where that is much nearer, since every
+    # register behind those buffers would see the reset later
+    reset_points = {domain: {net: net_points(layout, net) for net in resets if resets[net] == domain
+                             and any(pin == "RESET_B" for _inst, pin in layout.loads(net))}
                     for domain in domains}
+    reset_trunks = {net for net in resets if any(pin != "RESET_B" for _inst, pin in layout.loads(net))}
     connections = []
     trunks_used = set()
     for cluster in places:
@@ -381,7 +431,8 @@ def main():
                                           lambda net: GATED_PENALTY * tree[net]["gated"]
                                           + LEVEL_PENALTY * tree[net]["height"]
                                           + (math.inf if tree[net]["height"] and net in trunks_used else 0.0))
-                reset = nearest_with_room(layout, point, reset_points[domain], loads)
+                reset = nearest_with_room(layout, point, reset_points[domain], loads,
+                                          lambda net: RESET_TRUNK_PENALTY * (net in reset_trunks))
                 if clock is None or reset is None:
                     continue
                 cost = clock[0] + reset[0] + DOMAIN_PENALTY * rank
@@ -427,11 +478,18 @@ def main():
         report.write(f"Spare cells: {len(cells)} ({len(cells) // max(1, len(places))} a cluster), {area:.1f} um2\n")
         report.write(f"Tied pins: {len(ties)}, at most {TIE_FANOUT} a tie net\n")
         report.write(f"Planned reach: {args.plan_reach:.0f} um; cluster positions are their cells' mean\n")
+        spread = max(manhattan(cell_centre(layout, cell), centres[cell["cluster"]]) for cell in cells)
+        report.write(f"Largest distance from a spare to its cluster's mean: {spread:.1f} um\n")
         report.write(f"Largest distance to the nearest cluster: {distances[:, 0].max():.1f} um\n")
         report.write(f"Largest distance to the second-nearest cluster: {distances[:, 1].max():.1f} um\n")
-        gated = sum(1 for c in connections if c[1] == "CLK" and tree[c[2]]["gated"])
-        report.write(f"Spare flops on a free-running clock net: {len(clock_distances) - gated}, "
-                     f"on a leaf net behind a clock gate: {gated}\n")
+        clocks = [c[2] for c in connections if c[1] == "CLK"]
+        free_leaves = sum(1 for net in clocks if not tree[net]["gated"] and tree[net]["leaf"])
+        gated = sum(1 for net in clocks if tree[net]["gated"])
+        report.write(f"Spare flops clocked from a free-running leaf net: {free_leaves}, a free-running net above "
+                     f"the leaves: {len(clocks) - free_leaves - gated}, a leaf net behind a clock gate: {gated}\n")
+        trunk_resets = sum(1 for c in connections if c[1] == "RESET_B" and c[2] in reset_trunks)
+        report.write(f"Spare flops reset from a net that drives only resets: {len(clocks) - trunk_resets}, "
+                     f"from one that also drives reset buffers: {trunk_resets}\n")
         for label, values in (("Clock", clock_distances), ("Reset", reset_distances)):
             report.write(f"{label} pin to the net's nearest pin: median {np.median(values):.1f} um, "
                          f"90th percentile {np.percentile(values, 90):.1f} um, largest {max(values):.1f} um\n")
@@ -442,6 +500,9 @@ def main():
         report.write("Spare flops by domain: " + ", ".join(f"{d} {n}" for d, n in sorted(domains.items())) + "\n")
     with open(args.report) as report:
         print(report.read(), end="")
+    if distances[:, 1].max() > args.reach:
+        raise SystemExit(f"plan: a logic cell lies {distances[:, 1].max():.1f} um from its second-nearest "
+                         f"cluster, over {args.reach:.0f} um")
 
 
 if __name__ == "__main__":

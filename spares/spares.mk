@@ -3,15 +3,24 @@
 SPARES_DIR := build/spares
 SPARES_START := $(ECO1_DIR)/final.odb
 SPARES_START_DEF := $(ECO1_DIR)/final.def
-SPARES_PLAN_REACH ?= 146
+SPARES_PLAN_REACH ?= 145
+
+# Hold slack of release 1.1's registers, which the plan keeps clear of
+$(eval $(call content_sum,spares-hold,spares/hold_margin.tcl flow/load.tcl flow/scenes.tcl $(FLOW_SETTINGS) \
+    $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(SUMS)/eco1-final.sum))
+$(SUMS)/spares-hold.sum: $(SUMS)/eco1-final.sum
+
+$(SPARES_DIR)/hold_margin.txt: $(SUMS)/spares-hold.sum | $(ECO1_DIR)/final.odb
+	$(call spares_stage_script,hold,spares/hold_margin.tcl)
 
 # Plan, from release 1.1's final DEF
-$(eval $(call content_sum,spares-plan,spares/plan.py spares/layout.py $(SUMS)/eco1-final.sum))
-$(SUMS)/spares-plan.sum: $(SUMS)/eco1-final.sum
+$(eval $(call content_sum,spares-plan,spares/plan.py spares/layout.py $(SUMS)/eco1-final.sum $(SPARES_DIR)/hold_margin.txt))
+$(SUMS)/spares-plan.sum: $(SUMS)/eco1-final.sum $(SPARES_DIR)/hold_margin.txt
 
 $(SPARES_DIR)/plan.tcl: $(SUMS)/spares-plan.sum | $(ECO1_DIR)/final.odb
 	@mkdir -p $(SPARES_DIR)/reports
-	python3 spares/plan.py $(SPARES_START_DEF) $@ $(SPARES_DIR)/reports/plan.rpt --plan-reach $(SPARES_PLAN_REACH)
+	python3 spares/plan.py $(SPARES_START_DEF) $@ $(SPARES_DIR)/reports/plan.rpt --plan-reach $(SPARES_PLAN_REACH) \
+	    --hold $(SPARES_DIR)/hold_margin.txt
 
 # Layout stages, each from the one before
 SPARES_COMMON := flow/load.tcl flow/scenes.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SDC_SHIFT)
@@ -27,13 +36,15 @@ $(SUMS)/spares-final.sum: $(SUMS)/spares-route.sum
 $(SUMS)/spares-gds.sum: $(SUMS)/spares-final.sum
 $(SUMS)/spares-map.sum: $(SUMS)/spares-final.sum
 
-# $(call spares_stage,NAME)
-define spares_stage
+# $(call spares_stage_script,NAME,SCRIPT)
+define spares_stage_script
 	@mkdir -p $(SPARES_DIR)/logs
 	@echo "spares: $(1)"
-	@SPARES_DIR=$(SPARES_DIR) SPARES_START=$(SPARES_START) $(PNR_RUN) spares/spares_$(1).tcl > $(SPARES_DIR)/logs/$(1).log 2>&1 \
+	@SPARES_DIR=$(SPARES_DIR) SPARES_START=$(SPARES_START) $(PNR_RUN) $(2) > $(SPARES_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -n 40 $(SPARES_DIR)/logs/$(1).log; echo "spares: $(1) failed, see $(SPARES_DIR)/logs/$(1).log"; exit 1; }
 endef
+
+spares_stage = $(call spares_stage_script,$(1),spares/spares_$(1).tcl)
 
 $(SPARES_DIR)/spares_1_edit.odb: $(SUMS)/spares-edit.sum | $(ECO1_DIR)/final.odb
 	$(call spares_stage,edit)

@@ -26,10 +26,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+set antennas [check_antennas]
 set report [open $spares_dir/reports/final.rpt w]
 puts $report "Spare cells: $spares, all dont_touch"
-puts $report "Nets that break an antenna rule: [check_antennas]"
+puts $report "Nets that break an antenna rule: $antennas"
 close $report
 set file [open $spares_dir/reports/final.rpt]
 puts [read $file]
 close $file
+if {$antennas != 0} {
+    error "spares: $antennas nets break an antenna rule"
+}

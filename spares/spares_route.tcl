@@ -20,10 +20,14 @@ if {[file exists $spares_dir/reports/route_violations.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [read $file]]
     close $file
 }
+set antennas [check_antennas]
 set report [open $spares_dir/reports/route.rpt w]
 puts $report "Router violations left: $violations"
-puts $report "Nets that break an antenna rule: [check_antennas]"
+puts $report "Nets that break an antenna rule: $antennas"
 close $report
 set file [open $spares_dir/reports/route.rpt]
 puts [read $file]
 close $file
+if {$violations != 0 || $antennas != 0} {
+    error "spares: the route left $violations violations and $antennas antenna faults"
+}
