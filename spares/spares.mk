@@ -88,11 +88,35 @@ spares-picture: $(SPARES_DIR)/spares.png
 
 # The spare map is committed with its generator, for the hand-off; the
 # committed copy must be the one that the final DEF gives
+SPARES_MAP_COMMITTED ?= spares
+
 spares-map-check: $(SPARES_DIR)/spare_map.csv
 	@for file in spare_map.csv spare_clusters.csv; do \
-	    cmp -s spares/$$file $(SPARES_DIR)/$$file \
-	        || { echo "spares-map-check: spares/$$file differs from $(SPARES_DIR)/$$file (make spares-map, then copy it)"; exit 1; }; \
+	    cmp -s $(SPARES_MAP_COMMITTED)/$$file $(SPARES_DIR)/$$file \
+	        || { echo "spares-map-check: $(SPARES_MAP_COMMITTED)/$$file differs from $(SPARES_DIR)/$$file (make spares-map, then copy it)"; exit 1; }; \
 	done
 	@echo "spares-map-check: the committed spare map is the final DEF's"
 
 .PHONY: spares-map-check
+
+# The map's generator must fail on a spare input taken off its tie net, and
+# the committed map check on a copy that differs from the built one
+SPARES_MAP_CASE_DIR := build/spares-map-case
+
+spares-map-case: $(SPARES_DIR)/spare_map.csv
+	@mkdir -p $(SPARES_MAP_CASE_DIR)
+	@python3 tests/cases/spares_untie.py $(SPARES_DIR)/final.def $(SPARES_MAP_CASE_DIR)/untied.def > $(SPARES_MAP_CASE_DIR)/pin.txt
+	@if python3 spares/spare_map.py $(SPARES_MAP_CASE_DIR)/untied.def $(SPARES_MAP_CASE_DIR)/map.csv \
+	    $(SPARES_MAP_CASE_DIR)/clusters.csv > $(SPARES_MAP_CASE_DIR)/untied.log 2>&1; then \
+	    echo "spares-map-case: the map was written with $$(cat $(SPARES_MAP_CASE_DIR)/pin.txt) untied"; exit 1; fi
+	@grep -F "$$(cat $(SPARES_MAP_CASE_DIR)/pin.txt) is not tied" $(SPARES_MAP_CASE_DIR)/untied.log \
+	    || { echo "spares-map-case: failed otherwise, see $(SPARES_MAP_CASE_DIR)/untied.log"; exit 1; }
+	@sed '3d' $(SPARES_DIR)/spare_map.csv > $(SPARES_MAP_CASE_DIR)/spare_map.csv
+	@cp $(SPARES_DIR)/spare_clusters.csv $(SPARES_MAP_CASE_DIR)/
+	@if $(MAKE) --no-print-directory spares-map-check SPARES_MAP_COMMITTED=$(SPARES_MAP_CASE_DIR) \
+	    > $(SPARES_MAP_CASE_DIR)/short.log 2>&1; then \
+	    echo "spares-map-case: the map check passed a copy without its first spare"; exit 1; fi
+	@grep "differs" $(SPARES_MAP_CASE_DIR)/short.log
+	@echo "spares-map-case: the untied input and the short map copy were caught, as they must be"
+
+.PHONY: spares-map-case
