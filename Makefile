@@ -67,6 +67,13 @@ include d32/d32.mk
 include tests/d32/d32_checks.mk
 include d32/handoff.mk
 
+# Release 1.4, spare cells in release 1.1's routed layout
+include spares/spares.mk
+include spares/cost.mk
+include spares/handoff.mk
+include tests/spares/checks.mk
+include tests/spares/own_checks.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
@@ -110,14 +117,17 @@ handoff-cases:
 # reference is synthesized only, so it gets the checks that need no layout:
 # every other check reads a routed database and stops without one.
 # Release 1.0 is rebuilt first, then the ECO on its routed database, then
-# the 130 MHz grade on release 1.1's outline, then the 32-die derivative.
+# the 130 MHz grade on release 1.1's outline, then the 32-die derivative,
+# then the spare cells in release 1.1's layout. The spares' timing cost and
+# hand-off views read sign-off's extracted wires, so they come after it.
 SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
 
 signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
         xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks eco1-plan-case eco1-races-guard-case \
         130mhz-gds handoff-130mhz handoff-130mhz-cases 130mhz-lef-pins 130mhz-lef-pins-case 130mhz-own-checks \
         130mhz-own-check-cases 130mhz-timer-poll 130mhz-urgent-slot 130mhz-equiv \
-        d32-gds d32-synth-sky130 handoff-d32 handoff-d32-cases d32-own-checks d32-own-check-cases d32-equiv
+        d32-gds d32-synth-sky130 handoff-d32 handoff-d32-cases d32-own-checks d32-own-check-cases d32-equiv \
+        spares-gds spares-map-check spares-map-case spares-own-checks spares-own-check-cases spares-floorplan-case spares-coverage-case
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
@@ -127,6 +137,8 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
 	signoff run signoff/nce_d32.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130_d32.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory d32-sky130-signoff-early
+	signoff run signoff/nce_spares.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory spares-cost spares-cost-case handoff-spares spares-spef-compare spares-spef-case
 
 # Continuous integration: each step is run, and the last line counts them
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \

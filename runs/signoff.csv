@@ -63,3 +63,19 @@ nce_eco1,setup_slack_ns,0.930701
 nce_eco1,synth_cells,31804
 nce_eco1,timed_endpoints,30559
 nce_eco1,wire_length_um,2.59505e+06
+nce_spares,bench_bus_page_cycles,4320
+nce_spares,bench_page_cycles,1080
+nce_spares,bench_suspend_cycles,4
+nce_spares,cell_area_um2,741522
+nce_spares,core_area_um2,2.66656e+06
+nce_spares,die_area_um2,2.69916e+06
+nce_spares,excepted_endpoints,706
+nce_spares,exceptions,26
+nce_spares,hold_slack_ns,0.085155
+nce_spares,max_delays_ns,8.695
+nce_spares,period_ns,8.695
+nce_spares,power_mw,14.0202
+nce_spares,setup_slack_ns,0.917281
+nce_spares,synth_cells,31804
+nce_spares,timed_endpoints,31099
+nce_spares,wire_length_um,2.67299e+06
