@@ -12,18 +12,17 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "flow"))
-from placement_picture import box_of, classify, place_text, read_def, read_lef  # noqa: E402
+from placement_picture import box_of, place_text, read_def, read_lef  # noqa: E402
 
-COLOURS = {"start": "#c8c8c8", "macro": "#eeeeee", "spare": "#d62728", "flop": "#1f77b4", "ink": "#303030"}
+COLOURS = {"start": "#c8c8c8", "macro": "#d6e2ee", "spare": "#d62728", "flop": "#1f77b4", "ink": "#303030"}
 WIDTH_PX = 1600
 SPARE = re.compile(r"^spare_(\d+)_([a-z]+)\d+$")
 
 
 def main():
     final_path, png_path = sys.argv[1:3]
-    sizes, pin_sides = read_lef(os.environ["FLOW_LEFS"].split())
+    sizes, _pin_sides = read_lef(os.environ["FLOW_LEFS"].split())
     final = read_def(final_path)
-    colour = classify(final, sizes, pin_sides)
 
     layout = db.Layout()
     layout.dbu = 1.0 / final["dbu"]
@@ -40,7 +39,7 @@ def main():
             kind = "flop" if match.group(2) == "flop" else "spare"
             clusters[int(match.group(1))] += box
         else:
-            kind = "macro" if colour.get(name) == "macro" else "start"
+            kind = "macro" if final["cells"][name][0].startswith("RM_") else "start"
         top.shapes(layers[kind]).insert(box)
     die = db.Box(*final["die"])
     px = die.width() / WIDTH_PX
