@@ -497,3 +497,148 @@ bench runs at 32 dies, and reported D32R-1 and D32R-2.
        the placer puts it, and sign-off's worst path, its row address, keeps +0.337 ns. The
        README lists it as open.
      - The three attempts' figures in run 29, and the watched paths of every layout.
+
+Release 1.4, spare cells
+========================
+
+Two readers reviewed the spare cell plan before any layout, and reported SP-1 to SP-5. Once the
+stages, the spare map and the sign-off configuration existed and a first candidate had passed
+sign-off, a reviewer who had no part in them read the stage scripts, the plan script, the map's
+generator, the generated map and the sign-off configuration once, checked them against both
+final DEFs and sign-off's timing, and reported SPR-1 to SPR-11. The layout was changed for
+SPR-1, SPR-3, SPR-5 and SPR-9, and signed off again (run 35).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - A spare flop with its clock tied low is an unclocked register pin, which sign-off's
+       ``constrained`` check fails, and leaving the clock to a later fix gives that fix no clock
+       or reset.
+     - Serious
+     - Each spare flop is clocked and reset from its domain's trees and holds 0 from reset on.
+       Release 1.1's free-running leaves have room for 16 loads against 270 flops, so most flops
+       join leaves behind clock gates, and some join free-running nets above the leaves (the
+       spare cell document, section "Clocks and resets"). The spare map names every flop's nets
+       and each cluster's nearest free-running clock net with room.
+     - Sign-off's ``constrained``, ``clocks``, ``slack`` and ``frozen`` on ``nce_spares`` (run
+       35), and ``make spares-cost``.
+   * - SP-2
+     - The project's floorplan and scan check counts every scan flop as a chain member and would
+       fail on 270 spare flops in no chain, with their scan enables off ``scan_en``.
+     - Serious
+     - Given the spare map, the check leaves out exactly the flops that it lists, reports their
+       count, and still fails on any other flop outside a chain.
+     - ``make spares-floorplan-check``, and ``make spares-floorplan-case``, in which one
+       chained flop is cut from its chain and a map leaves out one spare flop.
+   * - SP-3
+     - Forty to fifty clusters give no 150 um reach, and one cluster in reach can't hold a fix of
+       30 gates and 4 flops.
+     - Serious
+     - The plan places clusters by a coverage search, so that every logic cell has two in
+       reach: 135 clusters.
+     - ``make spares-coverage`` on the final DEF (largest nearest and second-nearest distance),
+       and ``make spares-coverage-case``, which takes out the cluster whose loss costs most.
+   * - SP-4
+     - A metal-only change can add no buffer, delay cell or diode, and release 1.1's ECO needed 23
+       buffers and 21 hold cells.
+     - Serious
+     - Each cluster holds two buf_2 and a buf_4, two dlygate4sd3_1 and an antenna diode.
+     - The spare map's counts by kind, which its generator checks against the mix in every
+       cluster, and ``make spares-map-case``.
+   * - SP-5
+     - 27 tied pins on three tie cells is a tie net over the fanout limit of 8.
+     - Serious
+     - One tie cell for every eight tied pins, four a cluster.
+     - Sign-off's ``electrical`` fanout check on ``nce_spares``, and the map's generator, which
+       fails on a tie net over 8 loads.
+   * - SPR-1
+     - On the first candidate, 2,711 recovery checks moved by more than 5 ps, the worst by
+       2.0 ns, a data setup by 0.72 ns, clock arrivals by up to 101 ps, and the worst hold fell
+       from +0.082 to +0.070 ns. The plan expected release 1.1's timing within a few ps.
+     - Serious
+     - The plan now keeps clock joins off nets that have a register with less than 0.12 ns of
+       hold below them, and resets off nets that drive further reset buffers where it can. The
+       worst hold is +0.085 ns. Resets and clocks that took a spare still move by more than a
+       few ps (the spare cell document, section "What the spares cost"), which the release
+       lists.
+     - ``make spares-cost`` in run 35, against release 1.1 on sign-off's wires.
+   * - SPR-2
+     - Only 12 of 272 flops were on free-running leaves, 16 more on free-running nets above the
+       leaves, the rest behind clock gates, and stubs ran to 711 um. SP-1 can't be met on this
+       tree without new clock cells.
+     - Serious
+     - Kept, as SP-1's row says: the tree has no more room, and the plan adds no cell but the
+       spares. The plan report now counts the three kinds of clock net apart, and the spare
+       map's cluster table names the nearest free-running net with room.
+     - The plan report, and the spare cell document's table.
+   * - SPR-3
+     - 189 of 272 spare flops joined reset nets that drive further reset buffers, which slowed
+       every reset behind them (the 2.0 ns above).
+     - Serious
+     - A spare's reset joins a net that drives only resets unless another is 150 um nearer: 170
+       of 270 now do.
+     - The plan report, and ``make spares-cost``.
+   * - SPR-4
+     - 536 of 544 tie nets use Metal3 or above, against the plan's Metal1 and Metal2, and no
+       script checks that each pin has a branch of its own.
+     - Serious
+     - Three ways of keeping them in Metal1 and Metal2 failed (run 34), and the release lists
+       the target as missed. The tie cells are now packed beside the flops, in the middle of
+       the cluster. The branch topology stays unchecked and is listed.
+     - The spare map's generator, which counts the tie nets by their highest layer.
+   * - SPR-5
+     - Coverage passed by 0.1 um, measured to a cluster's mean, with cells up to 51.5 um from
+       it, and the plan script did not fail on a reach over 150 um.
+     - Serious
+     - Clusters are packed within three rows and 30 um of their place, so that no spare lies
+       more than 38.3 um from its cluster's mean, and the plan fails above 150 um. The check
+       still measures to the mean.
+     - ``make spares-coverage`` and the plan report.
+   * - SPR-6
+     - 135 clusters and 2,970 cells against the plan's estimate of about 80 and 1,760, which
+       fits a reach near 200 um.
+     - Minor
+     - The spare cell document derives the count and the run record gives the search.
+     - Run 34.
+   * - SPR-7
+     - The goals cited a document by file name, the nets-rerouted bound was fitted rather than
+       derived, and the reason said that nothing else changes although the router moved
+       release 1.1 nets.
+     - Serious
+     - The configuration cites the spare cell document by title, derives the bound from the new
+       nets, the joined nets and the neighbours that the trial layouts moved, and its reason
+       says that no cell of release 1.1 is moved, removed or resized.
+     - Sign-off's ``goals`` and ``frozen`` (run 35).
+   * - SPR-8
+     - The cluster table's ``leaf_level`` column lies outside the brief's format, no row names
+       a free-running leaf, APB rows name nets up to 3.3 mm away, and the generator did not
+       check the flops' tied pins or the mix.
+     - Minor
+     - The generator now checks every tied pin and each cluster's mix. The column is kept and
+       the integration notes explain it and the APB distances.
+     - ``make spares-map-case``.
+   * - SPR-9
+     - The route and final stages ended without error on router violations or antenna faults.
+     - Minor
+     - Both now stop on either.
+     - The stage scripts.
+   * - SPR-10
+     - Fill came out only where a spare went, no release 1.1 cell moved, and the spares are at
+       least 10.45 um from the SRAMs.
+     - Note
+     - None needed.
+     - Sign-off's ``frozen`` and ``placement``.
+   * - SPR-11
+     - For a metal-only fix: every tie net holds eight pins and there is no tie-high, and release
+       1.1's cells are ``PLACED``, not locked.
+     - Note
+     - The integration notes tell a later change to free a pin before it needs a 0, to store a
+       1 inverted, and to lock release 1.1's cells before any placement command.
+     - The integration notes, section "Spare cells (release 1.4)".

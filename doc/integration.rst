@@ -480,6 +480,128 @@ its twelve runs on the synthesized netlist. Note that the hand-off SPEFs scale t
 and 0.89 at the outer corners, as for release 1.1, while sign-off and the derivative's own flow
 scale the capacitance by 1.12 and 0.88.
 
+Spare cells (release 1.4)
+=========================
+
+Release 1.4 is release 1.1 with 135 clusters of spare cells added to its routed database, so
+that a later fix can be made in the metal layers alone. Its function, outline, pins, pin order,
+clock table, latencies and port budgets are release 1.1's, and its LEF is byte for byte release
+1.1's, so it drops into release 1.1's place in the chip with no change to the chip's floorplan or
+wiring. Every cell of release 1.1 keeps its place. The spare cell document explains the plan and
+the stages.
+
+Where the spares are
+--------------------
+
+The clusters lie over the whole core, outside the SRAMs and their halos, so that every logic
+cell has two of them within 150 um (Manhattan). ``doc/spares.png`` shows them with their numbers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - A cluster
+     - In all
+   * - ``nand``, ``nor``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 270 each
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 270
+   * - ``aoi``, ``oai``, ``mux``, ``xor``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 135 each
+   * - ``buf``
+     - ``sg13g2_buf_2`` (``buf0``, ``buf1``), ``sg13g2_buf_4`` (``buf2``)
+     - 3
+     - 405
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - 270
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - 135
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``, clocked and reset
+     - 2
+     - 270
+   * - ``tie``
+     - ``sg13g2_tielo``, eight tied pins each
+     - 4
+     - 540
+
+Each spare is named ``spare_<cluster>_<kind><n>`` and its tie nets
+``spare_<cluster>_zero<n>``. Every spare is ``dont_touch`` and in no scan chain.
+
+The spare map
+-------------
+
+``make spares-map`` writes the map from the final DEF, and the hand-off carries it. Its two files
+are committed in ``spares/``, and ``make spares-map-check`` holds them equal to the built ones.
+
+``spare_map.csv`` has a line for every spare cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``, ``kind``, ``master``, ``cluster``
+     - the cell
+   * - ``x_um``, ``y_um``, ``orient``
+     - its placement origin and orientation
+   * - ``domain``, ``clock_net``, ``reset_net``
+     - for a flop, its clock domain (``core``, ``phy`` or ``apb``) and the nets on its ``CLK``
+       and ``RESET_B``
+
+``spare_clusters.csv`` has three lines for every cluster, one for each domain. Each gives the
+cluster's mean place and the nearest free-running clock net and reset net of that domain that
+can take another load under the fanout limit of 8, with their loads and their distance from the
+cluster. ``leaf_level`` says whether that clock net drives registers (``leaf``) or only buffers
+(``trunk``). Release 1.1's free-running leaves were nearly full before the spares, so most
+clusters' nearest free-running net with room is a trunk, and for the APB domain it can be far.
+
+Using the spares
+----------------
+
+A metal-only change keeps every cell, fill included, where it is. It can connect spare cells,
+reconnect pins of release 1.1's cells and cut nets:
+
+* A spare input is freed by cutting its branch off the tie net. The other pins of that tie net
+  stay at 0.
+* A spare flop needs only its ``D``. Its clock and reset are in place, and a flop that belongs to
+  another domain is moved to the clock and reset net that the cluster table names. Its scan pins
+  stay tied, so the fix's flops are in no chain, and the change lists them.
+* A register that resets to 1 is stored inverted, with two spare inverters.
+* Every net that the fix taps must stay within the fanout limit of 8.
+* Release 1.1's cells are ``PLACED`` in the database, as the flow left them. A later change
+  should set them ``LOCKED`` before any placement command, so that none of them moves.
+
+Views
+-----
+
+``make handoff-spares`` builds release 1.4's views into ``build/handoff-spares/`` from its
+routed database, with release 1.1's file names and checks, release 1.1's sky130 reference, and
+the spare map. Its SPEFs differ from every earlier release's. They are OpenROAD's extraction of
+the final DEF with the kit's rules, as sign-off extracts, and the slow and fast files scale the
+capacitance alone by 1.12 and 0.88. ``make spares-spef-compare`` holds each of them to sign-off's
+own extraction net by net, within 0.1% in total capacitance and resistance, and in run 35 every
+one of the 40,478 nets agreed exactly. ``make spares-spef-case`` shows the comparison failing on
+files written with the earlier releases' factors. The timing models are written from these
+SPEFs, one corner a session.
+
+The released views of releases 1.0 to 1.3 stay as released. Their SPEFs are the flow's own
+extraction scaled by 1.11 and 0.89 in resistance and capacitance. On release 1.1 that
+extraction gave each net 0.93 to 2.2 times sign-off's capacitance and 0.11 to 0.85 times its
+resistance, because the flow's database carries a tenth of the LEF's via resistance. Timing
+against those files is therefore not sign-off's timing.
+
 What the views leave out
 ========================
 
@@ -494,8 +616,10 @@ views.
      - Leaves out
    * - ``nce_top_CORNER.spef``
      - Corner rules. The kit's extraction rules describe nominal wires only, so the slow and fast
-       files are the nominal extraction with resistance and capacitance scaled by 1.11 and 0.89.
-       Sign-off scales its own nominal extraction by 1.12 and 0.88 in the same way.
+       files of releases 1.0 to 1.3 are the flow's nominal extraction with resistance and
+       capacitance scaled by 1.11 and 0.89. Sign-off scales the capacitance alone of its own
+       extraction, by 1.12 and 0.88, and release 1.4's files do the same (section "Spare cells
+       (release 1.4)").
    * - ``nce_top_fast_1p32V_m40C.lib``
      - A fast SRAM view at -40 C. The kit characterizes its SRAMs at -55 C for the fast corner, so
        the model pairs cells at -40 C with SRAMs at -55 C, which makes the SRAM arcs slightly
