@@ -211,9 +211,11 @@ creates the cells at the plan's sites and locks them, routes the tie nets global
 their own, then joins the flops to their clock and reset nets, takes the wires off those nets and
 routes them globally again. Release 1.1's cells are never unlocked, and no placement, repair or
 tree step runs, so nothing of release 1.1 can move or be resized. Every spare is set
-``dont_touch``. ``spares_route.tcl`` routes the new and joined nets in detail, with release
-1.1's other wires in place, moving some of them to make room, and stops on any violation or
-antenna fault. ``spares_final.tcl`` fills the sites beside the spares again (4,319 fill cells
+``dont_touch``. The global route of the tie nets, held to Metal1 and Metal2, ends 238 tracks over the
+adjusted capacity, and that of the joined nets 28, on edges with free tracks; no gate stops on
+it here, since the detailed router takes other layers where it must (section "Ties and wiring").
+``spares_route.tcl`` routes the new and joined nets in detail, with release 1.1's other wires in
+place, moving some of them to make room, and stops on any violation or antenna fault. ``spares_final.tcl`` fills the sites beside the spares again (4,319 fill cells
 removed, 1,345 placed), connects the supplies and writes the database, DEF and netlist. The
 whole chain, the hold session and the plan included, takes about a minute and a half.
 

@@ -9,7 +9,8 @@ adjusted capacity after the last global route. Area is the cell area without fil
 on, the figures are those of release 1.1's ECO on release 1.0's database, and run 17 rebuilt
 release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz grade (release
 1.2), a new layout at 7.692 ns on release 1.1's outline, and from run 28 on those of the 32-die
-derivative (release 1.3), a new layout on its own outline.
+derivative (release 1.3), a new layout on its own outline, and from run 34 on those of the
+spare cells (release 1.4) on release 1.1's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +306,19 @@ derivative (release 1.3), a new layout on its own outline.
      - 
      - 0
      - 
+   * - `34 <34-spares-first-layouts.rst>`_
+     - Spare plan and four trial layouts, sign-off timing groups; trial A failed hold and clocks
+     - 0.919
+     - 0
+     - 0.070
+     - 332 and 16
+     - 0
+     - 
+   * - `35 <35-spares-signoff.rst>`_
+     - Full sign-off of three spare candidates, the last with ``--record``, PASS
+     - 0.917
+     - 0
+     - 0.085
+     - 238 and 28
+     - 0
+     - 741,522
