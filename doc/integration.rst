@@ -591,8 +591,8 @@ routed database, with release 1.1's file names and checks, release 1.1's sky130 
 the spare map. Its SPEFs differ from every earlier release's. They are OpenROAD's extraction of
 the final DEF with the kit's rules, as sign-off extracts, and the slow and fast files scale the
 capacitance alone by 1.12 and 0.88. ``make spares-spef-compare`` holds each of them to sign-off's
-own extraction net by net, within 0.1% in total capacitance and resistance, and in run 35 every
-one of the 40,478 nets agreed exactly. ``make spares-spef-case`` shows the comparison failing on
+own extraction net by net, within 0.1% in total capacitance and resistance, and in run 36 every
+one of the 40,480 nets agreed exactly. ``make spares-spef-case`` shows the comparison failing on
 files written with the earlier releases' factors. The timing models are written from these
 SPEFs, one corner a session.
 

@@ -322,3 +322,27 @@ spare cells (release 1.4) on release 1.1's routed database.
      - 238 and 28
      - 0
      - 741,522
+   * - `36 <36-release-1.4-candidate.rst>`_
+     - Clean-checkout ``make signoff`` of cffee97, PASS at every IHP level
+     - 0.917
+     - 0
+     - 0.085
+     - 238 and 28
+     - 0
+     - 741,522
+   * - `37 <37-release-1.4.rst>`_
+     - Release run of ``nce_spares`` on run 36's build, PASS
+     - 0.917
+     - 0
+     - 0.085
+     - 238 and 28
+     - 0
+     - 741,522
+   * - `38 <38-extra-drc-spares.rst>`_
+     - DRC with the kit's extra rules on the spares' GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
