@@ -10,7 +10,6 @@ RESET_SOURCES = {"core": "u_core_reset_sync.release_n", "phy": "u_phy_reset_sync
                  "apb": "u_apb_reset_sync.release_n"}
 FLOP_PREFIX = "sg13g2_sdf"
 CLOCK_GATE_PREFIXES = ("sg13g2_slgcp", "sg13g2_lgcp")
-PASS_THROUGH = {"A": ("X", "Y")}
 
 
 def lef_sizes(paths):
@@ -43,7 +42,6 @@ class Layout:
         self.rows = []
         self.cells = {}
         self.nets = {}
-        self.net_use = {}
         self.pin_nets = {}
         self.die = None
         self.units = 1000
@@ -90,18 +88,12 @@ class Layout:
                         head = stripped[2:].split("+")[0]
                         net = head.split()[0]
                         self.nets[net] = []
-                        self.net_use[net] = "SIGNAL"
                         for inst, pin in pin_pair.findall(head[len(net):]):
                             self._connect(net, inst, pin)
-                        use = re.search(r"\+ USE (\w+)", stripped)
-                        if use:
-                            self.net_use[net] = use.group(1)
                     elif net is not None and stripped.startswith("(") and "ROUTED" not in stripped \
                             and not stripped.startswith("( *"):
                         for inst, pin in pin_pair.findall(stripped.split("+")[0]):
                             self._connect(net, inst, pin)
-                    if "+ USE" in stripped and net is not None:
-                        self.net_use[net] = re.search(r"\+ USE (\w+)", stripped).group(1)
                     if stripped.rstrip().endswith(";"):
                         net = None
 
@@ -194,9 +186,9 @@ class Layout:
             height(net)
         return tree
 
-    def flop_domains(self):
+    def flop_domains(self, tree):
         domains = {}
-        for net, node in self.clock_tree().items():
+        for net, node in tree.items():
             for inst, pin in self.loads(net):
                 if pin == "CLK" and self.cells[inst]["master"].startswith(FLOP_PREFIX):
                     domains[inst] = node["domain"]

@@ -72,13 +72,12 @@ class Rows:
             high_x = cell["x"] + round(width * layout.units)
             low_y = cell["y"]
             high_y = cell["y"] + round(cell_height * layout.units)
-            if layout.is_macro(name):
-                margin = round(halo * layout.units)
-                low_x, high_x, low_y, high_y = low_x - margin, high_x + margin, low_y - margin, high_y + margin
             if not layout.is_macro(name):
                 for index in by_y.get(cell["y"], []):
                     self.block(index, low_x, high_x)
                 continue
+            margin = round(halo * layout.units)
+            low_x, high_x, low_y, high_y = low_x - margin, high_x + margin, low_y - margin, high_y + margin
             for y, indices in by_y.items():
                 if y >= high_y or y + height <= low_y:
                     continue
@@ -163,7 +162,7 @@ def choose_places(layout, rows, reach, need):
         # the place promised, is taken back
         place = ((best[0] + 0.5) * BIN, (best[1] + 0.5) * BIN)
         try:
-            cells = pack(layout, rows, place, len(clusters))
+            cells = pack(layout, rows, place)
         except PackError:
             rows.free = saved
             continue
@@ -208,11 +207,10 @@ def cluster_width(layout):
     return sum(layout.sizes[master][0] * count for _kind, master, count in CLUSTER)
 
 
-def pack(layout, rows, centre, cluster):
+def pack(layout, rows, centre):
     units = layout.units
     cx, cy = centre
     placed = []
-    counters = {}
     for kind, master, count in CLUSTER:
         width = layout.sizes[master][0]
         for _ in range(count):
@@ -238,11 +236,8 @@ def pack(layout, rows, centre, cluster):
             rows.free[index][site:site + sites] = False
             row = rows.rows[index]
             rows.index[(row["x"] + site * row["step"], row["y"])] = index
-            number = counters.get(kind, 0)
-            counters[kind] = number + 1
-            placed.append({"name": f"spare_{cluster}_{kind}{number}", "kind": kind, "master": master, "sites": sites,
-                           "x": row["x"] + site * row["step"], "y": row["y"], "orient": row["orient"],
-                           "cluster": cluster})
+            placed.append({"kind": kind, "master": master, "sites": sites,
+                           "x": row["x"] + site * row["step"], "y": row["y"], "orient": row["orient"]})
     return placed
 
 
@@ -279,7 +274,7 @@ def manhattan(a, b):
 
 
 def net_points(layout, net):
-    return np.array([layout.centre(inst) for inst, _pin in layout.nets[net] if inst != "PIN"])
+    return np.array(layout.pin_points(net))
 
 
 def domains_near(layout, centre, flops, reach):
@@ -308,13 +303,13 @@ def strong_driver(layout, net):
     return source is not None and layout.cells[source[0]]["master"].rsplit("_", 1)[-1] in ("4", "8", "16")
 
 
-def depth_ok(layout, tree, net):
+def depth_ok(layout, net):
     # Not the port's net or the net behind the port buffer
     source = layout.driver(net)
     if source is None:
         return False
-    return layout.driver(layout.pin_nets.get((source[0], "A"), "")) is not None \
-        if layout.pin_nets.get((source[0], "A")) in layout.nets else False
+    feed = layout.pin_nets.get((source[0], "A"))
+    return feed in layout.nets and layout.driver(feed) is not None
 
 
 def hold_margins(layout, tree, path):
@@ -389,7 +384,7 @@ def main():
     domains = ("core", "phy", "apb")
     resets = layout.reset_nets()
     loads = {net: len(layout.loads(net)) for net in list(tree) + list(resets)}
-    flops = layout.flop_domains()
+    flops = layout.flop_domains(tree)
     # A spare flop joins the nearest leaf net of its domain with room,
     # free-running or behind a clock gate, that clocks no macro, so that it is
     # clocked with the registers around it and no macro's clock slows. Where
@@ -404,7 +399,7 @@ def main():
     margins = hold_margins(layout, tree, args.hold)
     clock_points = {domain: {net: net_points(layout, net) for net in tree
                              if tree[net]["domain"] == domain and tree[net]["height"] <= 2
-                             and not tree[net]["macro"] and depth_ok(layout, tree, net)
+                             and not tree[net]["macro"] and depth_ok(layout, net)
                              and (tree[net]["leaf"] or strong_driver(layout, net))
                              and margins[net] >= HOLD_FLOOR}
                     for domain in domains}
@@ -419,7 +414,7 @@ def main():
     trunks_used = set()
     for cluster in places:
         members = [cell for cell in cells if cell["cluster"] == cluster]
-        middle = np.mean([cell_centre(layout, cell) for cell in members], axis=0)
+        middle = cluster_centre(layout, members)
         order = domains_near(layout, middle, flops, args.reach)
         for cell in members:
             if cell["kind"] != "flop":
@@ -449,7 +444,6 @@ def main():
             connections.append((cell, "RESET_B", reset[2], reset[1], None))
 
     # Plan
-    units = layout.units
     with open(args.plan, "w") as plan:
         plan.write("# Spare cells, generated by spares/plan.py from release 1.1's final DEF\n")
         for cell in cells:
@@ -464,7 +458,7 @@ def main():
     centres = []
     for cluster in range(len(places)):
         members = [cell for cell in cells if cell["cluster"] == cluster]
-        centres.append(np.mean([cell_centre(layout, cell) for cell in members], axis=0))
+        centres.append(cluster_centre(layout, members))
     centres = np.array(centres)
     logic = np.array([layout.centre(name) for name in layout.cells
                       if not layout.is_fill(name) and not layout.is_macro(name)])

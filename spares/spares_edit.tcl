@@ -91,7 +91,9 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Ties
-# Tie nets stay in Metal1 and Metal2 inside their cluster.
+# The tie nets are routed globally on their own, held to Metal1 and Metal2.
+# The detailed router still takes Metal3 and above for most of them, since a
+# branch that runs across the cells finds no free Metal1.
 set_routing_layers -signal Metal1-Metal2 -clock $signal_layer_min-$signal_layer_max
 global_route -start_incremental
 proc pin_of {inst_name pin} {
