@@ -112,19 +112,18 @@ def main():
         top = max(layers[net], key=lambda layer: int(layer[-1]))
         by_top[top] = by_top.get(top, 0) + 1
 
-    # Clusters: the nearest net of each domain with room for another load
-    def points(net):
-        return np.array(layout.pin_points(net))
+    # Clusters: the nearest free-running clock net and reset net of each
+    # domain with room for another load
+    domains = ("core", "phy", "apb")
+    clock_points = {domain: {net: np.array(layout.pin_points(net)) for net, node in tree.items()
+                             if node["domain"] == domain and not node["gated"]} for domain in domains}
+    reset_points = {domain: {net: np.array(layout.pin_points(net)) for net, owner in resets.items()
+                             if owner == domain} for domain in domains}
 
-    clock_points = {net: points(net) for net in tree}
-    reset_points = {net: points(net) for net in resets}
-
-    def nearest(centre, nets, domain):
+    def nearest(centre, nets):
         best = None
         for net, place in nets.items():
             if place.size == 0 or len(layout.loads(net)) >= TIE_FANOUT:
-                continue
-            if (tree.get(net) or {"domain": resets.get(net)})["domain"] != domain:
                 continue
             distance = float(np.min(np.abs(place[:, 0] - centre[0]) + np.abs(place[:, 1] - centre[1])))
             if best is None or distance < best[0]:
@@ -140,9 +139,9 @@ def main():
         for cluster in clusters:
             members = [spare[3] for spare in spares if spare[0] == cluster]
             centre = np.mean([layout.centre(name) for name in members], axis=0)
-            for domain in ("core", "phy", "apb"):
-                clock = nearest(centre, {n: p for n, p in clock_points.items() if n in tree}, domain)
-                reset = nearest(centre, {n: p for n, p in reset_points.items() if n not in tree}, domain)
+            for domain in domains:
+                clock = nearest(centre, clock_points[domain])
+                reset = nearest(centre, reset_points[domain])
                 if clock is None or reset is None:
                     raise SystemExit(f"spare map: no {domain} net with room near cluster {cluster}")
                 writer.writerow([cluster, f"{centre[0]:.2f}", f"{centre[1]:.2f}", len(members), domain,
