@@ -565,7 +565,12 @@ cluster's mean place and the nearest free-running clock net and reset net of tha
 can take another load under the fanout limit of 8, with their loads and their distance from the
 cluster. ``leaf_level`` says whether that clock net drives registers (``leaf``) or only buffers
 (``trunk``). Release 1.1's free-running leaves were nearly full before the spares, so most
-clusters' nearest free-running net with room is a trunk, and for the APB domain it can be far.
+clusters' nearest free-running net with room is a trunk. In the core domain it lies a median
+57 um from the cluster, and in the PHY and APB domains a median 738 and 1,528 um. The table of
+the release commit cffee97 named a net behind a clock gate in 311 of its 405 rows, because its
+generator did not leave those nets out. The generator was corrected after the release (commit
+"Spare map: the cluster table names free-running clock nets only"), and the committed table and
+the hand-off's copy are the corrected ones. The per-cell map and the reset columns did not change.
 
 Using the spares
 ----------------
