@@ -918,6 +918,86 @@ clearing its ``MAPPED`` bit, and a die map write is refused only while ``ENABLE`
 would clash with another mapped die. Bits 7:5 of a write are ignored as before, so 0x10 in bits 4:0
 means LUN 1 of chip enable 0 and never a chip enable 16.
 
+Sticky error bits (release 1.5)
+===============================
+
+Release 1.5 is release 1.1 with two more bits in ``STATUS``. They record the two kinds of access
+that the register file ends with ``apb_pslverr``, so that firmware behind an interconnect that
+drops ``apb_pslverr`` can still tell that an access went wrong. Every other port, register and
+cycle count is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x004
+     - ``STATUS``
+     - 0 ``INIT_DONE``, 1 ``PHY_RESET``, 2 ``ADDR_ERROR``, 3 ``MAP_REFUSED``
+     - RO (1:0), W1C (3:2)
+     - 0
+     - Bits 1:0 as in release 1.1. ``ADDR_ERROR``: a read or write to an address not listed has
+       been served since the bit was last cleared. ``MAP_REFUSED``: a refused ``DIE_MAP`` write has
+       been served since the bit was last cleared.
+
+Setting
+-------
+
+An access is served when the core side of the bridge hands it to the register file. Each served
+access that ends with ``apb_pslverr`` sets exactly one of the two bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Served access
+     - ``ADDR_ERROR``
+     - ``MAP_REFUSED``
+   * - Read or write to an address not listed (with 16 dies 0x140 to 0x1FC, and every address
+       outside the table, such as 0x008 or 0x400)
+     - Set
+     - Unchanged
+   * - ``DIE_MAP`` write refused by the rules of the die map section (for example a write to
+       0x10C while ``CTRL.ENABLE`` is set)
+     - Unchanged
+     - Set
+   * - Any other access, ``DIE_MAP`` reads and taken ``DIE_MAP`` writes included
+     - Unchanged
+     - Unchanged
+
+A bit is set by the time the access that sets it ends on APB, so a ``STATUS`` read that starts
+after that sees it. An access that the bridge ends with ``apb_pslverr`` because the core side is
+in reset is never served and sets nothing.
+
+Clearing
+--------
+
+A write to ``STATUS`` with a 1 in bit 2 or bit 3 clears that bit, and a 0 leaves it. Bits 1:0
+ignore writes. The write ends without ``apb_pslverr`` and with ``apb_prdata`` 0, like every write.
+A read of ``STATUS`` returns the bits and never clears them. A set and a clear of one bit cannot
+meet, because the register file serves one access at a time and a write to ``STATUS`` is never an
+error. For example, after a read of 0x140 and a refused write to 0x10C, ``STATUS`` reads 0xC plus
+bits 1:0, a write of 0x4 leaves 0x8, and a write of 0xC leaves 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Bits 3:2
+   * - ``core_rst_n``
+     - Cleared, and 0 until the next access that sets one is served
+   * - ``phy_rst_n`` alone
+     - Kept
+   * - ``apb_rst_n`` alone
+     - Kept. An access cut by the reset may or may not set its bit, as a write cut by the reset may
+       or may not take effect
+
 Differences from release 1.0
 ============================
 
