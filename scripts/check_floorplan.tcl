@@ -427,26 +427,71 @@ proc data_source {iterm} {
     return {}
 }
 
-# Spare flops, listed in the spare map, stand in no chain
+# Tie net of an input, or nothing if no tie cell drives it
+proc tie_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [driver_of $net]] eq {}} {
+        return {}
+    }
+    return [expr {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] ? [$net getName] : {}}]
+}
+
+# Spare flops, listed in the spare map, stand in no chain. A map written after a
+# metal-only fix has one more column, used_by, the fix cell that took each spare.
 set spare_flops {}
+set fix_flops {}
+if {[info exists ::env(FIX_MAP)] && ![info exists ::env(SPARE_MAP)]} {
+    miss "fix map $::env(FIX_MAP) given without a spare map"
+}
 if {[info exists ::env(SPARE_MAP)]} {
     set spare_map $::env(SPARE_MAP)
     set map_misses $misses
+    set header "name,kind,master,cluster,x_um,y_um,orient,domain,clock_net,reset_net"
     if {[catch {open $spare_map} channel]} {
         miss "spare map $spare_map can't be read"
         set lines {}
     } else {
         set lines [split [string trimright [read $channel] "\n"] "\n"]
         close $channel
-        if {![string match #* [lindex $lines 0]]
-                || [lindex $lines 1] ne "name,kind,master,cluster,x_um,y_um,orient,domain,clock_net,reset_net"} {
+        if {[lindex $lines 1] eq "$header,used_by"} {
+            append header ",used_by"
+        }
+        if {![string match #* [lindex $lines 0]] || [lindex $lines 1] ne $header} {
             miss "spare map $spare_map has no comment and header line"
         }
     }
+    set field_count [llength [split $header ,]]
+
+    # The fix's flops, by spare, from the fix map's rows with the flop master
+    set fix_names {}
+    if {[info exists ::env(FIX_MAP)]} {
+        set fix_map $::env(FIX_MAP)
+        if {[catch {open $fix_map} channel]} {
+            miss "fix map $fix_map can't be read"
+            set fix_lines {}
+        } else {
+            set fix_lines [lsearch -all -inline -not -glob [split [string trimright [read $channel] "\n"] "\n"] #*]
+            close $channel
+        }
+        set columns [split [lindex $fix_lines 0] ,]
+        set columns [lmap column {instance master spare} {lsearch -exact $columns $column}]
+        if {-1 in $columns} {
+            miss "fix map $fix_map has no instance, master and spare columns"
+            set fix_lines {}
+        }
+        foreach line [lrange $fix_lines 1 end] {
+            lassign [lmap column $columns {lindex [split $line ,] $column}] fix_name fix_master spare
+            if {$fix_master eq "sg13g2_sdfrbpq_1"} {
+                dict set fix_names $spare $fix_name
+            }
+        }
+    }
+
+    set listed {}
     foreach line [lrange $lines 2 end] {
         set fields [split $line ,]
         lassign $fields name kind master
-        if {[llength $fields] != 10 || $name eq {}} {
+        if {[llength $fields] != $field_count || $name eq {}} {
             miss "spare map line not parsed: $line"
             continue
         }
@@ -457,13 +502,39 @@ if {[info exists ::env(SPARE_MAP)]} {
             miss "spare $name is a [[$inst getMaster] getName], $master in the map"
         } elseif {$kind ne "flop"} {
             continue
-        } elseif {[dict exists $spare_flops $inst]} {
+        } elseif {[dict exists $listed $inst]} {
             miss "spare flop $name is listed twice"
         } elseif {![dict exists $domain_of $inst]} {
             miss "spare flop $name is a $master, not a scan flop"
-        } else {
+        } elseif {![info exists fix_map]} {
+            dict set listed $inst 1
             dict set spare_flops $inst 1
             dict unset domain_of $inst
+        } else {
+            # With a fix map, a spare flop is left out only with its D still tied, and a fix
+            # flop only with its D on the fix's logic and its scan pins tied
+            dict set listed $inst 1
+            set fix_name [expr {[dict exists $fix_names $name] ? [dict get $fix_names $name] : {}}]
+            set used_by [lindex $fields 10]
+            set data_tie [tie_net [$inst findITerm D]]
+            set scan_ties [list [tie_net [$inst findITerm SCD]] [tie_net [$inst findITerm SCE]]]
+            if {$field_count == 11 && $used_by ne $fix_name} {
+                miss "spare flop $name is marked used by '$used_by' in $spare_map, by '$fix_name' in $fix_map"
+            } elseif {$fix_name eq {} && $data_tie eq {}} {
+                set data [[$inst findITerm D] getNet]
+                set data [expr {$data eq "NULL" ? "open" : "on [$data getName]"}]
+                miss "spare flop $name has D $data, but $fix_map does not list it"
+            } elseif {$fix_name eq {}} {
+                dict set spare_flops $inst 1
+                dict unset domain_of $inst
+            } elseif {$data_tie ne {}} {
+                miss "fix flop $fix_name ($name) has D on the tie net $data_tie"
+            } elseif {{} in $scan_ties} {
+                miss "fix flop $fix_name ($name) has SCD or SCE off its tie nets"
+            } else {
+                dict set fix_flops $inst [concat $fix_name $name $scan_ties]
+                dict unset domain_of $inst
+            }
         }
     }
     set left_out "[dict size $spare_flops] spare flops of $spare_map left out of the chains"
@@ -471,6 +542,20 @@ if {[info exists ::env(SPARE_MAP)]} {
         pass $left_out
     } else {
         puts "     $left_out"
+    }
+
+    # Each fix flop is a register of the design in no chain. Its scan pins stay on their tie
+    # nets, because a metal-only fix can't join a chain.
+    dict for {spare fix_name} $fix_names {
+        set inst [$block findInst $spare]
+        if {$inst eq "NULL" || ![dict exists $listed $inst]} {
+            miss "fix flop $fix_name ($spare) is not a spare flop of $spare_map"
+        }
+    }
+    dict for {inst fields} $fix_flops {
+        lassign $fields fix_name name scan_data scan_enable
+        pass "fix flop $fix_name ($name) is a register in no chain, with SCD on $scan_data and SCE on\
+            $scan_enable, because a metal-only fix can't join a chain"
     }
 }
 
@@ -511,6 +596,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         if {[dict exists $spare_flops $next]} {
             miss "spare flop [$next getName] is in chain $index"
+            break
+        }
+        if {[dict exists $fix_flops $next]} {
+            miss "fix flop [$next getName] is in chain $index"
             break
         }
         dict set chained $next $index
