@@ -1,6 +1,6 @@
 """Endpoint slack and clock arrival of one layout against another, scene by scene
 
-Usage: cost.py [--spare-map CSV] --base LABEL DIR --new LABEL DIR --report FILE SCENE...
+Usage: cost.py [--spare-map CSV] [--fix-endpoint PIN ...] --base LABEL DIR --new LABEL DIR --report FILE SCENE...
 
 Each DIR holds one list a scene (SCENE.txt, as spares/cost.tcl writes it).
 """
@@ -15,6 +15,9 @@ ITEM = re.compile(r"(setup|hold|clock_early|clock_late) (\S+) (-?\d+\.\d{6})")
 HEADER = re.compile(r"# mode (\S+) corner (\S+) layout (\S+) wires (\S+)")
 END = re.compile(r"# end (\d+) items")
 FLOP = re.compile(r"spare_\d+_flop\d+")
+# Synthesis names a register after its signal with a suffix such as
+# $_DFF_P_, which a fix endpoint may leave out.
+SUFFIX = re.compile(r"\$[^/]*(?=/[^/]*$)")
 PS = 1000
 
 
@@ -83,17 +86,34 @@ def ns(fs):
     return f"{fs / 1e6:.4f}"
 
 
-def compare(scene, base, new, flops):
+def fix_items(scene, new, endpoints):
+    """{(kind, fix endpoint): item name} of the new layout, and the misses"""
+    found = {}
+    misses = []
+    for endpoint in endpoints:
+        for kind in ("setup", "hold"):
+            names = [name for each, name in new if each == kind and endpoint in (name, SUFFIX.sub("", name))]
+            if len(names) == 1:
+                found[(kind, endpoint)] = names[0]
+            elif names:
+                misses.append(f"MISS {scene}: fix endpoint {endpoint} names {len(names)} {kind} endpoints: {' '.join(sorted(names))}")
+            else:
+                misses.append(f"MISS {scene}: fix endpoint {endpoint} has no {kind} check in the new layout")
+    return found, misses
+
+
+def compare(scene, base, new, flops, fixed):
     """the scene's largest changes, its new items and its misses"""
     misses = []
     for kind, name in sorted(base.keys() - new.keys()):
         misses.append(f"MISS {scene}: {kind} {name} is in the base layout only")
     added = {}
+    unlisted = " and is no flop of the spare map" if flops else ""
     for kind, name in sorted(new.keys() - base.keys()):
         if instance(name) in flops:
             added[(kind, name)] = new[(kind, name)]
-        else:
-            misses.append(f"MISS {scene}: {kind} {name} is in the new layout only and is no flop of the spare map")
+        elif (kind, name) not in fixed:
+            misses.append(f"MISS {scene}: {kind} {name} is in the new layout only{unlisted}")
     clocked = {instance(name) for kind, name in added if kind == "clock_late"}
     for flop in sorted(flops - clocked):
         misses.append(f"MISS {scene}: spare flop {flop} has no clock arrival in the new layout")
@@ -123,6 +143,9 @@ def main():
     parser.add_argument("--base", nargs=2, metavar=("LABEL", "DIR"), required=True)
     parser.add_argument("--new", nargs=2, metavar=("LABEL", "DIR"), required=True)
     parser.add_argument("--spare-map")
+    parser.add_argument("--fix-endpoint", action="append", default=[], metavar="PIN",
+                        help="a pin that the new layout must time for setup and hold in every scene, "
+                             "listed by scene and allowed in the new layout alone")
     parser.add_argument("--report", required=True)
     parser.add_argument("scenes", nargs="+")
     args = parser.parse_args()
@@ -137,11 +160,17 @@ def main():
         return 1
 
     (_, _, base_layout, base_wires), (_, _, new_layout, new_wires) = [header for _, header in lists[args.scenes[0]]]
+    if args.spare_map:
+        allowed = f"spare flops from {args.spare_map} ({len(flops)})"
+    elif args.fix_endpoint:
+        allowed = f"no spare map: no new item is allowed but the fix's {len(args.fix_endpoint)} endpoints"
+    else:
+        allowed = "no spare map: no new item is allowed"
     lines = [f"Endpoint slack and register clock arrival, {args.new[0]} against {args.base[0]}, on sign-off's wires",
              "",
              f"base  {args.base[0]}: {base_layout}, {base_wires.rsplit('/', 1)[0]}",
              f"new   {args.new[0]}: {new_layout}, {new_wires.rsplit('/', 1)[0]}",
-             f"spare flops from {args.spare_map} ({len(flops)})" if args.spare_map else "no spare map: no new item is allowed",
+             allowed,
              "",
              "Largest change (new minus base) of the items matched by name, and how many moved by more than 1 and 5 ps.",
              "A register clock pin counts twice under clock, for its early and its late arrival.",
@@ -151,12 +180,26 @@ def main():
                    f"{'scene':<11} {'setup_base':>10} {'setup_new':>10} {'hold_base':>10} {'hold_new':>10}"]
     added_lines = ["", "New items (spare flops), with their own values", "",
                    f"{'scene':<11} {'flops':>5} {'worst_setup':>11} {'worst_hold':>10} {'latest_clk':>10}  worst setup and hold at"]
+    fix_lines = ["", "The fix's own endpoints", "",
+                 f"{'scene':<11} {'check':<6} {'base_ns':>8} {'new_ns':>8} {'change_ns':>9}  at"]
     listing = []
     misses = []
     for scene in args.scenes:
         (base, _), (new, _) = lists[scene]
-        rows, added, scene_misses = compare(scene, base, new, flops)
-        misses += scene_misses
+        found, fix_misses = fix_items(scene, new, args.fix_endpoint)
+        rows, added, scene_misses = compare(scene, base, new, flops, {(kind, name) for (kind, _), name in found.items()})
+        misses += scene_misses + fix_misses
+        for endpoint in args.fix_endpoint:
+            for kind in ("setup", "hold"):
+                name = found.get((kind, endpoint))
+                if name is None:
+                    fix_lines.append(f"{scene:<11} {kind:<6} {'-':>8} {'-':>8} {'-':>9}  {endpoint} (not found)")
+                    continue
+                before = base.get((kind, name))
+                after = new[(kind, name)]
+                change = f"{(after - before) / 1e6:+.4f}" if before is not None else "new"
+                fix_lines.append(f"{scene:<11} {kind:<6} {ns(before) if before is not None else '-':>8} "
+                                 f"{ns(after):>8} {change:>9}  {name}")
         for check, count, largest, over in rows:
             if largest is None:
                 lines.append(f"{scene:<11} {check:<6} {0:>7} {'-':>9} {'-':>8} {'-':>8} {'-':>5} {'-':>5}  -")
@@ -182,9 +225,10 @@ def main():
                            f"{ns(hold[0]) if hold else '-':>10} {ns(latest) if latest is not None else '-':>10}  {at}")
         listing += [f"{scene} {kind} {name} {ns(value)}" for (kind, name), value in sorted(added.items())]
 
-    table = lines + worst_lines + added_lines
+    table = lines + worst_lines + (added_lines if args.spare_map else []) + (fix_lines if args.fix_endpoint else [])
     verdict = (f"COST FAIL unmatched items: {len(misses)}" if misses
-               else f"COST PASS every item matched in {len(args.scenes)} scenes")
+               else f"COST PASS every item matched in {len(args.scenes)} scenes"
+               + (f", and the fix's {len(args.fix_endpoint)} endpoints timed" if args.fix_endpoint else ""))
     report = table + ["", "Misses", ""] + (misses or ["none"]) + ["", "New items", ""] + (listing or ["none"]) + ["", verdict]
     with open(args.report, "w") as file:
         file.write("\n".join(report) + "\n")
