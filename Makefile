@@ -55,6 +55,10 @@ include tests/sizes/sizes.mk
 include eco/eco1.mk
 include tests/eco1/eco1.mk
 
+# Release 1.5, two sticky error bits in STATUS: a metal-only fix on release
+# 1.4's routed database
+include eco/eco2.mk
+
 # Release 1.2, the 130 MHz grade: a new layout of release 1.1's function
 include grade/grade.mk
 include tests/timers/timers.mk
@@ -73,6 +77,13 @@ include spares/cost.mk
 include spares/handoff.mk
 include tests/spares/checks.mk
 include tests/spares/own_checks.mk
+
+# Release 1.5's layout, own checks, timing cost and hand-off: the fix in
+# release 1.4's metal layers
+include eco2/eco2_layout.mk
+include tests/eco2/own_checks.mk
+include eco2/cost.mk
+include eco2/handoff.mk
 
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
@@ -118,8 +129,9 @@ handoff-cases:
 # every other check reads a routed database and stops without one.
 # Release 1.0 is rebuilt first, then the ECO on its routed database, then
 # the 130 MHz grade on release 1.1's outline, then the 32-die derivative,
-# then the spare cells in release 1.1's layout. The spares' timing cost and
-# hand-off views read sign-off's extracted wires, so they come after it.
+# then the spare cells in release 1.1's layout, then the metal-only fix on
+# the spares' layout. The timing cost and hand-off views of the last two read
+# sign-off's extracted wires, so they come after it.
 SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
 
 signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
@@ -127,7 +139,8 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
         130mhz-gds handoff-130mhz handoff-130mhz-cases 130mhz-lef-pins 130mhz-lef-pins-case 130mhz-own-checks \
         130mhz-own-check-cases 130mhz-timer-poll 130mhz-urgent-slot 130mhz-equiv \
         d32-gds d32-synth-sky130 handoff-d32 handoff-d32-cases d32-own-checks d32-own-check-cases d32-equiv \
-        spares-gds spares-map-check spares-map-case spares-own-checks spares-own-check-cases spares-floorplan-case spares-coverage-case
+        spares-gds spares-map-check spares-map-case spares-own-checks spares-own-check-cases spares-floorplan-case spares-coverage-case \
+        eco2-gds eco2-synth-sky130 eco2-masks eco2-masks-case eco2-route-case eco2-own-checks eco2-own-check-cases
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
@@ -139,13 +152,22 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
 	$(MAKE) --no-print-directory d32-sky130-signoff-early
 	signoff run signoff/nce_spares.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory spares-cost spares-cost-case handoff-spares spares-spef-compare spares-spef-case
+	signoff run signoff/nce_eco2.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130_eco2.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory eco2-signoff-sky130-early
+	$(MAKE) --no-print-directory eco2-cost eco2-cost-case handoff-eco2 eco2-spef-compare eco2-spef-case eco2-change-list-case
 
-# Continuous integration: each step is run, and the last line counts them
+# Continuous integration: each step is run, and the last line counts them.
+# Release 1.5's coverage and mutant run (eco2-signoff-function) would take CI
+# past 20 minutes, so CI runs its bench on the RTL alone; make signoff runs
+# the rest.
 CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
     bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early \
     eco1-src eco1-synth eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
     eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early \
-    d32-synth d32-synth-sky130 d32-signoff-function d32-signoff-early d32-sky130-signoff-function d32-sky130-signoff-early
+    d32-synth d32-synth-sky130 d32-signoff-function d32-signoff-early d32-sky130-signoff-function d32-sky130-signoff-early \
+    eco2-src eco2-synth eco2-synth-sky130 eco2-signoff-bench eco2-bench-case eco2-signoff-early eco2-signoff-sky130-function \
+    eco2-signoff-sky130-early
 
 ci:
 	@passed=0; failed=0; \
