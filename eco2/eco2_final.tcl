@@ -46,8 +46,18 @@ foreach inst [$block getInsts] {
 }
 
 # Router checks on the whole layout
+# The check only warns where metal lies inside a non-default rule's spacing
+# (the clock nets' rule), so its messages are kept and counted too.
 set wiring [check_wiring]
+utl::teeStringBegin
 drt::check_drc -output_file $eco2_dir/reports/final_drc.rpt
+set messages [utl::teeStringEnd]
+set rule_spacing 0
+if {[regexp {DRT-9801\] Metal lies inside the spacing of a non-default rule at (\d+) places} $messages -> count]} {
+    set rule_spacing $count
+} elseif {[regexp {DRT-9801} $messages]} {
+    error "eco2: a non-default rule spacing message could not be read: $messages"
+}
 set violations 0
 if {[file exists $eco2_dir/reports/final_drc.rpt]} {
     set file [open $eco2_dir/reports/final_drc.rpt]
@@ -63,11 +73,12 @@ puts $report "Cells not locked: $unlocked"
 puts $report "Spare cells not dont_touch: $touchable"
 puts $report "Wiring faults: $wiring"
 puts $report "Design rule violations: $violations"
+puts $report "Places inside a non-default rule's spacing: $rule_spacing"
 puts $report "Nets that break an antenna rule: $antennas"
 close $report
 set file [open $eco2_dir/reports/final.rpt]
 puts [read $file]
 close $file
-if {$unlocked != 0 || $touchable != 0 || $wiring != 0 || $violations != 0 || $antennas != 0} {
+if {$unlocked != 0 || $touchable != 0 || $wiring != 0 || $violations != 0 || $rule_spacing != 0 || $antennas != 0} {
     error "eco2: the final layout fails its own checks, see $eco2_dir/reports/final.rpt"
 }

@@ -9,7 +9,8 @@
 set edited_def $::env(FIX_ROUTE_DEF)
 set route_list $::env(FIX_ROUTE_LIST)
 set scratch_def $::env(FIX_ROUTE_OUT)
-set reports [file dirname $scratch_def]
+set reports [file join [file dirname $scratch_def] reports]
+file mkdir $reports
 set bottom_layer Metal2
 set top_layer Metal4
 
@@ -226,6 +227,55 @@ if {[llength $strays] > 0} {
 }
 puts "fix route: held $held nets with $held_shapes shapes"
 
+# Spacing of the clock nets' rule
+# Held as special wiring, a clock net no longer shows the router its
+# non-default rule's wider spacing, so each of its wires near the fix gets a
+# blockage as much wider as that rule's spacing exceeds the layer's. The
+# blockages live in this session alone; the splice takes only the listed
+# nets.
+set reach 150000
+set window {}
+dict for {pin shapes} $listed_pins {
+    foreach {layer rect} $shapes {
+        lassign $rect x0 y0 x1 y1
+        if {$window eq {}} {
+            set window [list $x0 $y0 $x1 $y1]
+        } else {
+            lassign $window wx0 wy0 wx1 wy1
+            set window [list [expr {min($wx0, $x0)}] [expr {min($wy0, $y0)}] [expr {max($wx1, $x1)}] [expr {max($wy1, $y1)}]]
+        }
+    }
+}
+lassign $window wx0 wy0 wx1 wy1
+set window [list [expr {$wx0 - $reach}] [expr {$wy0 - $reach}] [expr {$wx1 + $reach}] [expr {$wy1 + $reach}]]
+set blockages 0
+foreach net $held_nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || ![overlaps $window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL"} {
+                continue
+            }
+            set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+            if {$extra <= 0} {
+                continue
+            }
+            odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+                [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]
+            incr blockages
+        }
+    }
+}
+puts "fix route: $blockages blockages keep the clock rule's spacing"
+
 # Branches
 # The pins that the held wires do not reach move to a net of their own with
 # the anchor, and only that net is routed. The router takes held metal on a
@@ -317,8 +367,11 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Violations left
 # Those between a branch net and its original net, or of either alone, are
 # the overlaps of held wires with the original net's pins (see Branches).
-# Any other stops the run.
+# Those that touch no routed net lie between held wires and the clock rule's
+# blockages, which this session alone has: the final stage checks the layout
+# without the blockages. Any other stops the run.
 set artefacts 0
+set held_only 0
 set real {}
 set violations $reports/fix_route_violations.rpt
 if {[file exists $violations]} {
@@ -341,14 +394,23 @@ if {[file exists $violations]} {
                 }
             }
         }
+        set touches_routed 0
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            if {[dict exists $routed [string range $source 4 end]]} {
+                set touches_routed 1
+            }
+        }
         if {$known} {
             incr artefacts
+        } elseif {!$touches_routed} {
+            incr held_only
         } else {
             lappend real "$kind ($sources) $box"
         }
     }
 }
-puts "fix route: [llength $real] violations left, and $artefacts overlaps of held wires on branch pins"
+puts "fix route: [llength $real] violations left, $artefacts overlaps of held wires on branch pins,\
+    and $held_only between held wires and blockages"
 if {[llength $real] > 0} {
     error "fix route: violations left: [join [lrange $real 0 9] {; }]"
 }
