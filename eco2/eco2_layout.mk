@@ -118,3 +118,12 @@ eco2-masks-case: $(ECO2_DIR)/final.gds $(SPARES_DIR)/final.gds eco2/masks.py
 	@echo "eco2-masks-case: the comparison failed on the added Metal5 box, as it must"
 
 .PHONY: eco2-route-case eco2-masks-case
+
+# Picture of the fix region
+$(ECO2_DIR)/eco2.png: $(SUMS)/eco2-final.sum eco2/eco2_picture.py flow/placement_picture.py | $(ECO2_DIR)/final.odb
+	$(PYTHON_EXE) eco2/eco2_picture.py $(ECO2_DIR)/final.def $(ECO2_PLAN)/route.list eco2/fix_map.csv $@ \
+	    > $(ECO2_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(ECO2_DIR)/logs/picture.log; exit 1; }
+
+eco2-picture: $(ECO2_DIR)/eco2.png
+
+.PHONY: eco2-picture

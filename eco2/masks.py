@@ -18,8 +18,10 @@ import sys
 
 import klayout.db as db
 
-# GDS layer numbers of the kit's metal stack
-NAMES = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4",
+# GDS layer numbers of the kit's layers in this block
+NAMES = {1: "Activ", 5: "GatPoly", 6: "Cont", 14: "pSD", 16: "DigiBnd", 25: "SRAM", 31: "NWell", 63: "TEXT",
+         99: "Recog", 189: "prBoundary",
+         8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4",
          66: "Via4", 67: "Metal5", 125: "TopVia1", 126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2"}
 
 

@@ -21,7 +21,7 @@ extra_rules = false
 [frozen]
 start = "build/spares/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.5 wires spare cells of release 1.4 into two sticky error bits of STATUS on Metal1 to Metal4 and Via1 to Via3 alone"
 
 # The fix's own targets, on the [frozen] figures
