@@ -11,6 +11,12 @@ FAULTS = {
     # ADDR_ERROR from the error answer alone, which a refused die map write also raises
     "error-answer": ("            if (address_unlisted) begin",
                      "            if (reg_error) begin"),
+    # a read of STATUS clears the bits that its write data has set
+    "read-clear": ("wire status_write = write & (word_addr == ADDR_STATUS);",
+                   "wire status_write = reg_req & (word_addr == ADDR_STATUS);"),
+    # a die map read while ENABLE is set counts as refused
+    "read-refused": ("wire refused_seen = reg_answer_error & reg_write & die_listed & ~reg_req;",
+                     "wire refused_seen = reg_req & map_refused;"),
     # read-back on a write of STATUS too
     "write-readback": ("                    reg_rdata = {28'd0, status_map_refused, status_addr_error, ~phy_up_core, init_done};",
                        "                    reg_rdata = {28'd0, status_map_refused, status_addr_error, ~phy_up_core, init_done};\n"

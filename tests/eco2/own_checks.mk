@@ -217,7 +217,7 @@ eco2-own-check-cases: eco2-scan-case eco2-xcheck-case eco2-floorplan-case eco2-s
 # The bench's sticky-bit cases, seen to fail: each fault of the new logic in a copy of the patched
 # RTL must make the sticky run fail
 ECO2_BENCH_CASE_DIR := $(ECO2_OWN_DIR)/bench-case
-ECO2_BENCH_FAULTS := request-cycle error-answer write-readback
+ECO2_BENCH_FAULTS := request-cycle error-answer write-readback read-clear read-refused
 ECO2_BENCH_SOURCES = $(IHP_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_CELL_VERILOG) $(IHP_SRAM_VERILOG) \
                      $(addprefix $(ECO2_SRC)/,$(shell cat rtl/files.f rtl/ihp/files.f tb/files.f))
 
