@@ -63,6 +63,22 @@ nce_eco1,setup_slack_ns,0.930701
 nce_eco1,synth_cells,31804
 nce_eco1,timed_endpoints,30559
 nce_eco1,wire_length_um,2.59505e+06
+nce_eco2,bench_bus_page_cycles,4320
+nce_eco2,bench_page_cycles,1080
+nce_eco2,bench_suspend_cycles,4
+nce_eco2,cell_area_um2,741522
+nce_eco2,core_area_um2,2.66656e+06
+nce_eco2,die_area_um2,2.69916e+06
+nce_eco2,excepted_endpoints,706
+nce_eco2,exceptions,26
+nce_eco2,hold_slack_ns,0.085155
+nce_eco2,max_delays_ns,8.695
+nce_eco2,period_ns,8.695
+nce_eco2,power_mw,14.0233
+nce_eco2,setup_slack_ns,0.901619
+nce_eco2,synth_cells,31765
+nce_eco2,timed_endpoints,31103
+nce_eco2,wire_length_um,2.67514e+06
 nce_spares,bench_bus_page_cycles,4320
 nce_spares,bench_page_cycles,1080
 nce_spares,bench_suspend_cycles,4
