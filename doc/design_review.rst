@@ -642,3 +642,118 @@ SPR-1, SPR-3, SPR-5 and SPR-9, and signed off again (run 35).
      - The integration notes tell a later change to free a pin before it needs a 0, to store a
        1 inverted, and to lock release 1.1's cells before any placement command.
      - The integration notes, section "Spare cells (release 1.4)".
+
+Release 1.5, the metal-only fix
+===============================
+
+Two readers reviewed the plan of the metal-only fix, with release 1.4's netlist, spare map and
+release 1.1's fix logic, before any design work, and reported MO-1 to MO-7. Each row gives the
+fix that the work took and the test or run that covers it. Once the patches, the fix netlist,
+the metal stages and the sign-off configuration existed and a layout had passed sign-off, a
+reviewer who had no part in them read them once and reported the MOR rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - Release 1.4 has no ``STATUS`` write decode, so a full 10-bit match costs about nine gates
+       and the fix about 25, which one cluster can't hold.
+     - Serious
+     - The fix was sized from release 1.4's netlist. Its read multiplexer has a full match of word
+       1 (``_14287_``), which the fix taps, so the fix is 16 gates and two flops on five clusters.
+       A first version with its own match loaded the address flops and cost 0.145 ns of setup.
+     - The mapping report, the plan's equivalence proof, runs 39 and 40.
+   * - MO-2
+     - The spare flops nearest the bridge are reset by APB reset nets, so a fix flop on one clears
+       on an APB reset.
+     - Serious
+     - The mapper takes only spare flops whose clock traces back to ``core_clk`` through buffers
+       and whose reset traces back to the core reset: ``spare_124_flop1`` and
+       ``spare_128_flop0``, both on free-running nets.
+     - Sign-off's ``equiv`` and ``crossings`` on ``nce_eco2``, the bench's APB-reset-alone case,
+       and ``make eco2-xcheck``, which samples both fix flops.
+   * - MO-3
+     - A set taken from the error answer alone sets ``ADDR_ERROR`` on every refused die map
+       write.
+     - Serious
+     - ``ADDR_ERROR`` comes from release 1.0's address-not-listed term (the four inputs of its
+       AND4), ``MAP_REFUSED`` from the held answer with a write to a listed die map address.
+     - The bench's reads and writes of 0x140 and refused writes to 0x10C, and
+       ``make eco2-bench-case`` with ``ADDR_ERROR`` from the error answer.
+   * - MO-4
+     - With the address match alone as read-back select, a write to ``STATUS`` returns the bits.
+     - Serious
+     - The fix forces the read data term of the existing AOI in front of the answer register,
+       which gives 0 on every write whatever the term.
+     - The bench's write of ``STATUS`` with both bits set, which checks ``apb_prdata`` 0, and
+       ``make eco2-bench-case`` with a read-back on writes.
+   * - MO-5
+     - The hold-and-splice route was untried, and the standard ECO route reroutes touched nets
+       whole, re-places fill and can drop Metal5 wires.
+     - Serious
+     - The route stage holds every other net as special wiring and routes the fix's 44 nets on
+       Metal2 to Metal4. The mapper refuses any tapped net or tie net that reaches Metal5, and
+       fill stays as placed.
+     - Sign-off's ``frozen`` (``base_layers``, ``layers``) on ``nce_eco2``, ``make eco2-masks``
+       and ``make eco2-route-case`` and ``eco2-masks-case``.
+   * - MO-6
+     - The exact rerouted-net count left out the two nets of a moved clock or reset pin.
+     - Serious
+     - No clock or reset pin moved. The count is the 18 new nets, 11 tapped nets, the 2 read
+       data terms whose answer register pin moved and the 13 tie nets, 44 in all.
+     - The ``nets_rerouted`` goal of ``nce_eco2``, with minimum and maximum 44.
+   * - MO-7
+     - The spare map's fallback clock column names trunk nets that break the spare plan's rules
+       in 119 of 135 clusters.
+     - Serious
+     - No fix flop's clock pin moved. Release 1.5's spare map regenerates the column under the
+       plan's rules and marks the spares used.
+     - ``make eco2-spare-map-check`` and ``eco2-spare-map-case``.
+   * - MO risk
+     - Taps on the refusal cone load release 1.4's worst setup path, 150 to 220 um nets carry one
+       diode a cluster, and tie net cuts reach Metal4 more often than planned.
+     - Note
+     - ``MAP_REFUSED`` is taken a cycle later from the held answer. Worst setup fell by 15 ps.
+       The longest new net is 160 um and every net passes the antenna check. Four of the 13 tie
+       nets that the fix let go of reached Metal4, none Metal5.
+     - ``make eco2-cost``, sign-off's ``antenna``, the route's layer report.
+   * - MOR-1
+     - The fix's wires came within the clock nets' non-default spacing at 8 places (Metal3 and
+       Metal4, beside ``clknet_6_18_0_core_clk`` and ``clknet_6_17__f_core_clk``), because held
+       as special wiring the clock nets no longer showed the router their rule. The final stage
+       counted only violations, and the router only warns here.
+     - Serious
+     - The route stage puts a blockage round every clock wire near the fix, as much wider as the
+       rule's spacing exceeds the layer's. The final stage fails on any place inside a
+       non-default rule's spacing.
+     - The final stage's report (0 places), which failed on the earlier layout with 8 (run 39).
+   * - MOR-2
+     - Every ``STATUS`` read of the bench drove 0 on ``apb_pwdata``, so an RTL that clears the bits
+       on a read whose write data has them set passed.
+     - Minor
+     - The sticky case reads ``STATUS`` three more times with ones on the write data.
+     - ``make eco2-bench-case`` (``read-clear``).
+   * - MOR-3
+     - A die map read was tested only with ``ENABLE`` clear, so an RTL that sets ``MAP_REFUSED``
+       on a read that the die map would refuse passed.
+     - Minor
+     - The sticky case reads ``DIE_MAP[3]`` with ``ENABLE`` set and checks both bits clear.
+     - ``make eco2-bench-case`` (``read-refused``).
+   * - MOR-4
+     - The cost report on disk predated the layout that it named.
+     - Minor
+     - It was written again from the sign-off of the final layout. The cost rules already refuse
+       extracted wires older than the database.
+     - ``make eco2-cost`` in runs 39 and 40.
+   * - MOR-5
+     - ``[frozen]`` kept Via4 to TopMetal1 but not TopVia2 and TopMetal2.
+     - Minor
+     - Both are kept now. The block draws nothing on them, and the mask comparison covers every
+       layer.
+     - Sign-off's ``frozen`` on ``nce_eco2``.

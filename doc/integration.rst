@@ -607,6 +607,47 @@ extraction gave each net 0.93 to 2.2 times sign-off's capacitance and 0.11 to 0.
 resistance, because the flow's database carries a tenth of the LEF's via resistance. Timing
 against those files is therefore not sign-off's timing.
 
+Metal-only fix (release 1.5)
+============================
+
+Release 1.5 is release 1.4 with two sticky error bits in ``STATUS`` (the interface document,
+section "Sticky error bits (release 1.5)"), built from 18 of release 1.4's spare cells in the
+metal layers alone. Every cell, fill included, is where release 1.4 put it, and the outline,
+pins, pin order, clock tree, latencies and port budgets are release 1.4's. The metal fix
+document explains the logic and the stages.
+
+For the chip
+------------
+
+Six masks change: Metal2, Metal3, Metal4, Via1, Via2 and Via3. Every base layer, Metal1, Via4,
+Metal5, TopVia1 and TopMetal1 are release 1.4's, so a chip built on release 1.4's base layers
+takes release 1.5 by a new set of those six masks. ``make handoff-eco2`` writes the views into
+``build/handoff-eco2/`` with release 1.1's file names, and ``change_list.rpt`` there lists the
+spares used with their places, every pin moved from net to net and the masks changed, for the
+mask order.
+
+Firmware that reads ``STATUS`` sees bits 3:2 set after an access that ended with
+``apb_pslverr``, and must write them with ones to clear them. Release 1.1's firmware, which
+reads bits 1:0 alone, works unchanged.
+
+Scan
+----
+
+The two fix flops (``spare_124_flop1`` and ``spare_128_flop0``) hold the bits and are in no scan
+chain. Their scan pins stay tied, so scan can neither set nor observe them, and the faults of the
+16 fix gates that only they observe are not covered by the chip's scan test. The chains, their
+lengths and their order are release 1.4's.
+
+The spare map
+-------------
+
+The hand-off's ``spare_map.csv`` has one more column, ``used_by``, which names the fix cell that
+took each spare, and is empty for the 2,952 spares left. Its cluster table gives the nearest
+free-running clock net under the spare plan's own rules (at most two levels above the leaves, a
+driver of strength 4 or more, no SRAM clock, 0.12 ns of hold below it and one spare a trunk net),
+which release 1.4's table did not apply, so its clock columns differ from release 1.4's. A later
+fix that needs a flop in another domain should take the clock net that this table names.
+
 What the views leave out
 ========================
 

@@ -393,3 +393,48 @@ Every check and failing case ran in the clean-checkout sign-off of the release (
      - Failed as required, on the landing check alone (12.69 cycles)
    * - ``d32-bench-sizes``
      - Passed, 39 of 39 runs at 32, 16 and 8 dies
+
+The metal-only fix (release 1.5)
+================================
+
+Release 1.5's netlist differs from release 1.4's only in the 18 spares that the fix wires in and
+the two answer register inputs that it takes over, so the checks run on ``build/eco2/final.v``
+and ``final.def`` as release 1.4's run on its own. What is new:
+
+* The four-state check samples the two fix flops besides the control outputs, through a small
+  module bound into its bench (``tests/eco2/xcheck_fix_flops.sv``), since they drive no control
+  output. Its case releases ``addr_flop`` from reset.
+* The floorplan and scan check reads the fix map as well as the spare map. It names each fix
+  flop as a register in no chain, with its scan pins on their tie nets, because a metal-only fix
+  can't join a chain, and still fails on any other flop outside a chain, on a fix flop that the
+  spare map does not list and on a spare flop whose data pin is no longer tied.
+* The spare map is written from the final DEF with a ``used_by`` column, and its generator fails
+  where a used spare is not marked, a marked spare is still tied off, or a pin outside the fix
+  map's was freed.
+* ``eco2-plan-case`` puts a wrong fix (``refused_after`` with its request input tied low, which
+  takes the previous access's answer in the request cycle) through the plan and the equivalence
+  script, which must find it unequal.
+* ``eco2-bench-case`` puts five faults of the new RTL, one at a time, into a copy of the patched
+  tree, and the bench's sticky run must fail on each: the refusal taken in the request cycle,
+  ``ADDR_ERROR`` from the error answer, read-back on a write, a read that clears, and a die map
+  read counted as refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in run 39
+   * - ``eco2-scan-sim``, ``eco2-scan-case``
+     - Passed, 10 chains; the case failed as required
+   * - ``eco2-xcheck``, ``eco2-xcheck-case``
+     - Passed, 25,849 samples of 11 outputs and both fix flops, none unknown; the case failed
+       with ``addr_flop`` unknown in every sample
+   * - ``eco2-floorplan-check``, ``eco2-floorplan-case``
+     - Passed, 268 spare flops left out and both fix flops named; the cut chain, the short fix
+       map and the short spare map each failed
+   * - ``eco2-spare-map-check``, ``eco2-spare-map-case``
+     - Passed, 18 spares marked, 2,952 left; the three bad maps were caught
+   * - ``eco2-plan-case``
+     - The wrong fix was found unequal at ``apb_prdata[3]``
+   * - ``eco2-bench-case``
+     - The sticky run failed on each of the five faults

@@ -1159,3 +1159,47 @@ What is open
   bench allows a change once the request has dropped without a handshake, as at a PHY reset.
 * At 32 dies die 7 no longer gets the two-plane program read back, and die 17's nine erases in
   ``reject`` are rejected as unmapped, as die 15's are.
+
+The sticky error bits (release 1.5)
+===================================
+
+The bench of release 1.5 is release 1.1's bench with ``eco/eco2-bench.patch`` applied, as
+``make eco2-src`` builds it in ``build/eco2/src``. It was written from the interface document,
+section "Sticky error bits (release 1.5)", by someone other than the RTL's author.
+
+The reference model keeps ``ADDR_ERROR`` and ``MAP_REFUSED``, and only a core reset clears them.
+A monitor on the APB port follows every access in every run. For each access that the register
+file serves, it predicts the bit that the access sets from the address and from the bench's own
+copy of ``CTRL.ENABLE`` and the die map, clears the bits that a ``STATUS`` write sets to one,
+checks ``apb_pslverr`` and checks that ``apb_prdata`` is 0 for every write and every error. Every
+``STATUS`` read is compared with the model. An access that ends inside a core reset changes
+nothing, and one cut by a reset may go either way, as the interface allows, which the model keeps
+open until the next ``STATUS`` read settles it.
+
+The directed cases run at the end of ``registers``, or alone with ``+test=sticky``, so that the
+design keeps its twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - Read and write of 0x140, 0x008 and 0x400
+     - ``ADDR_ERROR`` alone
+   * - Write to 0x10C with ``ENABLE`` set, and onto die 2's pair with ``ENABLE`` clear
+     - ``MAP_REFUSED`` alone
+   * - Taken die map writes, die map reads with ``ENABLE`` clear and set, listed registers
+     - no bit set or cleared
+   * - ``STATUS`` reads, with 0 and with ones on the write data
+     - the bits stay
+   * - ``STATUS`` writes of 0, 0xFFFF_FFF3, 0x4, 0x8, 0xC and all ones
+     - only the bits written one clear, ``INIT_DONE`` kept, no ``apb_pslverr``, read data 0
+   * - Each reset alone with both bits set
+     - a PHY or APB reset keeps them, a core reset clears them, also right after a setting access
+   * - An access in the first cycle after each reset
+     - served, and it sets its bit
+
+All twelve runs and the sticky run pass on the patched RTL at 16 dies, and by hand at 8 and 32
+dies, and sign-off's gate simulation passes on the synthesized and final netlists. Release 1.1's
+RTL fails ``registers`` and ``sticky`` on the new bits, and ``make eco2-bench-case`` shows the
+sticky run failing on five faults of the new logic. Sign-off's own mutant draw put none in it.

@@ -10,7 +10,8 @@ on, the figures are those of release 1.1's ECO on release 1.0's database, and ru
 release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz grade (release
 1.2), a new layout at 7.692 ns on release 1.1's outline, and from run 28 on those of the 32-die
 derivative (release 1.3), a new layout on its own outline, and from run 34 on those of the
-spare cells (release 1.4) on release 1.1's routed database.
+spare cells (release 1.4) on release 1.1's routed database, and from run 39 on those of the
+metal-only fix (release 1.5) on release 1.4's.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +347,12 @@ spare cells (release 1.4) on release 1.1's routed database.
      - 
      - 0
      - 
+   * - `39 <39-eco2-layouts.rst>`_
+     - Four metal-only layouts on release 1.4; A lost 0.145 ns on the address taps, B found a
+       spare out of reach, C broke the clock rule's spacing, D signed off with ``--record``, PASS
+     - 0.902
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 741,522
