@@ -356,3 +356,27 @@ metal-only fix (release 1.5) on release 1.4's.
      - 0
      - 0
      - 741,522
+   * - `40 <40-release-1.5-candidate.rst>`_
+     - Clean-checkout ``make signoff`` of f0e96cb, PASS at every IHP level
+     - 0.902
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 741,522
+   * - `41 <41-release-1.5.rst>`_
+     - Release run of ``nce_eco2`` on run 39's build, PASS
+     - 0.902
+     - 0
+     - 0.085
+     - 0
+     - 0
+     - 741,522
+   * - `42 <42-extra-drc-eco2.rst>`_
+     - DRC with the kit's extra rules on the metal fix's GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
