@@ -13,8 +13,7 @@ ECO2_COST_WIRES ?= build/signoff/nce_eco2/parasitics
 # A fix flop's D was tied low in release 1.4, so it is timed in release 1.5
 # alone. The bridge's read data registers of bits 2 and 3, which the fix now
 # feeds, keep release 1.4's names.
-ECO2_COST_FLOPS = $(shell awk -F, '/^#/ {next} !header {for (i = 1; i <= NF; i++) column[$$i] = i; header = 1; next} \
-    $$column["master"] ~ /^sg13g2_sdf/ {print $$column["spare"]}' eco2/fix_map.csv)
+ECO2_COST_FLOPS = $(ECO2_FIX_FLOP_SPARES)
 ECO2_COST_ENDPOINTS = $(addsuffix /D,$(ECO2_COST_FLOPS)) u_apb_bridge.answer_rdata[2]/D u_apb_bridge.answer_rdata[3]/D
 ECO2_COST_OPTIONS = $(foreach pin,$(ECO2_COST_ENDPOINTS),--fix-endpoint '$(pin)')
 

@@ -8,7 +8,9 @@ ECO2_HOLD ?= $(SPARES_DIR)/hold_margin.txt
 ECO2_OWN_DIR ?= build/eco2-own
 
 # Fix flops as instance:spare, from the fix map's rows with the flop master
-ECO2_FIX_FLOPS = $(shell awk -F, '$$2 == "sg13g2_sdfrbpq_1" { print $$1 ":" $$3 }' $(ECO2_FIX_MAP))
+# The fix flops as instance:spare, read by the fix map's header, which the cost rules share
+ECO2_FIX_FLOPS = $(shell awk -F, '/^#/ {next} !header {for (i = 1; i <= NF; i++) column[$$i] = i; header = 1; next} \
+    $$column["master"] == "sg13g2_sdfrbpq_1" {print $$column["instance"] ":" $$column["spare"]}' $(ECO2_FIX_MAP))
 ECO2_FIX_FLOP_NAMES = $(foreach flop,$(ECO2_FIX_FLOPS),$(firstword $(subst :, ,$(flop))))
 ECO2_FIX_FLOP_SPARES = $(foreach flop,$(ECO2_FIX_FLOPS),$(lastword $(subst :, ,$(flop))))
 
