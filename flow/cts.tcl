@@ -35,6 +35,12 @@ foreach bterm [$block getBTerms] {
 set_dont_touch [get_cells $port_buffers]
 puts "CTS [llength $port_buffers] port buffers held"
 
+# Cells that a derived layout places once the port buffers are in and before
+# the trees, so that its flops become sinks of their trees
+if {$cts_before_trees ne {}} {
+    source $cts_before_trees
+}
+
 proc port_location {port} {
     set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$::core_box xMin]), [$::core_box xMax])}]
@@ -43,7 +49,7 @@ proc port_location {port} {
 }
 
 # Trees
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew {*}$clock_tree_options
 
 # Roots at the ports
 # The tree builder puts each root in the middle of its sinks and joins it to
@@ -52,7 +58,7 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_
 # is also the buffer that a clock of ten registers or fewer needs, since the
 # tree builder can leave such a clock without a tree.
 foreach port $clock_ports {
-    set buffer [insert_buffer -net $port -buffer_cell sg13g2_buf_16 -location [port_location $port] \
+    set buffer [insert_buffer -net $port -buffer_cell $clock_port_buffer -location [port_location $port] \
         -buffer_name ${port}_port -net_name ${port}_trunk]
     set output [[$block findInst [get_full_name $buffer]] findITerm X]
     set loads [expr {[llength [[$output getNet] getITerms]] - 1}]
@@ -61,6 +67,11 @@ foreach port $clock_ports {
     }
 }
 detailed_placement
+
+# A derived layout's work on the built trees, ahead of any repair
+if {$cts_after_trees ne {}} {
+    source $cts_after_trees
+}
 
 # Port budgets from the tree
 set ::clock_tree_built 1

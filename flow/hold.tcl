@@ -2,35 +2,15 @@
 
 source flow/load.tcl
 source flow/scenes.tcl
-read_stage 9_route
+read_stage $routed_stage
 set ::clock_tree_built 1
 read_func_scenes
 read_shift_scenes
 set_dont_use $dont_use
-read_routed_parasitics $flow_dir/9_route.spef
+read_routed_parasitics $flow_dir/$routed_stage.spef
 
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports
-
-# Pins of a net, with the place and turn of each pin's cell
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    return [lsort $pins]
-}
-
-proc signal_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            dict set pins [$net getName] [net_pins $net]
-        }
-    }
-    return $pins
-}
 
 # Hold
 # The wire estimates before routing overstate the load of the long wires
@@ -46,24 +26,9 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 
-dict for {name pins} [signal_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-        continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+unwire_changed $before
 global_route -end_incremental
-
-set unwired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unwired
-    }
-}
+set unwired [unwired_count]
 detailed_route -output_drc $flow_dir/reports/hold_violations.rpt -verbose 1
 check_placement
 

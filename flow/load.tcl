@@ -89,3 +89,49 @@ proc clock_source {iterm} {
     }
     return {}
 }
+
+# Pins of a net, with the place and turn of each pin's cell
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+
+proc signal_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+    return $pins
+}
+
+# Wires of every net whose pins changed or moved since BEFORE are taken out,
+# since they would run to pins that are no longer the net's own
+proc unwire_changed {before} {
+    set block [ord::get_db_block]
+    dict for {name pins} [signal_pins] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+proc unwired_count {} {
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unwired
+        }
+    }
+    return $unwired
+}

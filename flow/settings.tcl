@@ -67,6 +67,13 @@ set strap_file {}
 # registers near the mean arrival and helps hold at the SRAM inputs.
 set clock_cluster_size 8
 set clock_max_skew 0.1
+set clock_tree_options {}
+set clock_port_buffer sg13g2_buf_16
+
+# Scripts that a derived layout runs inside the tree stage, before the trees
+# are built and right after, none here
+set cts_before_trees {}
+set cts_after_trees {}
 
 # Macro kind whose read clock is planned once the tree is built, none here
 set read_plan_kind {}
@@ -79,6 +86,9 @@ set read_plan_kind {}
 set hold_margin 0.1
 set routed_hold_margin 0.05
 set setup_margin 0.0
+
+# Routed database that the hold stage starts from, with its extracted wires
+set routed_stage 9_route
 
 # Capacitance of the extracted wires by corner (slow, typ, fast), as a factor
 # on the kit's nominal rules. Empty leaves every corner at the rules' values.
