@@ -500,6 +500,30 @@ domains. The floorplan document gives their lengths. No chain ends on a synchron
 stage, which must feed only the second. ``test_mode`` bypasses the reset synchronizers, which puts
 the resets under control of the ports in test.
 
+Release 1.6 adds clock gates in front of registers that hold their value in most cycles of the
+workload. Each gate takes the register's release 1.5 load condition as its enable, and the
+register loads unconditionally on the gated clock, so that a gate stuck open changes the function.
+These gates are also open while their domain's synchronized reset is asserted, because a
+simulation started from zeros may see no falling edge of that reset. The reset still acts
+asynchronously. The ports, the register map, the reset values and the cycle of every port
+transaction are those of release 1.5. The units document lists each gate.
+
+==================  ==========================  =============================================  ===============================================
+Unit                Gates at 16 dies            Enable                                         Registers behind the gates
+==================  ==========================  =============================================  ===============================================
+``nce_regs``        10                          Write to the register's address                ``CTRL``, timings, ``SUSPEND_OPS`` (105 flops)
+``nce_regs``        16, one per die             Accepted die map write to the die              The die's map entry (6 flops each)
+``nce_regs``        8                           Counter write or count strobe, latency strobe  Seven counters, last suspend latency (232 flops)
+``nce_apb_bridge``  2                           Access taken by the core, APB answer           Core copy of the access (45), ``apb_prdata`` (32)
+``nce_sched``       6                           Pick of a class, any pick                      Round robin points (80), picked die and action (8)
+``nce_seq``         7                           Sequence start, data-out, program request,     Snapshot of the written die, program tags,
+                                                suspend command, completion read               ``hold_mask``, completion words (188 flops)
+==================  ==========================  =============================================  ===============================================
+
+A gate at the root of its subtree sees its clock 0.5 to 1.0 ns before its registers at the slow
+corner. The enables of the ``nce_sched`` and ``nce_seq`` gates come from the pick and the
+sequencer, so they are timed on a built tree with propagated clocks before a layout keeps them.
+
 Size
 ====
 

@@ -145,6 +145,123 @@ Units
      - core
      - Register file and counters
 
+Clock gates of release 1.6
+--------------------------
+
+Release 1.6 puts registers that hold their value in most cycles behind clock gates of their own.
+Each gate's enable is the load condition that the register had in release 1.5, and the register
+now loads unconditionally on the gated clock. Every gate is an ``nce_clock_gate`` with ``scan_en``
+as its test enable. Each of these gates is also enabled while its domain's synchronized reset is
+asserted, because a simulation started from zeros may see no falling edge of that reset and would
+then never load the reset values. The gates of ``nce_sched`` and ``nce_seq`` take their enables
+from the pick and the sequencer, and their timing is judged on a built clock tree. The flop counts
+are for 16 dies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers behind it
+     - Flops
+   * - ``nce_regs``
+     - ``u_ctrl_gate``
+     - Write to ``CTRL``
+     - ``cfg_enable``, ``cfg_pair``
+     - 2
+   * - ``nce_regs``
+     - ``u_t_read_gate``, ``u_t_prog_gate``, ``u_t_erase_gate``, ``u_t_suspend_gate``, ``u_t_poll_gate``
+     - Write to the timing register's own address
+     - ``cfg_t_read``, ``cfg_t_prog``, ``cfg_t_erase``, ``cfg_t_suspend``, ``cfg_t_poll``, one each
+     - 12 each
+   * - ``nce_regs``
+     - ``u_t_whr_gate``, ``u_t_ccs_gate``, ``u_t_adl_gate``
+     - Write to the timing register's own address
+     - ``cfg_t_whr``, ``cfg_t_ccs``, ``cfg_t_adl``, one each
+     - 8 each
+   * - ``nce_regs``
+     - ``u_ops_gate``
+     - Write to ``SUSPEND_OPS``
+     - ``cfg_suspend_op``, ``cfg_resume_op``, ``cfg_suspend_bit``
+     - 19
+   * - ``nce_regs``
+     - ``g_die[d].u_map_gate``, one per die
+     - Accepted die map write (``map_write``) to die d
+     - ``cfg_die_ce``, ``cfg_die_lun`` and ``cfg_die_mapped`` of die d
+     - 6 each
+   * - ``nce_regs``
+     - ``u_reads_gate``, ``u_programs_gate``, ``u_erases_gate``, ``u_suspends_gate``, ``u_fails_gate``,
+       ``u_aborts_gate``, ``u_rejects_gate``
+     - Write to the counter's address, or its count strobe from ``nce_cpl`` (``count_suspend`` from
+       ``nce_seq``)
+     - One counter each, loaded with the written value or incremented
+     - 32 each
+   * - ``nce_regs``
+     - ``u_latency_gate``
+     - ``suspend_latency_valid``
+     - ``last_suspend_latency``
+     - 8
+   * - ``nce_apb_bridge``
+     - ``u_request_gate``
+     - ``pending & ~core_flush``
+     - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 45
+   * - ``nce_apb_bridge``
+     - ``u_prdata_gate`` (``apb_clk``)
+     - ``refuse | answer``
+     - ``apb_prdata``, cleared on a refusal
+     - 32
+   * - ``nce_sched``
+     - ``g_class[c].u_gate``, one per class
+     - ``pick_fire`` with class c in use
+     - Round robin point of class c (``after_urgent`` to ``after_write``)
+     - 16 each
+   * - ``nce_sched``
+     - ``u_pick_gate``
+     - ``pick_fire``
+     - ``pick_die``, ``pick_action``
+     - 8
+   * - ``nce_seq``
+     - ``u_snapshot_gate``
+     - Start of any sequence (``start_pick`` or ``start_program``)
+     - ``target_die``, ``target_ce``, ``target_lun``, ``target_pair``, ``row_first``, ``row_second``
+     - 51
+   * - ``nce_seq``
+     - ``u_pick_gate``
+     - ``start_pick`` with an action other than a program
+     - ``target_column``, ``codeword_tag``, ``codeword_last``, ``operation_end``, ``resume_after``
+     - 27
+   * - ``nce_seq``
+     - ``u_mask_gate``
+     - ``dout_write``
+     - ``hold_mask``
+     - 16
+   * - ``nce_seq``
+     - ``u_program_gate``
+     - ``start_pick`` with a program
+     - ``program_die``, ``request_tag1``
+     - 13
+   * - ``nce_seq``
+     - ``u_request_gate``
+     - Program pick, or a request taken by the program staging buffer
+     - ``request_tag0``
+     - 8
+   * - ``nce_seq``
+     - ``u_latency_gate``
+     - Suspend opcode written into the command FIFO
+     - ``suspend_latency``
+     - 8
+   * - ``nce_seq``
+     - ``u_completion_gate``
+     - ``completion_state`` = ``C_READ``
+     - ``completion_pair``, ``completion_first``, ``completion_second``
+     - 65
+
+At 16 dies these are 49 gates in front of 786 flops, of which 754 run on ``core_clk`` and 32 on
+``apb_clk``. The ``core_clk`` flops of ``nce_die_ctx``'s scheduler flags, the reset views, the
+synchronizers and the pointers stay on the free-running clock.
+
 Command FIFO entry
 ------------------
 
