@@ -1203,3 +1203,99 @@ All twelve runs and the sticky run pass on the patched RTL at 16 dies, and by ha
 dies, and sign-off's gate simulation passes on the synthesized and final netlists. Release 1.1's
 RTL fails ``registers`` and ``sticky`` on the new bits, and ``make eco2-bench-case`` shows the
 sticky run failing on five faults of the new logic. Sign-off's own mutant draw put none in it.
+
+The port trace (release 1.6)
+============================
+
+Release 1.6 adds clock gates to release 1.5's RTL, and its bench is release 1.5's, unchanged. The
+bench checks the order and data of what the engine does, not the cycle it does it in, and the
+power figure is the workload run's energy over its length. A gate enable that misses a term and
+delays every completion by a cycle would therefore pass the bench and lower the figure with no
+energy saved. To catch that, we record every port transaction of the workload run with its cycle
+and require the same record from release 1.5's RTL, release 1.6's RTL and release 1.6's netlist.
+
+The monitor ``nce_port_trace`` (``tests/lp/port_trace.sv``) is compiled as a second top beside the
+bench and reaches ``nce_tb.dut``'s ports by hierarchical name, so neither the bench nor the RTL is
+edited. It writes one line a transaction, with the port's clock, the cycle, a name and the values.
+The cycle counts the rising edges of the port's own clock since its reset was released, so the
+first edge with ``core_rst_n`` high is core cycle 1, and APB accesses are counted in ``apb_clk``
+cycles. Values are taken as they stood before the edge (``$sampled``), because the flops of a
+netlist without delays change inside the edge's time step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Clock
+     - Recorded at an edge with
+     - Values
+   * - ``cmd``
+     - ``core_clk``
+     - ``cmd_valid`` and ``cmd_ready``
+     - ``cmd_desc``
+   * - ``cpl``
+     - ``core_clk``
+     - ``cpl_valid`` and ``cpl_ready``
+     - ``cpl_data``
+   * - ``enc_req``
+     - ``core_clk``
+     - ``ecc_enc_req_valid`` and ``ecc_enc_req_ready``
+     - ``ecc_enc_req_tag``
+   * - ``enc``
+     - ``core_clk``
+     - ``ecc_enc_valid`` and ``ecc_enc_ready``
+     - ``ecc_enc_data``, ``ecc_enc_last``
+   * - ``dec``
+     - ``core_clk``
+     - ``ecc_dec_valid`` (the port has credits, not a ready)
+     - ``ecc_dec_tag``, ``ecc_dec_data``, ``ecc_dec_last``
+   * - ``credit``
+     - ``core_clk``
+     - ``ecc_dec_credit``
+     -
+   * - ``cyc``
+     - ``phy_clk``
+     - ``phy_cyc_valid`` and ``phy_ready``
+     - ``phy_ce_n``, ``phy_cyc_type``, ``phy_dq_out``
+   * - ``dq_in``
+     - ``phy_clk``
+     - ``phy_dq_in_valid``
+     - ``phy_dq_in``
+   * - ``write``, ``read``
+     - ``apb_clk``
+     - ``apb_psel``, ``apb_penable`` and ``apb_pready``
+     - ``apb_paddr``, ``apb_pwdata`` or ``apb_prdata``, ``apb_pslverr``
+
+The last line gives each clock's count when the run ends, so a longer run shows even where no
+transaction moves. A trace of release 1.5's RTL begins and ends like this::
+
+    apb 15 write 010 00000002 pslverr 0
+    phy 119 cyc ce_n fe type 0 dq 00ff
+    core 1063 cmd 004000000000c803
+    ...
+    apb 56357 read 218 00000000 pslverr 0
+    end core 162012 phy 70444 apb 56357
+
+``tests/lp/trace_compare.py`` compares each trace with the first, the lines of each clock in their
+order and then the end line, and names the first difference with its line. The clocks are compared
+apart because a core and an APB edge can fall in the same time step, where the simulator may write
+them in either order. A trace without its end line, or with a line it cannot parse, fails.
+
+``make -j 3 lp-trace`` runs the workload at 16 dies and 8.695 ns on release 1.5's tree
+(``build/eco2/src``), on release 1.6's tree (``build/lp/src``) and on the netlist that
+``LP_TRACE_NETLIST`` names, the synthesized one until the layout gives ``build/lp/final.v``. All
+three use release 1.5's bench, and release 1.6's tree must hold the same bench and model. Each run
+must end in BENCH PASS. ``make lp-trace-case`` must see three bad inputs fail: release 1.5's trace
+with its first completion moved one core cycle later, which must be named as the first difference,
+the same trace cut short, and release 1.5's RTL with ``nce_cpl.v`` holding every completion one
+cycle (``tests/cases/lp_completion_delay.py``). The bench passes that RTL with the same run length
+and figures, and the comparison fails it at its first completion.
+
+The workload gives 17,384 core, 104,048 PHY and 19 APB transactions. Release 1.6's RTL and a
+synthesized netlist of it gave release 1.5's trace, as did release 1.5's synthesized and final
+netlists. A run takes about 4 s on the RTL, 7 to 10 s on a synthesized netlist and 14 s on release
+1.5's final netlist. The final netlist of release 1.6 has not been traced yet.
+
+``make lp-bench-sizes`` runs the whole run list at 8 and 32 dies on release 1.6's RTL through the
+rules of "Other sizes", with its logs in ``build/lp-sizes``, and ``make lp-bench-sizes-case`` gives
+it the same bad run list. All 24 runs passed, in 30 s with two at a time.
