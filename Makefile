@@ -15,8 +15,8 @@ RTL_SKY130 := $(shell cat rtl/files.f rtl/sky130/files.f)
 define content_sum
 $(SUMS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@cat $(2) | sha256sum > $$@.$$$$$$$$; \
+	    if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 # Synthesis
@@ -85,6 +85,16 @@ include tests/eco2/own_checks.mk
 include eco2/cost.mk
 include eco2/handoff.mk
 
+# Release 1.6, the low-power base revision: release 1.5's function in RTL with
+# clock gates on idle registers, a new layout with spares placed in the flow
+include lp/lp.mk
+include lp/power.mk
+include lp/equiv.mk
+include lp/spares.mk
+include tests/lp/trace.mk
+include tests/lp/own_checks.mk
+include lp/handoff.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
@@ -127,12 +137,16 @@ handoff-cases:
 # Sign-off of every level, with the project's own checks. The sky130
 # reference is synthesized only, so it gets the checks that need no layout:
 # every other check reads a routed database and stops without one.
-# Release 1.0 is rebuilt first, then the ECO on its routed database, then
-# the 130 MHz grade on release 1.1's outline, then the 32-die derivative,
-# then the spare cells in release 1.1's layout, then the metal-only fix on
-# the spares' layout. The timing cost and hand-off views of the last two read
-# sign-off's extracted wires, so they come after it.
+# Every layout is built first, in release order: release 1.0, the ECO on its
+# routed database, the 130 MHz grade on release 1.1's outline, the 32-die
+# derivative, the spare cells in release 1.1's layout, the metal-only fix on
+# the spares' layout, and the low-power base revision. The own checks run
+# with them. The sign-off runs of the levels then run side by side, three at
+# a time, and the timing cost, hand-off views and power table of the later
+# releases follow the runs whose extracted wires and reports they read.
 SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
+SIGNOFF_LANES ?= 3
+SIGNOFF_RUN_CORES ?= 5
 
 signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpoints-check-case scan-sim scan-sim-case \
         xcheck xcheck-case bench-sizes bench-sizes-case eco1-gds handoff handoff-cases eco1-own-checks eco1-plan-case eco1-races-guard-case \
@@ -140,43 +154,103 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
         130mhz-own-check-cases 130mhz-timer-poll 130mhz-urgent-slot 130mhz-equiv \
         d32-gds d32-synth-sky130 handoff-d32 handoff-d32-cases d32-own-checks d32-own-check-cases d32-equiv \
         spares-gds spares-map-check spares-map-case spares-own-checks spares-own-check-cases spares-floorplan-case spares-coverage-case \
-        eco2-gds eco2-synth-sky130 eco2-masks eco2-masks-case eco2-route-case eco2-own-checks eco2-own-check-cases
+        eco2-gds eco2-synth-sky130 eco2-masks eco2-masks-case eco2-route-case eco2-own-checks eco2-own-check-cases \
+        lp-gds lp-synth-sky130 lp-own-checks lp-own-check-cases lp-spares-check lp-spares-check-case lp-spare-map-check \
+        lp-spare-map-case lp-trace-final lp-trace-case lp-bench-sizes lp-bench-sizes-case lp-power-table-case lp-gate-report
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-runs SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)
+
+SIGNOFF_RUNS = signoff-run-nce signoff-run-nce_eco1 signoff-run-sky130 signoff-run-nce_130mhz signoff-run-nce_d32 \
+    signoff-run-spares signoff-run-eco2 signoff-run-lp
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+signoff-run-nce:
 	signoff run signoff/nce.toml -j $(SIGNOFF_CORES)
+
+signoff-run-nce_eco1:
 	signoff run signoff/nce_eco1.toml -j $(SIGNOFF_CORES)
+
+signoff-run-sky130:
 	signoff run signoff/nce_sky130.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130_eco1.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory signoff-sky130-early eco1-signoff-sky130-early
+
+signoff-run-nce_130mhz:
 	signoff run signoff/nce_130mhz.toml -j $(SIGNOFF_CORES)
+
+signoff-run-nce_d32:
 	signoff run signoff/nce_d32.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130_d32.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory d32-sky130-signoff-early
+
+signoff-run-nce_spares:
 	signoff run signoff/nce_spares.toml -j $(SIGNOFF_CORES)
+
+signoff-run-spares: signoff-run-nce_spares
 	$(MAKE) --no-print-directory spares-cost spares-cost-case handoff-spares spares-spef-compare spares-spef-case
+
+signoff-run-nce_eco2:
 	signoff run signoff/nce_eco2.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/nce_sky130_eco2.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory eco2-signoff-sky130-early
+
+# Release 1.5's cost compares its sign-off wires with release 1.4's
+signoff-run-eco2: signoff-run-nce_eco2 signoff-run-nce_spares
 	$(MAKE) --no-print-directory eco2-cost eco2-cost-case handoff-eco2 eco2-spef-compare eco2-spef-case eco2-change-list-case
 
-# Continuous integration: each step is run, and the last line counts them.
-# Release 1.5's coverage and mutant run (eco2-signoff-function) would take CI
-# past 20 minutes, so CI runs its bench on the RTL alone; make signoff runs
-# the rest.
-CI_STEPS = signoff-function place floorplan-check floorplan-check-case endpoints-check-case equiv-placed signoff-early \
-    bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early \
-    eco1-src eco1-synth eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
-    eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early \
-    d32-synth d32-synth-sky130 d32-signoff-function d32-signoff-early d32-sky130-signoff-function d32-sky130-signoff-early \
-    eco2-src eco2-synth eco2-synth-sky130 eco2-signoff-bench eco2-bench-case eco2-signoff-early eco2-signoff-sky130-function \
-    eco2-signoff-sky130-early
+signoff-run-nce_lp:
+	signoff run signoff/nce_lp.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130_lp.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory lp-signoff-sky130-early
+
+# Release 1.6's power table reads release 1.5's sign-off report beside its own
+signoff-run-lp: signoff-run-nce_lp signoff-run-nce_eco2
+	$(MAKE) --no-print-directory handoff-lp handoff-lp-cases lp-lef-pins lp-lef-pins-case lp-power-compare
+
+.PHONY: signoff-runs $(SIGNOFF_RUNS) signoff-run-nce_spares signoff-run-nce_eco2 signoff-run-nce_lp
+
+# Continuous integration
+# The sources' patched copies and the netlists that several steps share are
+# made first, one after another. Then five lanes run side by side, each its
+# steps in order: one lane per group of levels that share no build folder,
+# and one for the layouts, which builds release 1.0 and its ECO on the way to
+# release 1.6's placement. Each step's output goes to build/ci/STEP.log, a
+# failed step prints its last lines, and the last line counts the steps.
+CI_PREPARE = eco1-src eco2-src lp-src d32-src synth eco1-synth lp-synth
+CI_LANE_1 = signoff-function bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early
+CI_LANE_2 = eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
+    eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early
+CI_LANE_3 = d32-synth d32-synth-sky130 d32-signoff-function d32-signoff-early d32-sky130-signoff-function \
+    d32-sky130-signoff-early eco2-synth eco2-synth-sky130 eco2-signoff-bench eco2-bench-case eco2-signoff-early \
+    eco2-signoff-sky130-function eco2-signoff-sky130-early
+CI_LANE_4 = lp-synth-sky130 lp-signoff-function lp-signoff-sky130-function lp-signoff-sky130-early lp-trace lp-trace-case
+CI_LANE_5 = signoff-early lp-place lp-floorplan-check-placed floorplan-check-case endpoints-check-case lp-equiv-placed \
+    lp-signoff-early
+CI_LANES = 1 2 3 4 5
+CI_STEPS = $(CI_PREPARE) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# Cores a lane's sign-off runs and layouts take
+CI_CORES ?= 3
+CI_OPTIONS = SIGNOFF_CORES=$(CI_CORES) ECO1_SIGNOFF_CORES=$(CI_CORES) GRADE_SIGNOFF_CORES=$(CI_CORES) \
+    D32_SIGNOFF_CORES=$(CI_CORES) ECO2_SIGNOFF_CORES=$(CI_CORES) LP_SIGNOFF_CORES=$(CI_CORES) THREADS=4
+
+# $(call ci_steps,STEPS,FILE): runs the steps in order, a verdict line each in FILE
+define ci_steps
+for step in $(1); do \
+    if $(MAKE) --no-print-directory $$step $(CI_OPTIONS) > build/ci/$$step.log 2>&1; then \
+        echo "ci: $$step passed" >> $(2); \
+    else echo "ci: $$step FAILED" >> $(2); { echo "ci: $$step FAILED, its log ends:"; tail -n 25 build/ci/$$step.log; }; fi; \
+done
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
-	done; \
+	@rm -rf build/ci && mkdir -p build/ci
+	@$(call ci_steps,$(CI_PREPARE),build/ci/verdicts_0.txt)
+	@$(foreach lane,$(CI_LANES),( $(call ci_steps,$(CI_LANE_$(lane)),build/ci/verdicts_$(lane).txt) ) & ) wait
+	@cat build/ci/verdicts_*.txt; \
+	passed=$$(cat build/ci/verdicts_*.txt | grep -c ' passed$$'); failed=$$(cat build/ci/verdicts_*.txt | grep -c ' FAILED$$'); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$((passed + failed)) -eq $(words $(CI_STEPS))
 
 # Protocol models, outside CI
 model:

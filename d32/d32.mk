@@ -94,8 +94,8 @@ d32_gds_INPUTS = $(D32_SUMS)/hold.sum flow/gds.py $(FLOW_GDS) $(FLOW_LYT)
 
 $(D32_SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(d32_$*_INPUTS); echo "$(FLOW_LEFS) $(D32_LIBS) $(FLOW_RC)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(d32_$*_INPUTS); echo "$(FLOW_LEFS) $(D32_LIBS) $(FLOW_RC)"; } | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(D32_SUMS)/floorplan.sum: $(D32_NETLIST)
 $(D32_SUMS)/pins.sum: $(D32_SUMS)/floorplan.sum

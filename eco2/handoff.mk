@@ -72,8 +72,8 @@ eco2_handoff_database_INPUTS = $(ECO2_HANDOFF_LAYOUT)/final.odb $(ECO2_HANDOFF_S
 
 $(ECO2_HANDOFF_SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(eco2_handoff_$*_INPUTS); echo "$(eco2_handoff_$*_WORDS)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(eco2_handoff_$*_INPUTS); echo "$(eco2_handoff_$*_WORDS)"; } | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO2_HANDOFF_SUMS)/wires.sum: $(ECO2_HANDOFF_LAYOUT)/final.def
 

@@ -54,8 +54,8 @@ gds_INPUTS = $(FLOW_SUMS)/hold.sum flow/gds.py $(FLOW_GDS) $(FLOW_LYT)
 $(FLOW_SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ cat $($*_INPUTS); echo "$(FLOW_LEFS) $(FLOW_LIBS) $(FLOW_RC)"; } \
-	    | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	    | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(FLOW_SUMS)/floorplan.sum: $(FLOW_NETLIST) $(FLOW_SDC)
 $(FLOW_SUMS)/pins.sum: $(FLOW_SUMS)/floorplan.sum

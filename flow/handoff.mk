@@ -62,8 +62,8 @@ handoff_gatesim_INPUTS = $(SKY130_NETLIST) $(SKY130_BENCH_FILES) $(SKY130_CONFIG
 # changes, so a view is rebuilt on a change of content, not of dates.
 $(HANDOFF_SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(handoff_$*_INPUTS); echo "$(handoff_$*_WORDS)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(handoff_$*_INPUTS); echo "$(handoff_$*_WORDS)"; } | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(HANDOFF_SUMS)/gds.sum: $(HANDOFF_GDS_SUM)
 $(HANDOFF_SUMS)/layout.sum: $(HANDOFF_DB_SUM)

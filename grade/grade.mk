@@ -68,8 +68,8 @@ grade_gds_INPUTS = $(GRADE_SUMS)/hold.sum flow/gds.py
 
 $(GRADE_SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@cat $(grade_$*_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cat $(grade_$*_INPUTS) | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(GRADE_SUMS)/floorplan.sum: $(GRADE_NETLIST) $(GRADE_START)/floorplan.def
 $(GRADE_SUMS)/scan.sum: $(GRADE_SUMS)/floorplan.sum

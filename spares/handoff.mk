@@ -62,8 +62,8 @@ spares_handoff_wires_WORDS = $(FLOW_LEFS) $(SPARES_WIRE_SCALES)
 
 $(SPARES_HANDOFF_SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ cat $(spares_handoff_$*_INPUTS); echo "$(spares_handoff_$*_WORDS)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cat $(spares_handoff_$*_INPUTS); echo "$(spares_handoff_$*_WORDS)"; } | sha256sum > $@.$$$$; \
+	    if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SPARES_HANDOFF_SUMS)/wires.sum: $(SPARES_HANDOFF_LAYOUT)/final.def
 
