@@ -38,8 +38,8 @@ lp-power-compare:
 
 # Failing cases on copies of release 1.5's power data: a row that does not
 # parse, an instance missing from the table, a power_mw that the table does
-# not sum to, and a netlist that is not there. Each must stop the script
-# with its own message.
+# not sum to, a netlist that is not there, and a run 1% longer at the same
+# energy, which reads lower. Each must stop the script with its own message.
 LP_POWER_CASE_DIR := $(LP_POWER_DIR)/cases
 
 # $(call lp_power_case,NAME,LEVEL_DIR,NETLIST,EXPECTED)
@@ -63,5 +63,13 @@ lp-power-table-case:
 	$(call lp_power_case,dropped,$(LP_POWER_CASE_DIR)/dropped,$(call lp_power_netlist,nce_eco2),1 of its instances are not in the table)
 	$(call lp_power_case,raised,$(LP_POWER_CASE_DIR)/raised,$(call lp_power_netlist,nce_eco2),the power table sums to)
 	$(call lp_power_case,missing,$(call lp_power_level,nce_eco2),$(LP_POWER_CASE_DIR)/absent.v,cannot read)
+	@python3 tests/cases/lp_power_bad_level.py $(call lp_power_level,nce_eco2) longer $(LP_POWER_CASE_DIR)/longer
+	@if PDK_ROOT=$(PDK_ROOT) python3 $(LP_POWER_TABLE) compare $(call lp_power_level,nce_eco2) \
+	        $(call lp_power_netlist,nce_eco2) $(LP_POWER_CASE_DIR)/longer $(call lp_power_netlist,nce_eco2) \
+	        > $(LP_POWER_CASE_DIR)/longer.rst 2> $(LP_POWER_CASE_DIR)/longer.log; \
+	then echo "lp-power-table-case: a run 1% longer passed the comparison, it must fail"; exit 1; fi
+	@grep -q "the workload runs" $(LP_POWER_CASE_DIR)/longer.log \
+	    || { cat $(LP_POWER_CASE_DIR)/longer.log; echo "lp-power-table-case: longer failed otherwise"; exit 1; }
+	@echo "lp-power-table-case: longer failed as it must: $$(cat $(LP_POWER_CASE_DIR)/longer.log)"
 
 .PHONY: lp-power-table lp-power-compare lp-power-table-case

@@ -763,6 +763,10 @@ def change_row(label, before, after, digits=3):
 
 
 def compare(before, after):
+    # Power is energy over the run's length, so a longer run would read lower with no energy saved
+    if after.figures["workload_ns"] != before.figures["workload_ns"]:
+        raise Failure(f"the workload runs {after.figures['workload_ns']:.1f} ns in {after.name}, "
+                      f"{before.figures['workload_ns']:.1f} ns in {before.name}")
     headings = ["", before.name, after.name, "change", "%"]
     rows = [change_row(name, before.figures[name], after.figures[name]) for name in CLASS_FIGURES]
     rows += [change_row(name, before.figures[name], after.figures[name], 1) for name in RUN_FIGURES]
