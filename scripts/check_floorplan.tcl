@@ -437,7 +437,8 @@ proc tie_net {iterm} {
 }
 
 # Spare flops, listed in the spare map, stand in no chain. A map written after a
-# metal-only fix has one more column, used_by, the fix cell that took each spare.
+# metal-only fix has one more column, used_by, the fix cell that took each spare,
+# and release 1.6's map two more, free_running and reset_domain.
 set spare_flops {}
 set fix_flops {}
 if {[info exists ::env(FIX_MAP)] && ![info exists ::env(SPARE_MAP)]} {
@@ -455,6 +456,8 @@ if {[info exists ::env(SPARE_MAP)]} {
         close $channel
         if {[lindex $lines 1] eq "$header,used_by"} {
             append header ",used_by"
+        } elseif {[lindex $lines 1] eq "$header,free_running,reset_domain"} {
+            append header ",free_running,reset_domain"
         }
         if {![string match #* [lindex $lines 0]] || [lindex $lines 1] ne $header} {
             miss "spare map $spare_map has no comment and header line"
