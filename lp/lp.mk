@@ -223,3 +223,13 @@ lp-gate-report: $(LP_DIR)/7_cts.odb
 	@cat $(LP_DIR)/reports/gates_7_cts.rpt
 
 .PHONY: lp-floorplan-check-placed lp-equiv-placed lp-gate-report
+
+# Placement by unit, as make picture draws release 1.0's; the README's picture
+# is a copy of it
+$(LP_DIR)/placement.png: $(LP_DIR)/final.odb flow/placement_picture.py
+	$(PYTHON_EXE) flow/placement_picture.py $(LP_DIR)/final.def $@ > $(LP_DIR)/logs/placement_picture.log 2>&1 \
+	    || { tail -n 20 $(LP_DIR)/logs/placement_picture.log; exit 1; }
+
+lp-picture: $(LP_DIR)/placement.png
+
+.PHONY: lp-picture

@@ -105,10 +105,17 @@ check_placement
 
 # Report
 set free_running [llength [lsearch -all -index 0 [dict values $::spare_clocks] free]]
+set free_ports {}
+dict for {cell clock} $::spare_clocks {
+    if {[lindex $clock 0] eq "free"} {
+        dict incr free_ports [lindex $clock 1]
+    }
+}
 set report [open $::spares_dir/insert.rpt w]
 puts $report "Spare cells added: [llength $::spare_cells], held: [llength $held]"
 puts $report "Tie nets: [llength $tie_nets]"
-puts $report "Spare flops: [dict size $::spare_clocks], on the core clock's port net $free_running,\
+puts $report "Spare flops: [dict size $::spare_clocks], on a clock port's net $free_running\
+    ([join [lmap {port count} $free_ports {string cat "$port " $count}] {, }]),\
     on clock gate outputs [expr {[dict size $::spare_clocks] - $free_running}]"
 puts $report "Clock and reset nets that took a spare flop: [dict size $joined]"
 close $report

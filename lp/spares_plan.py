@@ -289,23 +289,26 @@ def main():
         if cell["name"] in free_names:
             options = [("core", (0.0, clock_port_net["core"], "free", PORT_CLOCKS["core"]))]
         else:
+            # A gated flop far from a gate's registers would stretch that gate's tree across the
+            # core, which costs skew, slew and the gate's enable timing. Only gates within reach are
+            # taken, and with none the flop runs free, in the domain whose reset is nearest.
             options = []
             for gate, (domain, places) in gates.items():
-                options.append((domain, (float(distances(places, point).min()), layout.pin_nets[(gate, "GCLK")],
-                                         "gated", gate)))
-            # A gated flop far from every gate's registers would stretch that gate's tree across the
-            # core, which costs skew, slew and the gate's enable timing, so it runs free instead, in
-            # the domain whose reset is nearest.
-            if min(option[1][0] for option in options) > GATE_REACH:
-                options = [(domain, (0.0, clock_port_net[domain], "free", port))
-                           for domain, port in PORT_CLOCKS.items()]
-        for domain, clock in options:
-            reset = nearest_reset(point, reset_points[domain], loads, RESET_TRUNK_PENALTY)
-            if reset is None:
-                continue
-            cost = clock[0] + reset[0] + RESET_TRUNK_PENALTY * reset[2]
-            if best is None or cost < best[0]:
-                best = (cost, domain, clock, reset)
+                distance = float(distances(places, point).min())
+                if distance <= GATE_REACH:
+                    options.append((domain, (distance, layout.pin_nets[(gate, "GCLK")], "gated", gate)))
+        free = [] if cell["name"] in free_names else \
+            [(domain, (0.0, clock_port_net[domain], "free", port)) for domain, port in PORT_CLOCKS.items()]
+        for choices in (options, free):
+            for domain, clock in choices:
+                reset = nearest_reset(point, reset_points[domain], loads, RESET_TRUNK_PENALTY)
+                if reset is None:
+                    continue
+                cost = clock[0] + reset[0] + RESET_TRUNK_PENALTY * reset[2]
+                if best is None or cost < best[0]:
+                    best = (cost, domain, clock, reset)
+            if best is not None:
+                break
         if best is None:
             raise SystemExit(f"spares plan: no clock net and reset net with room for {cell['name']}")
         _cost, domain, clock, reset = best

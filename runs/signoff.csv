@@ -79,6 +79,22 @@ nce_eco2,setup_slack_ns,0.901619
 nce_eco2,synth_cells,31765
 nce_eco2,timed_endpoints,31103
 nce_eco2,wire_length_um,2.67514e+06
+nce_lp,bench_bus_page_cycles,4320
+nce_lp,bench_page_cycles,1080
+nce_lp,bench_suspend_cycles,4
+nce_lp,cell_area_um2,724247
+nce_lp,core_area_um2,2.66656e+06
+nce_lp,die_area_um2,2.69916e+06
+nce_lp,excepted_endpoints,708
+nce_lp,exceptions,26
+nce_lp,hold_slack_ns,0.083301
+nce_lp,max_delays_ns,8.695
+nce_lp,period_ns,8.695
+nce_lp,power_mw,8.6485
+nce_lp,setup_slack_ns,0.229267
+nce_lp,synth_cells,30022
+nce_lp,timed_endpoints,31266
+nce_lp,wire_length_um,2.71661e+06
 nce_spares,bench_bus_page_cycles,4320
 nce_spares,bench_page_cycles,1080
 nce_spares,bench_suspend_cycles,4
