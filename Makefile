@@ -156,7 +156,7 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
         spares-gds spares-map-check spares-map-case spares-own-checks spares-own-check-cases spares-floorplan-case spares-coverage-case \
         eco2-gds eco2-synth-sky130 eco2-masks eco2-masks-case eco2-route-case eco2-own-checks eco2-own-check-cases \
         lp-gds lp-synth-sky130 lp-own-checks lp-own-check-cases lp-spares-check lp-spares-check-case lp-spare-map-check \
-        lp-spare-map-case lp-trace-final lp-trace-case lp-bench-sizes lp-bench-sizes-case lp-power-table-case lp-gate-report
+        lp-spare-map-case lp-trace-final lp-trace-case lp-bench-sizes lp-bench-sizes-case lp-gate-report
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-runs SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)
 
 SIGNOFF_RUNS = signoff-run-nce signoff-run-nce_eco1 signoff-run-sky130 signoff-run-nce_130mhz signoff-run-nce_d32 \
@@ -203,9 +203,11 @@ signoff-run-nce_lp:
 	signoff run signoff/nce_sky130_lp.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory lp-signoff-sky130-early
 
-# Release 1.6's power table reads release 1.5's sign-off report beside its own
+# Release 1.6's hand-off reads its own sign-off wires, and its power tables read release 1.5's
+# sign-off report beside its own
 signoff-run-lp: signoff-run-nce_lp signoff-run-nce_eco2
-	$(MAKE) --no-print-directory handoff-lp handoff-lp-cases lp-lef-pins lp-lef-pins-case lp-power-compare
+	$(MAKE) --no-print-directory handoff-lp handoff-lp-cases lp-lef-pins lp-lef-pins-case lp-spef-compare lp-spef-case \
+	    lp-power-table lp-power-table-case lp-power-compare
 
 .PHONY: signoff-runs $(SIGNOFF_RUNS) signoff-run-nce_spares signoff-run-nce_eco2 signoff-run-nce_lp
 
