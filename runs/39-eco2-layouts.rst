@@ -45,8 +45,8 @@ Layout C: the clock rule's spacing
 ==================================
 
 The third layout routed 44 nets with no violation and passed every sign-off check but
-``record``: setup +0.903 ns, hold +0.085 ns. A reviewer then found the router's warning in the
-final stage's log:
+``record``: setup +0.903 ns, hold +0.085 ns. A read through the final stage's log then turned up
+this warning from the router:
 
 .. code-block:: text
 

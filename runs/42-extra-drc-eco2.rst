@@ -17,8 +17,8 @@ alone, on the GDS of run 39's layout D, from a copy of ``signoff/nce_eco2.toml``
            note: density was not checked
    Number of DRC errors for maximum rule set: 0
 
-The run took 1 hour 6 minutes, beside runs 40 and 41. It had been started on layout C and
-stopped when the review's finding replaced that layout. The DEF that the GDS was made from
-(0cfc0e38...) is byte for byte the one that run 40 built from a clean checkout of the release
-commit, so the result stands for release 1.5. The SRAMs stay black boxes, and density is not
-checked.
+The run took 1 hour 6 minutes, beside runs 40 and 41. It had been started on layout C and stopped
+when that layout was replaced, after its final stage's log showed metal inside the clock rule's
+spacing (run 39). The DEF that the GDS was made from (0cfc0e38...) is byte for byte the one that run
+40 built from a clean checkout of the release commit, so the result stands for release 1.5. The
+SRAMs stay black boxes, and density is not checked.
