@@ -757,3 +757,140 @@ reviewer who had no part in them read them once and reported the MOR rows.
      - Both are kept now. The block draws nothing on them, and the mask comparison covers every
        layer.
      - Sign-off's ``frozen`` on ``nce_eco2``.
+
+Release 1.6, the low-power base revision
+========================================
+
+Two readers reviewed the plan of the low-power base revision, with the landed project, before any
+design work, and reported LP-1 to LP-8. Each row gives the fix that the work took and the test or
+run that covers it. Once the power document existed, one reader who had no part in it read the
+plan against release 1.5's breakdown once, recomputed it from sign-off's per-instance power, and
+reported PPR-1 to PPR-5. Once the power patch, the spare and power recovery stages and the
+configuration existed, a reader who had no part in them read them once and reported the LPR
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - Three of the five planned measures (SRAM enables, capture, output and skid registers) are
+       worth about 0.1 mW, because those already load only on valid data.
+     - Serious
+     - The plan was rebuilt on sign-off's per-instance power of release 1.5. Free-running flops
+       and their clock buffers take 13.3 of the 14.02 mW, so the measures are clock gates on
+       free-running registers, the tree's sizing and sizing after routing.
+     - The breakdown and plan in the power document (``make lp-power-table``), and the
+       before-and-after table on ``nce_lp`` (``make lp-power-compare``).
+   * - LP-2
+     - The baseline left out the free-running spare flops (about 3 uW each) and the new gates.
+     - Serious
+     - Free-running core spare flops only where the 150 um rule needs them, the others behind
+       nearby gates. The measured cost is 4.9 uW a flop before its tree share, which the plan
+       uses.
+     - The spare map's ``free_running`` and ``reset_domain`` columns, ``make lp-spares-check``
+       and the spares' share in the power table.
+   * - LP-3
+     - A ``dont_touch`` spare flop stops the tree builder, and a free one meets the place
+       stage's repair.
+     - Serious
+     - Spares go in inside the tree stage once the port buffers stand, gates held at once, flops
+       held right after the trees, which must take every spare flop as a sink.
+     - The tree stage's after-trees check, which fails on a spare flop that is no sink as
+       planned, and ``make lp-spares-check`` (unresized spares) on the final layout.
+   * - LP-4
+     - A gate at the root of its subtree sees the clock 0.5 to 1.0 ns early, so an enable from
+       the pick or the sequencer that reads +0.7 ns at placement can fail after the tree.
+     - Serious
+     - Every gate's enable slack, and the worst slack of paths from and to its registers, is
+       read on the built tree with propagated clocks (``make lp-gate-report``). A gate is kept
+       only with more than the 0.435 ns gap there.
+     - The gate report in run 43, and sign-off's gating checks in ``slack`` on ``nce_lp``.
+   * - LP-5
+     - The spare search ran before the port buffers, tree, repair and hold cells that set the
+       coverage.
+     - Serious
+     - The search runs after the port buffers, counts port pins, and covers every open bin of
+       the core, so cells added later are covered wherever they land.
+     - ``make lp-spares-check`` and ``lp-spares-check-case`` on the final DEF.
+   * - LP-6
+     - The bench checks order and data, not cycles, and a longer run reads lower power.
+     - Serious
+     - A trace of every port transaction of the workload run with its cycle, compared on release
+       1.5's RTL, release 1.6's RTL and its final netlist. ``workload_ns`` is read beside
+       ``workload_energy_nj``.
+     - ``make lp-trace-final`` and ``lp-trace-case``, and the power table.
+   * - LP-7
+     - The tree was to be sized to the clocks check's 150 ps limit.
+     - Minor
+     - The tree is built for about 130 ps at typical, without the smallest buffer.
+     - Sign-off's ``clocks`` figure on ``nce_lp``.
+   * - LP-8
+     - A free-running ``apb_clk`` spare flop would meet the spare rule near the bridge.
+     - Minor
+     - The rule names a core-clock, core-reset flop, which the check reads from the map.
+     - The map's domain and reset columns, and ``make lp-spares-check``.
+   * - PPR-1
+     - The plan priced the register file's 399 leaf sinks at the core average of 2.30 uW, where
+       their own leaves give 1.78 uW, so measure (1) read 2.98 mW for about 2.78 mW.
+     - Minor
+     - The plan keeps its figure with this row beside it. The measured saving is what counts.
+     - The before-and-after table on ``nce_lp`` by unit and role (run 43).
+   * - PPR-2
+     - Measure (2) counted trunk buffers as leaves, and checked the slew of smaller leaves at the
+       median load. At the heaviest leaf load (117.5 fF) an ``sg13g2_buf_2`` gives 247 ps.
+     - Minor
+     - No buffer is resized by hand. The tree builder sizes each buffer for its own load against
+       a slew aim at the slow corner.
+     - Sign-off's ``clocks`` on ``nce_lp``: worst clock-pin slew 136 ps at typical.
+   * - PPR-3
+     - Release 1.5's worst clock-pin slew, 147 ps, is at a gated ``sg13g2_buf_1`` leaf.
+     - Minor
+     - The tree is built without ``sg13g2_buf_1``.
+     - The tree options in the layout settings, and sign-off's ``clocks`` on ``nce_lp``.
+   * - PPR-4
+     - The power comparison printed a run 1% longer at the same energy as a saving of 0.14 mW.
+     - Minor
+     - The comparison fails when the two runs' ``workload_ns`` differ.
+     - ``make lp-power-table-case`` (the longer run), and the port trace.
+   * - PPR-5
+     - Sign-off counts SRAM access energy as if the enables were independent (0.17 mW); counted
+       as one access per enabled cycle it is about 1.9 mW, so the block's real power is about
+       1.75 mW above sign-off's figure in both releases.
+     - Minor
+     - The goal is sign-off's figure, and the power document and integration notes say so and
+       give the SRAM term as an estimate.
+     - The power document's section on the SRAMs, and the integration notes.
+   * - LPR-1
+     - Spare flop resets run far. 190 of 324 spare flops sit more than 150 um from the nearest
+       other load of their reset net, up to 1,531 um (``spare_0_flop0`` on a net driven from
+       (1291, 508) um), because near the west edge every reset net that drives only resets
+       already has 8 loads.
+     - Minor
+     - Not fixed. Sign-off's recovery slack on these pins is +2.45 ns, and the stub is routed,
+       so an ECO that takes such a flop does not route it again. Listed as open.
+     - The spare plan's report (``build/lp/spares/plan.rpt``), and the README's open items.
+   * - LPR-2
+     - 161 spare flops run free where the core rule needs 92, since a flop with no gate's
+       registers within 150 um runs free. Nothing bounds that number.
+     - Minor
+     - Kept, because a gate's tree stretched across the core costs skew and enable timing; the
+       measured cost is inside the power figure. The count is reported per clock, and no check
+       bounds it (listed as open).
+     - The spare map's ``free_running`` column and the power table's spare rows.
+   * - LPR-3
+     - 6 gated spare flops hang on gates whose nearest register is up to 234 um away, because
+       the reach limit applied only when every gate was out of reach.
+     - Minor
+     - Each gate beyond 150 um is left out before the costs are compared.
+     - The spare plan's report on ``nce_lp`` (largest distance to a gate's register).
+   * - LPR-4
+     - The insertion report counted every free-running spare flop as on the core clock.
+     - Minor
+     - It counts them per clock port.
+     - ``build/lp/spares/insert.rpt``.

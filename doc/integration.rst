@@ -648,6 +648,69 @@ driver of strength 4 or more, no SRAM clock, 0.12 ns of hold below it and one sp
 which release 1.4's table did not apply, so its clock columns differ from release 1.4's. A later
 fix that needs a flop in another domain should take the clock net that this table names.
 
+The low-power base revision (release 1.6)
+=========================================
+
+Release 1.6 is a new layout of release 1.5's function, written into the RTL, on release 1.1's
+outline, pins, pin order, straps and feed points, so it drops into the chip's floorplan where
+releases 1.1 to 1.5 sit. ``make lp-lef-pins`` compares its LEF with release 1.1's pin by pin.
+Every port, register and port transaction is release 1.5's, cycle for cycle (the testbench
+document, section "The port trace (release 1.6)"). ``make handoff-lp`` writes the views into
+``build/handoff-lp/`` under release 1.1's file names, with the spare map and the SPEF that
+sign-off times.
+
+Power and supply current
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner, bench workload
+     - Release 1.5
+     - Release 1.6
+   * - Power (sign-off's ``power_mw``)
+     - 14.02 mW
+     - 8.65 mW
+   * - Mean current on each of VDD and VSS at 1.20 V
+     - 11.7 mA
+     - 7.2 mA
+   * - Static IR drop, worst rail (the block's share is 0.5%)
+     - 0.044% (0.53 mV)
+     - 0.031% (0.37 mV)
+
+Most of the saving is clocking: 49 clock gates on registers that hold their value in most
+cycles (the power document). The current is the mean over the workload run. Sign-off counts the
+SRAMs' access energy as if their enables were independent, which gives 0.23 mW for the six
+macros. Counted as one access per enabled cycle, the SRAMs would draw about 1.9 mW, so the
+chip's supply plan should allow about 10.4 mW (8.7 mA) for the block. This is an estimate from
+the SRAMs' Liberty and the workload's enable duties, not a sign-off figure.
+
+Clock gates and scan
+--------------------
+
+The new gates are ``sg13g2_slgcp_1`` cells behind ``nce_clock_gate``, with ``scan_en`` as test
+enable like release 1.5's, so every gated register shifts in scan mode. Each gate is also open
+while its domain's reset is asserted. Release 1.5's two sticky error registers are ordinary scan
+flops now. The block has 10 chains: one of 90 flops on ``apb_clk``, eight of 667 or 668 on
+``core_clk`` and one of 674 on ``phy_clk``. The spare flops are in no chain.
+
+Clock tree
+----------
+
+The tree is built for about 130 ps of clock-pin slew at typical. Sign-off reads 139 ps at worst
+(limit 150 ps), a core clock latency of 1.76 ns at the slow corner and a skew of 0.242 ns.
+
+Spares
+------
+
+The 162 spare clusters have release 1.4's mix and names and are placed by the flow, so their
+places differ from release 1.4's. The hand-off's ``spare_map.csv`` adds two columns to release
+1.4's map: ``free_running`` (the flop's clock comes from a clock port through buffers alone) and
+``reset_domain``. Of the 324 spare flops, 164 run free (135 on ``core_clk``, 29 on ``phy_clk``)
+and 160 hang behind a gate whose registers lie within 150 um. A fix that needs a core flop on a
+free-running clock finds one within 150 um of every core-domain cell. Some spare flop resets
+come from a reset net up to 1.5 mm away, already routed.
+
 What the views leave out
 ========================
 

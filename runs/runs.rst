@@ -10,8 +10,9 @@ on, the figures are those of release 1.1's ECO on release 1.0's database, and ru
 release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz grade (release
 1.2), a new layout at 7.692 ns on release 1.1's outline, and from run 28 on those of the 32-die
 derivative (release 1.3), a new layout on its own outline, and from run 34 on those of the
-spare cells (release 1.4) on release 1.1's routed database, and from run 39 on those of the
-metal-only fix (release 1.5) on release 1.4's.
+spare cells (release 1.4) on release 1.1's routed database, from run 39 on those of the
+metal-only fix (release 1.5) on release 1.4's, and from run 43 on those of the low-power base
+revision (release 1.6), a new layout on release 1.1's outline.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +381,12 @@ metal-only fix (release 1.5) on release 1.4's.
      - 
      - 0
      - 
+   * - `43 <43-lp-layouts.rst>`_
+     - Trials of the power measures, then two layouts with spares; the second signed off with
+       ``--record``, PASS at 8.65 mW
+     - 0.229
+     - 0
+     - 0.083
+     - 13
+     - 0
+     - 724,247
