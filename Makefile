@@ -90,6 +90,7 @@ include eco2/handoff.mk
 include lp/lp.mk
 include lp/power.mk
 include lp/equiv.mk
+include tests/lp/mutants.mk
 include lp/spares.mk
 include tests/lp/trace.mk
 include tests/lp/own_checks.mk

@@ -438,3 +438,57 @@ and ``final.def`` as release 1.4's run on its own. What is new:
      - The wrong fix was found unequal at ``apb_prdata[3]``
    * - ``eco2-bench-case``
      - The sticky run failed on each of the five faults
+
+Release 1.6
+===========
+
+Release 1.6 is a new layout, so its checks run on its own netlists and layout in ``build/lp``
+(``tests/lp/own_checks.mk``, ``lp/spares.mk``, ``tests/lp/trace.mk``, ``lp/handoff.mk``). Every
+functional flop is in a chain now, release 1.5's two sticky error registers included, and the
+spare flops of ``lp/spare_map.csv`` are in none.
+
+* ``lp-scan-sim`` first holds the chain list to the netlist: every scan flop that the spare map
+  does not list is in exactly one chain, both sticky registers are in one, and the chains of a
+  domain differ by one flop at most. The shift then runs as for release 1.0. The case crosses two
+  chains, and drops ``u_regs.status_addr_error`` from the list.
+* ``lp-xcheck`` runs the reset check on the patched RTL and the synthesized netlist, and its case
+  takes ``cpl_valid``'s reset out of the RTL.
+* ``lp-floorplan-check`` reads release 1.6's settings on a fixed outline with the spare map. Its
+  cases cut a chain and list a chained flop as a spare.
+* ``lp-equiv-final`` proves the final netlist equal to the patched RTL with scan held off, and its
+  case ties the D pin of ``status_addr_error`` low.
+* ``lp-spares-check`` reads the final DEF: every spare compact within 20 um of its cluster's mean,
+  unresized and tied, two clusters within 150 um of every logic cell and port pin, and a
+  free-running core spare flop with the core reset within 150 um of every core-domain cell. Its
+  cases take the costliest cluster out, move a spare 60 um, move the costliest free-running flop
+  onto a gated net and untie an input.
+* ``lp-spare-map-check`` holds the committed map to a fresh one, and its case drops a line.
+* ``lp-trace-final`` compares the workload's port trace on release 1.5's RTL, release 1.6's RTL and
+  the final netlist, and ``lp-trace-case`` must see a completion one cycle late, a cut trace and
+  an RTL that holds completions a cycle fail (the testbench document, section "The port trace
+  (release 1.6)").
+* ``lp-lef-pins`` compares the hand-off LEF with release 1.1's pin by pin, and its case moves one
+  pin and renames another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result in run 43
+   * - ``lp-scan-sim``, ``lp-scan-sim-case``
+     - Passed, 10 chains (90 on ``apb_clk``, eight of 667 or 668 on ``core_clk``, 674 on
+       ``phy_clk``), 324 spare flops left out; both cases failed
+   * - ``lp-xcheck``, ``lp-xcheck-case``
+     - Passed, 25,849 samples of 11 outputs on RTL and netlist; the case failed
+   * - ``lp-floorplan-check``, ``lp-floorplan-check-case``
+     - Passed, starting utilization 52.6%; both cases failed
+   * - ``lp-equiv-final``, ``lp-equiv-final-case``
+     - Proved equal; the case was found unequal at ``apb_prdata[2]``
+   * - ``lp-spares-check``, ``lp-spares-check-case``
+     - Passed, 162 clusters, 145.3 um to the second cluster from a logic cell, 143.5 um from a
+       port pin, 145.6 um to a free-running core spare flop; the four cases failed
+   * - ``lp-spare-map-check``, ``lp-spare-map-case``
+     - Passed; both bad maps were caught
+   * - ``lp-trace-final``, ``lp-trace-case``
+     - The three traces are equal (17,384 core, 104,048 PHY and 19 APB transactions); the three
+       cases failed

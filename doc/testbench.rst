@@ -1299,3 +1299,104 @@ netlists. A run takes about 4 s on the RTL, 7 to 10 s on a synthesized netlist a
 ``make lp-bench-sizes`` runs the whole run list at 8 and 32 dies on release 1.6's RTL through the
 rules of "Other sizes", with its logs in ``build/lp-sizes``, and ``make lp-bench-sizes-case`` gives
 it the same bad run list. All 24 runs passed, in 30 s with two at a time.
+
+Surviving mutants (release 1.6)
+===============================
+
+Sign-off's mutant check on release 1.6's RTL caught 29 of 30 mutants and 18 of 20 in control
+logic. The three survivors are all in ``nce_die_ctx.v``, which the power patch leaves as release
+1.5 had it, so the bench is not changed for them and each is judged on its own below. We read every
+reader of the changed signal and ran the equivalence check on a mutated copy of the tree.
+
+``make lp-mutant-survivors`` builds each mutant with ``tests/cases/lp_mutant.py``, a copy of
+release 1.6's ``rtl/`` with the one change of the mutant, synthesizes it as release 1.6 is
+synthesized, and compares the netlist with the unchanged RTL (``tools/equiv_reset.sh``). Both
+designs start with the three raw resets held, ``scan_en`` and ``test_mode`` are held at 0, and the
+flops without reset may take any value after the reset. The target passes only if every survivor
+is proved equal. ``make lp-mutant-survivors-case`` runs the same comparison on mutant 22
+(``g_die[0].slot_aborted`` never reset), which the bench catches, and must find a difference. It
+does, in 24 s, at ``cpl_data[11]``: the mutant's die 0 owes an aborted urgent completion right after
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+     - Equivalence check
+   * - 23, ``nce_die_ctx.v`` line 555, ``g_die[14].kind`` not reset
+     - Every reader of ``kind`` is qualified by a state other than ``S_UNINIT``, and a die leaves
+       ``S_UNINIT`` only through ``starting``, which writes ``K_RESET``. No flag can pick a die in
+       ``S_UNINIT``. The writer's ``read_a_reset`` is used only for the poll row, and a poll is
+       picked only in ``S_TIMED``.
+     - no answer within the budget
+   * - 97, ``nce_die_ctx.v`` line 306, ``state == S_UNINIT`` stuck at 1 in ``g_die[3].starting``
+     - Holds only for the specification's reset length, see below
+     - no answer within the budget
+   * - 112, ``nce_die_ctx.v`` line 544, ``g_die[0].pair`` stuck at 0 in the ``~pair`` of
+       ``shift_head``
+     - The mutant also shifts ``head1`` into ``head0`` when a pair retires. Both head valid flags
+       are then clear, and a fetch in the same cycle still loads ``head0`` first, so only the data
+       of an empty ``head0`` changes. Its readers are the flags and ``pairable`` (qualified by the
+       valid flags), the confirm time (only in ``S_CONFIRM`` after a pick), the urgent hit check
+       (``slot_conflict`` is read only while the die is busy on the array, and a die whose slot
+       was written while it was idle can't start a program or erase before the urgent read), and
+       the writer's and the completion engine's read ports. The writer stores the stale row in
+       ``row_second``, but it sends that row only in a pair or a resume, and the completion
+       engine uses ``head0`` only for a main completion, which needs a valid head.
+     - no answer within the budget
+
+Mutant 97 is equal only because a PHY reset is long. ``reset_start`` comes in ``M_WAIT`` once
+``phy_up_core`` has been high for two cycles and no main completion is owed (``owed_main``). The
+contexts flush from their own register, a cycle behind ``phy_up_core``, and ``owed_main`` is a
+cycle behind the states. If ``phy_up_core`` is low for a single core cycle, a die that was
+programming is moved to ``S_ABORT`` in the same cycle that ``reset_start`` is asserted, and
+``owed_main`` does not show it yet. The design then keeps die 3 in ``S_ABORT`` and completes its
+program as aborted, while the mutant starts the reset sequence on die 3 and drops that completion.
+A raw reset of at least 200 ns (the specification) holds ``phy_rst_sync_n`` low for more than two
+core cycles, so ``phy_up_core`` is low for two cycles or more, and a second flush cycle has moved
+every die to ``S_UNINIT``, ``S_ABORT`` or ``S_DONE`` before ``reset_start`` can come. No pick
+lands in those cycles, since ``pick_ready`` needs ``phy_up_core`` a cycle earlier, and the
+aborted and done dies must retire before ``owed_main`` clears. Within the specification the
+mutant is therefore equal at the ports. ``test_mode`` high would pass a short raw reset straight
+through, which is why the check holds it at 0. The equivalence check can't be told the reset
+length, so it can't prove this one as it stands.
+
+None of the three is proved yet, so ``make lp-mutant-survivors`` fails, and the arguments above
+are all that stands in for a test. In every run the check named the mutated flops as the only
+points that differ (``g_die[14].kind``, ``g_die[3]``'s state, ``g_die[0].head0``) but found no
+relation between the registers that holds from reset. That is expected where the two designs
+agree only under a condition, such as ``head0`` being equal while ``head0_valid`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Budget
+     - Exit
+     - Time
+   * - 23, 97 and 112, from reset
+     - 300 s
+     - 2, no answer
+     - 266 s, 272 s, 272 s
+   * - 112, from reset
+     - 600 s
+     - 2, no answer
+     - 473 s
+   * - 112, with the power-up state free (``tools/equiv_lp.sh``)
+     - 1,800 s
+     - 2, no answer, asks for the reset
+     - 393 s
+   * - 111 (``g_die[11].pair`` stuck at 1, caught by the bench), from reset, flops without reset
+       fixed at power-up
+     - 1,800 s
+     - 2, no answer
+     - 1,198 s
+   * - 22, the failing case, from reset
+     - 600 s
+     - 1, difference at ``cpl_data[11]``
+     - 24 s
+
+The last two rows are why the failing case is mutant 22. The check finds a difference that shows
+within a few cycles of reset, but not one that needs a reset sequence and a descriptor to reach,
+as mutant 111's does.
