@@ -492,3 +492,5 @@ spare flops of ``lp/spare_map.csv`` are in none.
    * - ``lp-trace-final``, ``lp-trace-case``
      - The three traces are equal (17,384 core, 104,048 PHY and 19 APB transactions); the three
        cases failed
+   * - ``lp-lef-pins``, ``lp-lef-pins-case``
+     - 0 differences in 408 pins and 492 shapes; the moved and the renamed pin were named

@@ -148,7 +148,9 @@ gate beyond 150 um left out, the candidate was laid out again and signed off wit
 The final DEF is f491fbd6.... Its spare check gives 145.3 um to the second-nearest cluster from a
 logic cell, 143.5 um from a port pin, 18.9 um from a spare to its cluster's mean and 145.6 um from
 a core-domain cell to a free-running core spare flop. The port trace of the workload on the final
-netlist equals release 1.5's RTL trace, and every own check and failing case passed.
+netlist equals release 1.5's RTL trace, and every own check and failing case passed. ``make
+handoff-lp`` wrote the views with 0 faults, its SPEF equals sign-off's on all 39,002 nets at the
+three corners, and its LEF has 0 differences from release 1.1's in 408 pins and 492 shapes.
 
 What did not meet its aim
 =========================
