@@ -94,7 +94,11 @@ Open items
 
 * Release 1.6: sign-off's control mutants caught 18 of 20, where release 1.5's draw caught 19 of
   20. The new survivor (``nce_die_ctx.v``, line 544) lies in logic that the power patch does not
-  change, and the bench is release 1.5's, unchanged.
+  change, and the bench is release 1.5's, unchanged. ``make lp-mutant-survivors`` puts each of
+  the three survivors to an equivalence proof from reset, and all three end undecided within
+  their budgets, so the target fails. The testbench document, section "Surviving mutants
+  (release 1.6)", argues each in writing; one (``state == S_UNINIT`` stuck at 1) holds only with
+  resets as long as the specification asks.
 * Release 1.6: 164 spare flops run free, where the core rule needs 92, and they draw 0.72 mW. No
   check bounds their number (LPR-2).
 * Release 1.6: spare flop resets run up to 1,531 um from the other loads of their net, because
