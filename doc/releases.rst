@@ -54,7 +54,12 @@ What changed from release 1.5:
   sequencer, each on an enable that the RTL already had (the units document, section "Clock
   gates of release 1.6"). Every port transaction of the workload run keeps its cycle on the RTL
   and the final netlist (``make lp-trace-final``), and the synthesized netlist is proved equal
-  to release 1.5's RTL with scan held off (``make lp-equiv``).
+  to release 1.5's RTL with scan held off (``make lp-equiv``). Two things are not proved. In
+  scan mode the two RTLs differ by design, since every new gate opens on ``scan_en``. With a
+  clock edge at the very moment a synchronized reset ends, a gate still open from reset loads
+  once more, which the proof finds when it lets the edge and the reset release race. The
+  synchronized resets release just after an edge, so recovery timing, which sign-off checks,
+  keeps that case out.
 * Release 1.5's sticky error registers are ordinary scan flops, in the chains.
 * The flow places 162 spare clusters of release 1.4's mix inside the tree stage, once the port
   buffers stand and before the trees. Every logic cell and port pin has two clusters within 150

@@ -390,3 +390,19 @@ revision (release 1.6), a new layout on release 1.1's outline.
      - 13
      - 0
      - 724,247
+   * - `45 <45-release-1.6.rst>`_
+     - Release run of ``nce_lp`` on run 43's build, PASS
+     - 0.229
+     - 0
+     - 0.083
+     - 13
+     - 0
+     - 724,247
+   * - `46 <46-extra-drc-lp.rst>`_
+     - DRC with the kit's extra rules on the low-power base revision's GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
