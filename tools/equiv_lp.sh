@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Functional-mode equivalence of a netlist of nce_top with an RTL tree, for clock gating
+# Functional-mode equivalence of a netlist of nce_top with an RTL tree, for clock gating;
+# START=reset starts both designs from the three resets held
 set -euo pipefail
 
 NUM_DIES=16
@@ -9,10 +10,13 @@ STAGES=
 OUT=
 THREADS=4
 BUDGET_S=1800
+START=free
+RESET_CYCLES=4
+UNSET=chosen_after_reset
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 for word in "$@"; do
     case "$word" in
-        NUM_DIES=*|RTL=*|NETLIST=*|STAGES=*|OUT=*|THREADS=*|BUDGET_S=*) declare "$word" ;;
+        NUM_DIES=*|RTL=*|NETLIST=*|STAGES=*|OUT=*|THREADS=*|BUDGET_S=*|START=*|RESET_CYCLES=*|UNSET=*) declare "$word" ;;
         *) echo "equiv_lp.sh: unknown setting '$word'" >&2; exit 2 ;;
     esac
 done
@@ -37,7 +41,7 @@ done
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$OUT"
 work=$(readlink -f "$OUT")
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/job.yaml"
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/job.yaml" "$work/difference.vcd"
 mkdir -p "$work/in"
 
 # RTL sources as synthesis reads them. The lists name files from the tree's own
@@ -74,7 +78,18 @@ cp -r "$STAGES" "$work/in/stages"
 # Functional mode only: scan_en is held at 0, since every gate opens on it. The
 # synchronized resets end just after a clock edge, so an edge that meets the
 # end of a clear does not count; a new gate is open in reset and would
-# otherwise load in that edge.
+# otherwise load in that edge. From reset, both designs start with the three
+# raw resets held together, and test_mode is held at 0 too, since it hands the
+# resets to the ports past their synchronizers. The storage flops have no
+# reset and are written before they are read, so by default they may take any
+# value after the reset.
+case $START in
+    free) start_words=("mode: replace") ; constants="{scan_en: 0}" ;;
+    reset) start_words=("mode: reset" "reset: {core_rst_n: 0, phy_rst_n: 0, apb_rst_n: 0}"
+                        "reset_cycles: $RESET_CYCLES" "unset_registers: $UNSET" "trace_vcd: difference.vcd")
+           constants="{scan_en: 0, test_mode: 0}" ;;
+    *) echo "equiv_lp.sh: START is $START, not free or reset" >&2; exit 2 ;;
+esac
 {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -82,12 +97,12 @@ cp -r "$STAGES" "$work/in/stages"
     echo "verilog_design1_top: 'nce_top'"
     echo "verilog_design2_top: 'nce_top'"
     echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
-    echo "mode: replace"
+    printf '%s\n' "${start_words[@]}"
     echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: ['core_clk', 'phy_clk', 'apb_clk']"
     echo "control_rule: off"
-    echo "constants: {scan_en: 0}"
+    echo "constants: $constants"
     echo "race: hold"
     echo "hints: ['in/stages']"
     echo "threads: $THREADS"
