@@ -1310,7 +1310,7 @@ reader of the changed signal and ran the equivalence check on a mutated copy of 
 
 ``make lp-mutant-survivors`` builds each mutant with ``tests/cases/lp_mutant.py``, a copy of
 release 1.6's ``rtl/`` with the one change of the mutant, synthesizes it as release 1.6 is
-synthesized, and compares the netlist with the unchanged RTL (``tools/equiv_reset.sh``). Both
+synthesized, and compares the netlist with the unchanged RTL (``tools/equiv_lp.sh START=reset``). Both
 designs start with the three raw resets held, ``scan_en`` and ``test_mode`` are held at 0, and the
 flops without reset may take any value after the reset. The target passes only if every survivor
 is proved equal. ``make lp-mutant-survivors-case`` runs the same comparison on mutant 22

@@ -4,7 +4,7 @@
 # synthesized as the tree itself is and compared with the unchanged RTL from
 # reset, in functional mode.
 LP_MUTANT_DIR := build/lp-mutants
-LP_MUTANT_EQUIV = tools/equiv_reset.sh
+LP_MUTANT_EQUIV = tools/equiv_lp.sh START=reset
 LP_MUTANT_BUDGET_S ?= 1800
 LP_MUTANT_SURVIVORS := 23 97 112
 # Never reset, like survivor 23, and caught by the bench in the first cycles after reset
