@@ -43,6 +43,15 @@ cells in the flow. It is a new layout on release 1.1's outline and pins, so the 
 does not change. Its limits are release 1.0's, with a goal of at most 12.0 mW added for the power
 of the bench's sustained workload at the typical corner.
 
+Release 1.6 is commit e381a67. ``make signoff`` from a clean checkout of that commit rebuilt
+releases 1.0 to 1.5 with final DEFs equal byte for byte to run 40's, and release 1.6's equal to
+run 43's, and gave SIGNOFF PASS for every IHP level, ``nce_lp`` included, in 1 hour 48 minutes
+(run 44). ``signoff run signoff/nce_lp.toml --release`` passed (run 45), and the drc check with
+the kit's extra rules passed on its GDS (run 46). CI passed 47 of 47 steps in 927 s from a fresh
+clone. The sky130 references stay open by the one ``tool:`` row. Commits after e381a67 add run
+records, documents, the surviving-mutant check and a merge of two equivalence scripts in
+``tools/``, none of which ``make signoff`` or CI runs.
+
 Sign-off of the candidate (run 43) gave SIGNOFF PASS at 8.65 mW against release 1.5's 14.02 mW,
 with the workload run exactly as long as release 1.5's, setup +0.229 ns, hold +0.083 ns and an IR
 drop of 0.031%. The power document gives the breakdown, the plan and the table before and after.

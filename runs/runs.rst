@@ -390,6 +390,14 @@ revision (release 1.6), a new layout on release 1.1's outline.
      - 13
      - 0
      - 724,247
+   * - `44 <44-release-1.6-candidate.rst>`_
+     - Clean-checkout ``make signoff`` of e381a67, PASS at every IHP level
+     - 0.229
+     - 0
+     - 0.083
+     - 13
+     - 0
+     - 724,247
    * - `45 <45-release-1.6.rst>`_
      - Release run of ``nce_lp`` on run 43's build, PASS
      - 0.229
