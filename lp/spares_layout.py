@@ -9,7 +9,7 @@ from collections import defaultdict
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "spares"))
-from layout import CLOCK_DOMAINS, CLOCK_GATE_PREFIXES, RESET_SOURCES, Layout  # noqa: E402
+from layout import CLOCK_DOMAINS, CLOCK_GATE_PREFIXES, Layout  # noqa: E402
 from plan import CLUSTER, Rows  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d+)_([a-z]+)(\d+)$")
@@ -233,50 +233,6 @@ class FlowLayout(Layout):
         master = self.cells[inst]["master"]
         return [((inst, pin), self.pin_nets[(inst, pin)]) for pin, direction in self.pin_directions[master].items()
                 if direction == "OUTPUT" and (inst, pin) in self.pin_nets]
-
-    def reset_nets(self):
-        # As release 1.4's reader, which knows the test-mode reset bypass only
-        # with the synchronized reset on A0 and test_mode as select. Synthesis
-        # of release 1.6 builds it with the inputs swapped and test_mode
-        # inverted, so both forms are followed here.
-        nets = {}
-        for domain, source in RESET_SOURCES.items():
-            stack = [(source, 0)]
-            seen = set()
-            while stack:
-                net, inversions = stack.pop()
-                if (net, inversions) in seen or net not in self.nets:
-                    continue
-                seen.add((net, inversions))
-                if inversions == 0:
-                    nets[net] = domain
-                for inst, pin in self.loads(net):
-                    master = self.cells[inst]["master"]
-                    if master.startswith("sg13g2_buf_") and pin == "A":
-                        following = (self.pin_nets.get((inst, "X")), inversions)
-                    elif master.startswith("sg13g2_inv_") and pin == "A":
-                        following = (self.pin_nets.get((inst, "Y")), 1 - inversions)
-                    elif master.startswith("sg13g2_mux2_") and pin in ("A0", "A1") \
-                            and self.test_select(self.pin_nets.get((inst, "S"))) == pin:
-                        following = (self.pin_nets.get((inst, "X")), inversions)
-                    else:
-                        continue
-                    if following[0] is not None:
-                        stack.append(following)
-        return {net: domain for net, domain in nets.items()
-                if any(pin == "RESET_B" or self.cells[inst]["master"].startswith("sg13g2_buf_")
-                       for inst, pin in self.loads(net))}
-
-    def test_select(self, net):
-        # The multiplexer input that a select net passes in functional mode:
-        # A0 for test_mode, A1 for its inverse
-        if self.buffered_from(net) == "test_mode":
-            return "A0"
-        source = self.driver(net) if net is not None else None
-        if source is not None and self.cells[source[0]]["master"].startswith("sg13g2_inv_") \
-                and self.buffered_from(self.pin_nets.get((source[0], "A"))) == "test_mode":
-            return "A1"
-        return None
 
     def reset_only_nets(self):
         # Reset nets that drive nothing but their own domain's register

@@ -215,8 +215,8 @@ class Layout:
                         following = (self.pin_nets.get((inst, "X")), inversions)
                     elif master.startswith("sg13g2_inv_") and pin == "A":
                         following = (self.pin_nets.get((inst, "Y")), 1 - inversions)
-                    elif master.startswith("sg13g2_mux2_") and pin == "A0" \
-                            and self.buffered_from(self.pin_nets.get((inst, "S"))) == "test_mode":
+                    elif master.startswith("sg13g2_mux2_") and pin in ("A0", "A1") \
+                            and self.test_select(self.pin_nets.get((inst, "S"))) == pin:
                         following = (self.pin_nets.get((inst, "X")), inversions)
                     else:
                         continue
@@ -225,6 +225,17 @@ class Layout:
         return {net: domain for net, domain in nets.items()
                 if any(pin == "RESET_B" or self.cells[inst]["master"].startswith("sg13g2_buf_")
                        for inst, pin in self.loads(net))}
+
+    def test_select(self, net):
+        # The multiplexer input that a select net passes in functional mode:
+        # A0 for test_mode, A1 for its inverse, which synthesis also builds
+        if self.buffered_from(net) == "test_mode":
+            return "A0"
+        source = self.driver(net) if net is not None else None
+        if source is not None and self.cells[source[0]]["master"].startswith("sg13g2_inv_") \
+                and self.buffered_from(self.pin_nets.get((source[0], "A"))) == "test_mode":
+            return "A1"
+        return None
 
     def buffered_from(self, net):
         # The port or net that drives this one through buffers alone
