@@ -30,7 +30,6 @@ lp-src: $(LP_SRC)/.patched
 LP_SYNTH_EFFORT := high
 LP_NETLIST := $(LP_DIR)/syn/ihp/nce_top.v
 LP_SKY130_NETLIST := $(LP_DIR)/syn/sky130/nce_top.v
-LP_RTL_IHP = $(addprefix $(LP_SRC)/,$(shell cat rtl/files.f rtl/ihp/files.f))
 
 $(eval $(call content_sum,lp-synth-ihp,$(SUMS)/lp-src.sum $(SYNTH_SCRIPT) constraints/nce_func.sdc))
 $(eval $(call content_sum,lp-synth-sky130,$(SUMS)/lp-src.sum $(SYNTH_SCRIPT) constraints/nce_sky130_func.sdc))
