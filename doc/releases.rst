@@ -50,7 +50,10 @@ run 43's, and gave SIGNOFF PASS for every IHP level, ``nce_lp`` included, in 1 h
 the kit's extra rules passed on its GDS (run 46). CI passed 47 of 47 steps in 927 s from a fresh
 clone. The sky130 references stay open by the one ``tool:`` row. Commits after e381a67 add run
 records, documents, the surviving-mutant check and a merge of two equivalence scripts in
-``tools/``, none of which ``make signoff`` or CI runs.
+``tools/``, none of which ``make signoff`` or CI runs. One more moves release 1.6's reset reader
+of the spare plan into release 1.4's ``spares/layout.py``, which both releases' spare plans read.
+Release 1.4's and release 1.6's plans and the spare maps of releases 1.4 to 1.6 came out
+byte-equal to those of run 44's commit, but no clean-checkout run covers that commit.
 
 Sign-off of the candidate (run 43) gave SIGNOFF PASS at 8.65 mW against release 1.5's 14.02 mW,
 with the workload run exactly as long as release 1.5's, setup +0.229 ns, hold +0.083 ns and an IR
