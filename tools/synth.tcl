@@ -9,6 +9,8 @@ set settings {
     SDC       ""
     THREADS   4
     EFFORT    medium
+    MACROS    ""
+    MACRO_COUNT 6
     PDK_ROOT  /opt/pdk
     FLOW_HOME /opt/orfs/flow
 }
@@ -40,6 +42,9 @@ switch -- $kit {
         set platform $option(FLOW_HOME)/platforms/ihp-sg13g2
         set cell_libs [list $ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
         set macros {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+        if {$option(MACROS) ne ""} {
+            set macros $option(MACROS)
+        }
         set macro_libs [lmap macro $macros { string cat $ref/sg13g2_sram/lib/$macro _slow_1p08V_125C.lib }]
         set tech_lef $ref/sg13g2_stdcell/lef/sg13g2_tech.lef
         set lefs [concat [list $ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef] \
@@ -229,7 +234,7 @@ close $class_file
 set faults {}
 if {$count(latch)} { lappend faults "$count(latch) latch cells" }
 if {$count(unmapped)} { lappend faults "$count(unmapped) cells outside the libraries, such as [lrange $unmapped 0 4]" }
-if {$count(macro) != 6} { lappend faults "$count(macro) SRAM macros instead of 6" }
+if {$count(macro) != $option(MACRO_COUNT)} { lappend faults "$count(macro) SRAM macros instead of $option(MACRO_COUNT)" }
 if {[llength $faults]} {
     puts stderr "synth.tcl: [join $faults {; }]"
     exit 1

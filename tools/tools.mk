@@ -68,6 +68,17 @@ IHP_LIB_SLOW = $(IHP_CELL_LIB_SLOW) $(IHP_SRAM_LIB_SLOW)
 IHP_LIB_TYP = $(IHP_CELL_LIB_TYP) $(IHP_SRAM_LIB_TYP)
 IHP_LIB_FAST = $(IHP_CELL_LIB_FAST) $(IHP_SRAM_LIB_FAST)
 
+# Release 1.7 holds its descriptor queue in one single-port macro
+IHP_Q1P_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+IHP_Q1P_LEF = $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(foreach sram,$(IHP_Q1P_SRAMS),$(IHP_REF)/sg13g2_sram/lef/$(sram).lef)
+IHP_Q1P_GDS = $(IHP_CELL_GDS) $(foreach sram,$(IHP_Q1P_SRAMS),$(IHP_REF)/sg13g2_sram/gds/$(sram).gds)
+IHP_Q1P_VERILOG = $(foreach sram,$(IHP_Q1P_SRAMS),$(IHP_REF)/sg13g2_sram/verilog/$(sram).v) \
+                  $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(IHP_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+IHP_Q1P_LIB_SLOW = $(IHP_CELL_LIB_SLOW) $(foreach sram,$(IHP_Q1P_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+IHP_Q1P_LIB_TYP = $(IHP_CELL_LIB_TYP) $(foreach sram,$(IHP_Q1P_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+IHP_Q1P_LIB_FAST = $(IHP_CELL_LIB_FAST) $(foreach sram,$(IHP_Q1P_SRAMS),$(IHP_REF)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
 # sky130 reference
 SKY130_REF = $(PDK_ROOT)/sky130A/libs.ref
 SKY130_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
