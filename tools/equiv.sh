@@ -12,10 +12,11 @@ SCAN=0
 THREADS=4
 GOLDEN_X=free
 BUDGET_S=3600
+MACROS="RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist"
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 for word in "$@"; do
     case "$word" in
-        KIT=*|NUM_DIES=*|RTL=*|NETLIST=*|STAGES=*|OUT=*|SCAN=*|THREADS=*|GOLDEN_X=*|BUDGET_S=*) declare "$word" ;;
+        KIT=*|NUM_DIES=*|RTL=*|NETLIST=*|STAGES=*|OUT=*|SCAN=*|THREADS=*|GOLDEN_X=*|BUDGET_S=*|MACROS=*) declare "$word" ;;
         *) echo "equiv.sh: unknown setting '$word'" >&2; exit 2 ;;
     esac
 done
@@ -25,13 +26,12 @@ NETLIST=${NETLIST:-build/syn/$folder/nce_top.v}
 STAGES=${STAGES:-$(dirname "$NETLIST")/stages}
 OUT=${OUT:-build/eq/$folder}
 
-# Kit views: cells first, then the SRAMs
+# Kit views: cells first, then the SRAMs. MACROS names the IHP macros only.
 case "$KIT" in
     ihp)
         ref=$PDK_ROOT/ihp-sg13g2/libs.ref
-        libs=("$ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-              "$ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-              "$ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib") ;;
+        libs=("$ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+        for macro in $MACROS; do libs+=("$ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"); done ;;
     sky130)
         ref=$PDK_ROOT/sky130A/libs.ref
         libs=("$ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"

@@ -13,10 +13,11 @@ BUDGET_S=1800
 START=free
 RESET_CYCLES=4
 UNSET=chosen_after_reset
+MACROS="RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist"
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 for word in "$@"; do
     case "$word" in
-        NUM_DIES=*|RTL=*|NETLIST=*|STAGES=*|OUT=*|THREADS=*|BUDGET_S=*|START=*|RESET_CYCLES=*|UNSET=*) declare "$word" ;;
+        NUM_DIES=*|RTL=*|NETLIST=*|STAGES=*|OUT=*|THREADS=*|BUDGET_S=*|START=*|RESET_CYCLES=*|UNSET=*|MACROS=*) declare "$word" ;;
         *) echo "equiv_lp.sh: unknown setting '$word'" >&2; exit 2 ;;
     esac
 done
@@ -27,9 +28,8 @@ fi
 STAGES=${STAGES:-$(dirname "$NETLIST")/stages}
 
 ref=$PDK_ROOT/ihp-sg13g2/libs.ref
-libs=("$ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-      "$ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
-      "$ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib")
+libs=("$ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for macro in $MACROS; do libs+=("$ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"); done
 
 for input in "$NETLIST" "$STAGES" "$RTL/files.f" "$RTL/ihp/files.f"; do
     if [ ! -e "$input" ]; then
