@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
     incr cell_count
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-if {[llength $macros] != 6} {
-    error "expected 6 macros, found [llength $macros]"
+if {[llength $macros] != $macro_count} {
+    error "expected $macro_count macros, found [llength $macros]"
 }
 
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -92,8 +92,13 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_la
 set macros_of {}
 foreach inst $macros {
     set master [[$inst getMaster] getName]
+    # a single-port macro reads on its A port
     set write_clock [clock_source [$inst findITerm A_CLK]]
-    set read_clock [clock_source [$inst findITerm B_CLK]]
+    set read_pin [$inst findITerm B_CLK]
+    if {$read_pin eq "NULL"} {
+        set read_pin [$inst findITerm A_CLK]
+    }
+    set read_clock [clock_source $read_pin]
     set found {}
     dict for {kind spec} $macro_kinds {
         if {[lrange $spec 0 2] eq [list $master $write_clock $read_clock]} {
@@ -108,14 +113,14 @@ foreach inst $macros {
 
 # Macro rows
 # Each row is packed from the west core edge, flush with its own edge, the
-# two macros of a kind side by side.
+# macros of a kind side by side.
 foreach {edge kinds} $macro_rows {
     set x $core_x0
     set previous {}
     foreach kind $kinds {
         set slot [lsort -dictionary [lmap inst [dict get $macros_of $kind] {$inst getName}]]
-        if {[llength $slot] != 2} {
-            error "expected 2 macros of kind $kind, found [llength $slot]"
+        if {[llength $slot] != [dict get $macro_counts $kind]} {
+            error "expected [dict get $macro_counts $kind] macros of kind $kind, found [llength $slot]"
         }
         foreach name $slot {
             set inst [$block findInst $name]

@@ -14,7 +14,7 @@ cell_gds_paths = os.environ["FLOW_GDS"].split()
 top_name = "nce_top"
 
 # Empty cells inside the SRAM views, which the kit ships that way
-allowed_empty = ("RM_IHPSG13_2P_BITKIT_16x2_",)
+allowed_empty = ("RM_IHPSG13_2P_BITKIT_16x2_", "RM_IHPSG13_1P_BITKIT_16x2_")
 
 # Cell layouts
 cells = db.Layout()

@@ -23,6 +23,19 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Nets that case analysis holds constant
+# The timer gives such a net no slew, so a long one behind a small driver
+# is never repaired, while sign-off reads its slew on the extracted wires.
+# The ports named in the settings are freed in the functional mode for one
+# more pass on the extracted wires, and held at 0 again.
+if {[llength $constant_net_ports] > 0} {
+    set ports [get_ports $constant_net_ports]
+    unset_case_analysis $ports
+    repair_design
+    set_case_analysis 0 $ports
+}
+
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 

@@ -143,8 +143,13 @@ proc macro_clock_table {} {
         }
     }
     foreach name [lsort $macros] {
-        foreach {port data} {A A_DIN* B B_DOUT*} {
-            if {$port eq "A"} {
+        # a single-port macro reads on its A port
+        set sides {A A_DIN* B B_DOUT*}
+        if {[[[ord::get_db_block] findInst $name] findITerm B_CLK] eq "NULL"} {
+            set sides {A A_DIN* A A_DOUT*}
+        }
+        foreach {port data} $sides {
+            if {[string match *_DIN* $data]} {
                 set cells [get_fanin -to [get_pins $name/$data] -flat -startpoints_only -only_cells]
             } else {
                 set cells [get_fanout -from [get_pins $name/$data] -flat -endpoints_only -only_cells]

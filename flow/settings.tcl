@@ -29,6 +29,12 @@ set macro_rows {
     north {program_staging}
     south {read_staging descriptor_queue}
 }
+set macro_counts {
+    program_staging  2
+    read_staging     2
+    descriptor_queue 2
+}
+set macro_count 6
 set macro_halo 10.0
 set macro_gap 20.0
 
@@ -90,6 +96,11 @@ set setup_margin 0.0
 # Routed database that the hold stage starts from, with its extracted wires
 set routed_stage 9_route
 
+# Ports held at 0 by case analysis in the functional constraints whose nets
+# get one more repair pass in the hold stage with the case analysis lifted,
+# none here
+set constant_net_ports {}
+
 # Capacitance of the extracted wires by corner (slow, typ, fast), as a factor
 # on the kit's nominal rules. Empty leaves every corner at the rules' values.
 set wire_capacitance_scale {}
@@ -123,6 +134,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Placement
 set place_density 0.62
+
 
 # Sites of padding on each side of the cells that match a pattern, kept in
 # global and legal placement

@@ -2,6 +2,7 @@
 
 set flow_dir $::env(FLOW_DIR)
 set view $::env(GAP_VIEW)
+set name [expr {[info exists ::env(GAP_NAME)] ? $::env(GAP_NAME) : $view}]
 set_thread_count $::env(THREADS)
 
 foreach lef $::env(FLOW_LEFS) {
@@ -17,7 +18,7 @@ read_db $flow_dir/final.odb
 # takes its capacitance times the settings' slow factor, as the layout's own
 # timing of routed wires does.
 if {$view ne "signoff"} {
-    set spef $flow_dir/reports/gap_$view.spef
+    set spef $flow_dir/reports/gap_$name.spef
     extract_parasitics -ext_model_file $::env(FLOW_RCX)
     write_spef $spef
     if {$view eq "flow_scaled"} {
@@ -46,7 +47,7 @@ if {[regexp -all -line {not found|does nothing} $messages] > 0} {
     error "constraints in $::env(FLOW_SDC) match nothing"
 }
 
-set file [open $flow_dir/reports/gap_$view.tsv w]
+set file [open $flow_dir/reports/gap_$name.tsv w]
 set count 0
 foreach clock {core_clk phy_clk apb_clk} {
     set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 \
@@ -61,4 +62,4 @@ close $file
 if {$count == 0} {
     error "no setup endpoint found"
 }
-puts "GAP $view: $count endpoints written to $flow_dir/reports/gap_$view.tsv"
+puts "GAP $name: $count endpoints written to $flow_dir/reports/gap_$name.tsv"

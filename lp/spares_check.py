@@ -2,13 +2,15 @@
 # Check of release 1.6's spare cells on its final DEF
 
 import argparse
+import math
 import os
 import sys
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spares_layout import SPARE, TIE_NET, FlowLayout, kit_lefs, spare_masters  # noqa: E402
+from spares_layout import DOMAINS, SPARE, TIE_NET, FlowLayout, kit_lefs, spare_masters  # noqa: E402
+from layout import CLOCK_GATE_PREFIXES  # noqa: E402
 from coverage import centre, components  # noqa: E402
 from plan import TIE_FANOUT, UNTIED_PINS  # noqa: E402
 
@@ -26,6 +28,12 @@ def main():
     parser.add_argument("--lefs", nargs="*")
     parser.add_argument("--reach", type=float, default=150.0)
     parser.add_argument("--compact", type=float, default=20.0)
+    parser.add_argument("--reset-stub", type=float,
+                        help="longest distance from a spare flop to the nearest other pin of its reset net")
+    parser.add_argument("--fanout", type=int, help="most loads on a net that a spare or a spare reset buffer joins")
+    parser.add_argument("--free-margin", type=float,
+                        help="free-running spare flops allowed over the core rule's count and the flops with no "
+                             "gate's registers of their domain within reach, as a fraction of those")
     args = parser.parse_args()
 
     try:
@@ -163,6 +171,95 @@ def main():
                      f"{sole[costliest]:.1f} um")
     else:
         faults.append("no free-running core spare flop or no core-domain logic cell")
+
+    flops = [name for name in spares if SPARE.match(name).group(2) == "flop"
+             and layout.pin_nets.get((name, "CLK")) in tree and layout.pin_nets.get((name, "RESET_B")) in resets]
+
+    # Reset stubs
+    if args.reset_stub is not None:
+        stubs = []
+        for name in flops:
+            net = layout.pin_nets[(name, "RESET_B")]
+            others = [where[inst] for inst, _pin in layout.nets[net] if inst != "PIN" and inst != name]
+            stub = min((float(np.abs(np.array(other) - where[name]).sum()) for other in others), default=math.inf)
+            stubs.append((stub, name, net))
+            if stub > args.reset_stub:
+                faults.append(f"{name} has a reset stub of {stub:.1f} um on {net}, over {args.reset_stub:.0f} um")
+        if stubs:
+            stub, name, net = max(stubs)
+            lines.append(f"Longest reset stub of a spare flop: {stub:.1f} um, {name} on {net}")
+
+    # Fanout of the nets that the spares join
+    # A spare flop's reset net whose driver drives only spare flops is a
+    # reset buffer's output, and the net that feeds the buffer counts too.
+    if args.fanout is not None:
+        joined = {net for (inst, _pin), net in layout.pin_nets.items() if inst in layout.cells and SPARE.match(inst)}
+        for name in flops:
+            source = layout.driver(layout.pin_nets[(name, "RESET_B")])
+            if source is not None and all(SPARE.match(inst) for inst, _pin in layout.loads(layout.pin_nets[source])):
+                joined.update(net for (inst, pin), net in layout.pin_nets.items()
+                              if inst == source[0] and pin != source[1])
+        widest = max(joined, key=lambda net: len(layout.loads(net)))
+        lines.append(f"Most loads on a net that a spare joins: {len(layout.loads(widest))}, {widest} "
+                     f"({len(joined)} nets)")
+        for net in sorted(joined):
+            if len(layout.loads(net)) > args.fanout:
+                faults.append(f"net {net} has {len(layout.loads(net))} loads, over {args.fanout}")
+
+    # Free-running bound
+    # The core rule's count is the fewest spare flops, one a cluster at
+    # most, that put a flop within reach of every core-domain logic cell. A
+    # spare flop's gate distance leaves out the gates in front of SRAM
+    # capture registers, which take no spare flop, and the spare flops
+    # themselves.
+    if args.free_margin is not None:
+        running = [name for name in flops if not tree[layout.pin_nets[(name, "CLK")]]["gated"]]
+        points = np.array([where[name] for name in core])
+        places = np.array([where[name] for name in flops])
+        reaches = (np.abs(places[:, None, 0] - points[None, :, 0])
+                   + np.abs(places[:, None, 1] - points[None, :, 1])) <= args.reach
+        covered = np.zeros(len(core), dtype=int)
+        chosen = []
+        while (covered == 0).any():
+            gains = reaches.astype(np.float32) @ (covered == 0).astype(np.float32)
+            for index in chosen:
+                cluster = SPARE.match(flops[index]).group(1)
+                gains[[other for other, name in enumerate(flops) if SPARE.match(name).group(1) == cluster]] = -1
+            best = int(np.argmax(gains))
+            if gains[best] <= 0:
+                faults.append(f"{(covered == 0).sum()} core-domain logic cells have no spare flop within "
+                              f"{args.reach:.0f} um")
+                break
+            chosen.append(best)
+            covered += reaches[best]
+        for index in sorted(chosen, key=lambda index: reaches[index].sum()):
+            if (covered - reaches[index]).min() >= 1:
+                covered -= reaches[index]
+                chosen.remove(index)
+        captures = layout.macro_captures()
+        registers = {domain: [] for domain in DOMAINS}
+        for name, cell in layout.cells.items():
+            clock = layout.pin_nets.get((name, "CLK"))
+            if not cell["master"].startswith(CLOCK_GATE_PREFIXES) or clock not in tree:
+                continue
+            sinks = [sink for sink in layout.gate_sinks(name) if not SPARE.match(sink)]
+            if sinks and not set(sinks) & captures:
+                registers[tree[clock]["domain"]].extend(where[sink] for sink in sinks)
+        far = []
+        for name in flops:
+            domain = tree[layout.pin_nets[(name, "CLK")]]["domain"]
+            found = np.array(registers[domain]).reshape(-1, 2)
+            distance = float(np.abs(found - where[name]).sum(axis=1).min()) if len(found) else math.inf
+            if distance > args.reach:
+                far.append((name, domain, distance))
+        bound = math.floor((len(chosen) + len(far)) * (1 + args.free_margin) + 1e-9)
+        lines.append(f"Free-running spare flops: {len(running)}, bound {bound}: core rule {len(chosen)}, with no "
+                     f"gate's registers of their domain within {args.reach:.0f} um {len(far)}, plus "
+                     f"{args.free_margin:.0%}")
+        lines += [f"No gate within {args.reach:.0f} um: {name} ({domain}), nearest gate's register {distance:.1f} um"
+                  for name, domain, distance in far]
+        if len(running) > bound:
+            faults.append(f"{len(running)} free-running spare flops, over the bound of {bound}")
 
     lines += [f"FAIL {fault}" for fault in faults]
     lines.append(f"spares check: {'FAIL' if faults else 'passed'}")

@@ -202,6 +202,9 @@ def main():
     parser.add_argument("--slack", type=float, default=1.0)
     parser.add_argument("--compact", type=float, default=19.0)
     parser.add_argument("--halo", type=float, default=10.0)
+    parser.add_argument("--reset-buffer", metavar="MASTER",
+                        help="a spare flop with no reset net of its domain with room within reach takes its "
+                             "reset from a buffer of this master in its cluster")
     args = parser.parse_args()
 
     layout = FlowLayout(args.def_file, kit_lefs(args.lefs))
@@ -283,6 +286,52 @@ def main():
                     for domain in PORT_CLOCKS}
     loads = {net: len(layout.loads(net)) for net in resets}
     joins = []
+
+    # Reset buffers
+    # Where every reset net of the domain within reach of a spare flop is
+    # full, the flop's cluster takes one buffer of the reset tree, fed from
+    # the nearest net of the domain with room, and the cluster's flops of
+    # that domain share its output.
+    buffers = {}
+
+    def buffered_reset(cell, point, domain, reset):
+        if reset is None or reset[0] <= plan_reach:
+            return reset
+        near = {net: places for net, places in reset_points[domain].items()
+                if float(distances(places[0], point).min()) <= plan_reach}
+        closer = nearest_reset(point, near, loads, RESET_TRUNK_PENALTY)
+        if closer is not None:
+            return closer
+        buffer = buffers.get((cell["cluster"], domain))
+        if buffer is not None and loads[buffer["net"]] < TIE_FANOUT:
+            return (manhattan(point, buffer["place"]), buffer["net"], False)
+        return (plan_reach, None, False)
+
+    def add_buffer(cell, domain):
+        members = found[cell["cluster"]]
+        centre = cluster_centre(layout, members)
+        width = layout.sizes[args.reset_buffer][0]
+        for rows in (free_rows, open_rows):
+            best = nearest_sites(layout, rows, width, centre)
+            if best is not None and best[0] <= PACK_SPREAD:
+                break
+        else:
+            raise SystemExit(f"spares plan: no sites for a reset buffer in cluster {cell['cluster']}")
+        _distance, index, site, sites = best
+        free_rows.free[index][site:site + sites] = False
+        open_rows.free[index][site:site + sites] = False
+        row = layout.rows[index]
+        source = nearest_reset(centre, reset_points[domain], loads, RESET_TRUNK_PENALTY)
+        buffer = {"name": f"reset_buffer_{cell['cluster']}_{domain}", "net": f"reset_spare_{cell['cluster']}_{domain}",
+                  "x": row["x"] + site * row["step"], "y": row["y"], "orient": row["orient"], "source": source,
+                  "moves": rows is open_rows}
+        height = layout.sizes[args.reset_buffer][1]
+        buffer["place"] = (layout.um(buffer["x"]) + width / 2, layout.um(buffer["y"]) + height / 2)
+        loads[source[1]] += 1
+        loads[buffer["net"]] = 0
+        buffers[(cell["cluster"], domain)] = buffer
+        return buffer
+
     for cell in flops:
         point = cell_centre(layout, cell)
         best = None
@@ -302,6 +351,8 @@ def main():
         for choices in (options, free):
             for domain, clock in choices:
                 reset = nearest_reset(point, reset_points[domain], loads, RESET_TRUNK_PENALTY)
+                if args.reset_buffer:
+                    reset = buffered_reset(cell, point, domain, reset)
                 if reset is None:
                     continue
                 cost = clock[0] + reset[0] + RESET_TRUNK_PENALTY * reset[2]
@@ -312,6 +363,9 @@ def main():
         if best is None:
             raise SystemExit(f"spares plan: no clock net and reset net with room for {cell['name']}")
         _cost, domain, clock, reset = best
+        if reset[1] is None:
+            buffer = add_buffer(cell, domain)
+            reset = (manhattan(point, buffer["place"]), buffer["net"], False)
         loads[reset[1]] += 1
         cell["domain"] = domain
         joins.append((cell, clock, reset))
@@ -324,6 +378,9 @@ def main():
         for tie, cell, pin in ties:
             number = int(tie["name"].rsplit("tie", 1)[1])
             plan.write(f"spare_tie {tie['name']} spare_{tie['cluster']}_zero{number} {cell['name']} {pin}\n")
+        for buffer in buffers.values():
+            plan.write(f"spare_reset_buffer {buffer['name']} {args.reset_buffer} {buffer['x']} {buffer['y']} "
+                       f"{buffer['orient']} {{{buffer['source'][1]}}} {buffer['net']}\n")
         for cell, (_distance, net, kind, source), (_reset_distance, reset, _trunk) in joins:
             plan.write(f"spare_join {cell['name']} CLK {{{net}}}\n")
             plan.write(f"spare_join {cell['name']} RESET_B {{{reset}}}\n")
@@ -370,6 +427,13 @@ def main():
         f"reset buffers: {trunks}; reset pin to the net's nearest load median "
         f"{np.median([join[2][0] for join in joins]):.1f} um, largest {max(join[2][0] for join in joins):.1f} um",
     ]
+    if args.reset_buffer:
+        fed = [buffer["source"][0] for buffer in buffers.values()]
+        lines.append(f"Reset buffers ({args.reset_buffer}): {len(buffers)}, for "
+                     f"{sum(1 for join in joins if join[2][1] in {buffer['net'] for buffer in buffers.values()})} "
+                     f"spare flops, {sum(1 for buffer in buffers.values() if buffer['moves'])} on sites of cells that "
+                     f"the legalizer moves aside; input to its net's nearest pin "
+                     + (f"median {np.median(fed):.1f} um, largest {max(fed):.1f} um" if fed else "none"))
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))

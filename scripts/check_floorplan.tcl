@@ -37,6 +37,11 @@ set least_halo 5.0
 # 16-die block, 512 in the 32-die derivative (FLOOR_QUEUE_MASTER).
 set queue_master [expr {[info exists ::env(FLOOR_QUEUE_MASTER)] ? $::env(FLOOR_QUEUE_MASTER)
     : "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
+# Release 1.7 keeps its descriptor queue in one macro (FLOOR_MACRO_COUNT).
+set target_macro_count [expr {[info exists ::env(FLOOR_MACRO_COUNT)] ? $::env(FLOOR_MACRO_COUNT) : 6}]
+if {![string is integer -strict $target_macro_count] || $target_macro_count < 1} {
+    error "FLOOR_MACRO_COUNT is $target_macro_count, not a count of macros"
+}
 set target_macros [list \
     program_staging  {RM_IHPSG13_2P_512x32_c2_bm_bist core_clk phy_clk  north R0} \
     read_staging     {RM_IHPSG13_2P_512x32_c2_bm_bist phy_clk  core_clk south MX} \
@@ -48,6 +53,7 @@ set target_edges {
 }
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set clock_ports {core_clk phy_clk apb_clk}
+set target_pin_pitch 2.4
 
 # Settings
 if {$outline eq "sized" && abs($core_utilization - $target_utilization) > 1e-6} {
@@ -115,6 +121,69 @@ if {abs($utilization - $target_utilization) > 0.01} {
         [expr {$outline eq "fixed" ? ", on a fixed outline" : ""}]]
 }
 
+# Outline from the floorplan's own arithmetic
+# A sized outline must be exactly the one that the target utilization gives:
+# cells with every flop at its scan twin's size plus macros, over the target,
+# a core of the target aspect in whole rows and sites. The scan DEF already
+# holds the twins, so its sum equals the floorplan stage's count from the
+# synthesized netlist.
+if {$outline eq "sized"} {
+    set site [[lindex [$floor_block getRows] 0] getSite]
+    set row_height [expr {double([$site getHeight]) / $dbu}]
+    set site_width [expr {double([$site getWidth]) / $dbu}]
+    set cell_count 0
+    set flop_count 0
+    set cell_area 0.0
+    set macro_count 0
+    set macro_area 0.0
+    foreach inst [$floor_block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            incr macro_count
+            set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            continue
+        }
+        set name [$master getName]
+        if {[dict exists $scan_twins $name]} {
+            set master [$floor_db findMaster [dict get $scan_twins $name]]
+            incr flop_count
+        } elseif {$name in [dict values $scan_twins]} {
+            incr flop_count
+        }
+        incr cell_count
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    set row_count [expr {int(round(sqrt($core_area / $target_aspect) / $row_height))}]
+    set core_height [expr {$row_count * $row_height}]
+    set site_count [expr {int(round($target_aspect * $core_height / $site_width))}]
+    set core_width [expr {$site_count * $site_width}]
+    set die_width [expr {$core_width + 2 * $core_margin_x}]
+    set die_height [expr {$core_height + 2 * $core_margin_y}]
+    puts [format "     outline: cells %d (%d flops at scan size), %.0f um2, in %s" $cell_count $flop_count $cell_area $floor_def]
+    puts [format "     outline: macros %d, %.0f um2" $macro_count $macro_area]
+    puts [format "     outline: core (%.0f + %.0f) / %.2f = %.0f um2" $cell_area $macro_area $target_utilization $core_area]
+    puts [format "     outline: height sqrt(%.0f / %.1f) = %.1f um, %d rows of %.2f um = %.2f um" \
+        $core_area $target_aspect [expr {sqrt($core_area / $target_aspect)}] $row_count $row_height $core_height]
+    puts [format "     outline: width %.1f x %.2f um = %d sites of %.2f um = %.2f um" \
+        $target_aspect $core_height $site_count $site_width $core_width]
+
+    set floor_die [$floor_block getDieArea]
+    set real_rows [expr {double([$core dy]) / [$site getHeight]}]
+    set real_sites [expr {double([$core dx]) / [$site getWidth]}]
+    set real_die [format "%.2f x %.2f um" [expr {double([$floor_die dx]) / $dbu}] [expr {double([$floor_die dy]) / $dbu}]]
+    set sized_die [format "%.2f x %.2f um" $die_width $die_height]
+    if {$real_rows != $row_count || $real_sites != $site_count} {
+        miss [format "outline: core of %g rows and %g sites in %s, %d rows and %d sites at %.0f%%" \
+            $real_rows $real_sites $floor_def $row_count $site_count [expr {100 * $target_utilization}]]
+    } elseif {$real_die ne $sized_die} {
+        miss "outline: die $real_die in $floor_def, $sized_die at the settings' margins"
+    } else {
+        pass [format "outline: core of %d rows and %d sites, die %s, as %.0f%% gives" \
+            $row_count $site_count $real_die [expr {100 * $target_utilization}]]
+    }
+}
+
 # Placed layout
 foreach lef $lefs {
     read_lef $lef
@@ -143,6 +212,20 @@ foreach inst [$block getInsts] {
     incr area [expr {[$master getWidth] * [$master getHeight]}]
 }
 pass [format "utilization after placement %.1f%%" [expr {100.0 * $area / ([$core dx] * [$core dy])}]]
+
+# The placed layout keeps the sized outline.
+if {$outline eq "sized"} {
+    set placed_rows [expr {double([$core dy]) / [$site getHeight]}]
+    set placed_sites [expr {double([$core dx]) / [$site getWidth]}]
+    set placed_die [format "%.2f x %.2f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    if {$placed_rows != $row_count || $placed_sites != $site_count || $placed_die ne $sized_die} {
+        miss [format "outline: core of %g rows and %g sites, die %s in %s, %d rows and %d sites, die %s at %.0f%%" \
+            $placed_rows $placed_sites $placed_die $placed_def $row_count $site_count $sized_die \
+            [expr {100 * $target_utilization}]]
+    } else {
+        pass "outline of $placed_def as sized"
+    }
+}
 
 # Clock port behind a pin, through buffers, inverters and clock gates
 proc driver_of {net} {
@@ -198,8 +281,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 6} {
-    miss "[llength $macros] macros, target 6"
+if {[llength $macros] != $target_macro_count} {
+    miss "[llength $macros] macros, target $target_macro_count"
 }
 set halo [expr {round($macro_halo * $dbu)}]
 set row_boxes [lmap row [$block getRows] {$row getBBox}]
@@ -208,7 +291,12 @@ set west_ends {}
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
-    set spec [list [[$inst getMaster] getName] [clock_source [$inst findITerm A_CLK]] [clock_source [$inst findITerm B_CLK]]]
+    # a single-port macro reads on its A port
+    set read_pin [$inst findITerm B_CLK]
+    if {$read_pin eq "NULL"} {
+        set read_pin [$inst findITerm A_CLK]
+    }
+    set spec [list [[$inst getMaster] getName] [clock_source [$inst findITerm A_CLK]] [clock_source $read_pin]]
     set kind {}
     dict for {candidate target} $target_macros {
         if {[lrange $target 0 2] eq $spec} {
@@ -282,6 +370,7 @@ pass "[llength $macros] macros checked for kind, edge, orientation and keep-out"
 
 # Pins: each interface on its edge, none on the south edge, core_clk at the middle
 set edge_tolerance [expr {2 * $dbu}]
+set pin_x {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -329,6 +418,26 @@ foreach bterm [$block getBTerms] {
     if {$name eq "core_clk" && abs($x - ([$die xMin] + [$die xMax]) / 2) > 5 * $dbu} {
         miss "core_clk is [format %.1f [expr {double($x) / $dbu}]] um from the west end, not at the middle"
     }
+    dict set pin_x $name $x
+}
+
+# The pins stage puts core_clk in the slot nearest the middle of the north
+# edge and core_rst_n in the slot west of it, so only core_clk is held to
+# one pitch of the middle and core_rst_n is held to the next slot.
+set pitch [expr {round($target_pin_pitch * $dbu)}]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+if {[dict exists $pin_x core_clk] && [dict exists $pin_x core_rst_n]} {
+    set clock_x [dict get $pin_x core_clk]
+    set reset_x [dict get $pin_x core_rst_n]
+    if {abs($clock_x - $middle) > $pitch} {
+        miss [format "core_clk is %.2f um from the middle of the north edge, more than a pin pitch of %.1f um" \
+            [expr {double($clock_x - $middle) / $dbu}] $target_pin_pitch]
+    }
+    if {abs($reset_x - $clock_x) > $pitch} {
+        miss [format "core_rst_n is %.2f um from core_clk, not in the next slot" [expr {double($reset_x - $clock_x) / $dbu}]]
+    }
+} else {
+    miss "core_clk or core_rst_n has no pin"
 }
 pass "[llength [$block getBTerms]] pins checked for edge and layer"
 

@@ -1,5 +1,5 @@
 # NAND channel engine on IHP SG13G2, the hardened level: release 1.0
-include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
+include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml", "signoff/nce_macros.toml"]
 design = "design.json"
 patience = 3
 

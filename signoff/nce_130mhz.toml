@@ -1,6 +1,6 @@
 # NAND channel engine on IHP SG13G2: release 1.2, the 130 MHz grade of release
 # 1.1, a new layout on release 1.1's outline and pins
-include = ["signoff/nce_130mhz.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
+include = ["signoff/nce_130mhz.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml", "signoff/nce_macros.toml"]
 design = "designs/nce_130mhz.json"
 patience = 3
 

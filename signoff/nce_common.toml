@@ -1,19 +1,13 @@
 # NAND channel engine on IHP SG13G2: what every layout of the block shares. Each
-# level names its own modes, since their constraints follow its clock and ports.
-
-# Macros
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# level names its own modes, since their constraints follow its clock and ports,
+# and its macros.
 
 # Static IR drop
 # The specification's 3% per rail covers the chip's grid and the block's
 # together. The block keeps 0.5% for itself, from the chip's TopMetal2
 # stripes down to its cells, and leaves 2.5% to the chip down to the
 # stripes. The feed points are where those stripes, at most 160 um apart,
-# cross the block's straps (signoff/nce_feeds.toml).
+# cross the block's straps (each level's feeds file).
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.5
@@ -24,11 +18,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# The layout is made with the kit's own technology LEF, whose via rules the
-# flow platform's copy names differently
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
 
 # Crossings, functional mode
 [[crossing]]

@@ -1,6 +1,6 @@
 # NAND channel engine on IHP SG13G2: release 1.3, the 32-die derivative of
 # release 1.1 with 16 queue entries a die, on its own outline
-include = ["signoff/nce_d32.limits.toml", "signoff/nce_d32_feeds.toml", "signoff/nce_common.toml"]
+include = ["signoff/nce_d32.limits.toml", "signoff/nce_d32_feeds.toml", "signoff/nce_common.toml", "signoff/nce_macros.toml"]
 design = "designs/nce_d32.json"
 patience = 3
 

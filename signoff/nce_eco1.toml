@@ -1,6 +1,6 @@
 # NAND channel engine on IHP SG13G2: release 1.1, an ECO on release 1.0's
 # routed database
-include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
+include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml", "signoff/nce_macros.toml"]
 design = "designs/nce_eco1.json"
 patience = 3
 

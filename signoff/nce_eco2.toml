@@ -1,6 +1,6 @@
 # NAND channel engine on IHP SG13G2: release 1.5, two sticky error bits in
 # STATUS made from release 1.4's spare cells by a metal-only fix
-include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
+include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml", "signoff/nce_macros.toml"]
 design = "designs/nce_eco2.json"
 patience = 3
 

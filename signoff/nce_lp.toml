@@ -1,6 +1,6 @@
 # NAND channel engine on IHP SG13G2: release 1.6, the low-power base revision,
 # a new layout of release 1.5's function on release 1.1's outline and pins
-include = ["signoff/nce_lp.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
+include = ["signoff/nce_lp.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml", "signoff/nce_macros.toml"]
 design = "designs/nce_lp.json"
 patience = 3
 

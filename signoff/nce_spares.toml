@@ -1,6 +1,6 @@
 # NAND channel engine on IHP SG13G2: release 1.4, spare cell clusters added to
 # release 1.1's routed database
-include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml"]
+include = ["signoff/nce.limits.toml", "signoff/nce_feeds.toml", "signoff/nce_common.toml", "signoff/nce_macros.toml"]
 design = "designs/nce_eco1.json"
 patience = 3
 

@@ -228,25 +228,29 @@ class Layout:
 
     def test_select(self, net):
         # The multiplexer input that a select net passes in functional mode:
-        # A0 for test_mode, A1 for its inverse, which synthesis also builds
-        if self.buffered_from(net) == "test_mode":
-            return "A0"
-        source = self.driver(net) if net is not None else None
-        if source is not None and self.cells[source[0]]["master"].startswith("sg13g2_inv_") \
-                and self.buffered_from(self.pin_nets.get((source[0], "A"))) == "test_mode":
-            return "A1"
-        return None
+        # A0 for test_mode, A1 for its inverse, which synthesis also builds.
+        # Repair can put the inverse behind a pair of inverters as well as
+        # buffers, so the select is traced through both.
+        source, inverted = self.driven_from(net)
+        if source != "test_mode":
+            return None
+        return "A1" if inverted else "A0"
 
-    def buffered_from(self, net):
-        # The port or net that drives this one through buffers alone
+    def driven_from(self, net):
+        # The port or net that drives this one through buffers and
+        # inverters, and whether an odd count of inverters lies between
+        inverted = False
         for _step in range(32):
             if net is None or any(inst == "PIN" for inst, _pin in self.nets.get(net, [])):
-                return net
+                return net, inverted
             source = self.driver(net)
-            if source is None or not self.cells[source[0]]["master"].startswith("sg13g2_buf_"):
-                return net
+            master = self.cells[source[0]]["master"] if source is not None else ""
+            if master.startswith("sg13g2_inv_"):
+                inverted = not inverted
+            elif not master.startswith("sg13g2_buf_"):
+                return net, inverted
             net = self.pin_nets.get((source[0], "A"))
-        return net
+        return net, inverted
 
     def pin_points(self, net):
         return [self.centre(inst) for inst, _pin in self.nets[net] if inst != "PIN"]
