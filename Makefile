@@ -96,6 +96,16 @@ include tests/lp/trace.mk
 include tests/lp/own_checks.mk
 include lp/handoff.mk
 
+# Release 1.7, the single-port queue derivative of release 1.6: a new layout on a smaller outline
+include q1p/q1p.mk
+include q1p/spares.mk
+include tests/q1p/own_checks.mk
+include q1p/handoff.mk
+include tests/q1p/trace.mk
+include tests/q1p/checks.mk
+include q1p/equiv.mk
+include q1p/power.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
@@ -141,8 +151,8 @@ handoff-cases:
 # Every layout is built first, in release order: release 1.0, the ECO on its
 # routed database, the 130 MHz grade on release 1.1's outline, the 32-die
 # derivative, the spare cells in release 1.1's layout, the metal-only fix on
-# the spares' layout, and the low-power base revision. The own checks run
-# with them. The sign-off runs of the levels then run side by side, three at
+# the spares' layout, the low-power base revision and the single-port queue
+# derivative. The own checks run with them. The sign-off runs of the levels then run side by side, three at
 # a time, and the timing cost, hand-off views and power table of the later
 # releases follow the runs whose extracted wires and reports they read.
 SKY130_GROUPS = lock,design,bench,coverage,mutants,size,gatesim,goals,faults,frozen,rebuilt,levels
@@ -157,11 +167,15 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
         spares-gds spares-map-check spares-map-case spares-own-checks spares-own-check-cases spares-floorplan-case spares-coverage-case \
         eco2-gds eco2-synth-sky130 eco2-masks eco2-masks-case eco2-route-case eco2-own-checks eco2-own-check-cases \
         lp-gds lp-synth-sky130 lp-own-checks lp-own-check-cases lp-spares-check lp-spares-check-case lp-spare-map-check \
-        lp-spare-map-case lp-trace-final lp-trace-case lp-bench-sizes lp-bench-sizes-case lp-gate-report
+        lp-spare-map-case lp-trace-final lp-trace-case lp-bench-sizes lp-bench-sizes-case lp-gate-report \
+        q1p-gds q1p-synth-sky130 q1p-own-checks q1p-own-check-cases q1p-floorplan-check-case q1p-spares-check \
+        q1p-spares-check-case q1p-spare-map q1p-spare-map-case q1p-trace-final q1p-trace-case q1p-die-compare \
+        q1p-die-compare-case q1p-port-check q1p-port-check-case q1p-bench-sizes q1p-bench-sizes-case q1p-equiv \
+        q1p-equiv-case q1p-equiv-final-case
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-runs SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)
 
 SIGNOFF_RUNS = signoff-run-nce signoff-run-nce_eco1 signoff-run-sky130 signoff-run-nce_130mhz signoff-run-nce_d32 \
-    signoff-run-spares signoff-run-eco2 signoff-run-lp
+    signoff-run-spares signoff-run-eco2 signoff-run-lp signoff-run-q1p
 
 signoff-runs: $(SIGNOFF_RUNS)
 
@@ -210,32 +224,47 @@ signoff-run-lp: signoff-run-nce_lp signoff-run-nce_eco2
 	$(MAKE) --no-print-directory handoff-lp handoff-lp-cases lp-lef-pins lp-lef-pins-case lp-spef-compare lp-spef-case \
 	    lp-power-table lp-power-table-case lp-power-compare
 
-.PHONY: signoff-runs $(SIGNOFF_RUNS) signoff-run-nce_spares signoff-run-nce_eco2 signoff-run-nce_lp
+signoff-run-nce_q1p:
+	signoff run signoff/nce_q1p.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/nce_sky130_q1p.toml --only $(SKY130_GROUPS) -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory q1p-signoff-sky130-early
+
+# Release 1.7's hand-off and gap read its own sign-off wires, and its power
+# tables read release 1.6's sign-off report beside its own
+signoff-run-q1p: signoff-run-nce_q1p signoff-run-nce_lp
+	$(MAKE) --no-print-directory handoff-q1p handoff-q1p-cases q1p-lef-pins q1p-lef-pins-case q1p-spef-compare \
+	    q1p-spef-case q1p-power-table q1p-power-table-case q1p-power-compare q1p-paths q1p-gap
+
+.PHONY: signoff-runs $(SIGNOFF_RUNS) signoff-run-nce_spares signoff-run-nce_eco2 signoff-run-nce_lp signoff-run-nce_q1p
 
 # Continuous integration
 # The sources' patched copies and the netlists that several steps share are
-# made first, one after another. Then five lanes run side by side, each its
+# made first, one after another. Then six lanes run side by side, each its
 # steps in order: one lane per group of levels that share no build folder,
-# and one for the layouts, which builds release 1.0 and its ECO on the way to
-# release 1.6's placement. Each step's output goes to build/ci/STEP.log, a
+# and one for the layouts, which places release 1.0 and release 1.7, whose
+# outline comes from its own synthesis. Each step's output goes to build/ci/STEP.log, a
 # failed step prints its last lines, and the last line counts the steps.
-CI_PREPARE = eco1-src eco2-src lp-src d32-src synth eco1-synth lp-synth
+CI_PREPARE = eco1-src eco2-src lp-src d32-src q1p-src synth eco1-synth lp-synth q1p-synth
 CI_LANE_1 = signoff-function bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early
 CI_LANE_2 = eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
     eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early
 CI_LANE_3 = d32-synth d32-synth-sky130 d32-signoff-function d32-signoff-early d32-sky130-signoff-function \
     d32-sky130-signoff-early eco2-synth eco2-synth-sky130 eco2-signoff-bench eco2-bench-case eco2-signoff-early \
     eco2-signoff-sky130-function eco2-signoff-sky130-early
-CI_LANE_4 = lp-synth-sky130 lp-signoff-function lp-signoff-sky130-function lp-signoff-sky130-early lp-trace lp-trace-case
-CI_LANE_5 = signoff-early lp-place lp-floorplan-check-placed floorplan-check-case endpoints-check-case lp-equiv-placed \
-    lp-signoff-early
-CI_LANES = 1 2 3 4 5
+CI_LANE_4 = lp-synth-sky130 lp-signoff-function lp-signoff-sky130-function lp-signoff-sky130-early lp-signoff-early-synth \
+    lp-trace lp-trace-case
+CI_LANE_5 = signoff-early q1p-place q1p-floorplan-check-placed q1p-floorplan-check-case floorplan-check-case \
+    endpoints-check-case q1p-equiv-placed q1p-signoff-early
+CI_LANE_6 = q1p-synth-sky130 q1p-signoff-function q1p-signoff-sky130-function q1p-signoff-sky130-early q1p-trace \
+    q1p-trace-case q1p-die-compare q1p-die-compare-case q1p-port-check q1p-port-check-case
+CI_LANES = 1 2 3 4 5 6
 CI_STEPS = $(CI_PREPARE) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # Cores a lane's sign-off runs and layouts take
 CI_CORES ?= 3
 CI_OPTIONS = SIGNOFF_CORES=$(CI_CORES) ECO1_SIGNOFF_CORES=$(CI_CORES) GRADE_SIGNOFF_CORES=$(CI_CORES) \
-    D32_SIGNOFF_CORES=$(CI_CORES) ECO2_SIGNOFF_CORES=$(CI_CORES) LP_SIGNOFF_CORES=$(CI_CORES) THREADS=4
+    D32_SIGNOFF_CORES=$(CI_CORES) ECO2_SIGNOFF_CORES=$(CI_CORES) LP_SIGNOFF_CORES=$(CI_CORES) \
+    Q1P_SIGNOFF_CORES=$(CI_CORES) THREADS=4
 
 # $(call ci_steps,STEPS,FILE): runs the steps in order, a verdict line each in FILE
 define ci_steps

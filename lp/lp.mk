@@ -65,6 +65,11 @@ lp-signoff-function: $(LP_SRC)/.patched
 lp-signoff-early: $(LP_DIR)/6_place.odb
 	signoff run signoff/nce_lp.toml --early $(LP_DIR)/6_place.def -j $(LP_SIGNOFF_CORES) --out $(LP_DIR)/signoff-early
 
+# CI places release 1.7 alone, so release 1.6's early run there reads the
+# synthesized netlist
+lp-signoff-early-synth: $(LP_NETLIST)
+	signoff run signoff/nce_lp.toml --early $(LP_NETLIST) -j $(LP_SIGNOFF_CORES) --out $(LP_DIR)/signoff-early-synth
+
 lp-signoff-sky130-function: $(LP_SRC)/.patched
 	signoff run signoff/nce_sky130_lp.toml --only lock,design,bench -j $(LP_SIGNOFF_CORES) \
 	    --out $(LP_DIR)/signoff-sky130-function
@@ -73,7 +78,7 @@ lp-signoff-sky130-early: $(LP_SKY130_NETLIST)
 	signoff run signoff/nce_sky130_lp.toml --early $(LP_SKY130_NETLIST) -j $(LP_SIGNOFF_CORES) \
 	    --out $(LP_DIR)/signoff-sky130-early
 
-.PHONY: lp-signoff-function lp-signoff-early lp-signoff-sky130-function lp-signoff-sky130-early
+.PHONY: lp-signoff-function lp-signoff-early lp-signoff-early-synth lp-signoff-sky130-function lp-signoff-sky130-early
 
 # Start floorplan, from release 1.1's final DEF: outline, rows, tracks, SRAM
 # places, pins and their order, blockages and the strap plan
