@@ -11,8 +11,9 @@ release 1.0 with run 13's figures. From run 23 on, they are those of the 130 MHz
 1.2), a new layout at 7.692 ns on release 1.1's outline, and from run 28 on those of the 32-die
 derivative (release 1.3), a new layout on its own outline, and from run 34 on those of the
 spare cells (release 1.4) on release 1.1's routed database, from run 39 on those of the
-metal-only fix (release 1.5) on release 1.4's, and from run 43 on those of the low-power base
-revision (release 1.6), a new layout on release 1.1's outline.
+metal-only fix (release 1.5) on release 1.4's, from run 43 on those of the low-power base
+revision (release 1.6), a new layout on release 1.1's outline, and from run 47 on those of the
+single-port queue derivative (release 1.7), a new layout on its own smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +415,12 @@ revision (release 1.6), a new layout on release 1.1's outline.
      - 
      - 0
      - 
+   * - `47 <47-q1p-layouts.rst>`_
+     - The single-port queue derivative, four layouts; the last signed off with ``--record``,
+       PASS at 7.97 mW
+     - 0.983
+     - 0
+     - 0.094
+     - 4
+     - 0
+     - 739,655

@@ -95,6 +95,22 @@ nce_lp,setup_slack_ns,0.229267
 nce_lp,synth_cells,30022
 nce_lp,timed_endpoints,31266
 nce_lp,wire_length_um,2.71661e+06
+nce_q1p,bench_bus_page_cycles,4320
+nce_q1p,bench_page_cycles,1080
+nce_q1p,bench_suspend_cycles,4
+nce_q1p,cell_area_um2,739655
+nce_q1p,core_area_um2,2.49672e+06
+nce_q1p,die_area_um2,2.52826e+06
+nce_q1p,excepted_endpoints,708
+nce_q1p,exceptions,26
+nce_q1p,hold_slack_ns,0.094049
+nce_q1p,max_delays_ns,8.695
+nce_q1p,period_ns,8.695
+nce_q1p,power_mw,7.97369
+nce_q1p,setup_slack_ns,0.983279
+nce_q1p,synth_cells,30541
+nce_q1p,timed_endpoints,31952
+nce_q1p,wire_length_um,2.64716e+06
 nce_spares,bench_bus_page_cycles,4320
 nce_spares,bench_page_cycles,1080
 nce_spares,bench_suspend_cycles,4
