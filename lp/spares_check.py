@@ -180,7 +180,9 @@ def main():
         stubs = []
         for name in flops:
             net = layout.pin_nets[(name, "RESET_B")]
-            others = [where[inst] for inst, _pin in layout.nets[net] if inst != "PIN" and inst != name]
+            # Another spare flop on the net is no anchor, since a pair could
+            # sit together on a net whose own loads lie far away.
+            others = [where[inst] for inst, _pin in layout.nets[net] if inst != "PIN" and not SPARE.match(inst)]
             stub = min((float(np.abs(np.array(other) - where[name]).sum()) for other in others), default=math.inf)
             stubs.append((stub, name, net))
             if stub > args.reset_stub:
@@ -256,6 +258,10 @@ def main():
         lines.append(f"Free-running spare flops: {len(running)}, bound {bound}: core rule {len(chosen)}, with no "
                      f"gate's registers of their domain within {args.reach:.0f} um {len(far)}, plus "
                      f"{args.free_margin:.0%}")
+        # The bound adds the two counts, as the specification gives it. A
+        # flop can stand in both groups, and the report says how many do.
+        both = len({flops[index] for index in chosen} & {name for name, _domain, _distance in far})
+        lines.append(f"Spare flops in both groups: {both}")
         lines += [f"No gate within {args.reach:.0f} um: {name} ({domain}), nearest gate's register {distance:.1f} um"
                   for name, domain, distance in far]
         if len(running) > bound:

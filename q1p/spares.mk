@@ -20,8 +20,9 @@ q1p-spares-check: $(Q1P_SPARES_DEF)
 # The check must fail on release 1.6's four bad copies of the final DEF, and
 # on three more: the flop with the longest reset stub moved onto the reset
 # net of the farthest spare flop, the fullest spare reset net given a ninth
-# load, and every spare flop clocked from the net of a free-running one
-# with no gate near
+# load, every spare flop clocked from the net of a free-running one with no
+# gate near, and both flops of a cluster moved together onto a far reset
+# net with room, which the stub must measure past the pair
 q1p-spares-check-case: $(Q1P_SPARES_DEF)
 	@mkdir -p $(Q1P_SPARES_CASES)
 	@$(Q1P_SPARES_CHECK) $(Q1P_SPARES_DEF) $(Q1P_SPARES_CASES)/whole.rpt > /dev/null \
@@ -47,11 +48,14 @@ q1p-spares-check-case: $(Q1P_SPARES_DEF)
 	python3 q1p/spares_case.py fanout $(Q1P_SPARES_DEF) $(Q1P_SPARES_CASES)/fanout.def > $(Q1P_SPARES_CASES)/net.txt
 	python3 q1p/spares_case.py free $(Q1P_SPARES_DEF) $$(cat $(Q1P_SPARES_CASES)/far_flop.txt) \
 	    $(Q1P_SPARES_CASES)/free.def > /dev/null
+	python3 q1p/spares_case.py pair $(Q1P_SPARES_DEF) $$(cat $(Q1P_SPARES_CASES)/cluster.txt) \
+	    $(Q1P_SPARES_CASES)/pair.def > $(Q1P_SPARES_CASES)/pair_flop.txt
 	@for case in dropped:"has its second nearest cluster" moved:"from its cluster's mean, over" \
 	        reclocked:"has no free-running core spare flop within" untied:"$$(cat $(Q1P_SPARES_CASES)/pin.txt) is not tied" \
 	        stub:"$$(cat $(Q1P_SPARES_CASES)/stub_flop.txt) has a reset stub of" \
 	        fanout:"net $$(cat $(Q1P_SPARES_CASES)/net.txt) has 9 loads, over 8" \
-	        free:"free-running spare flops, over the bound of"; do \
+	        free:"free-running spare flops, over the bound of" \
+	        pair:"$$(cat $(Q1P_SPARES_CASES)/pair_flop.txt) has a reset stub of"; do \
 	    name=$${case%%:*}; fault=$${case#*:}; \
 	    if $(Q1P_SPARES_CHECK) $(Q1P_SPARES_CASES)/$$name.def $(Q1P_SPARES_CASES)/$$name.rpt \
 	        > $(Q1P_SPARES_CASES)/$$name.log 2>&1; then \
@@ -59,7 +63,7 @@ q1p-spares-check-case: $(Q1P_SPARES_DEF)
 	    grep -F -m 1 "$$fault" $(Q1P_SPARES_CASES)/$$name.rpt \
 	        || { echo "q1p-spares-check-case: the $$name copy failed otherwise, see $(Q1P_SPARES_CASES)/$$name.rpt"; exit 1; }; \
 	done
-	@echo "q1p-spares-check-case: the check failed the seven bad copies, as it must"
+	@echo "q1p-spares-check-case: the check failed the eight bad copies, as it must"
 
 # Spare map, from the final DEF
 $(Q1P_SPARES_OUT)/spare_map.csv: $(Q1P_SPARES_DEF) lp/spare_map.py lp/spares_layout.py spares/layout.py

@@ -4,6 +4,7 @@
 stub DEF FLOP OUT: the spare flop's reset pin moved onto the reset net of the spare flop placed farthest from it
 fanout DEF OUT: spare flops' reset pins moved onto the fullest reset net of a spare flop until it has 9 loads
 free DEF FLOP OUT: every spare flop's clock pin moved onto the clock net of the free-running spare flop FLOP
+pair DEF CLUSTER OUT: both spare flops of a cluster moved onto the farthest reset net that has room for them
 """
 
 import re
@@ -91,6 +92,30 @@ def main():
             if clock_of.get(other) not in (None, clock_of[flop]):
                 move_pin(lines, found, other, "CLK", clock_of[flop])
         print(clock_of[flop])
+    elif sys.argv[1] == "pair" and len(sys.argv) == 5:
+        pair = sorted(flop for flop in places if flop.startswith(f"spare_{sys.argv[3]}_flop") and flop in reset_of)
+        if len(pair) != 2:
+            sys.exit(f"spares_case: cluster {sys.argv[3]} has no two spare flops on reset nets")
+        here = places[pair[0]]
+
+        # Each net's nearest pin that is not a spare flop, from the cluster
+        anchors = {}
+        for line in lines:
+            match = re.match(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                anchors[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+        def reach(net):
+            points = [anchors[inst] for inst, _pin in found[net]["pins"]
+                      if inst in anchors and not re.match(r"spare_\d+_", inst)]
+            return min((abs(x - here[0]) + abs(y - here[1]) for x, y in points), default=-1)
+        targets = [net for net in sorted(set(reset_of.values())) if net not in (reset_of[pair[0]], reset_of[pair[1]])
+                   and len(found[net]["pins"]) - 1 <= 6]
+        if not targets:
+            sys.exit("spares_case: no reset net with room for two more loads")
+        target = max(targets, key=reach)
+        for flop in pair:
+            move_pin(lines, found, flop, "RESET_B", target)
+        print(pair[0])
     else:
         sys.exit(__doc__)
     with open(sys.argv[-1], "w") as design:

@@ -2,8 +2,8 @@
 47: The single-port queue derivative, first layouts and the timing gap
 =====================================================================
 
-Run 47 built release 1.7 (level ``nce_q1p``) on the outline that its synthesis gives at 53%. A
-layout took under two minutes from the floorplan to GDS at 8 threads, and a full sign-off about
+Run 47 built release 1.7 (level ``nce_q1p``) on the outline that its synthesis gives at 53%, in
+five layouts. A layout took under two minutes from the floorplan to GDS at 8 threads, and a full sign-off about
 eleven minutes at ``-j 8``, so each fix below went through a whole sign-off.
 
 Queue patch
@@ -77,6 +77,14 @@ Layouts
      - 7.974
      - 2.789
      - 1,244
+   * - E
+     - D, with a read from the last writes also gated by a candidate (review finding R7-4)
+     - FAIL: parasitics
+     - 
+     - 
+     - 
+     - 
+     - 
    * - D with recovery
      - D, with release 1.6's power recovery stage at a margin of 0.25 ns
      - power and slack only
@@ -101,6 +109,22 @@ mended the net but moved the placement enough for the tree to grow from 1,244 to
 the clock power by 0.81 mW. Layout D runs the pass in the hold stage on the extracted wires
 instead, where it sized 3 cells and put 12 buffers on 8 nets, and leaves placement and the tree as
 they were.
+
+Layout E changed one gate term of the queue, which moved the whole layout, and sign-off failed
+its extraction:
+
+.. code-block:: text
+
+   fail slow_1p08V_125C: 1 of 39344 loaded nets have no or partial parasitics (unrouted or open?):
+   spare_89_zero0
+
+The net is a spare cluster's tie net of nine pins. The flow's extraction of the database joins all
+nine, and so does the router's check, but an extraction of the written DEF, in sign-off and in
+OpenROAD alike, splits the two spare flops' four pins from the tie cell. Routing the net again gave
+the same wires and the same split. The finding's gain is a few wasted clocks of two forward
+registers, so the term was left out and layout D, which it rebuilds byte for byte (final DEF
+3de636d5), stands. Why the DEF splits the net was not found, and the flow does not check its DEF
+for it.
 
 Power recovery saved 0.0002 mW on layout D and gave away 0.495 ns of setup, so the stage is left
 out and the hold stage starts from the routed database (``routed_stage 9_route``).

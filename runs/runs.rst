@@ -416,8 +416,8 @@ single-port queue derivative (release 1.7), a new layout on its own smaller outl
      - 0
      - 
    * - `47 <47-q1p-layouts.rst>`_
-     - The single-port queue derivative, four layouts; the last signed off with ``--record``,
-       PASS at 7.97 mW
+     - The single-port queue derivative, five layouts; D signed off with ``--record``, PASS at
+       7.97 mW
      - 0.983
      - 0
      - 0.094
