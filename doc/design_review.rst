@@ -894,3 +894,124 @@ rows.
      - Minor
      - It counts them per clock port.
      - ``build/lp/spares/insert.rpt``.
+
+Release 1.7, the single-port queue derivative
+=============================================
+
+One reader with no part in the plan read it with the landed project and the kit's SRAM views
+before any design work, and reported Q-1 to Q-7. Each row gives the fix that the work took and
+the test or run that covers it. Once the queue patch, the wrappers, the floorplan and the spare
+changes existed, one more reader who had no part in them read them once and reported the R7
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q-1
+     - A prefetch that took the port from an intake write would need ``cmd_ready`` low in the
+       cycle of the conflict, and the next descriptor would overwrite the skid register. With the
+       write a cycle late, die 2's ``queue_empty`` stays high a cycle longer and a read X alone
+       at its head issues single-plane where release 1.6 pairs it with Y.
+     - Serious
+     - The queue write always has the port, and a prefetch reads the macro only in a cycle with
+       no write. With that rule alone the bench's reject run failed at every die count: a run of
+       19 writes to die 0 filled the queue before either head slot, so the 17th descriptor was
+       rejected where release 1.6 takes 18. The queue therefore keeps its last three writes in
+       flops, and a prefetch whose entry one of them wrote goes ahead in a write cycle, exactly
+       when release 1.6 read it.
+     - The locked bench on the RTL at 8, 16 and 32 dies (``make q1p-bench-sizes``) and in
+       sign-off, the per-die comparison (Q-2), and the wrapper's check of a read and a write in
+       one cycle, which fails on a patch that lets the prefetch win (``make
+       q1p-port-check-case``).
+   * - Q-2
+     - With 16 descriptors taken back to back, every cycle has a write and the prefetches wait,
+       so a cycle-exact trace against release 1.6 cannot pass although nothing stalls the intake.
+     - Serious
+     - Against release 1.6's RTL the workload and multiplane runs are compared per die and per
+       stream, in order and without cycles. The cycle-exact trace is kept between release 1.7's
+       RTL and netlists. The power table also spreads the run's energy over release 1.6's run
+       length.
+     - ``make q1p-die-compare`` with its two cases (a pair split into two reads, a completion
+       dropped), ``make q1p-trace-final`` and its case, ``make q1p-power-table`` and its case.
+   * - Q-3
+     - Release 1.6 runs 164 spare flops free where the core rule needs 92, 72 of them with no
+       gate's registers within 150 um. A bound of 92 plus 10% would leave about 63 flops with no
+       legal clock.
+     - Serious
+     - The bound is the core rule's count, plus the spare flops with no gate's registers of their
+       own domain within 150 um, plus 10%. The spare check lists the second group with each
+       flop's distance to the nearest gate's register.
+     - ``make q1p-spares-check`` (136 free against a bound of 159) and its case with every spare
+       flop on a port clock.
+   * - Q-4
+     - Release 1.6 left spare flops up to 1,531 um from the other pins of their reset net, since
+       near the west edge every reset net had 8 loads and a ninth breaks ``set_max_fanout 8``.
+     - Serious
+     - Where no reset net of a flop's domain with room lies within reach, the spare stage adds one
+       ``sg13g2_buf_1`` in the cluster, fed from the nearest reset net of that domain with room,
+       and the cluster's spare flops of that domain join its output. Those buffers and every reset
+       net that a spare joins are held, so that repair cannot split the net.
+     - ``make q1p-spares-check`` (longest stub 143.5 um, at most 8 loads on every net that a
+       spare joins) and its cases with a stub of 2,574 um and a net of 9 loads.
+   * - Q-5
+     - A 512-entry queue at 32 dies is not release 1.6's queue, takes all 12 erases of the bench's
+       reject run at die 0, and does not fit two 256-word sky130 macros.
+     - Minor
+     - 256 entries at every die count, 256 / NUM_DIES a die.
+     - ``make q1p-bench-sizes`` (36 of 36 runs at 8, 16 and 32 dies).
+   * - Q-6
+     - Release 1.1's north order cannot be kept on a shorter edge with ``core_clk`` and
+       ``core_rst_n`` at the middle.
+     - Minor
+     - Each edge keeps release 1.1's order of interfaces, with ``core_clk`` and ``core_rst_n`` at
+       the middle of the new north edge.
+     - The floorplan check's pin sides and middle slot, and ``make q1p-lef-pins`` with its case.
+   * - Q-7
+     - The plan's outline arithmetic was slightly off (207 rows with 607,500 um2 of cells).
+     - Minor
+     - The floorplan stage prints its arithmetic, and the outline follows the synthesis. The
+       last-writes flops brought the cells to 623,274 um2 and the core to 209 rows, a die of
+       2,528,265 um2 under the ceiling of 2,530,000 um2.
+     - The floorplan stage's log, ``make q1p-floorplan-check`` (the outline recomputed from the
+       scan stage's DEF) and its case with one row fewer.
+   * - R7-1
+     - The spare check measured a flop's reset stub to the nearest other pin of its net, which can
+       be the cluster's other spare flop. Both flops of cluster 0 moved onto a reset net whose own
+       loads lie about 2,300 um away passed the check with a longest stub of 143.5 um.
+     - Minor
+     - The stub is measured to the nearest pin that is not a spare flop: the driver, a
+       functional load or the cluster's reset buffer. The layout kept every stub under 150 um
+       either way.
+     - ``make q1p-spares-check-case`` (the ``pair`` copy).
+   * - R7-2
+     - The free-running bound adds the core rule's count and the flops with no gate near, and a
+       flop can stand in both groups (17 on the layout read), so the sum is larger than the
+       distinct count.
+     - Minor
+     - The bound stays the sum that the plan gives, and the check reports how many flops stand in
+       both groups (12 on the final layout).
+     - ``make q1p-spares-check`` (``Spare flops in both groups``).
+   * - R7-3
+     - "A prefetch waits at most one run of accepted writes, 256 cycles" holds only for the first
+       die in line. With writes to dies 0 to 2 served from the last-writes flops every cycle, die
+       5 waited 19,946 cycles in a unit bench, as it does in release 1.6 on the fixed priority.
+     - Minor
+     - The specification and the queue's comment say that the bound holds for the first die in
+       line and that a later die also waits on the priority, as in release 1.6.
+     - The specification, section "The single-port queue derivative".
+   * - R7-4
+     - A read from the last writes was taken whenever a write met a hit on die 0's pointer, even
+       with no candidate, and clocked the forward registers for nothing.
+     - Minor
+     - Not taken. With the candidate added, the layout came out different and sign-off's
+       extraction of its DEF split one spare tie net (``spare_89_zero0``) into two parts, which
+       the flow's own extraction of the database did not show (run 47). The wasted loads
+       change no output, since the context takes ``prefetch_desc`` only with
+       ``prefetch_valid``, and cost nothing that the power report shows.
+     - Sign-off's bench and equivalence on the patched RTL, ``make q1p-bench-sizes``.

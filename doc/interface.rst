@@ -998,6 +998,17 @@ Resets
      - Kept. An access cut by the reset may or may not set its bit, as a write cut by the reset may
        or may not take effect
 
+Single-port queue (release 1.7)
+===============================
+
+Release 1.7 keeps its descriptor queue in one single-port macro, and every port, register and rule
+above holds as written. ``cmd_ready`` and the cycle in which each descriptor is taken and written
+are release 1.6's, the queue holds 16 descriptors a die at 16 dies with two more in the context, and
+at most 18 fit while nothing of the die has been issued. A prefetch into the context can come later
+than in release 1.6, when the intake writes in the same cycle, so where this document leaves the
+order of work across dies free, release 1.7 can pick in another order than release 1.6. Each die's
+operations, pairs, completions and data are the same.
+
 Differences from release 1.0
 ============================
 

@@ -494,3 +494,77 @@ spare flops of ``lp/spare_map.csv`` are in none.
        cases failed
    * - ``lp-lef-pins``, ``lp-lef-pins-case``
      - 0 differences in 408 pins and 492 shapes; the moved and the renamed pin were named
+
+Release 1.7
+===========
+
+Release 1.7 is a new layout on a smaller outline, so its checks run on its own netlists and
+layout in ``build/q1p`` (``tests/q1p/own_checks.mk``, ``q1p/spares.mk``, ``q1p/equiv.mk``,
+``tests/q1p/trace.mk``, ``tests/q1p/checks.mk``, ``q1p/handoff.mk``). They are release 1.6's
+checks, with the kit's single-port model of the queue macro in every simulation and five macros
+in the floorplan check. The spare flops of ``q1p/spare_map.csv`` are in no chain.
+
+* ``q1p-scan-sim`` holds the chain list to the final netlist and the spare map as release 1.6's
+  check does, then shifts through every chain. The case crosses two chains and drops
+  ``u_regs.status_addr_error`` from the list.
+* ``q1p-xcheck`` runs the reset check on the patched RTL and the synthesized netlist, and its case
+  takes ``cpl_valid``'s reset out of the RTL.
+* ``q1p-floorplan-check`` reads release 1.7's settings on a sized outline with the spare map. It
+  also sizes the outline again from the scan stage's DEF, and both that DEF and the final one must
+  have exactly the rows, sites and die that 53% gives. ``core_clk`` must sit within one pin pitch
+  (2.4 um) of the middle of the north edge, with ``core_rst_n`` in the slot next to it.
+  ``q1p-floorplan-check-placed`` runs the same check on the placed stage, and CI runs it.
+  ``q1p-floorplan-check-case`` must fail on three copies: the scan DEF without its top row, the
+  placed DEF with the queue macro turned R0, and the placed DEF with ``core_rst_n`` two pin
+  pitches west.
+* ``q1p-equiv``, ``q1p-equiv-placed`` and ``q1p-equiv-final`` prove the synthesized, placed and
+  final netlists equal to the patched RTL, the last two with scan held off. The cases put the
+  synthesized and final netlists against the RTL whose prefetch reads beside a write, and the
+  proof finds the difference at the queue macro's address.
+* ``q1p-spares-check`` holds release 1.6's spare rules and three more: every spare flop's reset
+  stub, to the nearest pin of its net that is not a spare flop, at most 150 um; at most 8 loads on
+  every net that a spare joins and on every net that feeds a reset buffer; and at most the core
+  rule's count of free-running spare flops, plus those with no gate's registers of their domain
+  within 150 um, plus 10%. The core rule's count is the fewest spare flops, one a cluster at most,
+  that put one within 150 um of every core-domain logic cell. The report lists each flop with no
+  gate near and its distance to the nearest gate's register, and how many flops stand in both
+  groups. Its cases are release 1.6's four and four more: the flop with the longest stub moved
+  onto the net of the farthest spare flop, a spare reset net given a ninth load, every spare flop
+  clocked from a free-running one's net, and both flops of a cluster moved together onto a far
+  reset net with room.
+* ``q1p-spare-map`` holds the committed map to a fresh one, and its case drops a line and unties
+  an input.
+* ``q1p-lef-pins`` holds the hand-off LEF to release 1.1's. No pin keeps its place on the smaller
+  outline, so each must keep release 1.1's edge and layer, and each edge must keep release 1.1's
+  order with ``core_clk`` and ``core_rst_n`` taken out. Those two must sit at the middle of the
+  north edge. The case swaps ``core_clk`` with ``cpl_valid`` and puts ``phy_clk`` on Metal3.
+* ``q1p-spef-compare`` holds each corner's hand-off SPEF to sign-off's, and its case writes the
+  outer corners with the released factors and breaks three copies of the typical one.
+* ``q1p-power-table`` and ``q1p-power-compare`` are described in the power document, and the port
+  check, the bench at three sizes and the traces in the testbench document.
+
+The results are those of run 47's layout D, which the release build repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``q1p-scan-sim``, ``q1p-scan-sim-case``
+     - Passed, 10 chains (90 on ``apb_clk``, eight of 689 or 690 on ``core_clk``, 674 on
+       ``phy_clk``), 316 spare flops left out; both cases failed
+   * - ``q1p-xcheck``, ``q1p-xcheck-case``
+     - Passed, 25,849 samples of 11 outputs on RTL and netlist; the case failed
+   * - ``q1p-floorplan-check``, ``q1p-floorplan-check-case``
+     - Passed, 209 rows and 6,584 sites as 53% gives; the three cases failed
+   * - ``q1p-equiv``, ``q1p-equiv-placed``, ``q1p-equiv-final`` and the cases
+     - Proved equal; both cases were found unequal at ``u_desc_queue.u_ram.u_macro.A_ADDR[7]``
+   * - ``q1p-spares-check``, ``q1p-spares-check-case``
+     - Passed: 158 clusters, longest reset stub 143.5 um, at most 8 loads, 136 free-running
+       spare flops against a bound of 159; the eight cases failed
+   * - ``q1p-spare-map``, ``q1p-spare-map-case``
+     - Passed; the bad maps were caught
+   * - ``q1p-lef-pins``, ``q1p-lef-pins-case``
+     - 0 faults in 406 signal pins; the case gave 5 faults
+   * - ``q1p-spef-compare``, ``q1p-spef-case``
+     - Every net within 0.1% of sign-off's at all three corners; the four bad inputs failed

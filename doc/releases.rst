@@ -4,11 +4,11 @@ Releases
 
 The NAND channel engine is hardened as one flat block on IHP SG13G2, and every release of it is
 kept in this repository. Releases come in three kinds. A base layout is synthesized, placed and
-routed from its own floorplan: releases 1.0, 1.2, 1.3 and 1.6. An ECO changes the routed database
+routed from its own floorplan: releases 1.0, 1.2, 1.3, 1.6 and 1.7. An ECO changes the routed database
 of an earlier release and keeps its cells where they are: release 1.1 on release 1.0, and release
 1.5 on release 1.4 in the metal layers alone. Release 1.4 adds spare cells to release 1.1's
 routed database. Releases 1.2, 1.4 and 1.6 keep release
-1.1's outline and pins, and release 1.3 has an outline of its own.
+1.1's outline and pins, and releases 1.3 and 1.7 have outlines of their own.
 
 Release 1.0 (levels ``nce`` and ``nce_sky130``) is the frozen design. Release 1.1 (levels
 ``nce_eco1`` and ``nce_sky130_eco1``) adds two changes to it as an ECO on its routed database.
@@ -32,6 +32,148 @@ mask comparison. It then runs the full sign-off of ``nce``, ``nce_eco1``, ``nce_
 ``nce_d32``, ``nce_spares`` and ``nce_eco2``, the timing cost and SPEF comparison of the spares and
 of the metal fix on sign-off's wires, and the checks of the four sky130 references that need no
 layout.
+
+Release 1.7
+===========
+
+Release 1.7 (levels ``nce_q1p`` and ``nce_sky130_q1p``) is a smaller derivative of release 1.6
+for a chip that wants a shorter engine. The descriptor queue is written and read on ``core_clk``
+alone, so one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` takes the place of the two two-port 256x32
+macros, and the outline is sized anew from the synthesis at 53%. Function, clocks, port budgets,
+the power limit, scan and clock gating are release 1.6's. Its limits are release 1.6's with a die
+area ceiling of 2,530,000 um2.
+
+Sign-off of layout D of run 47 gave SIGNOFF PASS at 7.97 mW, setup +0.983 ns, hold +0.094 ns and
+an IR drop of 0.033%, on a die 6.3% smaller than release 1.6's.
+
+What changed from release 1.6:
+
+* The queue patch ``q1p/q1p-rtl.patch``, applied after release 1.6's five, puts the queue in one
+  single-port macro behind ``nce_sram_1p_256x64``, a wrapper for each kit with the two-port
+  wrappers' boundary. The queue write always has the port. A prefetch reads the macro only in a
+  cycle with no write, or takes its entry from the last three writes, which the queue keeps in
+  flops, exactly when release 1.6 read it (the specification, section "The single-port queue
+  derivative"). The wrapper reports a read and a write in one cycle as a simulation error.
+* The floorplan is release 1.0's rule on release 1.7's synthesis: 209 rows, a die of 3,169.92 x
+  797.58 um, the queue macro on the south edge east of the read staging pair, pins on release
+  1.1's edges in its order, and feed points of its own.
+* The flow times its routed wires at sign-off's capacitance factors, 1.12 at the slow corner and
+  0.88 at the fast one, which took the flow's view of setup from up to 0.575 ns faster than
+  sign-off's to within 0.042 ns (run 47). The hold stage repairs the inverse of ``test_mode``,
+  which case analysis hides from the timer, on the extracted wires. Power recovery is left out.
+* The spare stage adds a reset buffer in each cluster whose flops find no reset net with room
+  within reach, and the spare check bounds the reset stubs, the fanout and the free-running spare
+  flops.
+
+The stages run the flow's scripts in ``build/q1p`` with ``q1p/settings.tcl`` and release 1.7's kit
+views. For release 1.7, ``make ci`` synthesizes the patched RTL for both kits, runs ``nce_q1p``'s
+lock, design, bench, coverage and mutant checks, ``nce_sky130_q1p``'s lock, design and bench
+checks and early run, the port trace, the per-die comparison with release 1.6 and the queue port
+check with their cases, and the flow through placement with the floorplan check and its case,
+the equivalence of the placed netlist and the early run on the placed layout, which moved here
+from release 1.6. Release 1.6's early run now reads its synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (run 43)
+     - Release 1.7 (run 47)
+   * - Die
+     - 3,275.52 x 824.04 um, 2,699,160 um2
+     - 3,169.92 x 797.58 um, 2,528,265 um2
+   * - Core
+     - 2,666,558 um2
+     - 2,496,716 um2
+   * - Macros
+     - 6, 795,134 um2
+     - 5, 695,781 um2
+   * - Flops (spares included)
+     - 6,428, 408,235 um2
+     - 6,598, 419,048 um2
+   * - Clock gates
+     - 135, 4,164 um2
+     - 139, 4,287 um2
+   * - Buffers and inverters
+     - 11,376, 84,520 um2
+     - 12,077, 89,943 um2
+   * - Hold delay cells
+     - 748, 11,902 um2
+     - 708, 11,235 um2
+   * - Other logic
+     - 20,515, 198,686 um2
+     - 20,553, 200,736 um2
+   * - Ties and antenna cells
+     - 2,348, 16,740 um2
+     - 2,025, 14,404 um2
+   * - All cells, fill left out
+     - 724,247 um2
+     - 739,655 um2
+   * - Starting utilization
+     - 52.6% (release 1.1's outline)
+     - 52.8%
+   * - Final utilization, cells and macros
+     - 57.0%
+     - 57.5%
+   * - ``power_mw``
+     - 8.648 mW
+     - 7.974 mW
+   * - Clock, sequential, combinational, macro power
+     - 3.402, 4.876, 0.140, 0.229 mW
+     - 2.789, 4.809, 0.146, 0.230 mW
+   * - ``workload_ns``, ``workload_energy_nj``
+     - 1,409,328.7 ns, 12,188.6 nJ
+     - 1,409,328.7 ns, 11,237.6 nJ
+   * - Setup at the slow corner, hold
+     - +0.229 ns, +0.083 ns
+     - +0.983 ns, +0.094 ns
+   * - Static IR drop, worst rail
+     - 0.031%
+     - 0.033%
+   * - Spare clusters, spare flops, free-running
+     - 162, 324, 164
+     - 158, 316, 136 (bound 159)
+   * - Reset buffers, longest spare reset stub
+     - none, 1,532 um
+     - 61, 143.5 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make q1p-gds``, ``make q1p-picture``, ``make handoff-q1p``
+     - Release 1.7: the layout in ``build/q1p/``, its placement picture, and the hand-off views
+       in ``build/handoff-q1p/`` with the spare map and the SPEF comparison
+   * - ``make q1p-own-checks``, ``make q1p-own-check-cases``, ``make q1p-spares-check``,
+       ``make q1p-spare-map``, ``make q1p-trace-final``, ``make q1p-die-compare``,
+       ``make q1p-port-check``, ``make q1p-bench-sizes``, ``make q1p-equiv``, ``make q1p-lef-pins``,
+       ``make q1p-power-compare``
+     - Release 1.7: scan shift, the four-state reset check, the floorplan and scan check and the
+       final netlist's equivalence; the spare check and map; the trace between RTL and final
+       netlist; the per-die comparison with release 1.6; the queue port check; the bench at 8,
+       16 and 32 dies; equivalence of the synthesized netlist; the LEF's edges and order; the
+       power table against release 1.6. Each check has a failing case (``-case``)
+   * - ``make q1p-paths``, ``make q1p-gap``, ``make q1p-feeds``
+     - Release 1.7: the worst paths on sign-off's wires with the queue's port and the staging
+       macros, the flow's view of setup against sign-off's, and the feed points
+
+Open items
+----------
+
+* Release 1.7: sign-off's mutants caught 28 of 30 and 16 of 20 in control logic, against release
+  1.6's 29 and 18. None of the six survivors lies in the queue. Three are not argued and no test
+  catches them, since the bench is locked (the testbench document, section "Surviving mutants
+  (release 1.7)").
+* Release 1.7: an extraction of a trial layout's DEF split one spare tie net that the flow's
+  database holds whole. The cause was not found, and the flow does not check its DEF for it (run
+  47, layout E).
+* Release 1.7: the reset buffers are fed over wires of up to 956 um, and the nets that feed them
+  are not held.
+* Release 1.7: a die behind the first in line can wait longer than 256 cycles for its prefetch, on
+  the fixed priority, as in release 1.6.
+* Release 1.7: the clock tree's power moved by 0.81 mW with a small change of placement (run 47,
+  layout C), and that spread was not looked into.
 
 Release 1.6
 ===========

@@ -857,3 +857,102 @@ cells cover 27.9% of its core (995,391 of 3,572,100 um2), against 23.4% in relea
 2,666,558 um2), so release 1.1's drop of 0.043% scales by 1.19 to about 0.05%. That is a tenth of
 the 0.5% that the block keeps of the 3% on each rail. Sign-off's IR-drop analysis checks the
 figure on the derivative's own layout.
+
+The single-port queue derivative
+================================
+
+Release 1.7 is release 1.6's function with the descriptor queue in one single-port macro, as the
+levels ``nce_q1p`` and ``nce_sky130_q1p``. The queue is written and read on ``core_clk`` alone, so
+one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um, 93,181 um2) takes the place of the
+two 256x32 two-port macros (192,533 um2), and the outline is sized anew from the synthesis. Ports,
+registers, clocks, modes, port budgets and the power goal are release 1.6's, and the interface
+document holds unchanged.
+
+Queue port
+----------
+
+The intake writes a descriptor in the cycle after it is taken, as in release 1.6, and the write
+always has the port. So ``cmd_ready``, the skid register and the cycle of every queue write are
+release 1.6's. A prefetch reads the macro only in a cycle with no write. A full queue rejects
+without a write, so the first die in line waits at most for one run of accepted writes, 256
+cycles. A die behind it also waits on the fixed priority of the prefetch choice, as in release
+1.6, where a run of writes to lower dies that are served from the flops below can hold it for
+longer.
+
+Release 1.6 read a die's first entries while a run of writes to that die went on, so that the
+context's two head slots filled during the run and the queue itself filled after them. With the
+writes first, a run of 19 descriptors to one die at 16 dies would fill the 16 queue entries before
+either head slot, and the 17th descriptor would be rejected where release 1.6 took 18. The bench's
+reject run holds the block to 18, two more than the guarantee. The queue therefore keeps its last
+three writes, with their addresses, in flops. A prefetch whose entry was written in one of the
+last three cycles takes its data from there and goes ahead in a write cycle, exactly when release
+1.6 would have read the macro. Three cycles cover a die's second read in a run, which follows its
+first read by three cycles because a die with a read in flight waits. Any other prefetch that
+meets a write waits.
+
+===============================  =======================  ===============================
+Prefetch in a cycle with         Release 1.6              Release 1.7
+===============================  =======================  ===============================
+no queue write                   macro, port B            macro
+a queue write, entry written     macro, port B            last-writes flops, same cycle
+in the last three cycles
+a queue write, older entry       macro, port B            waits for a cycle with no write
+===============================  =======================  ===============================
+
+The data of a prefetch from the flops passes two registers so that it reaches the context in the
+same cycle as the macro's would. The queue holds 256 entries at every die count, 256 / NUM_DIES a
+die, as in release 1.6. The wrapper ``nce_sram_1p_256x64`` has the two-port wrappers' boundary:
+read data valid in the cycle after the read and held until the next read. On IHP it drives one
+macro with MEN low while ``test_mode`` is 1, the BIST pins and bit mask tied off and DLY tied to 1.
+On sky130 it drives two ``sky130_sram_1kbyte_1rw1r_32x256_8`` on their read-write port, with the
+read-only port tied off. A read and a write in one cycle are never issued, and the wrapper reports
+one as a simulation error.
+
+Against release 1.6 a prefetch can now come later, so a pick, and the order of work across dies,
+can move. Each die's bus operations, pairs, completions and data must still be release 1.6's, and
+the testbench document gives the comparison that holds them to it.
+
+Outline
+-------
+
+The outline follows release 1.0's rule, as the integration notes show step by step. The cells of
+the synthesis, with every flop at scan size, and the five macros give 209 rows and a die of
+3,169.92 x 797.58 um (2,528,265 um2). The plan's figure of 3,139 x 790 um rested on release 1.6's
+607,500 um2 of cells. The last-writes flops and the muxes in front of the port add about 13,000
+um2 and the 209th row. The locked ceiling of 2,530,000 um2 allows 209 rows, up to about 633,700
+um2 of cells.
+
+The floorplan keeps release 1.6's rows. The program staging pair stands on the north edge from the
+west, the read staging pair on the south edge from the west, and the queue macro on the south
+edge east of them, turned MX so that its pins face north, under the contexts and the scheduler.
+The west channel between the staging rows is 350.48 um high (core height 790.02 um less two
+staging macros of 219.77 um), 26.46 um less than release 1.1's 376.94 um. The queue macro frees
+620 um of the south edge, which holds rows.
+
+Timing margins
+--------------
+
+=================================  ================  ====================
+Queue read path (ns)               256x32, 16 dies   1P 256x64, 16 dies
+=================================  ================  ====================
+Period                             8.695             8.695
+Setup uncertainty                  0.261             0.261
+Clock to DOUT, slow Liberty        5.25              5.15
+Derate, 5% of DOUT                 0.263             0.258
+Setup of the capture flop          0.35              0.35
+Left for wire and clock skew       2.571             2.676
+=================================  ================  ====================
+
+The read address now passes a two-way mux behind the write select, and the write address and data
+pass the same mux. The pick loop does not read the macro.
+
+Power grid
+----------
+
+The TopMetal1 straps keep release 1.1's pitch of 75.6 um, 2.2 um wide, with the first strap a
+quarter pitch in from the west core edge, and the chip's TopMetal2 stripes feed them every 160 um.
+The 3,160 um core takes 42 pairs. With feed points that close the drop follows the current drawn
+per unit of area. Release 1.6 drew 8.65 mW over a core of 2,666,558 um2 with 0.031% of drop, and
+release 1.7 draws about the same power over 2,496,693 um2, so the drop scales by 1.07 to about
+0.033%, a fifteenth of the 0.5% that the block keeps. The feed points are written from the final
+DEF into the level's own feeds file, and sign-off's IR-drop analysis checks the figure.

@@ -1400,3 +1400,112 @@ agree only under a condition, such as ``head0`` being equal while ``head0_valid`
 The last two rows are why the failing case is mutant 22. The check finds a difference that shows
 within a few cycles of reset, but not one that needs a reset sequence and a descriptor to reach,
 as mutant 111's does.
+
+The single-port queue (release 1.7)
+===================================
+
+Release 1.7 runs release 1.6's bench unchanged, on the tree patched with ``q1p/q1p-rtl.patch``.
+Sign-off's bench passes all 17 runs, and ``make q1p-bench-sizes`` passes the run list at 8, 16 and
+32 dies (36 of 36), with the single-port macro's model. The queue holds 256 entries at every die
+count, so the reject run at 32 dies still takes 8 a die.
+
+Queue port check
+----------------
+
+The wrapper ``nce_sram_1p_256x64`` reports a simulation error when a read and a write are asked
+for in one cycle, and the simulator then exits 1, so any bench run fails on such a cycle. ``make
+q1p-port-check`` runs the multiplane run at 16 dies on the patched tree and requires BENCH PASS
+and no such message. We chose that run because it prefetches an entry older than the last three
+writes while a write goes on. The simulator exits 0 on BENCH FAIL, so the target reads the BENCH
+line and counts the wrapper's messages. ``make q1p-port-check-case`` applies
+``tests/cases/q1p_prefetch_wins.patch``, which lets the prefetch read the macro in a write cycle.
+The wrapper then reports the conflict and the run ends in BENCH FAIL, because the lost read stalls
+eight descriptors.
+
+The per-die comparison
+----------------------
+
+In release 1.7 a prefetch can wait for a queue write, so a die's head can reach its context later
+than in release 1.6, a pick can move and the order of work across dies can change. The cycle-exact
+trace is therefore kept between release 1.7's RTL and its netlists (``make q1p-trace``, ``make
+q1p-trace-final``, with ``make q1p-trace-case`` failing on a completion moved one cycle). Against
+release 1.6's RTL we compare the same port traces die by die and stream by stream, in order and
+without cycles (``tests/q1p/die_compare.py``, ``make q1p-die-compare``), for the workload run and
+for the multiplane run, which is the run that forms two-plane pairs.
+
+A bus cycle belongs to the die that the die map puts on its chip enable and on the LUN bit of the
+last row address sent there. The map starts at its reset values and follows every ``DIE_MAP``
+write that ends without ``apb_pslverr``. Data-out words are matched to the data-out cycles in
+order. At 16 dies the ECC ports carry a tag only, so an encoder page or a decoder codeword takes
+the die of the one outstanding program or read with its tag, and the comparison fails if there is
+none or more than one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream, per die
+     - Items compared
+   * - descriptors
+     - ``cmd_desc``
+   * - bus operations
+     - FFh, the ready poll and its status byte, reads, programs and erases with their rows (a
+       pair as both rows, plane 0 first), suspend and resume
+   * - program pages, read pages
+     - the data-in or data-out words of each page, by row
+   * - completions
+     - tag, op, urgent bit, status byte and code
+   * - encoder pages
+     - the 1,080 beats of each request
+   * - decoder pages
+     - the eight 135-beat codewords of each page, by tag
+
+The APB accesses are compared in order for the whole run. Polls that find the die busy, 06h-E0h
+restarts and credits depend on timing alone, so they are counted and not compared. A trace with a
+reset in it, a line that cannot be parsed, no end line or a bus sequence that the interface
+document does not list fails. ``make q1p-die-compare-case`` must see two edited release 1.7 traces
+fail: the multiplane trace with die 1's two-plane read sent as two single reads
+(``tests/cases/q1p_die_repair.py``), and the workload trace without die 1's read completion
+(``tests/cases/q1p_die_drop_completion.py``).
+
+Both runs match release 1.6 on every die and stream. With the last three writes kept in flops,
+the workload and multiplane runs are also cycle for cycle release 1.6's, so the comparison has no
+moved cycles to absorb on the release's RTL. It did absorb them on the first queue patch (run 47),
+whose workload trace differed from release 1.6's from core transaction 12 on and ended 17 cycles
+later, and was equal die by die. The workload trace holds 17,384 core, 104,048 PHY and 19 APB
+transactions, the same on the RTL and the final netlist. A run takes 2 to 4 s on the RTL and 6 s
+on a netlist.
+
+Surviving mutants (release 1.7)
+-------------------------------
+
+Sign-off's mutant check on release 1.7's RTL caught 28 of 30 mutants and 16 of 20 in control
+logic, above the bars of 85% and 70% and below release 1.6's 29 of 30 and 18 of 20. The draw
+depends on the design, and none of the six survivors lies in the queue or its wrappers. The bench
+is locked, so no test was added for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reading
+   * - 23, ``nce_die_ctx.v`` line 555, ``g_die[14].kind`` not reset
+     - Release 1.6's survivor, argued in its section above
+   * - 97, ``nce_die_ctx.v`` line 306, ``state == S_UNINIT`` stuck at 1 in ``g_die[3].starting``
+     - Release 1.6's survivor, equal only with the specification's reset length
+   * - 95, ``nce_seq.v`` line 1036, bit 3 of ``walk_ce + 1`` stuck at 0
+     - Equal at 16 dies, the size that sign-off draws from. ``walk_ce`` steps over the eight chip
+       enables and stops at ``LAST_CE`` (7), so the sum never reaches 8. At 32 dies the walk
+       covers 16 chip enables and the mutant would cut it short, and sign-off does not draw there
+   * - 17, ``nce_sync.v`` line 17, ``u_rsp_fifo.u_wr_gray_sync.stage`` not reset
+     - Not argued. The stage carries the response FIFO's write pointer into the core domain,
+       and no run of the bench fails with it left unreset
+   * - 108, ``nce_die_ctx.v`` line 621, ``g_die[7].slot_write`` stuck at 1 as the condition of the
+       urgent slot's write
+     - Not argued. Die 7's urgent slot then reloads its tag and row whenever its entry register
+       loads, and no run of the bench fails with it
+   * - 109, ``nce_phy_if.v`` line 178, ``core_up_phy`` inverted as the flush condition of
+       ``act_ce``
+     - Not argued. The PHY side's current chip enable then changes on the opposite sense of the
+       core's state, and no run of the bench fails with it
+
+Three of the six are open as gaps of the locked bench, and the README lists them.

@@ -75,6 +75,10 @@ Wrappers
    * - ``nce_sram_2p_512x32``
      - the same with 9-bit addresses
      - the same
+   * - ``nce_sram_1p_256x64`` (release 1.7)
+     - ``clk, wr_en, wr_addr[7:0], wr_data[63:0], rd_en, rd_addr[7:0], rd_data[63:0], test_mode``
+     - One port on ``clk``. The write is done when both enables are high, the read then is lost
+       and the simulation reports an error. Otherwise as ``nce_sram_2p_256x32``
 
 The SRAM wrappers capture the macro's read data in a register of their own, enabled by the read of
 the cycle before, with no logic in front of it. The macro samples ``rd_en`` at the end of cycle t and
@@ -83,6 +87,11 @@ register loads at the end of cycle t + 1. On IHP the macro registers DOUT itself
 sky130 it gives DOUT after the falling edge, so the capture register gives both kits the same
 boundary. A read and a write of one address in the same cycle are never issued. The IHP wrapper
 ties the macro's BIST inputs off, its bit masks to all ones and ``A_DLY``/``B_DLY`` to 1.
+
+Release 1.7's single-port wrapper keeps that boundary. On IHP it drives one
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` with the address taken from the write when ``wr_en`` is high
+and MEN low while ``test_mode`` is 1. On sky130 it drives two ``sky130_sram_1kbyte_1rw1r_32x256_8``
+side by side on their read-write port, with the read-only port's select held high.
 
 Release 1.3 adds ``nce_sram_2p_x32``, whose parameter ``ENTRIES`` (256 or 512) selects the wrapper
 of that size. Elaboration stops on any other value. The descriptor queue uses it for its two
@@ -110,7 +119,8 @@ Units
    * - ``nce_desc_queue``
      - core
      - Per-die circular queues of ``QUEUE_DEPTH`` entries in two 256x32 macros (512x32 at 32 dies
-       in release 1.3), head prefetch into the die contexts
+       in release 1.3, one single-port 256x64 macro in release 1.7, with its last three writes in
+       flops), head prefetch into the die contexts
    * - ``nce_die_ctx``
      - core
      - Die context array in flops, one clock gate per entry
