@@ -171,7 +171,7 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
         q1p-gds q1p-synth-sky130 q1p-own-checks q1p-own-check-cases q1p-floorplan-check-case q1p-spares-check \
         q1p-spares-check-case q1p-spare-map q1p-spare-map-case q1p-trace-final q1p-trace-case q1p-die-compare \
         q1p-die-compare-case q1p-port-check q1p-port-check-case q1p-bench-sizes q1p-bench-sizes-case q1p-equiv \
-        q1p-equiv-case q1p-equiv-final-case
+        q1p-equiv-case q1p-equiv-final-case q1p-def-check q1p-def-check-case
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-runs SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)
 
 SIGNOFF_RUNS = signoff-run-nce signoff-run-nce_eco1 signoff-run-sky130 signoff-run-nce_130mhz signoff-run-nce_d32 \

@@ -1011,7 +1011,8 @@ rows.
      - Minor
      - Not taken. With the candidate added, the layout came out different and sign-off's
        extraction of its DEF split one spare tie net (``spare_89_zero0``) into two parts, which
-       the flow's own extraction of the database did not show (run 47). The wasted loads
+       the flow's own extraction of the database did not show (run 47). ``make q1p-def-check``
+       now reads the DEF back and names such a net. The wasted loads
        change no output, since the context takes ``prefetch_desc`` only with
        ``prefetch_valid``, and cost nothing that the power report shows.
      - Sign-off's bench and equivalence on the patched RTL, ``make q1p-bench-sizes``.

@@ -540,6 +540,10 @@ in the floorplan check. The spare flops of ``q1p/spare_map.csv`` are in no chain
   north edge. The case swaps ``core_clk`` with ``cpl_valid`` and puts ``phy_clk`` on Metal3.
 * ``q1p-spef-compare`` holds each corner's hand-off SPEF to sign-off's, and its case writes the
   outer corners with the released factors and breaks three copies of the typical one.
+* ``q1p-def-check`` reads the final DEF back in OpenROAD, extracts it with the kit's rules and
+  requires every signal net of two pins or more to keep all its pins, joined by its resistors.
+  Its case cuts one net's wires back to their first pieces and must see that net named. On a
+  trial layout of run 47 it named the tie net that sign-off's extraction had split.
 * ``q1p-power-table`` and ``q1p-power-compare`` are described in the power document, and the port
   check, the bench at three sizes and the traces in the testbench document.
 
@@ -568,3 +572,6 @@ The results are those of run 47's layout D, which the release build repeats.
      - 0 faults in 406 signal pins; the case gave 5 faults
    * - ``q1p-spef-compare``, ``q1p-spef-case``
      - Every net within 0.1% of sign-off's at all three corners; the four bad inputs failed
+   * - ``q1p-def-check``, ``q1p-def-check-case``
+     - Passed, 39,625 nets extracted of 39,790 in the DEF, every net of two pins or more whole;
+       the cut net was named

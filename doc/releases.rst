@@ -154,9 +154,10 @@ from release 1.6. Release 1.6's early run now reads its synthesized netlist.
        netlist; the per-die comparison with release 1.6; the queue port check; the bench at 8,
        16 and 32 dies; equivalence of the synthesized netlist; the LEF's edges and order; the
        power table against release 1.6. Each check has a failing case (``-case``)
-   * - ``make q1p-paths``, ``make q1p-gap``, ``make q1p-feeds``
+   * - ``make q1p-paths``, ``make q1p-gap``, ``make q1p-feeds``, ``make q1p-def-check``
      - Release 1.7: the worst paths on sign-off's wires with the queue's port and the staging
-       macros, the flow's view of setup against sign-off's, and the feed points
+       macros, the flow's view of setup against sign-off's, the feed points, and the final DEF
+       read back and extracted as sign-off reads it
 
 Open items
 ----------
@@ -166,8 +167,8 @@ Open items
   catches them, since the bench is locked (the testbench document, section "Surviving mutants
   (release 1.7)").
 * Release 1.7: an extraction of a trial layout's DEF split one spare tie net that the flow's
-  database holds whole. The cause was not found, and the flow does not check its DEF for it (run
-  47, layout E).
+  database holds whole (run 47, layout E). The cause was not found. ``make q1p-def-check`` reads
+  the final DEF back as sign-off does and fails on such a net, but the flow does not avoid it.
 * Release 1.7: the reset buffers are fed over wires of up to 956 um, and the nets that feed them
   are not held.
 * Release 1.7: a die behind the first in line can wait longer than 256 cycles for its prefetch, on

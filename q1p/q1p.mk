@@ -267,3 +267,36 @@ q1p-equiv-placed: $(Q1P_DIR)/6_place.odb
 	    STAGES=$(CURDIR)/$(Q1P_DIR)/syn/ihp/stages MACROS="$(IHP_Q1P_SRAMS)" SCAN=1 OUT=$(CURDIR)/$(Q1P_DIR)/eq/placed
 
 .PHONY: q1p-equiv-placed
+
+# The final DEF read back and extracted as sign-off reads it: every signal
+# net must keep all its pins in one piece. A trial layout's DEF split a tie
+# net that the database held whole (run 47), so the check reads the DEF.
+Q1P_DEF_CHECK_DIR := $(Q1P_DIR)/def-check
+
+# $(call q1p_def_check,DEF,NAME)
+define q1p_def_check
+	@mkdir -p $(Q1P_DEF_CHECK_DIR)
+	@$(Q1P_ENV) READBACK_DEF=$(1) READBACK_SPEF=$(Q1P_DEF_CHECK_DIR)/$(2).spef READBACK_PINS=$(Q1P_DEF_CHECK_DIR)/$(2).pins \
+	    openroad -exit -no_splash -threads 4 flow/def_readback.tcl > $(Q1P_DEF_CHECK_DIR)/$(2).log 2>&1 \
+	    || { tail -n 20 $(Q1P_DEF_CHECK_DIR)/$(2).log; exit 1; }
+endef
+
+q1p-def-check: $(Q1P_DIR)/final.odb
+	$(call q1p_def_check,$(Q1P_DIR)/final.def,final)
+	python3 scripts/spef_connected.py $(Q1P_DEF_CHECK_DIR)/final.spef $(Q1P_DEF_CHECK_DIR)/final.pins \
+	    $(Q1P_DEF_CHECK_DIR)/final.rpt
+
+# The final DEF with one net's wires cut back to their first pieces must fail,
+# and name that net
+q1p-def-check-case: $(Q1P_DIR)/final.odb
+	@mkdir -p $(Q1P_DEF_CHECK_DIR)
+	python3 tests/cases/def_cut_wires.py $(Q1P_DIR)/final.def $(Q1P_DEF_CHECK_DIR)/cut.def > $(Q1P_DEF_CHECK_DIR)/cut.txt
+	$(call q1p_def_check,$(Q1P_DEF_CHECK_DIR)/cut.def,cut)
+	@if python3 scripts/spef_connected.py $(Q1P_DEF_CHECK_DIR)/cut.spef $(Q1P_DEF_CHECK_DIR)/cut.pins \
+	        $(Q1P_DEF_CHECK_DIR)/cut.rpt > /dev/null; then \
+	    echo "q1p-def-check-case: the cut DEF passed"; exit 1; fi
+	@grep -F "FAIL net $$(cat $(Q1P_DEF_CHECK_DIR)/cut.txt):" $(Q1P_DEF_CHECK_DIR)/cut.rpt \
+	    || { echo "q1p-def-check-case: the cut net is not named, see $(Q1P_DEF_CHECK_DIR)/cut.rpt"; exit 1; }
+	@echo "q1p-def-check-case: the cut DEF failed, as it must"
+
+.PHONY: q1p-def-check q1p-def-check-case

@@ -123,8 +123,10 @@ nine, and so does the router's check, but an extraction of the written DEF, in s
 OpenROAD alike, splits the two spare flops' four pins from the tie cell. Routing the net again gave
 the same wires and the same split. The finding's gain is a few wasted clocks of two forward
 registers, so the term was left out and layout D, which it rebuilds byte for byte (final DEF
-3de636d5), stands. Why the DEF splits the net was not found, and the flow does not check its DEF
-for it.
+3de636d5), stands. Why the DEF splits the net was not found. ``make q1p-def-check`` now reads the
+final DEF back in OpenROAD, extracts it and requires every signal net's pins in one piece. It
+fails on layout E's DEF with ``FAIL net spare_89_zero0: 9 pins in 2 parts``, the net that sign-off
+named, and passes on layout D.
 
 Power recovery saved 0.0002 mW on layout D and gave away 0.495 ns of setup, so the stage is left
 out and the hold stage starts from the routed database (``routed_stage 9_route``).
