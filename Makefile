@@ -219,9 +219,9 @@ signoff-run-nce_lp:
 	$(MAKE) --no-print-directory lp-signoff-sky130-early
 
 # Release 1.6's hand-off reads its own sign-off wires, and its power tables read release 1.5's
-# sign-off report beside its own
+# sign-off report beside its own. These run one at a time, as release 1.7's do.
 signoff-run-lp: signoff-run-nce_lp signoff-run-nce_eco2
-	$(MAKE) --no-print-directory handoff-lp handoff-lp-cases lp-lef-pins lp-lef-pins-case lp-spef-compare lp-spef-case \
+	$(MAKE) --no-print-directory -j 1 handoff-lp handoff-lp-cases lp-lef-pins lp-lef-pins-case lp-spef-compare lp-spef-case \
 	    lp-power-table lp-power-table-case lp-power-compare
 
 signoff-run-nce_q1p:
@@ -230,9 +230,10 @@ signoff-run-nce_q1p:
 	$(MAKE) --no-print-directory q1p-signoff-sky130-early
 
 # Release 1.7's hand-off and gap read its own sign-off wires, and its power
-# tables read release 1.6's sign-off report beside its own
+# tables read release 1.6's sign-off report beside its own. The SPEF case
+# writes into the hand-off folder, so these run one at a time.
 signoff-run-q1p: signoff-run-nce_q1p signoff-run-nce_lp
-	$(MAKE) --no-print-directory handoff-q1p handoff-q1p-cases q1p-lef-pins q1p-lef-pins-case q1p-spef-compare \
+	$(MAKE) --no-print-directory -j 1 handoff-q1p handoff-q1p-cases q1p-lef-pins q1p-lef-pins-case q1p-spef-compare \
 	    q1p-spef-case q1p-power-table q1p-power-table-case q1p-power-compare q1p-paths q1p-gap
 
 .PHONY: signoff-runs $(SIGNOFF_RUNS) signoff-run-nce_spares signoff-run-nce_eco2 signoff-run-nce_lp signoff-run-nce_q1p
