@@ -43,8 +43,19 @@ macros, and the outline is sized anew from the synthesis at 53%. Function, clock
 the power limit, scan and clock gating are release 1.6's. Its limits are release 1.6's with a die
 area ceiling of 2,530,000 um2.
 
-Sign-off of layout D of run 47 gave SIGNOFF PASS at 7.97 mW, setup +0.983 ns, hold +0.094 ns and
-an IR drop of 0.033%, on a die 6.3% smaller than release 1.6's.
+Release 1.7 is commit 233ccb9. ``make signoff`` from a clean checkout of 55651ed rebuilt releases
+1.0 to 1.6 with final DEFs equal byte for byte to run 44's and release 1.7's equal to run 47's
+layout D, and gave SIGNOFF PASS for every IHP level, ``nce_q1p`` included, in 2 hours 19 minutes
+(run 48). It then stopped with exit 2 in release 1.7's hand-off steps, which ran side by side and
+raced for the hand-off folder's SPEF files. Commit 233ccb9 runs release 1.6's and release 1.7's
+steps one at a time and changes nothing else, and release 1.7's steps passed so in run 48's build.
+No clean checkout of 233ccb9 was run end to end. ``signoff run signoff/nce_q1p.toml --release``
+passed on that build (run 49), and the drc check with the kit's extra rules passed on the GDS
+(run 50). CI passed 61 of 61 steps in 1,110 s from a fresh clone of 94807a2, three commits before
+55651ed. The sky130 references stay open by the one ``tool:`` row.
+
+Sign-off of layout D gave SIGNOFF PASS at 7.97 mW, setup +0.983 ns, hold +0.094 ns and an IR drop
+of 0.033%, on a die 6.3% smaller than release 1.6's.
 
 What changed from release 1.6:
 

@@ -424,3 +424,28 @@ single-port queue derivative (release 1.7), a new layout on its own smaller outl
      - 4
      - 0
      - 739,655
+   * - `48 <48-release-1.7-candidate.rst>`_
+     - Clean-checkout ``make signoff`` of 55651ed, PASS at every IHP level, then exit 2 in
+       release 1.7's hand-off steps, which passed one at a time on 233ccb9
+     - 0.983
+     - 0
+     - 0.094
+     - 4
+     - 0
+     - 739,655
+   * - `49 <49-release-1.7.rst>`_
+     - Release run of ``nce_q1p`` on run 48's build, PASS
+     - 0.983
+     - 0
+     - 0.094
+     - 4
+     - 0
+     - 739,655
+   * - `50 <50-extra-drc-q1p.rst>`_
+     - DRC with the kit's extra rules on the single-port queue derivative's GDS, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
