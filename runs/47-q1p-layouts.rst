@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 47: The single-port queue derivative, first layouts and the timing gap
-=====================================================================
+======================================================================
 
 Run 47 built release 1.7 (level ``nce_q1p``) on the outline that its synthesis gives at 53%, in
 five layouts. A layout took under two minutes from the floorplan to GDS at 8 threads, and a full sign-off about
@@ -160,6 +160,7 @@ times both with the same constraints and derates, so four views split the cause:
    * - Sign-off
      - flow platform's cells
      - sign-off's SPEF
+     - 
 
 Sign-off's SPEF carries ``*C_UNIT 1.12 PF`` at the slow corner and 0.88 at the fast one, so it
 takes the rules' capacitance times those factors, and the flow took them at 1. The cell libraries
