@@ -67,22 +67,31 @@ def pack_cluster(layout, free_rows, open_rows, place):
     # the legalizer then moves aside
     cells = []
     for kind, master, count in CLUSTER:
-        width = layout.sizes[master][0]
         for _ in range(count):
-            for rows in (free_rows, open_rows):
-                best = nearest_sites(layout, rows, width, place)
-                if best is not None and best[0] <= PACK_SPREAD:
-                    break
-            else:
+            claimed = claim_sites(layout, free_rows, open_rows, master, place)
+            if claimed is None:
                 raise PackError(f"no sites for {master} near ({place[0]:.1f}, {place[1]:.1f})")
-            _distance, index, site, sites = best
-            free_rows.free[index][site:site + sites] = False
-            open_rows.free[index][site:site + sites] = False
-            row = layout.rows[index]
-            cells.append({"kind": kind, "master": master, "sites": sites, "row": index, "site": site,
-                          "x": row["x"] + site * row["step"], "y": row["y"], "orient": row["orient"],
-                          "moves": rows is open_rows})
+            claimed["kind"] = kind
+            cells.append(claimed)
     return cells
+
+
+def claim_sites(layout, free_rows, open_rows, master, place):
+    # The free sites nearest the place, or where none lie within PACK_SPREAD,
+    # the nearest sites of movable cells, which the legalizer then moves aside
+    width = layout.sizes[master][0]
+    for rows in (free_rows, open_rows):
+        best = nearest_sites(layout, rows, width, place)
+        if best is not None and best[0] <= PACK_SPREAD:
+            break
+    else:
+        return None
+    _distance, index, site, sites = best
+    free_rows.free[index][site:site + sites] = False
+    open_rows.free[index][site:site + sites] = False
+    row = layout.rows[index]
+    return {"master": master, "sites": sites, "row": index, "site": site, "x": row["x"] + site * row["step"],
+            "y": row["y"], "orient": row["orient"], "moves": rows is open_rows}
 
 
 def release(free_rows, open_rows, cells):
@@ -310,22 +319,13 @@ def main():
     def add_buffer(cell, domain):
         members = found[cell["cluster"]]
         centre = cluster_centre(layout, members)
-        width = layout.sizes[args.reset_buffer][0]
-        for rows in (free_rows, open_rows):
-            best = nearest_sites(layout, rows, width, centre)
-            if best is not None and best[0] <= PACK_SPREAD:
-                break
-        else:
+        buffer = claim_sites(layout, free_rows, open_rows, args.reset_buffer, centre)
+        if buffer is None:
             raise SystemExit(f"spares plan: no sites for a reset buffer in cluster {cell['cluster']}")
-        _distance, index, site, sites = best
-        free_rows.free[index][site:site + sites] = False
-        open_rows.free[index][site:site + sites] = False
-        row = layout.rows[index]
         source = nearest_reset(centre, reset_points[domain], loads, RESET_TRUNK_PENALTY)
-        buffer = {"name": f"reset_buffer_{cell['cluster']}_{domain}", "net": f"reset_spare_{cell['cluster']}_{domain}",
-                  "x": row["x"] + site * row["step"], "y": row["y"], "orient": row["orient"], "source": source,
-                  "moves": rows is open_rows}
-        height = layout.sizes[args.reset_buffer][1]
+        buffer.update({"name": f"reset_buffer_{cell['cluster']}_{domain}",
+                       "net": f"reset_spare_{cell['cluster']}_{domain}", "source": source})
+        width, height = layout.sizes[args.reset_buffer]
         buffer["place"] = (layout.um(buffer["x"]) + width / 2, layout.um(buffer["y"]) + height / 2)
         loads[source[1]] += 1
         loads[buffer["net"]] = 0
