@@ -6,7 +6,7 @@ import sys
 from collections import deque
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "lp"))
-from trace_compare import END, TRANSACTION
+from trace_compare import TraceError, read_trace
 
 OPS = {0: "read", 1: "program", 2: "erase", 3: "reserved"}
 CODES = {0: "OK", 1: "FAIL", 2: "ABORTED", 3: "REJECTED"}
@@ -17,10 +17,6 @@ ENCODER_BEATS = 1080
 DECODER_BEATS = 135
 CODEWORDS = 8
 READY = 0x40
-
-
-class TraceError(Exception):
-    pass
 
 
 def row_text(row):
@@ -75,27 +71,10 @@ class Trace:
         raise TraceError(f"{self.label}: line {number} of {self.path}: {text}")
 
     def read(self):
-        lines = []
-        end = None
-        try:
-            handle = open(self.path, encoding="ascii")
-        except OSError as error:
-            raise TraceError(f"{self.label}: cannot read {self.path}: {error.strerror}")
-        with handle:
-            for number, line in enumerate(handle, 1):
-                line = line.rstrip("\n")
-                if line.startswith("#"):
-                    continue
-                if end is not None:
-                    self.fail(number, f"follows the end line: {line!r}")
-                if END.match(line):
-                    end = line
-                elif TRANSACTION.match(line):
-                    lines.append((number, line.split(" ")))
-                else:
-                    self.fail(number, f"unparsed line {line!r}")
-        if end is None:
-            raise TraceError(f"{self.label}: {self.path} has no end line, so the run did not finish")
+        # Release 1.6's reader gives each clock's lines, and the streams
+        # follow the file's own order across the clocks
+        domains, _end = read_trace(self.label, self.path)
+        lines = sorted((number, line.split(" ")) for found in domains.values() for number, line in found)
 
         # The width of phy_ce_n gives the built size, two dies to a chip enable.
         widths = {len(words[4]) for _, words in lines if words[2] == "cyc"}
