@@ -66,6 +66,9 @@ include tests/urgent_slot/urgent_slot.mk
 include tests/grade/grade_checks.mk
 include grade/handoff.mk
 
+# The bug fixes of releases 1.3.1, 1.6.1 and 1.7.1
+include bugfix/bugfix.mk
+
 # Release 1.3, the 32-die derivative: patches over release 1.1's tree, a new layout
 include d32/d32.mk
 include tests/d32/d32_checks.mk

@@ -54,8 +54,14 @@ set setup_margin 0.7
 # descriptors turn north into the array, so Metal2 gives up a little of its
 # pin access.
 dict set route_adjustments Metal2 0.55
-dict set route_adjustments Metal3 0.30
-dict set route_adjustments Metal5 0.10
+dict set route_adjustments Metal3 0.25
+dict set route_adjustments Metal5 0.05
+
+# The straps' via stacks take horizontal tracks at every strap column. With
+# Metal3 at 0.30 and Metal5 at 0.10, a first netlist with the bug fixes of
+# release 1.3.1 left 13 edges over the adjusted capacity at two such
+# columns inside the scheduler's box, so both layers keep back a little
+# less (above).
 
 # With every cell padded the horizontal overflow went, and the last tracks
 # short were vertical, on Metal2 and Metal4 beside the east end of the

@@ -14,8 +14,8 @@ $(LP_EQUIV_NETLIST): $(SUMS)/lp-equiv-synth.sum | $(LP_SRC)/.patched
 
 # The netlist against release 1.5's RTL, and against the RTL it came from. Both
 # together show the two RTL trees equal at the ports.
-lp-equiv-r15: $(LP_EQUIV_NETLIST) $(ECO2_SRC)/.patched
-	$(EQUIV_LP) RTL=$(ECO2_SRC)/rtl NETLIST=$(LP_EQUIV_NETLIST) STAGES=$(LP_EQUIV_STAGES) \
+lp-equiv-r15: $(LP_EQUIV_NETLIST) $(LP_BASE_SRC)/.patched
+	$(EQUIV_LP) RTL=$(LP_BASE_SRC)/rtl NETLIST=$(LP_EQUIV_NETLIST) STAGES=$(LP_EQUIV_STAGES) \
 	    OUT=$(LP_EQUIV_DIR)/eq/r15 THREADS=$(THREADS)
 
 lp-equiv-r16: $(LP_EQUIV_NETLIST)
@@ -28,7 +28,7 @@ lp-equiv: lp-equiv-r15 lp-equiv-r16
 # proof against release 1.5's RTL must then find a difference (exit 1).
 LP_EQUIV_CASE := $(LP_EQUIV_DIR)/case
 
-lp-equiv-case: $(LP_SRC)/.patched $(ECO2_SRC)/.patched
+lp-equiv-case: $(LP_SRC)/.patched $(LP_BASE_SRC)/.patched
 	@rm -rf $(LP_EQUIV_CASE)
 	@mkdir -p $(LP_EQUIV_CASE)/syn
 	@cp -r $(LP_SRC)/rtl $(LP_EQUIV_CASE)/
@@ -38,7 +38,7 @@ lp-equiv-case: $(LP_SRC)/.patched $(ECO2_SRC)/.patched
 	cd $(LP_EQUIV_CASE) && $(SYNTH_RUN) $(CURDIR)/$(SYNTH_SCRIPT) KIT=ihp RTL=rtl OUT=$(CURDIR)/$(LP_EQUIV_CASE)/syn \
 	    THREADS=$(THREADS) SDC=$(CURDIR)/constraints/nce_func.sdc > $(CURDIR)/$(LP_EQUIV_CASE)/syn/synth.log 2>&1 \
 	    || { tail -n 30 $(CURDIR)/$(LP_EQUIV_CASE)/syn/synth.log; exit 1; }
-	@status=0; $(EQUIV_LP) RTL=$(ECO2_SRC)/rtl NETLIST=$(LP_EQUIV_CASE)/syn/nce_top.v OUT=$(LP_EQUIV_CASE)/eq \
+	@status=0; $(EQUIV_LP) RTL=$(LP_BASE_SRC)/rtl NETLIST=$(LP_EQUIV_CASE)/syn/nce_top.v OUT=$(LP_EQUIV_CASE)/eq \
 	    THREADS=$(THREADS) || status=$$?; \
 	if [ $$status = 1 ]; then echo "lp-equiv-case: the wrong gate is found, as it should be"; \
 	else echo "lp-equiv-case: exit $$status where a difference was expected"; exit 1; fi

@@ -4,8 +4,9 @@
 LP_DIR := build/lp
 LP_SRC := $(LP_DIR)/src
 # Applied in this order to a copy of rtl/, tb/ and model/. The first four are
-# release 1.5's; the last holds the power changes.
-LP_PATCHES := $(ECO2_PATCHES) lp/lp-rtl.patch
+# release 1.5's, the fifth holds the power changes and the last the bug fixes
+# of release 1.6.1.
+LP_PATCHES := $(ECO2_PATCHES) lp/lp-rtl.patch $(BUGFIX_RTL_PATCH) $(BUGFIX_BENCH_PATCH)
 
 # Patched tree
 $(eval $(call content_sum,lp-src,$(ECO1_TREE_FILES) $(LP_PATCHES)))
@@ -23,7 +24,27 @@ $(LP_SRC)/.patched: $(SUMS)/lp-src.sum
 
 lp-src: $(LP_SRC)/.patched
 
-.PHONY: lp-src
+# Release 1.5's function with the bug fixes, which release 1.6's port trace and
+# equivalence take as their reference
+LP_BASE_SRC := $(LP_DIR)/base
+LP_BASE_PATCHES := $(ECO2_PATCHES) $(BUGFIX_RTL_PATCH) $(BUGFIX_BENCH_PATCH)
+
+$(eval $(call content_sum,lp-base-src,$(ECO1_TREE_FILES) $(LP_BASE_PATCHES)))
+
+$(LP_BASE_SRC)/.patched: $(SUMS)/lp-base-src.sum
+	@rm -rf $(LP_BASE_SRC)
+	@mkdir -p $(LP_BASE_SRC)
+	@cp -r rtl tb model $(LP_BASE_SRC)/
+	@for patch in $(LP_BASE_PATCHES); do \
+	    echo "lp-base: applying $$patch"; \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(LP_BASE_SRC) < $$patch \
+	        || { echo "lp-base: $$patch does not apply cleanly"; exit 1; }; \
+	done
+	@touch $@
+
+lp-base-src: $(LP_BASE_SRC)/.patched
+
+.PHONY: lp-src lp-base-src
 
 # Synthesis of the patched RTL against 8.695 ns, run inside the tree so that
 # its file lists name the patched sources

@@ -20,7 +20,7 @@ LP_TRACE_COMPARE := python3 tests/lp/trace_compare.py
 lp_tree_rtl = $(addprefix $(1)/,$(shell cat $(1)/rtl/files.f $(1)/rtl/ihp/files.f))
 
 # Release 1.5's bench drives all three runs.
-LP_TRACE_BENCH = $(addprefix $(ECO2_SRC)/,$(shell cat $(ECO2_SRC)/tb/files.f))
+LP_TRACE_BENCH = $(addprefix $(LP_BASE_SRC)/,$(shell cat $(LP_BASE_SRC)/tb/files.f))
 
 # $(call lp_trace_run,NAME,DESIGN): the workload run with the trace monitor as a second top. The
 # run must end by itself in BENCH PASS at 16 dies and the period asked for.
@@ -40,16 +40,16 @@ define lp_trace_run
 	echo "lp-trace: $(1): BENCH PASS in $$seconds s, $$(grep -vc '^#' $$folder/trace.txt) lines"
 endef
 
-$(LP_TRACE_DIR)/release-1.5-rtl/trace.txt: $(ECO2_SRC)/.patched FORCE
-	$(call lp_trace_run,release-1.5-rtl,$(call lp_tree_rtl,$(ECO2_SRC)))
+$(LP_TRACE_DIR)/release-1.5-rtl/trace.txt: $(LP_BASE_SRC)/.patched FORCE
+	$(call lp_trace_run,release-1.5-rtl,$(call lp_tree_rtl,$(LP_BASE_SRC)))
 
-$(LP_TRACE_DIR)/release-1.6-rtl/trace.txt: $(LP_CHECK_TREE)/.patched $(ECO2_SRC)/.patched FORCE
-	@diff -rq $(ECO2_SRC)/tb $(LP_CHECK_TREE)/tb && diff -rq $(ECO2_SRC)/model $(LP_CHECK_TREE)/model \
+$(LP_TRACE_DIR)/release-1.6-rtl/trace.txt: $(LP_CHECK_TREE)/.patched $(LP_BASE_SRC)/.patched FORCE
+	@diff -rq $(LP_BASE_SRC)/tb $(LP_CHECK_TREE)/tb && diff -rq $(LP_BASE_SRC)/model $(LP_CHECK_TREE)/model \
 	    || { echo "lp-trace: the bench or model of $(LP_CHECK_TREE) differs from release 1.5's"; exit 1; }
 	$(call lp_trace_run,release-1.6-rtl,$(call lp_tree_rtl,$(LP_CHECK_TREE)))
 
 # The netlist is not rebuilt here, because synthesis and the layout have targets of their own.
-$(LP_TRACE_DIR)/release-1.6-netlist/trace.txt: $(ECO2_SRC)/.patched FORCE
+$(LP_TRACE_DIR)/release-1.6-netlist/trace.txt: $(LP_BASE_SRC)/.patched FORCE
 	@test -s $(LP_TRACE_NETLIST) || { echo "lp-trace: no netlist $(LP_TRACE_NETLIST)"; exit 1; }
 	$(call lp_trace_run,release-1.6-netlist,$(LP_TRACE_NETLIST))
 
@@ -69,7 +69,7 @@ LP_TRACE_REFERENCE := $(LP_TRACE_DIR)/release-1.5-rtl/trace.txt
 LP_TRACE_HELD := $(LP_TRACE_CASE_DIR)/held
 LP_TRACE_HELD_DIFFERENCE := trace: held differs from release-1.5-rtl first at core transaction [0-9]+ \(line [0-9]+\): \
     '.*', release-1.5-rtl has 'core [0-9]+ cpl [0-9a-f]{8}'
-LP_TRACE_HELD_RTL = $(patsubst $(ECO2_SRC)/rtl/nce_cpl.v,$(LP_TRACE_HELD)/nce_cpl.v,$(call lp_tree_rtl,$(ECO2_SRC)))
+LP_TRACE_HELD_RTL = $(patsubst $(LP_BASE_SRC)/rtl/nce_cpl.v,$(LP_TRACE_HELD)/nce_cpl.v,$(call lp_tree_rtl,$(LP_BASE_SRC)))
 
 lp-trace-case: $(LP_TRACE_REFERENCE)
 	@mkdir -p $(LP_TRACE_CASE_DIR)
@@ -93,7 +93,7 @@ lp-trace-case: $(LP_TRACE_REFERENCE)
 	@cat $(LP_TRACE_CASE_DIR)/cut.log
 
 	@mkdir -p $(LP_TRACE_HELD)
-	python3 tests/cases/lp_completion_delay.py $(ECO2_SRC)/rtl/nce_cpl.v $(LP_TRACE_HELD)/nce_cpl.v
+	python3 tests/cases/lp_completion_delay.py $(LP_BASE_SRC)/rtl/nce_cpl.v $(LP_TRACE_HELD)/nce_cpl.v
 	$(call lp_trace_run,case/held,$(LP_TRACE_HELD_RTL))
 	@grep -qx '$(LP_TRACE_HELD)/nce_cpl.v' $(LP_TRACE_HELD)/files.f \
 	    || { echo "lp-trace-case: nce_cpl.v was not replaced"; exit 1; }
