@@ -109,6 +109,9 @@ include tests/q1p/checks.mk
 include q1p/equiv.mk
 include q1p/power.mk
 
+# The tests of the two bug fixes, with and without the RTL fix
+include tests/bugfix/checks.mk
+
 # Equivalence of the placed netlist, scan held off, with the RTL
 equiv-placed: $(FLOW_DIR)/6_place.odb
 	$(EQUIV) KIT=ihp NETLIST=$(FLOW_DIR)/6_place.v STAGES=build/syn/ihp/stages SCAN=1 OUT=build/eq/placed
@@ -174,7 +177,7 @@ signoff: gds handoff-1.0 synth-sky130 floorplan-check floorplan-check-case endpo
         q1p-gds q1p-synth-sky130 q1p-own-checks q1p-own-check-cases q1p-floorplan-check-case q1p-spares-check \
         q1p-spares-check-case q1p-spare-map q1p-spare-map-case q1p-trace-final q1p-trace-case q1p-die-compare \
         q1p-die-compare-case q1p-port-check q1p-port-check-case q1p-bench-sizes q1p-bench-sizes-case q1p-equiv \
-        q1p-equiv-case q1p-equiv-final-case q1p-def-check q1p-def-check-case
+        q1p-equiv-case q1p-equiv-final-case q1p-def-check q1p-def-check-case bugfix-bench bugfix-bench-case
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-runs SIGNOFF_CORES=$(SIGNOFF_RUN_CORES)
 
 SIGNOFF_RUNS = signoff-run-nce signoff-run-nce_eco1 signoff-run-sky130 signoff-run-nce_130mhz signoff-run-nce_d32 \
@@ -248,10 +251,10 @@ signoff-run-q1p: signoff-run-nce_q1p signoff-run-nce_lp
 # and one for the layouts, which places release 1.0 and release 1.7, whose
 # outline comes from its own synthesis. Each step's output goes to build/ci/STEP.log, a
 # failed step prints its last lines, and the last line counts the steps.
-CI_PREPARE = eco1-src eco2-src lp-src d32-src q1p-src synth eco1-synth lp-synth q1p-synth
+CI_PREPARE = eco1-src eco2-src lp-src lp-base-src d32-src q1p-src synth eco1-synth lp-synth q1p-synth
 CI_LANE_1 = signoff-function bench-sizes bench-sizes-case synth-sky130 signoff-sky130-function signoff-sky130-early
 CI_LANE_2 = eco1-synth-sky130 eco1-signoff-function eco1-signoff-early eco1-signoff-sky130-function \
-    eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early
+    eco1-signoff-sky130-early 130mhz-synth 130mhz-signoff-function 130mhz-signoff-early bugfix-bench bugfix-bench-case
 CI_LANE_3 = d32-synth d32-synth-sky130 d32-signoff-function d32-signoff-early d32-sky130-signoff-function \
     d32-sky130-signoff-early eco2-synth eco2-synth-sky130 eco2-signoff-bench eco2-bench-case eco2-signoff-early \
     eco2-signoff-sky130-function eco2-signoff-sky130-early

@@ -3,5 +3,5 @@
 # patch goes last in each release's RTL patches. The bench patches add a test
 # of each fault.
 BUGFIX_RTL_PATCH := bugfix/bugfix-rtl.patch
-BUGFIX_BENCH_PATCH :=
-BUGFIX_D32_BENCH_PATCH :=
+BUGFIX_BENCH_PATCH := bugfix/bugfix-bench.patch
+BUGFIX_D32_BENCH_PATCH := bugfix/bugfix-d32-bench.patch

@@ -720,7 +720,11 @@ of the operations in flight only, as the ``CTRL`` row gives.
 
 The engine sends FFh at its reset sequence only to the chip enables that have a mapped die at that
 time. A target that was unmapped during that pass and is mapped later gets FFh only at the next
-core or PHY reset, so firmware that maps such a target must allow for that.
+core or PHY reset, so firmware that maps such a target must allow for that. A die that is mapped
+after the reset sequence takes work as soon as ``ENABLE`` is set again. It gets neither FFh nor a
+status poll first, and its first operation goes to the bus as that of any idle die. For example,
+after die 4 has been unmapped during the reset sequence and mapped again to chip enable 2, LUN 0,
+a program of die 4 queued before ``ENABLE`` is set starts with 80h on chip enable 2.
 
 Where an APB write and the engine meet on one register (a counter written in the cycle it counts),
 the write wins and the count is lost.
@@ -1021,3 +1025,20 @@ Release 1.0 behaves as above with two exceptions.
   when ``ENABLE`` cleared completes in both releases.
 * Every write to ``DIE_MAP`` is taken. A write while ``ENABLE`` is set gives undefined results, and
   two mapped dies on one chip enable and LUN are not stopped.
+
+Releases without the bug fixes
+==============================
+
+Releases 1.3.1, 1.6.1 and 1.7.1 behave as this document says. Releases 1.0 to 1.7, which they
+follow, break two of its rules, and releases 1.0, 1.1, 1.2, 1.4 and 1.5 are not rebuilt with the
+fixes, so they keep both faults.
+
+* A program's bus sequence can start inside a read's bus hold. Where the program's first codeword
+  of encoder data reaches the program staging buffer between the engine's pick of a read's first
+  codeword and that codeword's data-out entry, 80h, the address, the 4,320 data-in words and 10h
+  go out directly after that codeword, and the read's next codeword follows only after them, with
+  ``06h-E0h``. The read then waits 86.4 us for the program, and its data phase is split. No data
+  is wrong or lost.
+* A die that is mapped after the reset sequence never takes work. Its descriptors are taken, and
+  neither they nor an urgent read for it reach the bus, and no completion comes for them, until a
+  core or PHY reset runs the reset sequence again with the die mapped.
