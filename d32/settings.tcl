@@ -72,3 +72,10 @@ dict set route_adjustments Metal4 0.10
 
 # Detailed routing starts only from a global route without overflow
 set route_overflow_limit 0
+
+# Constant nets
+# The inverted test_mode net of release 1.3.1 runs 1,600 um from an
+# sg13g2_inv_1 in the middle of the strip, and sign-off read 2.525 ns of
+# slew on it against 2.507. Case analysis hides it from the timer, so the
+# hold stage repairs it on the routed wires with the case analysis lifted.
+set constant_net_ports {test_mode}
