@@ -1509,3 +1509,109 @@ is locked, so no test was added for them.
        core's state, and no run of the bench fails with it
 
 Three of the six are open as gaps of the locked bench, and the README lists them.
+
+The bug tests (releases 1.3.1, 1.6.1 and 1.7.1)
+===============================================
+
+Releases 1.3.1, 1.6.1 and 1.7.1 run their benches with ``bugfix/bugfix-bench.patch`` (the 32-die
+derivative with ``bugfix/bugfix-d32-bench.patch``, the same change on its own bench). The patch
+adds settings, three runs, a case at the end of the ``registers`` run and one rule of the reference
+model. The other existing runs give the same logs with the patch as without it, and ``registers``
+the same up to its new case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting (``nce_tb_pkg``)
+     - Default
+     - Use
+   * - ``dq_delay_min``, ``dq_delay_max``
+     - 1, 8
+     - Cycles from a data-out strobe to the PHY's returned word. With the defaults the random
+       draws are those of the released bench
+   * - ``credit_hold``
+     - off
+     - The decoder returns no credit while it is set
+   * - ``enc_hold_beat``
+     - -1 (off)
+     - The encoder offers no beat at or above this one of its page
+
+A die that is mapped after the reset sequence has finished needs no FFh and no ready poll in the
+reference model, as the interface document, section "Die map writes", now says. The released model
+kept such a die waiting for an FFh, so it failed the fixed RTL with "program on die 4 before its
+FFh".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Checks beyond the common ones
+   * - ``+test=hold_program``
+     - Per offset: a read of die 2 until both credits are out (``credit_hold`` after six),
+       a read of die 0 waiting for a credit, and a program of the die on LUN 0 of the last chip
+       enable with its encoder data held before beat 135. The credits come back and beat 135
+       follows at an offset of -6 to +6 core cycles
+     - From die 0's first data-out to the end of its eighth codeword no command (80h, 00h/30h,
+       60h/D0h, 78h, or a 06h that restarts the page) may appear on any chip enable, unless the
+       hold may have ended by the rule of "Operation flow", which the monitor judges from the
+       ports. The sweep must see the program go before the page at least once and after or
+       inside it at least once, or it fails with "lost its timing"
+   * - ``+test=hold_credit``
+     - Per credit delay C from 1,100 to 1,112 core cycles after a codeword's last beat: a program of
+       die 2 with no encoder data yet, then a read of die 0, and the program's data from the
+       cycle in which die 0's first codeword starts on the bus
+     - As ``hold_program``. Codewords 0 and 1 take both credits, and codeword 0's credit comes
+       back a few cycles before codeword 1 starts on the decoder port (the lead), so the credit is
+       free when the last codeword issued starts and the hold must go on. The leads seen must run
+       from above 4 to below 0, or the run fails with "lost its timing"
+   * - ``+test=map_after_reset``
+     - After its own core reset each: die 4 unmapped for the reset sequence and mapped back beside
+       die 5, and one die of the last chip enable mapped back alone after both of its dies were
+       left out. Then ``ENABLE``, a program and a read of the die
+     - Both complete with ``OK`` within 500 us of the ``ENABLE`` write and the read's page
+       matches. No FFh goes to a chip enable without a mapped die, none after the map write, and
+       no 78h to the die before its 80h
+
+The ``registers`` run ends with a short case of the same fault, which sign-off runs. After a
+core reset die 4 is unmapped for the reset sequence, with ``T_ERASE`` and ``T_POLL`` at one tick,
+and mapped back with its reset value while ``ENABLE`` is clear. An erase of it must then complete
+with ``OK`` within 50 us. The case adds about 15 us, 2% of the run, and it catches the mutant that
+holds ``mapped_later`` at 0, which sign-off's draws of releases 1.6.1 and 1.7.1 had left alive before the case
+was added (run 51).
+
+The monitor of the hold's end samples ``ecc_dec_credit``, ``ecc_dec_valid`` and ``ecc_dec_last`` at
+each ``core_clk`` edge itself. A credit is taken at a codeword's first data-out on the bus and is
+free again from the edge that samples its credit pulse, and the hold may end once every codeword
+begun on the bus has started on the decoder port and no credit is free. The timing of
+``hold_credit`` is made for the 8.695 ns core clock. At 7.692 ns its leads are 158 to 170, and it
+fails with "lost its timing", as it must.
+
+Sign-off takes at most twelve runs, so the new runs stay in the trees' run lists only, where ``make
+lp-bench-sizes``, ``make q1p-bench-sizes`` and ``make d32-bench-sizes`` run them at every size, and
+``make bugfix-bench`` at each level's own size. Its twelve runs read 22 to 33 s at 16 dies and 45
+to 52 s at 32 dies (runs 51 and 52). Above 40 s it notes that gate simulation and mutants get slow,
+and passes. ``make bugfix-bench-case`` runs the new runs on each level's tree without
+``bugfix/bugfix-rtl.patch``, where every run must end in BENCH FAIL:
+
+.. code-block:: text
+
+   ERROR bench: program data ready 1 cycles after the credits: 80h on chip enable 7 at 2018937.1 ns
+   breaks into the hold of die 0's page, from its first data-out at 2008138.1 ns to its last
+   codeword at 2181967.1 ns
+   ERROR bench: credits 1107 cycles after the last beat, codeword 0's credit 1 cycles before
+   codeword 1 on the decoder: 80h on chip enable 1 at 1348117.1 ns breaks into the hold of die 0's
+   page, from its first data-out at 1326223.9 ns to its last codeword at 1502047.1 ns
+   ERROR bench: die mapped beside a die of its chip enable: no completion for the program and read
+   of die 4 within 500 us of CTRL.ENABLE, the die was mapped after the reset sequence
+
+``hold_credit`` also fails on the trees with the first two fixes alone, at C = 1,105 to 1,108 (1,105
+to 1,107 at 32 dies): a 06h restart of the page at the first two and the program's 80h at the
+others. On the fixed trees the hold lasts through a lead of 0, and from a lead of -1 on the
+monitor sees the hold end and the program may go inside the page, as the rule allows.
+
+On the released RTL every offset from +1 on fails, at 8, 16 and 32 dies and at core clock periods
+of 7.692, 8.695 and 11.428 ns, so a program whose data comes one cycle or more after the credits
+that start the page breaks in. A sweep of -10 to +10 gave the same split. The run simulates 3.55 ms
+and takes 9 to 14 s in the simulator, ``hold_credit`` simulates 2.45 ms and takes 5 to 9 s, and
+``map_after_reset`` simulates 1.03 ms and takes 1 to 5 s.

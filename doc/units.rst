@@ -350,7 +350,10 @@ Sequencer to staging buffers
      - Meaning
    * - ``cw_credit_ok``
      - ``nce_rd_stage``
-     - A decoder credit is free
+     - A decoder credit is free. In releases 1.3.1, 1.6.1 and 1.7.1 ``nce_seq`` also reads it,
+       with ``ecc_dec_credit`` and its own copy of the stage's ``credit_in``, and keeps a read's
+       bus hold while any of the three is high, since a returned credit takes two cycles to
+       reach the count.
    * - ``cw_space_ok``
      - ``nce_rd_stage``
      - The read staging buffer has 135 beats not yet reserved

@@ -51,7 +51,7 @@ bugfix_bench = $(MAKE) --no-print-directory bench-sizes BENCH_SIZES=$(BUGFIX_SIZ
 
 bugfix-bench: $(D32_SRC)/.patched $(LP_SRC)/.patched $(Q1P_SRC)/.patched
 	@$(foreach level,$(BUGFIX_LEVELS),$(call bugfix_bench,$(level),$(BUGFIX_FIXED_$(level)),$(BUGFIX_DIR)/$(level)) || exit 1;)
-	@echo "bugfix-bench: both runs pass on the fixed trees of $(BUGFIX_LEVELS)"
+	@echo "bugfix-bench: every run passes on the fixed trees of $(BUGFIX_LEVELS)"
 
 # Each run must end in BENCH FAIL on every tree without the fix, and for no
 # other reason, such as a time-out.
@@ -68,6 +68,6 @@ bugfix-bench-case: $(foreach level,$(BUGFIX_LEVELS),$(BUGFIX_DIR)/$(level)-befor
 	            || { echo "bugfix-bench-case: $(level) $$run did not end in BENCH FAIL"; exit 1; }; \
 	        grep -m 2 'ERROR' $$folder/n$(BUGFIX_SIZE_$(level))/$$run.log; \
 	    done;)
-	@echo "bugfix-bench-case: both runs fail on every tree without the fix, as they must"
+	@echo "bugfix-bench-case: every run fails on every tree without the fix, as it must"
 
 .PHONY: bugfix-bench bugfix-bench-case
