@@ -238,9 +238,11 @@ class Layout:
 
     def driven_from(self, net):
         # The port or net that drives this one through buffers and
-        # inverters, and whether an odd count of inverters lies between
+        # inverters, and whether an odd count of inverters lies between.
+        # Slew repair on a net that spans the strip can put 35 cells in a
+        # row, so the walk allows far more steps than that.
         inverted = False
-        for _step in range(32):
+        for _step in range(1000):
             if net is None or any(inst == "PIN" for inst, _pin in self.nets.get(net, [])):
                 return net, inverted
             source = self.driver(net)
