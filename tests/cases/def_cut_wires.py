@@ -4,7 +4,7 @@
 Usage: def_cut_wires.py DEF OUT
 
 The net is the first one, in name order, with three pins or more and wires
-of more than one piece. Its name is printed.
+of more than one piece, the first of them a wire segment. Its name is printed.
 """
 import re
 import sys
@@ -31,6 +31,11 @@ def main():
         if "+ USE SIGNAL" not in body or len(re.findall(r"\( \S+ \S+ \)", body.split("+")[0])) < 3:
             continue
         pieces = [line for line in range(first, last + 1) if re.match(r"^\s+NEW ", lines[line])]
+        # A first piece that is only a patch (RECT) or a via stops the reader's extraction with
+        # an assertion, so the net kept must start with a wire segment.
+        routed = next((line for line in range(first, last + 1) if "+ ROUTED " in lines[line]), None)
+        if routed is None or not re.search(r"\+ ROUTED \S+ \( \S+ \S+ \) \( \S+ \S+ \)", lines[routed]):
+            continue
         if len(pieces) > 1:
             cut = lines[:pieces[0]] + [lines[pieces[0]].rstrip().rstrip(";").rstrip() + " ;\n"] + lines[last + 1:]
             with open(sys.argv[2], "w") as out:
