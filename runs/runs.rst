@@ -13,7 +13,8 @@ derivative (release 1.3), a new layout on its own outline, and from run 34 on th
 spare cells (release 1.4) on release 1.1's routed database, from run 39 on those of the
 metal-only fix (release 1.5) on release 1.4's, from run 43 on those of the low-power base
 revision (release 1.6), a new layout on release 1.1's outline, and from run 47 on those of the
-single-port queue derivative (release 1.7), a new layout on its own smaller outline.
+single-port queue derivative (release 1.7), a new layout on its own smaller outline, and from run
+51 on those of its bug-fix release 1.7.1.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +450,20 @@ single-port queue derivative (release 1.7), a new layout on its own smaller outl
      - 
      - 0
      - 
+   * - `51 <51-bugfix-layouts.rst>`_
+     - The bug fixes: new layouts of releases 1.3, 1.6 and 1.7 (figures of ``nce_q1p``); the
+       derivative's route shares and its constant net, sign-off failed only the record
+     - 0.886
+     - 0
+     - 0.099
+     - 8
+     - 0
+     - 750,583
+   * - `52 <52-bugfix-record.rst>`_
+     - Sign-off of releases 1.3.1, 1.6.1 and 1.7.1 with ``--record``, PASS at all three
+     - 0.886
+     - 0
+     - 0.099
+     - 8
+     - 0
+     - 750,583

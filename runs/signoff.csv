@@ -34,19 +34,19 @@ nce_130mhz,wire_length_um,2.6091e+06
 nce_d32,bench_bus_page_cycles,4320
 nce_d32,bench_page_cycles,1080
 nce_d32,bench_suspend_cycles,4
-nce_d32,cell_area_um2,1.10021e+06
-nce_d32,core_area_um2,3.5721e+06
-nce_d32,die_area_um2,3.60982e+06
+nce_d32,cell_area_um2,1.09701e+06
+nce_d32,core_area_um2,3.60096e+06
+nce_d32,die_area_um2,3.63884e+06
 nce_d32,excepted_endpoints,706
 nce_d32,exceptions,26
-nce_d32,hold_slack_ns,0.087677
+nce_d32,hold_slack_ns,0.07999
 nce_d32,max_delays_ns,8.695
 nce_d32,period_ns,8.695
-nce_d32,power_mw,16.5458
-nce_d32,setup_slack_ns,0.339361
-nce_d32,synth_cells,54296
-nce_d32,timed_endpoints,45693
-nce_d32,wire_length_um,5.72563e+06
+nce_d32,power_mw,16.671
+nce_d32,setup_slack_ns,0.748032
+nce_d32,synth_cells,54599
+nce_d32,timed_endpoints,45699
+nce_d32,wire_length_um,5.57503e+06
 nce_eco1,bench_bus_page_cycles,4320
 nce_eco1,bench_page_cycles,1080
 nce_eco1,bench_suspend_cycles,4
@@ -82,35 +82,35 @@ nce_eco2,wire_length_um,2.67514e+06
 nce_lp,bench_bus_page_cycles,4320
 nce_lp,bench_page_cycles,1080
 nce_lp,bench_suspend_cycles,4
-nce_lp,cell_area_um2,724247
+nce_lp,cell_area_um2,731201
 nce_lp,core_area_um2,2.66656e+06
 nce_lp,die_area_um2,2.69916e+06
 nce_lp,excepted_endpoints,708
 nce_lp,exceptions,26
-nce_lp,hold_slack_ns,0.083301
+nce_lp,hold_slack_ns,0.098542
 nce_lp,max_delays_ns,8.695
 nce_lp,period_ns,8.695
-nce_lp,power_mw,8.6485
-nce_lp,setup_slack_ns,0.229267
-nce_lp,synth_cells,30022
-nce_lp,timed_endpoints,31266
-nce_lp,wire_length_um,2.71661e+06
+nce_lp,power_mw,8.56477
+nce_lp,setup_slack_ns,0.358674
+nce_lp,synth_cells,30331
+nce_lp,timed_endpoints,31284
+nce_lp,wire_length_um,2.82366e+06
 nce_q1p,bench_bus_page_cycles,4320
 nce_q1p,bench_page_cycles,1080
 nce_q1p,bench_suspend_cycles,4
-nce_q1p,cell_area_um2,739655
+nce_q1p,cell_area_um2,750583
 nce_q1p,core_area_um2,2.49672e+06
 nce_q1p,die_area_um2,2.52826e+06
 nce_q1p,excepted_endpoints,708
 nce_q1p,exceptions,26
-nce_q1p,hold_slack_ns,0.094049
+nce_q1p,hold_slack_ns,0.099307
 nce_q1p,max_delays_ns,8.695
 nce_q1p,period_ns,8.695
-nce_q1p,power_mw,7.97369
-nce_q1p,setup_slack_ns,0.983279
-nce_q1p,synth_cells,30541
-nce_q1p,timed_endpoints,31952
-nce_q1p,wire_length_um,2.64716e+06
+nce_q1p,power_mw,8.76525
+nce_q1p,setup_slack_ns,0.886201
+nce_q1p,synth_cells,30859
+nce_q1p,timed_endpoints,31966
+nce_q1p,wire_length_um,2.6941e+06
 nce_spares,bench_bus_page_cycles,4320
 nce_spares,bench_page_cycles,1080
 nce_spares,bench_suspend_cycles,4
