@@ -353,7 +353,8 @@ the 130 MHz grade. With the reset values, reads would be polled before tR.
 The 32-die derivative
 =====================
 
-Release 1.3 is release 1.1's engine built for 32 dies, with a new layout and a new outline. Its
+Release 1.3.1 is release 1.1's engine built for 32 dies, with a new layout and a new outline, and
+the bug fixes of release 1.3.1 (the release document). Its
 function, clocks, resets and port budgets are release 1.1's, apart from what the interface
 document's section "The 32-die derivative" lists: the 16 chip enables, the die beside the tag on
 both ECC streams, and the die map. It does not fit release 1.1's place in the chip, so the chip's
@@ -362,8 +363,8 @@ floorplan and its wiring to the block must be redone.
 Outline and pins
 ----------------
 
-The block is a strip of 3,789.60 x 952.56 um (3.610 mm2), 34% larger than release 1.1, with the
-same neighbours on the same sides. The specification derives it in its section "Outline and macro
+The block is a strip of 3,804.96 x 956.34 um (3.639 mm2), 35% larger than release 1.1, with the
+same neighbours on the same sides. Release 1.3's was one row lower and 15.36 um shorter. The specification derives it in its section "Outline and macro
 rows". Pins keep release 1.1's edges, layers, pitches and order, and the south edge still has
 none.
 
@@ -393,8 +394,8 @@ none.
      -
      - 0
 
-``core_clk`` is on Metal2 at x = 1,895.52 um on the north edge, ``phy_clk`` on Metal5 at
-y = 478.38 um on the west edge and ``apb_clk`` on Metal5 at y = 509.04 um on the east edge.
+``core_clk`` is on Metal4 at x = 1,902.72 um on the north edge, ``phy_clk`` on Metal5 at
+y = 480.06 um on the west edge and ``apb_clk`` on Metal5 at y = 511.14 um on the east edge.
 
 Firmware must keep each tag unique among the outstanding descriptors of its die only, and the
 codec must key its pages by die and tag, as the interface document gives in its section "The
@@ -405,7 +406,7 @@ Clocks
 
 Periods, uncertainties, port budgets, loads and drivers are release 1.1's (table above). The
 budgets count from the mean clock arrival at the block's registers, which sign-off gives for each
-clock and corner on its own extraction of the closing layout (run 30, the same as run 29):
+clock and corner on its own extraction of the layout (run 52):
 
 .. list-table::
    :header-rows: 1
@@ -417,31 +418,31 @@ clock and corner on its own extraction of the closing layout (run 30, the same a
      - Fast (ns)
    * - ``core_clk``
      - 8.695
-     - 1.90
-     - 1.21
-     - 0.83
+     - 1.60
+     - 1.04
+     - 0.72
    * - ``phy_clk``
      - 20.0
-     - 0.87
-     - 0.55
-     - 0.37
+     - 0.79
+     - 0.51
+     - 0.35
    * - ``apb_clk``
      - 25.0
-     - 0.74
-     - 0.47
-     - 0.32
+     - 0.71
+     - 0.45
+     - 0.31
 
-The ``core_clk`` tree reaches 8,350 flops over a core 16% longer than release 1.1's, whose
-registers saw 1.25 to 1.71 ns at the slow corner. Sign-off reads a clock skew of 0.165 ns
-and the port registers within 0.096 ns of the mean arrival. The shift mode has the same tree.
+The ``core_clk`` tree reaches the core's flops over a core 16% longer than release 1.1's, whose
+registers saw 1.25 to 1.71 ns at the slow corner. Sign-off reads a clock skew of 0.215 ns and
+the port registers within 0.060 ns of the mean arrival. The shift mode has the same tree.
 
 Supply
 ------
 
 The supply pins are 50 ``VDD`` and 50 ``VSS`` straps on TopMetal1, 2.2 um wide and a pair every
-75.6 um as before, running from y = 3.56 um to y = 949.00 um. Sign-off feeds them where TopMetal2
-stripes of each net cross them every 160 um (``VDD`` at y = 156.28, 316.28, 476.28, 636.28 and
-796.28 um, ``VSS`` 80 um above each), 250 points a net, so the chip's stripes over the block must
+75.6 um as before, running from y = 3.56 um to y = 953.19 um. Sign-off feeds them where TopMetal2
+stripes of each net cross them every 160 um (``VDD`` at y = 158.17, 318.17, 478.17, 638.17 and
+798.17 um, ``VSS`` 80 um above each), 250 points a net, so the chip's stripes over the block must
 be at least that dense.
 
 .. list-table::
@@ -449,13 +450,13 @@ be at least that dense.
 
    * - Item
      - Release 1.1
-     - Derivative (run 30)
+     - Derivative (release 1.3.1, run 52)
    * - Power in the bench's workload, typical corner
      - 13.8 mW, 11.5 mA a rail
-     - 16.55 mW, 13.8 mA a rail, 6.25 mW of it in the clocks
+     - 16.67 mW, 13.9 mA a rail, 6.37 mW of it in the clocks
    * - Static IR drop of the block
      - 0.043%
-     - 0.109% (1.31 mV) on ``VDD``, 0.083% (1.0 mV) on ``VSS``
+     - 0.103% (1.23 mV) on ``VDD``, 0.094% (1.13 mV) on ``VSS``
 
 The drop stays a fifth of the block's 0.5% share. The derivative's workload programs and reads 32
 pages where release 1.1's has 16, so the power figures are not a like-for-like comparison.
@@ -651,11 +652,12 @@ fix that needs a flop in another domain should take the clock net that this tabl
 The low-power base revision (release 1.6)
 =========================================
 
-Release 1.6 is a new layout of release 1.5's function, written into the RTL, on release 1.1's
+Release 1.6.1 is a new layout of release 1.5's function, written into the RTL with the bug fixes
+of release 1.6.1 (the release document), on release 1.1's
 outline, pins, pin order, straps and feed points, so it drops into the chip's floorplan where
 releases 1.1 to 1.5 sit. ``make lp-lef-pins`` compares its LEF with release 1.1's pin by pin.
-Every port, register and port transaction is release 1.5's, cycle for cycle (the testbench
-document, section "The port trace (release 1.6)"). ``make handoff-lp`` writes the views into
+Every port, register and port transaction is that of release 1.5's function with the same fixes,
+cycle for cycle (the testbench document, section "The port trace (release 1.6)"). ``make handoff-lp`` writes the views into
 ``build/handoff-lp/`` under release 1.1's file names, with the spare map and the SPEF that
 sign-off times.
 
@@ -667,22 +669,22 @@ Power and supply current
 
    * - Figure, typical corner, bench workload
      - Release 1.5
-     - Release 1.6
+     - Release 1.6.1 (run 52)
    * - Power (sign-off's ``power_mw``)
      - 14.02 mW
-     - 8.65 mW
+     - 8.56 mW
    * - Mean current on each of VDD and VSS at 1.20 V
      - 11.7 mA
-     - 7.2 mA
+     - 7.1 mA
    * - Static IR drop, worst rail (the block's share is 0.5%)
      - 0.044% (0.53 mV)
-     - 0.031% (0.37 mV)
+     - 0.034% (0.40 mV)
 
 Most of the saving is clocking: 49 clock gates on registers that hold their value in most
 cycles (the power document). The current is the mean over the workload run. Sign-off counts the
 SRAMs' access energy as if their enables were independent, which gives 0.23 mW for the six
 macros. Counted as one access per enabled cycle, the SRAMs would draw about 1.9 mW, so the
-chip's supply plan should allow about 10.4 mW (8.7 mA) for the block. This is an estimate from
+chip's supply plan should allow about 10.2 mW (8.5 mA) for the block. This is an estimate from
 the SRAMs' Liberty and the workload's enable duties, not a sign-off figure.
 
 Clock gates and scan
@@ -697,19 +699,19 @@ flops now. The block has 10 chains: one of 90 flops on ``apb_clk``, eight of 667
 Clock tree
 ----------
 
-The tree is built for about 130 ps of clock-pin slew at typical. Sign-off reads 139 ps at worst
-(limit 150 ps), a core clock latency of 1.76 ns at the slow corner and a skew of 0.242 ns.
+The tree is built for about 130 ps of clock-pin slew at typical. Sign-off reads 120 ps at worst
+(limit 150 ps), a core clock latency of 1.89 ns at the slow corner and a skew of 0.152 ns.
 
 Spares
 ------
 
-The 162 spare clusters have release 1.4's mix and names and are placed by the flow, so their
+The 165 spare clusters have release 1.4's mix and names and are placed by the flow, so their
 places differ from release 1.4's. The hand-off's ``spare_map.csv`` adds two columns to release
 1.4's map: ``free_running`` (the flop's clock comes from a clock port through buffers alone) and
-``reset_domain``. Of the 324 spare flops, 164 run free (135 on ``core_clk``, 29 on ``phy_clk``)
-and 160 hang behind a gate whose registers lie within 150 um. A fix that needs a core flop on a
-free-running clock finds one within 150 um of every core-domain cell. Some spare flop resets
-come from a reset net up to 1.5 mm away, already routed.
+``reset_domain``. Of the 330 spare flops, 162 run free (131 on ``core_clk``) and 168 hang behind a
+gate whose registers lie within 150 um. A fix that needs a core flop on a free-running clock
+finds one within 150 um of every core-domain cell. Some spare flop resets come from a reset net up
+to 712 um away, already routed.
 
 The smaller derivative (release 1.7)
 ====================================
@@ -725,7 +727,8 @@ netlist of release 1.7's RTL with its reports. The SPEF of each corner equals si
 Outline
 -------
 
-Release 1.7's outline is sized from its own synthesis by release 1.0's rule. We take the cells
+Release 1.7's outline is sized from its own synthesis by release 1.0's rule, and release 1.7.1's
+synthesis, with the bug fixes, gives the same rows and sites. We take the cells
 with every flop at its scan twin's size, add the macros, divide by 53%, and make a 4:1 core of
 whole rows and sites, with margins of 4.80 um and 3.78 um around it.
 
@@ -734,14 +737,14 @@ whole rows and sites, with margins of 4.80 um and 3.78 um around it.
 
    * - Step
      - Figure
-   * - Cells, 6,282 of the 30,541 at scan size
-     - 623,274 um2
+   * - Cells, 6,283 of the 30,859 at scan size
+     - 625,484 um2
    * - Macros: four staging macros and the queue macro
      - 695,781 um2
    * - Core area
-     - (623,274 + 695,781) / 0.53 = 2,488,782 um2
+     - (625,484 + 695,781) / 0.53 = 2,492,952 um2
    * - Core height
-     - sqrt(2,488,782 / 4) = 788.8 um, 209 rows of 3.78 um = 790.02 um
+     - sqrt(2,492,952 / 4) = 789.5 um, 209 rows of 3.78 um = 790.02 um
    * - Core width
      - 4 x 790.02 um, 6,584 sites of 0.48 um = 3,160.32 um
    * - Die
@@ -797,30 +800,30 @@ Power and supply current
    :header-rows: 1
 
    * - Figure, typical corner, bench workload
-     - Release 1.6
-     - Release 1.7
+     - Release 1.6.1 (run 52)
+     - Release 1.7.1 (run 52)
    * - Power (sign-off's ``power_mw``)
-     - 8.65 mW
-     - 7.97 mW
+     - 8.56 mW
+     - 8.77 mW
    * - Mean current on each of VDD and VSS at 1.20 V
-     - 7.2 mA
-     - 6.6 mA
+     - 7.1 mA
+     - 7.3 mA
    * - Static IR drop, worst rail (the block's share is 0.5%)
-     - 0.031% (0.37 mV)
-     - 0.033% (0.40 mV)
+     - 0.034% (0.40 mV)
+     - 0.034% (0.41 mV)
 
 Sign-off counts the SRAMs' access energy as if their enables were independent, as for release
 1.6. With one access per enabled cycle the staging buffers dominate as before, and the chip's
-supply plan should allow about 9.6 mW (8.0 mA) for the block. This is an estimate from release
+supply plan should allow about 10.4 mW (8.7 mA) for the block. This is an estimate from release
 1.6's, not a sign-off figure.
 
 Scan, clocks and spares
 -----------------------
 
 The block has 10 chains: one of 90 flops on ``apb_clk``, eight of 689 or 690 on ``core_clk`` and
-one of 674 on ``phy_clk``. Sign-off reads a clock-pin slew of 130 ps at worst (limit 150 ps) and
-a skew of 0.197 ns. The 158 spare clusters have release 1.6's mix. Of the 316 spare flops, 136 run
-free, and 61 reset buffers (``reset_buffer_CLUSTER_DOMAIN``) give the spare flops of crowded
+one of 674 on ``phy_clk``. Sign-off reads a clock-pin slew of 105 ps at worst (limit 150 ps) and
+a skew of 0.156 ns. The 160 spare clusters have release 1.6's mix. Of the 320 spare flops, 140 run
+free, and 71 reset buffers (``reset_buffer_CLUSTER_DOMAIN``) give the spare flops of crowded
 clusters a reset within 150 um, so no spare flop's reset stub is longer than 150 um and no net
 that a spare joins has more than 8 loads.
 
