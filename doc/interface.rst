@@ -89,7 +89,7 @@ Descriptor format
      - Meaning
    * - 63:56
      - ``tag``
-     - Returned in the completion and on the ECC streams
+     - Returned in the completion and on the ECC streams. The engine does not check tags
    * - 55:54
      - ``op``
      - 0 read, 1 program, 2 erase, 3 reserved
@@ -123,7 +123,7 @@ as unmapped), its die queue is full (ordinary descriptors), or its die's urgent 
 (urgent reads). The queue of each die holds 16 ordinary descriptors that have not yet been moved
 into the die context, and the context holds two more, so the engine never rejects an ordinary
 descriptor for a full queue while at most 16 of that die's ordinary descriptors are outstanding
-(taken and not yet completed). The descriptor that makes 16 outstanding is the last one
+(taken, with its completion not yet transferred on the completion port). The descriptor that makes 16 outstanding is the last one
 guaranteed. With more outstanding, whether the next one is accepted or rejected depends on timing
 and is free, but while nothing of the die has been issued at most 18 fit, so a 19th is rejected.
 Each die has one urgent slot, which frees when the urgent read completes.
@@ -265,7 +265,8 @@ ECC decoder port
    * - ``ecc_dec_credit``
      - in
      - 1
-     - One codeword credit returned, a one-cycle pulse
+     - One codeword credit returned, a one-cycle pulse. Each cycle with ``ecc_dec_credit`` high
+       returns one credit
 
 A page is eight codewords of 1,080 bytes, each 135 beats. The engine sends a codeword's 135 beats
 in 135 consecutive cycles, ``ecc_dec_last`` on the last, and the decoder has no back-pressure
@@ -325,14 +326,15 @@ status read is a data-out cycle whose word carries the status byte in bits 7:0.
 Die numbers map to targets and LUNs by the die map register. With the reset values, die ``d`` is
 LUN ``d`` mod 2 of chip enable ``d`` / 2. An address is five cycles, two column bytes and three row
 bytes, least significant first. The row is ``{LUN, block, plane, page}`` (21 bits), and the column
-is the byte offset in the page. A status read, suspend and resume carry the three row bytes only.
+is the byte offset in the page. The column of 00h and 80h is 0. A status read, suspend and resume
+carry the three row bytes only.
 
 Bus sequences
 -------------
 
 Each sequence below runs on the die's chip enable without another target's cycle in between, except
 where stated. ``C`` is a command cycle, ``A5`` five address cycles, ``A3`` three row address cycles,
-``W(n)`` at least n phy_clk cycles with no valid cycle between the two cycles it separates,
+``W(n)`` at least n cycles with ``phy_cyc_valid`` low between the two cycles it separates,
 ``DIN(n)`` and ``DOUT(n)`` n data cycles.
 
 .. list-table::
@@ -389,7 +391,8 @@ sixteenth for a pair) has been issued. During the hold, status polls, other read
 erases wait, and so does the bus sequence of a program whose data is ready. Only an urgent read
 or its suspend goes ahead, and that ends the hold. The hold also ends when every codeword issued
 so far has started on the decoder port and no credit is free. The bus then goes idle with every
-chip enable high, and the page resumes later with ``06h-E0h`` at the next codeword's column. The
+chip enable high, and the page resumes later with ``06h-E0h`` at the next codeword's column and
+holds the bus again from there. The
 codewords of a page follow each other with no command only while the hold lasts.
 
 A program's bus sequence, from its first 80h to its last 10h or 11h-80h-10h, is never interrupted.
@@ -404,7 +407,9 @@ The two oldest ordinary descriptors of a die issue as one two-plane operation wh
 enabled (``CTRL.PAIR``), both have the same ``op``, their planes differ, and, for reads and
 programs, their pages are equal. Erases pair with any blocks. The choice is made when the die is
 picked. A die whose second oldest descriptor is still on its way into the die context waits for
-it, so that the two oldest are always compared. The descriptor for plane 0 always goes first on the
+it, so that the two oldest are always compared. A pairable second oldest taken up to three core
+cycles after the oldest always pairs with it. One taken later pairs only if it reaches the die
+context before the pick, which is free. The descriptor for plane 0 always goes first on the
 bus, and its row is the one that the pair's status polls, suspend and resume carry. A pair
 completes in queue order with one status byte, after its poll for a program or erase and after
 both pages have reached the decoder for a read. Urgent reads never pair.
@@ -491,11 +496,15 @@ Reset of one domain
    FFh every mapped die is polled with 78h, and polled again at the poll interval until it shows
    ready. No other operation goes to any die before every mapped die has shown ready, and
    ``STATUS.INIT_DONE`` is set then. Descriptors can be taken before then and wait in their queues.
+   Once started, the FFh sequence and its polls run to the end even if ``ENABLE`` clears, and
+   ``INIT_DONE`` is then set.
 
 ``phy_rst_n`` alone
    The PHY side clears, and ``STATUS.INIT_DONE`` clears. The core side flushes its halves of the
    FIFOs and staging buffers. Every operation that has been picked and has not completed ends with
-   code ``ABORTED`` and the last status byte read for it, 0 if none. This covers a program still
+   code ``ABORTED`` and the last status byte read for it, 0 if none. The polls after a suspend and
+   after its resume are read for the suspended operation, and the urgent read's own polls for the
+   urgent read. This covers a program still
    waiting for encoder data, a read whose pages are still draining toward the decoder, and a
    suspending or suspended operation together with its urgent read, started or not. An urgent read
    that waits for a die that is not suspending stays in its slot and runs after the reset, and
@@ -592,19 +601,19 @@ Fields not listed read 0 and ignore writes.
      - 7:0
      - RW
      - 6
-     - phy_clk cycles from the last address cycle of 78h to its status data-out
+     - Idle phy_clk cycles between the last address cycle of 78h and its status data-out
    * - 0x028
      - ``T_CCS``
      - 7:0
      - RW
      - 15
-     - phy_clk cycles from E0h to the first data-out word
+     - Idle phy_clk cycles between E0h and the first data-out word
    * - 0x02C
      - ``T_ADL``
      - 7:0
      - RW
      - 15
-     - phy_clk cycles from the last address cycle of 80h to the first data-in word
+     - Idle phy_clk cycles between the last address cycle of 80h and the first data-in word
    * - 0x030
      - ``SUSPEND_OPS``
      - 7:0 suspend opcode, 15:8 resume opcode, 18:16 suspended status bit
@@ -670,7 +679,9 @@ Fields not listed read 0 and ignore writes.
 
 A completion counter counts completions as they are offered on the completion port. Every counter
 wraps, and a write to a counter loads the written value. Timing registers are read by the engine
-when it loads a timer or starts a wait, so a write takes effect from the next one.
+when it loads a timer or starts a wait, so a write takes effect from the next one. A wait register
+is read when the sequencer writes its wait into the PHY command FIFO, which can be well ahead of
+the bus, for example a pair's second tADL behind the first page's data-in.
 
 Die map writes
 --------------
@@ -839,8 +850,9 @@ Queue
 
 Each die queue holds 16 ordinary descriptors that have not yet been moved into the die context,
 and the context holds two more, as at 16 dies. The engine therefore never rejects an ordinary
-descriptor for a full queue while at most 16 of that die's ordinary descriptors are outstanding,
-and the descriptor that makes 16 outstanding is the last one guaranteed. With more outstanding,
+descriptor for a full queue while at most 16 of that die's ordinary descriptors are outstanding
+(taken, with its completion not yet transferred on the completion port), and the descriptor that
+makes 16 outstanding is the last one guaranteed. With more outstanding,
 acceptance depends on timing, but while nothing of the die has been issued at most 18 fit, so a
 19th is rejected. Each die keeps one urgent slot, which frees when its urgent read completes. Every
 value of the 5-bit ``die`` field is a die, so no descriptor is rejected for its die number.
