@@ -4,7 +4,8 @@ Releases
 
 The NAND channel engine is hardened as one flat block on IHP SG13G2, and every release of it is
 kept in this repository. Releases come in three kinds. A base layout is synthesized, placed and
-routed from its own floorplan: releases 1.0, 1.2, 1.3, 1.6 and 1.7. An ECO changes the routed database
+routed from its own floorplan: releases 1.0, 1.2, 1.3, 1.6 and 1.7, and releases 1.3.1, 1.6.1 and
+1.7.1, which lay out the last three again with two bug fixes in the RTL. An ECO changes the routed database
 of an earlier release and keeps its cells where they are: release 1.1 on release 1.0, and release
 1.5 on release 1.4 in the metal layers alone. Release 1.4 adds spare cells to release 1.1's
 routed database. Releases 1.2, 1.4 and 1.6 keep release
@@ -33,10 +34,162 @@ mask comparison. It then runs the full sign-off of ``nce``, ``nce_eco1``, ``nce_
 of the metal fix on sign-off's wires, and the checks of the four sky130 references that need no
 layout.
 
+Releases 1.3.1, 1.6.1 and 1.7.1
+===============================
+
+Releases 1.3.1, 1.6.1 and 1.7.1 are new layouts of the three delivered levels, ``nce_d32``,
+``nce_lp`` and ``nce_q1p``, with the same bug fixes in their RTL. Function, limits, floorplans,
+clocks and flows are those of releases 1.3, 1.6 and 1.7, and the sky130 references
+``nce_sky130_d32``, ``nce_sky130_lp`` and ``nce_sky130_q1p`` are synthesized from the same fixed
+trees.
+
+The fixes mend two faults against the interface document, both in the RTL that every release
+shares:
+
+* A program's bus sequence broke into a read's bus hold (section "Operation flow"). The sequencer
+  started a program on a decision that it had registered a cycle before a codeword's data-out
+  entry set the hold, and it ended the hold without looking at a credit that had just come back.
+  In both cases the program's 80h to 10h, 86.4 us, went out between two codewords of the page,
+  which then resumed with ``06h-E0h``. A program now starts only while no hold is set, and the
+  hold lasts while a returned credit is still on its way into the count.
+* A die mapped after the reset sequence took descriptors and never issued them (section "Die map
+  writes"). It now takes work as soon as ``ENABLE`` is set, with no FFh and no poll first, as the
+  interface document says.
+
+Releases 1.0, 1.1, 1.2, 1.4 and 1.5 are not rebuilt, and they have both faults. So do the
+commits of releases 1.3, 1.6 and 1.7 (bdbfe12, e381a67 and 233ccb9), whose layouts the levels no
+longer build. The interface document, section "Releases without the bug fixes", gives what
+firmware sees on them.
+
+``bugfix/bugfix-rtl.patch`` goes last in each level's RTL patches, after ``d32/d32-rtl.patch``
+for release 1.3.1 and after ``lp/lp-rtl.patch`` for releases 1.6.1 and 1.7.1, whose queue patch
+follows it. The bench patches ``bugfix/bugfix-bench.patch`` and ``bugfix/bugfix-d32-bench.patch``
+add the runs ``hold_program``, ``hold_credit`` and ``map_after_reset`` to each tree's run list,
+and a short late-map case to the ``registers`` run, which sign-off runs (the testbench document,
+section "The bug tests"). Release 1.6's port trace and equivalence take release 1.5's tree with
+the same fix as their reference, so that they still compare the power patch alone.
+
+The layouts are run 51, and sign-off of each with ``--record`` gave SIGNOFF PASS for
+``nce_d32``, ``nce_lp`` and ``nce_q1p`` (run 52). ``make signoff`` from a clean checkout of 18cb79a
+rebuilt every release, releases 1.0 to 1.5 byte for byte as in runs 44 and 48 and the fixed levels as
+in run 51, and gave SIGNOFF PASS at every IHP level (run 53). The releases are commit 7491065,
+which makes the late-map case cover every die, and whose bench passed sign-off's function checks
+on all three levels. No clean checkout of 7491065 was run end to end. The kit's extra DRC rules
+found 0 errors on the three GDS files (run 54). The sky130 references stay open by the
+one ``tool:`` row.
+
+Setup slack rose on the derivative and the low-power revision and fell by 0.10 ns on the
+single-port derivative, and hold stays above 0.08 ns everywhere. The single-port derivative's power
+rose from 7.97 to 8.77 mW, 0.74 mW of it in the clock tree (2.79 to 3.53 mW). Its tree has 1,404
+cells against layout D's 1,244, as layout C of run 47 had 1,438 and drew 3.60 mW, so the tree's
+size and power move with small changes of placement, which is still open. The power stays under the
+12.0 mW limit, and the outline and its 209 rows are those of release 1.7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 29)
+     - Release 1.3.1
+     - Release 1.6 (run 43)
+     - Release 1.6.1
+     - Release 1.7 (run 47)
+     - Release 1.7.1
+   * - Die, um2
+     - 3,609,820
+     - 3,638,835
+     - 2,699,160
+     - 2,699,160
+     - 2,528,265
+     - 2,528,265
+   * - Cells, fill left out, um2
+     - 1,100,210
+     - 1,097,000
+     - 724,247
+     - 731,201
+     - 739,655
+     - 750,583
+   * - Setup at the slow corner, ns
+     - +0.339
+     - +0.748
+     - +0.229
+     - +0.359
+     - +0.983
+     - +0.886
+   * - Hold, ns
+     - +0.088
+     - +0.080
+     - +0.083
+     - +0.099
+     - +0.094
+     - +0.099
+   * - ``power_mw``, mW
+     - 16.55
+     - 16.67
+     - 8.65
+     - 8.56
+     - 7.97
+     - 8.77
+   * - Static IR drop, worst rail
+     - 0.109%
+     - 0.103%
+     - 0.031%
+     - 0.034%
+     - 0.033%
+     - 0.034%
+   * - Coverage of lines and branches
+     - 99.75%, 99.23%
+     - 99.75%, 99.23%
+     - 99.76%, 99.26%
+     - 99.76%, 99.27%
+     - 99.76%, 99.28%
+     - 99.77%, 99.28%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+
+What changed in the layouts:
+
+* Release 1.3.1: Metal3 and Metal5 keep back 0.25 and 0.05 of their tracks for the global route
+  instead of 0.30 and 0.10, since the first fixed netlist left 13 edges over the adjusted capacity
+  at two strap columns inside the scheduler's box. The hold stage repairs the inverse of
+  ``test_mode`` on the routed wires, as in release 1.7, after sign-off read 2.525 ns of slew on
+  it against 2.507 (run 51).
+* Releases 1.6.1 and 1.7.1 run their flows unchanged.
+
+No ECO or metal-change script became unused: every level is a new run of its own flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bugfix-bench``, ``make bugfix-bench-case``
+     - The bug tests at each level's own size on the fixed trees, and the same trees without
+       ``bugfix/bugfix-rtl.patch``, where every run must end in BENCH FAIL
+
+Open items
+----------
+
+* Releases 1.0, 1.1, 1.2, 1.4 and 1.5 keep both faults, and so do the commits of releases 1.3,
+  1.6 and 1.7.
+* The three bug runs stay out of sign-off's list of twelve and run in the project's own checks on
+  the RTL only, not on the netlists. The credit run's timing is made for the 8.695 ns clock.
+* Release 1.7.1's power is 8.77 mW against release 1.7's 7.97, in a clock tree of 1,404 cells
+  against 1,244. Why the tree's size moves with placement was not looked into.
+* Release 1.7.1's mutants are release 1.7's six survivors, three of them not argued.
+* No clean checkout of 7491065 itself was run end to end (run 53 was of 18cb79a).
+
 Release 1.7
 ===========
 
-Release 1.7 (levels ``nce_q1p`` and ``nce_sky130_q1p``) is a smaller derivative of release 1.6
+The levels ``nce_q1p`` and ``nce_sky130_q1p`` now build release 1.7.1 (above), and the figures
+below are release 1.7's. Release 1.7 (levels ``nce_q1p`` and ``nce_sky130_q1p``) is a smaller
+derivative of release 1.6
 for a chip that wants a shorter engine. The descriptor queue is written and read on ``core_clk``
 alone, so one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` takes the place of the two two-port 256x32
 macros, and the outline is sized anew from the synthesis at 53%. Function, clocks, port budgets,
@@ -190,7 +343,8 @@ Open items
 Release 1.6
 ===========
 
-Release 1.6 (levels ``nce_lp`` and ``nce_sky130_lp``) is the low-power base revision and the base
+The levels ``nce_lp`` and ``nce_sky130_lp`` now build release 1.6.1, and the figures below are
+release 1.6's. Release 1.6 (levels ``nce_lp`` and ``nce_sky130_lp``) is the low-power base revision and the base
 of the chip's next full mask set. It carries release 1.5's function in RTL rather than as a metal
 fix, adds clock gates on registers that hold their value in most cycles, and places its spare
 cells in the flow. It is a new layout on release 1.1's outline and pins, so the chip's floorplan
@@ -446,7 +600,8 @@ Open items
 Release 1.3
 ===========
 
-Release 1.3 is commit bdbfe12. ``make signoff`` from a clean checkout of that commit rebuilt
+The levels ``nce_d32`` and ``nce_sky130_d32`` now build release 1.3.1, and the figures below are
+release 1.3's. Release 1.3 is commit bdbfe12. ``make signoff`` from a clean checkout of that commit rebuilt
 releases 1.0 to 1.2 with final DEFs equal byte for byte to run 26's, then the derivative, and gave
 SIGNOFF PASS for ``nce``, ``nce_eco1``, ``nce_130mhz`` and ``nce_d32``, and the project's own
 checks passed (run 31). ``signoff run signoff/nce_d32.toml --release`` passed on the same build
@@ -940,6 +1095,11 @@ where they differ from release 1.1's.
 Items open in every release
 ===========================
 
+* Releases 1.0, 1.1, 1.2, 1.4 and 1.5 have both faults that releases 1.3.1, 1.6.1 and 1.7.1 fix:
+  a program's bus sequence can break into a read's bus hold, and a die mapped after the reset
+  sequence never takes work until the next core or PHY reset. They are not rebuilt with the
+  fixes. The interface document, section "Releases without the bug fixes", says what firmware
+  sees.
 * The sky130 reference of each release is OPEN by one ``tool:`` row in ``signoff/pending``: the
   sign-off command's ``gatesim`` check also simulates a final netlist, which a synthesis-only
   build never has. Every bench run passes on its synthesized netlist, which stands in. ``make

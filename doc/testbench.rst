@@ -1573,12 +1573,15 @@ FFh".
        matches. No FFh goes to a chip enable without a mapped die, none after the map write, and
        no 78h to the die before its 80h
 
-The ``registers`` run ends with a short case of the same fault, which sign-off runs. After a
-core reset die 4 is unmapped for the reset sequence, with ``T_ERASE`` and ``T_POLL`` at one tick,
-and mapped back with its reset value while ``ENABLE`` is clear. An erase of it must then complete
-with ``OK`` within 50 us. The case adds about 15 us, 2% of the run, and it catches the mutant that
-holds ``mapped_later`` at 0, which sign-off's draws of releases 1.6.1 and 1.7.1 had left alive before the case
-was added (run 51).
+The ``registers`` run ends with a short case of the same fault, which sign-off runs. In two rounds,
+each after its own core reset, the even dies and then the odd dies are unmapped for the reset
+sequence, with ``T_ERASE`` and ``T_POLL`` at one tick, so that every chip enable keeps a mapped LUN
+and gets its FFh. The half is mapped back with its reset values while ``ENABLE`` is clear, and an
+erase of every die of the half must then complete with ``OK`` within 50 us. The case adds about 27
+us to the run's 762 us at 16 dies. A first version mapped die 4 alone, and the mutant draws of
+releases 1.6.1 and 1.7.1 fell on die 9 (``start_ok & usable`` stuck at 0 in
+``g_die[9].mapped_later``), which it left alive. With every die mapped late, sign-off's mutant
+check catches it on both levels (run 53).
 
 The monitor of the hold's end samples ``ecc_dec_credit``, ``ecc_dec_valid`` and ``ecc_dec_last`` at
 each ``core_clk`` edge itself. A credit is taken at a codeword's first data-out on the bus and is
@@ -1615,3 +1618,11 @@ of 7.692, 8.695 and 11.428 ns, so a program whose data comes one cycle or more a
 that start the page breaks in. A sweep of -10 to +10 gave the same split. The run simulates 3.55 ms
 and takes 9 to 14 s in the simulator, ``hold_credit`` simulates 2.45 ms and takes 5 to 9 s, and
 ``map_after_reset`` simulates 1.03 ms and takes 1 to 5 s.
+
+With this bench, sign-off's mutant check caught 29 of 30 and 19 of 20 in control logic on release
+1.6.1, 28 of 30 and 16 of 20 on release 1.7.1, and 29 of 30 and 19 of 20 on release 1.3.1, and
+coverage read 99.76% and 99.27%, 99.77% and 99.28%, and 99.75% and 99.23% of lines and branches
+(run 53). The survivors are those argued or listed in the sections on releases 1.6 and 1.7 above,
+now at lines 562 (``kind`` not reset) and 306 of ``nce_die_ctx.v`` and line 1052 of
+``nce_seq.v``. The draw follows the RTL, so these counts do not compare one for one with
+release 1.6's and 1.7's.

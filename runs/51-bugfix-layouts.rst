@@ -1,6 +1,6 @@
-=====================================================================
+===========================================================
 51: The bug fixes, new layouts of releases 1.3, 1.6 and 1.7
-=====================================================================
+===========================================================
 
 Run 51 laid out the three delivered levels again with ``bugfix/bugfix-rtl.patch`` last in their
 RTL patches: the 32-die derivative (``nce_d32``, release 1.3.1), the low-power base revision

@@ -1,6 +1,6 @@
-==================================================================
+=================================================================
 52: Sign-off of releases 1.3.1, 1.6.1 and 1.7.1, figures recorded
-==================================================================
+=================================================================
 
 Run 52 gave ``nce_d32``, ``nce_lp`` and ``nce_q1p`` a full sign-off each with ``--record`` on
 run 51's final layouts, three side by side at ``-j 5``, and wrote their figures into

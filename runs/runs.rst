@@ -467,3 +467,20 @@ single-port queue derivative (release 1.7), a new layout on its own smaller outl
      - 8
      - 0
      - 750,583
+   * - `53 <53-bugfix-clean-checkout.rst>`_
+     - Clean-checkout ``make signoff`` of 18cb79a, PASS at every IHP level; the bench of 7491065
+       put to sign-off's function checks after it
+     - 0.886
+     - 0
+     - 0.099
+     - 8
+     - 0
+     - 750,583
+   * - `54 <54-extra-drc-bugfix.rst>`_
+     - DRC with the kit's extra rules on the GDS of releases 1.3.1, 1.6.1 and 1.7.1, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
