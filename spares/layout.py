@@ -239,12 +239,16 @@ class Layout:
     def driven_from(self, net):
         # The port or net that drives this one through buffers and
         # inverters, and whether an odd count of inverters lies between.
-        # Slew repair on a net that spans the strip can put 35 cells in a
-        # row, so the walk allows far more steps than that.
+        # Slew repair can put dozens of them in a row, so the walk has no
+        # step limit and stops on a loop instead.
         inverted = False
-        for _step in range(1000):
+        seen = set()
+        while True:
             if net is None or any(inst == "PIN" for inst, _pin in self.nets.get(net, [])):
                 return net, inverted
+            if net in seen:
+                raise ValueError(f"buffer and inverter loop through net {net}")
+            seen.add(net)
             source = self.driver(net)
             master = self.cells[source[0]]["master"] if source is not None else ""
             if master.startswith("sg13g2_inv_"):
@@ -252,7 +256,6 @@ class Layout:
             elif not master.startswith("sg13g2_buf_"):
                 return net, inverted
             net = self.pin_nets.get((source[0], "A"))
-        return net, inverted
 
     def pin_points(self, net):
         return [self.centre(inst) for inst, _pin in self.nets[net] if inst != "PIN"]
