@@ -1,5 +1,5 @@
-# The two bug tests on releases 1.3.1, 1.6.1 and 1.7.1, and on the same trees
-# without the RTL fix, where both must fail
+# The bug tests on releases 1.3.1, 1.6.1 and 1.7.1, and on the same trees
+# without the RTL fix, where every one must fail
 
 BUGFIX_DIR := build/bugfix
 BUGFIX_RUNS := bugfix/runs.txt
@@ -45,7 +45,7 @@ BUGFIX_MODELS_lp = $(BUGFIX_MODELS_d32)
 BUGFIX_MODELS_q1p = $(Q1P_CHECK_MODELS)
 bugfix_sources = $(BUGFIX_MODELS_$(1)) $(addprefix $(2)/,$(shell cat $(2)/rtl/files.f $(2)/rtl/ihp/files.f $(2)/tb/files.f))
 
-# $(call bugfix_bench,LEVEL,TREE,FOLDER): the two runs at the level's own size
+# $(call bugfix_bench,LEVEL,TREE,FOLDER): the runs at the level's own size
 bugfix_bench = $(MAKE) --no-print-directory bench-sizes BENCH_SIZES=$(BUGFIX_SIZE_$(1)) SIZES_DIR=$(3) \
     SIZES_RUNS=$(BUGFIX_RUNS) SIZES_SOURCES="$(call bugfix_sources,$(1),$(2))"
 
