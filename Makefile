@@ -66,7 +66,7 @@ include tests/urgent_slot/urgent_slot.mk
 include tests/grade/grade_checks.mk
 include grade/handoff.mk
 
-# The bug fixes of releases 1.3.1, 1.6.1 and 1.7.1
+# The bug fixes of releases 1.3.1, 1.6.1 and 1.7.1, and of 1.3.2, 1.6.2 and 1.7.2
 include bugfix/bugfix.mk
 
 # Release 1.3, the 32-die derivative: patches over release 1.1's tree, a new layout

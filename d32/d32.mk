@@ -2,9 +2,10 @@
 
 D32_DIR := build/d32
 D32_SRC := $(D32_DIR)/src
-# Applied in this order to a copy of release 1.1's patched tree. The last one holds
-# the bug fixes of release 1.3.1.
-D32_PATCHES := d32/d32-rtl.patch d32/d32-bench.patch $(BUGFIX_RTL_PATCH) $(BUGFIX_D32_BENCH_PATCH)
+# Applied in this order to a copy of release 1.1's patched tree. The last four hold
+# the bug fixes of releases 1.3.1 and 1.3.2.
+D32_PATCHES := d32/d32-rtl.patch d32/d32-bench.patch $(BUGFIX_RTL_PATCH) $(BUGFIX_D32_BENCH_PATCH) $(BUGFIX_FLUSH_RTL_PATCH) \
+    $(BUGFIX_FLUSH_D32_BENCH_PATCH)
 
 # Patched tree
 $(eval $(call content_sum,d32-src,$(SUMS)/eco1-src.sum $(D32_PATCHES)))
@@ -37,8 +38,8 @@ D32_NETLIST := $(D32_DIR)/syn/ihp/nce_top.v
 D32_SKY130_NETLIST := $(D32_DIR)/syn/sky130/nce_top.v
 
 # The bench patch touches only tb/ and model/, so it is left out of these sums.
-$(eval $(call content_sum,d32-synth-ihp,$(SUMS)/eco1-src.sum d32/d32-rtl.patch $(BUGFIX_RTL_PATCH) $(SYNTH_SCRIPT) $(D32_SDC)))
-$(eval $(call content_sum,d32-synth-sky130,$(SUMS)/eco1-src.sum d32/d32-rtl.patch $(BUGFIX_RTL_PATCH) $(SYNTH_SCRIPT) $(D32_SKY130_SDC)))
+$(eval $(call content_sum,d32-synth-ihp,$(SUMS)/eco1-src.sum d32/d32-rtl.patch $(BUGFIX_RTL_PATCH) $(BUGFIX_FLUSH_RTL_PATCH) $(SYNTH_SCRIPT) $(D32_SDC)))
+$(eval $(call content_sum,d32-synth-sky130,$(SUMS)/eco1-src.sum d32/d32-rtl.patch $(BUGFIX_RTL_PATCH) $(BUGFIX_FLUSH_RTL_PATCH) $(SYNTH_SCRIPT) $(D32_SKY130_SDC)))
 $(SUMS)/d32-synth-ihp.sum $(SUMS)/d32-synth-sky130.sum: $(SUMS)/eco1-src.sum
 
 # $(call d32_synth,KIT,SDC,OUT)

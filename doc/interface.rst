@@ -491,13 +491,14 @@ Reset of one domain
    The queues, die contexts, FIFOs, staging buffers and registers clear, and no completion is sent
    for dropped work. The codec's interface for this channel is reset with it. The PHY side sees the
    core in reset, flushes its side of the FIFOs and staging buffers, and leaves the bus idle with
-   every chip enable high. After the reset the engine waits for ``CTRL.ENABLE`` and then sends FFh
-   to each chip enable that has a mapped die, lowest chip enable first. ``T_POLL`` after the last
-   FFh every mapped die is polled with 78h, and polled again at the poll interval until it shows
-   ready. No other operation goes to any die before every mapped die has shown ready, and
-   ``STATUS.INIT_DONE`` is set then. Descriptors can be taken before then and wait in their queues.
-   Once started, the FFh sequence and its polls run to the end even if ``ENABLE`` clears, and
-   ``INIT_DONE`` is then set.
+   every chip enable high. The engine drops the words that the PHY returns after the reset for
+   data-out and status cycles taken before it, however late they come. After the reset the engine
+   waits for ``CTRL.ENABLE`` and then sends FFh to each chip enable that has a mapped die, lowest
+   chip enable first. ``T_POLL`` after the last FFh every mapped die is polled with 78h, and polled
+   again at the poll interval until it shows ready. No other operation goes to any die before every
+   mapped die has shown ready, and ``STATUS.INIT_DONE`` is set then. Descriptors can be taken before
+   then and wait in their queues. Once started, the FFh sequence and its polls run to the end even
+   if ``ENABLE`` clears, and ``INIT_DONE`` is then set.
 
 ``phy_rst_n`` alone
    The PHY side clears, and ``STATUS.INIT_DONE`` clears. The core side flushes its halves of the
@@ -1041,10 +1042,19 @@ Release 1.0 behaves as above with two exceptions.
 Releases without the bug fixes
 ==============================
 
-Releases 1.3.1, 1.6.1 and 1.7.1 behave as this document says. Releases 1.0 to 1.7, which they
-follow, break two of its rules, and releases 1.0, 1.1, 1.2, 1.4 and 1.5 are not rebuilt with the
-fixes, so they keep both faults.
+Releases 1.3.2, 1.6.2 and 1.7.2 behave as this document says. Every earlier release breaks the
+rule on words that the PHY returns after a core reset (the first item below), and releases 1.0 to
+1.7 also break the two rules of the other items. Releases 1.3.1, 1.6.1 and 1.7.1 have the first
+fault only. Releases 1.0, 1.1, 1.2, 1.4 and 1.5 are not rebuilt with the fixes, so they keep all
+three.
 
+* After a core reset, a word that the PHY returns for a data-out cycle taken before the reset, and
+  that comes after the PHY side's flush has ended, is taken as a word of the next codeword. From
+  then on every codeword of every read reaches the decoder shifted by one to three words, with no
+  error or completion code to show it, until the next reset. With a reset of the least length
+  (200 ns) a PHY that returns its words 9 or more ``phy_clk`` cycles after their data-out cycles
+  shows the fault. The status byte of a poll taken before the reset can come back in the same way
+  as a ``STATUS`` response after it.
 * A program's bus sequence can start inside a read's bus hold. Where the program's first codeword
   of encoder data reaches the program staging buffer between the engine's pick of a read's first
   codeword and that codeword's data-out entry, 80h, the address, the 4,320 data-in words and 10h

@@ -310,6 +310,12 @@ from a ``CMD`` until the next ``IDLE`` or an entry with another ``ce``. ``nce_ph
 ``phy_dq_in``, so a returned word reaches the read staging buffer two ``phy_clk`` cycles after it
 arrives at the port.
 
+``nce_phy_if`` counts the data-out cycles that the PHY has taken and not yet answered, and drives
+no further data-out cycle while 12 are outstanding. The count runs on through a flush. In
+releases 1.3.2, 1.6.2 and 1.7.2, the words still owed when the flush ends are kept in a second
+count and dropped as they come back, data and status alike, so that no word of a cycle taken
+before a core reset reaches the read staging buffer or the response FIFO.
+
 ``nce_seq`` sets ``notify`` on 30h, 10h and D0h, on the last FFh of the reset sequence, and on the
 last address byte of a suspend and of a resume, never on a ``DOUT``. The ``DONE`` response goes up
 at the handshake of the entry's last bus cycle, or when a ``WAIT`` or ``IDLE`` entry completes.
@@ -350,7 +356,7 @@ Sequencer to staging buffers
      - Meaning
    * - ``cw_credit_ok``
      - ``nce_rd_stage``
-     - A decoder credit is free. In releases 1.3.1, 1.6.1 and 1.7.1 ``nce_seq`` also reads it,
+     - A decoder credit is free. From releases 1.3.1, 1.6.1 and 1.7.1 on ``nce_seq`` also reads it,
        with ``ecc_dec_credit`` and its own copy of the stage's ``credit_in``, and keeps a read's
        bus hold while any of the three is high, since a returned credit takes two cycles to
        reach the count.

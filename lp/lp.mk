@@ -4,9 +4,10 @@
 LP_DIR := build/lp
 LP_SRC := $(LP_DIR)/src
 # Applied in this order to a copy of rtl/, tb/ and model/. The first four are
-# release 1.5's, the fifth holds the power changes and the last the bug fixes
-# of release 1.6.1.
-LP_PATCHES := $(ECO2_PATCHES) lp/lp-rtl.patch $(BUGFIX_RTL_PATCH) $(BUGFIX_BENCH_PATCH)
+# release 1.5's, the fifth holds the power changes and the last four the bug
+# fixes of releases 1.6.1 and 1.6.2.
+LP_PATCHES := $(ECO2_PATCHES) lp/lp-rtl.patch $(BUGFIX_RTL_PATCH) $(BUGFIX_BENCH_PATCH) $(BUGFIX_FLUSH_RTL_PATCH) \
+    $(BUGFIX_FLUSH_BENCH_PATCH)
 
 # Patched tree
 $(eval $(call content_sum,lp-src,$(ECO1_TREE_FILES) $(LP_PATCHES)))
@@ -27,7 +28,8 @@ lp-src: $(LP_SRC)/.patched
 # Release 1.5's function with the bug fixes, which release 1.6's port trace and
 # equivalence take as their reference
 LP_BASE_SRC := $(LP_DIR)/base
-LP_BASE_PATCHES := $(ECO2_PATCHES) $(BUGFIX_RTL_PATCH) $(BUGFIX_BENCH_PATCH)
+LP_BASE_PATCHES := $(ECO2_PATCHES) $(BUGFIX_RTL_PATCH) $(BUGFIX_BENCH_PATCH) $(BUGFIX_FLUSH_RTL_PATCH) \
+    $(BUGFIX_FLUSH_BENCH_PATCH)
 
 $(eval $(call content_sum,lp-base-src,$(ECO1_TREE_FILES) $(LP_BASE_PATCHES)))
 
