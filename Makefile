@@ -43,6 +43,7 @@ synth-sizes:
 FLOW_NETLIST := build/syn/ihp/nce_top.v
 include flow/flow.mk
 include flow/handoff.mk
+include flow/def_repair.mk
 
 # Own checks: scan shift through every chain, no unknown control output after reset
 include tests/scan/scan.mk

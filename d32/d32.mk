@@ -91,7 +91,7 @@ d32_place_INPUTS = $(D32_SUMS)/stitch.sum flow/place.tcl flow/report.tcl flow/en
 d32_cts_INPUTS = $(D32_SUMS)/place.sum flow/cts.tcl $(D32_COMMON) $(D32_TIMING)
 d32_grt_INPUTS = $(D32_SUMS)/cts.sum flow/grt.tcl $(D32_COMMON) $(D32_TIMING)
 d32_drt_INPUTS = $(D32_SUMS)/grt.sum flow/drt.tcl $(D32_COMMON) $(D32_TIMING) $(FLOW_RCX)
-d32_hold_INPUTS = $(D32_SUMS)/drt.sum flow/hold.tcl $(D32_COMMON) $(D32_TIMING)
+d32_hold_INPUTS = $(D32_SUMS)/drt.sum flow/hold.tcl $(D32_COMMON) $(D32_TIMING) $(DEF_REPAIR_INPUTS)
 d32_gds_INPUTS = $(D32_SUMS)/hold.sum flow/gds.py $(FLOW_GDS) $(FLOW_LYT)
 
 $(D32_SUMS)/%.sum: FORCE
@@ -155,6 +155,7 @@ $(D32_DIR)/9_route.odb: $(D32_SUMS)/drt.sum | $(D32_DIR)/8_grt.odb
 
 $(D32_DIR)/final.odb: $(D32_SUMS)/hold.sum | $(D32_DIR)/9_route.odb
 	$(call d32_stage,hold,flow/hold.tcl)
+	$(call def_repair,$(D32_DIR),$(D32_ENV))
 	$(call d32_stage,watch_final,d32/paths.tcl,D32_STAGE=final)
 	@sed -n '1,18p' $(D32_DIR)/reports/watch_final.rpt
 

@@ -153,7 +153,7 @@ lp_cts_INPUTS = $(LP_SUMS)/place.sum $(lp_cts_SCRIPT) $(LP_SPARES_SCRIPTS) $(LP_
 lp_grt_INPUTS = $(LP_SUMS)/cts.sum $(lp_grt_SCRIPT) $(LP_COMMON) $(LP_TIMING)
 lp_drt_INPUTS = $(LP_SUMS)/grt.sum $(lp_drt_SCRIPT) $(LP_COMMON) $(LP_TIMING) $(FLOW_RCX)
 lp_recover_INPUTS = $(LP_SUMS)/drt.sum $(lp_recover_SCRIPT) $(LP_COMMON) $(LP_TIMING) $(FLOW_RCX)
-lp_hold_INPUTS = $(LP_SUMS)/recover.sum $(lp_hold_SCRIPT) $(LP_COMMON) $(LP_TIMING)
+lp_hold_INPUTS = $(LP_SUMS)/recover.sum $(lp_hold_SCRIPT) $(LP_COMMON) $(LP_TIMING) $(DEF_REPAIR_INPUTS)
 lp_gds_INPUTS = $(LP_SUMS)/hold.sum flow/gds.py
 
 $(LP_SUMS)/%.sum: FORCE
@@ -210,6 +210,7 @@ $(LP_DIR)/9_recover.odb: $(LP_SUMS)/recover.sum | $(LP_DIR)/9_route.odb
 
 $(LP_DIR)/final.odb: $(LP_SUMS)/hold.sum | $(LP_DIR)/9_recover.odb
 	$(call lp_stage,hold)
+	$(call def_repair,$(LP_DIR),$(LP_ENV))
 
 $(LP_DIR)/final.gds: $(LP_SUMS)/gds.sum | $(LP_DIR)/final.odb
 	@echo "lp: gds"

@@ -114,7 +114,7 @@ q1p_place_INPUTS = $(Q1P_SUMS)/stitch.sum $(q1p_place_SCRIPT) flow/report.tcl fl
 q1p_cts_INPUTS = $(Q1P_SUMS)/place.sum $(q1p_cts_SCRIPT) $(Q1P_SPARES_SCRIPTS) $(Q1P_COMMON) $(Q1P_TIMING)
 q1p_grt_INPUTS = $(Q1P_SUMS)/cts.sum $(q1p_grt_SCRIPT) $(Q1P_COMMON) $(Q1P_TIMING)
 q1p_drt_INPUTS = $(Q1P_SUMS)/grt.sum $(q1p_drt_SCRIPT) $(Q1P_COMMON) $(Q1P_TIMING) $(FLOW_RCX)
-q1p_hold_INPUTS = $(Q1P_SUMS)/drt.sum $(q1p_hold_SCRIPT) $(Q1P_COMMON) $(Q1P_TIMING)
+q1p_hold_INPUTS = $(Q1P_SUMS)/drt.sum $(q1p_hold_SCRIPT) $(Q1P_COMMON) $(Q1P_TIMING) $(DEF_REPAIR_INPUTS)
 q1p_gds_INPUTS = $(Q1P_SUMS)/hold.sum flow/gds.py
 
 $(Q1P_SUMS)/%.sum: FORCE
@@ -172,6 +172,7 @@ $(Q1P_DIR)/9_route.odb: $(Q1P_SUMS)/drt.sum | $(Q1P_DIR)/8_grt.odb
 
 $(Q1P_DIR)/final.odb: $(Q1P_SUMS)/hold.sum | $(Q1P_DIR)/9_route.odb
 	$(call q1p_stage,hold)
+	$(call def_repair,$(Q1P_DIR),$(Q1P_ENV))
 
 $(Q1P_DIR)/final.gds: $(Q1P_SUMS)/gds.sum | $(Q1P_DIR)/final.odb
 	@echo "q1p: gds"
