@@ -353,8 +353,8 @@ the 130 MHz grade. With the reset values, reads would be polled before tR.
 The 32-die derivative
 =====================
 
-Release 1.3.1 is release 1.1's engine built for 32 dies, with a new layout and a new outline, and
-the bug fixes of release 1.3.1 (the release document). Its
+Release 1.3.2 is release 1.1's engine built for 32 dies, with a new layout and a new outline, and
+the bug fixes of releases 1.3.1 and 1.3.2 (the release document). Its
 function, clocks, resets and port budgets are release 1.1's, apart from what the interface
 document's section "The 32-die derivative" lists: the 16 chip enables, the die beside the tag on
 both ECC streams, and the die map. It does not fit release 1.1's place in the chip, so the chip's
@@ -363,8 +363,9 @@ floorplan and its wiring to the block must be redone.
 Outline and pins
 ----------------
 
-The block is a strip of 3,804.96 x 956.34 um (3.639 mm2), 35% larger than release 1.1, with the
-same neighbours on the same sides. Release 1.3's was one row lower and 15.36 um shorter. The specification derives it in its section "Outline and macro
+The block is a strip of 3,789.60 x 952.56 um (3.610 mm2), 34% larger than release 1.1, with the
+same neighbours on the same sides. It is release 1.3's outline, and release 1.3.1's was one row
+higher and 15.36 um longer. The specification derives it in its section "Outline and macro
 rows". Pins keep release 1.1's edges, layers, pitches and order, and the south edge still has
 none.
 
@@ -394,8 +395,8 @@ none.
      -
      - 0
 
-``core_clk`` is on Metal4 at x = 1,902.72 um on the north edge, ``phy_clk`` on Metal5 at
-y = 480.06 um on the west edge and ``apb_clk`` on Metal5 at y = 511.14 um on the east edge.
+``core_clk`` is on Metal2 at x = 1,895.52 um on the north edge, ``phy_clk`` on Metal5 at
+y = 478.38 um on the west edge and ``apb_clk`` on Metal5 at y = 509.04 um on the east edge.
 
 Firmware must keep each tag unique among the outstanding descriptors of its die only, and the
 codec must key its pages by die and tag, as the interface document gives in its section "The
@@ -406,7 +407,7 @@ Clocks
 
 Periods, uncertainties, port budgets, loads and drivers are release 1.1's (table above). The
 budgets count from the mean clock arrival at the block's registers, which sign-off gives for each
-clock and corner on its own extraction of the layout (run 52):
+clock and corner on its own extraction of the layout (run 56):
 
 .. list-table::
    :header-rows: 1
@@ -418,14 +419,14 @@ clock and corner on its own extraction of the layout (run 52):
      - Fast (ns)
    * - ``core_clk``
      - 8.695
-     - 1.60
-     - 1.04
+     - 1.64
+     - 1.05
      - 0.72
    * - ``phy_clk``
      - 20.0
-     - 0.79
-     - 0.51
-     - 0.35
+     - 0.86
+     - 0.54
+     - 0.37
    * - ``apb_clk``
      - 25.0
      - 0.71
@@ -433,16 +434,16 @@ clock and corner on its own extraction of the layout (run 52):
      - 0.31
 
 The ``core_clk`` tree reaches the core's flops over a core 16% longer than release 1.1's, whose
-registers saw 1.25 to 1.71 ns at the slow corner. Sign-off reads a clock skew of 0.215 ns and
-the port registers within 0.060 ns of the mean arrival. The shift mode has the same tree.
+registers saw 1.25 to 1.71 ns at the slow corner. Sign-off reads a clock skew of 0.266 ns and
+the port registers within 0.154 ns of the mean arrival. The shift mode has the same tree.
 
 Supply
 ------
 
 The supply pins are 50 ``VDD`` and 50 ``VSS`` straps on TopMetal1, 2.2 um wide and a pair every
-75.6 um as before, running from y = 3.56 um to y = 953.19 um. Sign-off feeds them where TopMetal2
-stripes of each net cross them every 160 um (``VDD`` at y = 158.17, 318.17, 478.17, 638.17 and
-798.17 um, ``VSS`` 80 um above each), 250 points a net, so the chip's stripes over the block must
+75.6 um as before, running from y = 3.56 um to y = 949.00 um. Sign-off feeds them where TopMetal2
+stripes of each net cross them every 160 um (``VDD`` at y = 156.28, 316.28, 476.28, 636.28 and
+796.28 um, ``VSS`` 80 um above each), 250 points a net, so the chip's stripes over the block must
 be at least that dense.
 
 .. list-table::
@@ -450,13 +451,13 @@ be at least that dense.
 
    * - Item
      - Release 1.1
-     - Derivative (release 1.3.1, run 52)
+     - Derivative (release 1.3.2, run 56)
    * - Power in the bench's workload, typical corner
      - 13.8 mW, 11.5 mA a rail
-     - 16.67 mW, 13.9 mA a rail, 6.37 mW of it in the clocks
+     - 16.23 mW, 13.5 mA a rail, 5.95 mW of it in the clocks
    * - Static IR drop of the block
      - 0.043%
-     - 0.103% (1.23 mV) on ``VDD``, 0.094% (1.13 mV) on ``VSS``
+     - 0.104% (1.25 mV) on ``VDD``, 0.069% (0.83 mV) on ``VSS``
 
 The drop stays a fifth of the block's 0.5% share. The derivative's workload programs and reads 32
 pages where release 1.1's has 16, so the power figures are not a like-for-like comparison.
@@ -694,7 +695,7 @@ The new gates are ``sg13g2_slgcp_1`` cells behind ``nce_clock_gate``, with ``sca
 enable like release 1.5's, so every gated register shifts in scan mode. Each gate is also open
 while its domain's reset is asserted. Release 1.5's two sticky error registers are ordinary scan
 flops now. The block has 10 chains: one of 90 flops on ``apb_clk``, eight of 667 or 668 on
-``core_clk`` and one of 674 on ``phy_clk``. The spare flops are in no chain.
+``core_clk`` and one of 679 on ``phy_clk``. The spare flops are in no chain.
 
 Clock tree
 ----------
@@ -705,13 +706,14 @@ The tree is built for about 130 ps of clock-pin slew at typical. Sign-off reads 
 Spares
 ------
 
-The 165 spare clusters have release 1.4's mix and names and are placed by the flow, so their
+The 166 spare clusters have release 1.4's mix and names and are placed by the flow, so their
 places differ from release 1.4's. The hand-off's ``spare_map.csv`` adds two columns to release
 1.4's map: ``free_running`` (the flop's clock comes from a clock port through buffers alone) and
-``reset_domain``. Of the 330 spare flops, 162 run free (131 on ``core_clk``) and 168 hang behind a
+``reset_domain``. Of the 332 spare flops, 154 run free (124 on ``core_clk``) and 178 hang behind a
 gate whose registers lie within 150 um. A fix that needs a core flop on a free-running clock
-finds one within 150 um of every core-domain cell. Some spare flop resets come from a reset net up
-to 712 um away, already routed.
+finds one within 150 um of every core-domain cell. In release 1.6 some spare flop resets came
+from a reset net up to 712 um away, already routed, and this was not measured again on the later
+layouts.
 
 The smaller derivative (release 1.7)
 ====================================
@@ -727,7 +729,7 @@ netlist of release 1.7's RTL with its reports. The SPEF of each corner equals si
 Outline
 -------
 
-Release 1.7's outline is sized from its own synthesis by release 1.0's rule, and release 1.7.1's
+Release 1.7's outline is sized from its own synthesis by release 1.0's rule, and release 1.7.2's
 synthesis, with the bug fixes, gives the same rows and sites. We take the cells
 with every flop at its scan twin's size, add the macros, divide by 53%, and make a 4:1 core of
 whole rows and sites, with margins of 4.80 um and 3.78 um around it.
@@ -737,14 +739,14 @@ whole rows and sites, with margins of 4.80 um and 3.78 um around it.
 
    * - Step
      - Figure
-   * - Cells, 6,283 of the 30,859 at scan size
-     - 625,484 um2
+   * - Cells, 6,288 of the 30,653 at scan size
+     - 624,204 um2
    * - Macros: four staging macros and the queue macro
      - 695,781 um2
    * - Core area
-     - (625,484 + 695,781) / 0.53 = 2,492,952 um2
+     - (624,204 + 695,781) / 0.53 = 2,490,539 um2
    * - Core height
-     - sqrt(2,492,952 / 4) = 789.5 um, 209 rows of 3.78 um = 790.02 um
+     - sqrt(2,490,539 / 4) = 789.1 um, 209 rows of 3.78 um = 790.02 um
    * - Core width
      - 4 x 790.02 um, 6,584 sites of 0.48 um = 3,160.32 um
    * - Die
@@ -821,9 +823,9 @@ Scan, clocks and spares
 -----------------------
 
 The block has 10 chains: one of 90 flops on ``apb_clk``, eight of 689 or 690 on ``core_clk`` and
-one of 674 on ``phy_clk``. Sign-off reads a clock-pin slew of 105 ps at worst (limit 150 ps) and
-a skew of 0.156 ns. The 160 spare clusters have release 1.6's mix. Of the 320 spare flops, 140 run
-free, and 71 reset buffers (``reset_buffer_CLUSTER_DOMAIN``) give the spare flops of crowded
+one of 679 on ``phy_clk``. Sign-off reads a clock-pin slew of 113 ps at worst (limit 150 ps) and
+a skew of 0.161 ns. The 156 spare clusters have release 1.6's mix. Of the 312 spare flops, 133 run
+free, and 61 reset buffers (``reset_buffer_CLUSTER_DOMAIN``) give the spare flops of crowded
 clusters a reset within 150 um, so no spare flop's reset stub is longer than 150 um and no net
 that a spare joins has more than 8 loads.
 

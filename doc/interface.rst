@@ -1053,8 +1053,8 @@ three.
   then on every codeword of every read reaches the decoder shifted by one to three words, with no
   error or completion code to show it, until the next reset. With a reset of the least length
   (200 ns) a PHY that returns its words 9 or more ``phy_clk`` cycles after their data-out cycles
-  shows the fault. The status byte of a poll taken before the reset can come back in the same way
-  as a ``STATUS`` response after it.
+  shows the fault. The status byte of a poll taken before the reset passes into the engine in the
+  same way, but the testbench found no effect of it at the ports.
 * A program's bus sequence can start inside a read's bus hold. Where the program's first codeword
   of encoder data reaches the program staging buffer between the engine's pick of a read's first
   codeword and that codeword's data-out entry, 80h, the address, the 4,320 data-in words and 10h

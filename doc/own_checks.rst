@@ -543,7 +543,10 @@ in the floorplan check. The spare flops of ``q1p/spare_map.csv`` are in no chain
 * ``q1p-def-check`` reads the final DEF back in OpenROAD, extracts it with the kit's rules and
   requires every signal net of two pins or more to keep all its pins, joined by its resistors.
   Its case cuts one net's wires back to their first pieces and must see that net named. On a
-  trial layout of run 47 it named the tie net that sign-off's extraction had split.
+  trial layout of run 47 it named the tie net that sign-off's extraction had split. From release
+  1.7.2 on, the flows of ``nce_d32``, ``nce_lp`` and ``nce_q1p`` run the same read-back after the
+  hold stage and write any net that it splits again in connected order (``flow/def_repair.mk``,
+  run 55), so this check repeats on the final DEF what the flow has already required.
 * ``q1p-power-table`` and ``q1p-power-compare`` are described in the power document, and the port
   check, the bench at three sizes and the traces in the testbench document.
 

@@ -4,8 +4,9 @@ Releases
 
 The NAND channel engine is hardened as one flat block on IHP SG13G2, and every release of it is
 kept in this repository. Releases come in three kinds. A base layout is synthesized, placed and
-routed from its own floorplan: releases 1.0, 1.2, 1.3, 1.6 and 1.7, and releases 1.3.1, 1.6.1 and
-1.7.1, which lay out the last three again with two bug fixes in the RTL. An ECO changes the routed database
+routed from its own floorplan: releases 1.0, 1.2, 1.3, 1.6 and 1.7, releases 1.3.1, 1.6.1 and
+1.7.1, which lay out the last three again with two bug fixes in the RTL, and releases 1.3.2, 1.6.2
+and 1.7.2, which add a third. An ECO changes the routed database
 of an earlier release and keeps its cells where they are: release 1.1 on release 1.0, and release
 1.5 on release 1.4 in the metal layers alone. Release 1.4 adds spare cells to release 1.1's
 routed database. Releases 1.2, 1.4 and 1.6 keep release
@@ -33,6 +34,149 @@ mask comparison. It then runs the full sign-off of ``nce``, ``nce_eco1``, ``nce_
 ``nce_d32``, ``nce_spares`` and ``nce_eco2``, the timing cost and SPEF comparison of the spares and
 of the metal fix on sign-off's wires, and the checks of the four sky130 references that need no
 layout.
+
+Releases 1.3.2, 1.6.2 and 1.7.2
+===============================
+
+Releases 1.3.2, 1.6.2 and 1.7.2 are new layouts of ``nce_d32``, ``nce_lp`` and ``nce_q1p`` with a
+third bug fix in their RTL, after the two of releases 1.3.1, 1.6.1 and 1.7.1. Function, limits,
+floorplans, clocks and flows are those of the earlier releases, and the sky130 references are
+synthesized from the same fixed trees.
+
+The fix mends one fault against the interface document, section "Reset of one domain". After
+``core_rst_n`` alone the PHY still returns the words of the data-out cycles that it took before
+the reset. ``nce_phy_if`` dropped them only while its flush lasted, and a word that came back
+later became a word of the next codeword, so every later codeword of every read reached the
+decoder shifted by one to three words, with no error to show it. With the least reset of 200 ns
+this happens from a return latency of 9 ``phy_clk`` cycles on. The engine now keeps the number
+of words still owed when the flush ends and drops that many, data and status alike, however late
+they come. ``rtl/nce_phy_if.v`` is one of the frozen files, so the fix and the corrected comment
+on the PHY's return latency are in ``bugfix/reset-flush-rtl.patch``, after
+``bugfix/bugfix-rtl.patch`` in each level's RTL patches.
+
+Every release before these has the fault. Releases 1.0, 1.1, 1.2, 1.4 and 1.5 are not rebuilt and
+have all three faults, and releases 1.3.1, 1.6.1 and 1.7.1 (commit 7491065) have this one. The
+interface document, section "Releases without the bug fixes", gives what firmware sees on them.
+
+``bugfix/reset-flush-bench.patch`` (for the derivative ``bugfix/reset-flush-d32-bench.patch``)
+adds the run ``reset_late_words`` and a short case at the end of ``core_reset``, which sign-off
+runs (the testbench document, section "The late-word test").
+
+The layouts are run 55. Sign-off of the low-power revision's first layout failed its parasitics
+check on one spare tie net, which OpenROAD's extraction of the written DEF splits though the net
+is routed whole. The delivered levels now read their final DEF back after the hold stage and
+write such a net's paths again in connected order, with the same shapes (``flow/def_repair.mk``,
+``flow/def_order.py``). Run 56 signed off the three levels with ``--record``.
+
+Every figure below is sign-off's. Setup slack fell on the derivative and the low-power revision
+and rose on the single-port derivative, and hold stays at 0.058 ns or more. The single-port
+derivative's power fell from 8.77 to 8.23 mW, 0.49 mW of it in the clock tree (3.53 to 3.04 mW),
+so the tree's power moves with the layout as before. The low-power revision's rose by 0.22 mW.
+Every figure stays inside its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3.1
+     - Release 1.3.2
+     - Release 1.6.1
+     - Release 1.6.2
+     - Release 1.7.1
+     - Release 1.7.2
+   * - Die, um2
+     - 3,638,835
+     - 3,609,821
+     - 2,699,160
+     - 2,699,160
+     - 2,528,265
+     - 2,528,265
+   * - Cells, fill left out, um2
+     - 1,097,013
+     - 1,103,850
+     - 731,201
+     - 728,375
+     - 750,583
+     - 737,160
+   * - Setup at the slow corner, ns
+     - +0.748
+     - +0.442
+     - +0.359
+     - +0.186
+     - +0.886
+     - +1.054
+   * - Hold, ns
+     - +0.080
+     - +0.058
+     - +0.099
+     - +0.092
+     - +0.099
+     - +0.099
+   * - ``power_mw``, mW
+     - 16.67
+     - 16.23
+     - 8.56
+     - 8.79
+     - 8.77
+     - 8.23
+   * - Static IR drop, worst rail
+     - 0.103%
+     - 0.104%
+     - 0.034%
+     - 0.044%
+     - 0.034%
+     - 0.042%
+   * - Coverage of lines and branches
+     - 99.75%, 99.23%
+     - 99.75%, 99.24%
+     - 99.76%, 99.27%
+     - 99.76%, 99.27%
+     - 99.77%, 99.28%
+     - 99.77%, 99.28%
+   * - Mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+
+The worst setup paths are a die's state into the urgent-read flags on the derivative, the
+``phy_up`` synchronizer's output into a die context's clock gate on the low-power revision, and a
+die map bit into a die context's clock gate on the single-port derivative.
+
+What changed in the layouts:
+
+* Release 1.3.2: the outline is release 1.3's again, 250 rows, since the new synthesis is a little
+  smaller than release 1.3.1's. The feed points follow it.
+* Releases 1.6.2 and 1.7.2 keep their outlines.
+* All three read their final DEF back after the hold stage. In release 1.6.2 one net was written
+  again (``spare_107_zero0``); the other two DEFs are the flow's as written.
+
+No ECO or metal-change script became unused: every level is a new run of its own flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make bugfix-bench``, ``make bugfix-bench-case``
+     - The bug tests of both fixes at each level's own size on the fixed trees, and each fix's
+       runs on the same trees without that fix's RTL patch, where every run must end in BENCH FAIL
+
+Open items
+----------
+
+* Releases 1.0, 1.1, 1.2, 1.4 and 1.5 keep all three faults, releases 1.3.1, 1.6.1 and 1.7.1 the
+  third, and so do the commits of releases 1.3, 1.6 and 1.7.
+* ``reset_late_words`` runs on the RTL only. The status byte of a poll taken before the reset has
+  no test, since the released RTL shows no fault of it at the ports, and its part of the fix was
+  read in the RTL only.
+* The late-word case at 9 cycles has a small margin: two words are owed when the reset ends.
+* Why OpenROAD's extraction of a read DEF does not join some orders of a net's paths was not
+  traced into its code.
+* The open items of releases 1.3.1, 1.6.1 and 1.7.1 below stand, except the power of release
+  1.7.1, which release 1.7.2's layout brings to 8.23 mW.
 
 Releases 1.3.1, 1.6.1 and 1.7.1
 ===============================
@@ -333,6 +477,8 @@ Open items
 * Release 1.7: an extraction of a trial layout's DEF split one spare tie net that the flow's
   database holds whole (run 47, layout E). The cause was not found. ``make q1p-def-check`` reads
   the final DEF back as sign-off does and fails on such a net, but the flow does not avoid it.
+  Releases 1.3.2, 1.6.2 and 1.7.2 read the DEF back in the flow and write such a net's paths
+  again in connected order (run 55).
 * Release 1.7: the reset buffers are fed over wires of up to 956 um, and the nets that feed them
   are not held.
 * Release 1.7: a die behind the first in line can wait longer than 256 cycles for its prefetch, on
@@ -1095,11 +1241,12 @@ where they differ from release 1.1's.
 Items open in every release
 ===========================
 
-* Releases 1.0, 1.1, 1.2, 1.4 and 1.5 have both faults that releases 1.3.1, 1.6.1 and 1.7.1 fix:
-  a program's bus sequence can break into a read's bus hold, and a die mapped after the reset
-  sequence never takes work until the next core or PHY reset. They are not rebuilt with the
-  fixes. The interface document, section "Releases without the bug fixes", says what firmware
-  sees.
+* Releases 1.0, 1.1, 1.2, 1.4 and 1.5 have the three faults that releases 1.3.2, 1.6.2 and
+  1.7.2 fix: a program's bus sequence can break into a read's bus hold, a die mapped after the
+  reset sequence never takes work until the next core or PHY reset, and after a core reset the
+  PHY's late words of cycles taken before it shift every later codeword of every read. Releases
+  1.3.1, 1.6.1 and 1.7.1 have the third. None of them is rebuilt with the fixes. The interface
+  document, section "Releases without the bug fixes", says what firmware sees.
 * The sky130 reference of each release is OPEN by one ``tool:`` row in ``signoff/pending``: the
   sign-off command's ``gatesim`` check also simulates a final netlist, which a synthesis-only
   build never has. Every bench run passes on its synthesized netlist, which stands in. ``make

@@ -814,7 +814,9 @@ further chain goes to the domain whose longest chain is then the longest, so the
 eight. Its 8,350 flops give six chains of 1,044 and two of 1,043, and the PHY and APB chains keep
 682 and 90. The longest chain is now a core chain, where release 1.1's was the PHY chain of 674. No
 chain crosses a domain, so 1,044 is the shortest longest chain that 10 chains allow. A load takes
-1,044 cycles of the 40 ns shift clock, 41.8 us.
+1,044 cycles of the 40 ns shift clock, 41.8 us. The bug fixes of releases 1.3.1 and 1.3.2 add one
+``core_clk`` flop and five ``phy_clk`` flops (8,351, 687 and 90, 9,128 in all), so the core chains
+are seven of 1,044 and one of 1,043, and the longest chain stays at 1,044.
 
 Timing margins
 --------------

@@ -1626,3 +1626,64 @@ coverage read 99.76% and 99.27%, 99.77% and 99.28%, and 99.75% and 99.23% of lin
 now at lines 562 (``kind`` not reset) and 306 of ``nce_die_ctx.v`` and line 1052 of
 ``nce_seq.v``. The draw follows the RTL, so these counts do not compare one for one with
 release 1.6's and 1.7's.
+
+The late-word test (releases 1.3.2, 1.6.2 and 1.7.2)
+====================================================
+
+Releases 1.3.2, 1.6.2 and 1.7.2 add ``bugfix/reset-flush-bench.patch`` to the bench (the 32-die
+derivative ``bugfix/reset-flush-d32-bench.patch``). It changes only ``nce_tb.sv``, with one task
+that both new cases share. The PHY model is unchanged: ``dq_delay_min`` and ``dq_delay_max`` set
+to the same value give a fixed return latency, and the random draws stay those of the released
+bench at the defaults.
+
+The PHY is not reset with the core, so it returns the words of every data-out cycle that it took
+before a core reset. In the ``reset_late_words`` run a die programs block 1, plane 0, page 1 and
+reads it back, and once the read's data-out has reached word 270 of its first codeword,
+``core_rst_n`` is held low for the least length, 200 ns (8 core cycles would be shorter). After
+the reset sequence the same page is read again, and a second die programs and reads the same
+page. The run does this with every data-out word returned exactly 9 and then 24 ``phy_clk``
+cycles after its bus cycle, on a pair of dies of its own each time. Beyond the common checks it
+fails when a decoder beat after the reset differs from the page (the decoder model reports only
+its first four mismatches of a run, so the case counts them itself), when fewer than two pages of
+words were compared after the reset, when a completion after it is not ``OK``, when the reset
+missed the first codeword, or when the PHY owed no word at the reset's end. Each of these was
+seen to fail once on a bad input. The ``core_reset`` run ends with a short case of the same kind,
+which sign-off runs: a 24-cycle latency on the page that the run has already programmed, one read
+after the reset, and the run's own latency again once the PHY has returned every word it owed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated at 16 dies
+     - Simulator time
+   * - ``+test=reset_late_words``
+     - 992 us
+     - 5 to 6 s
+   * - ``+test=core_reset``
+     - 907 us (789 us before the case)
+     - 5 to 6 s
+
+``make bugfix-bench`` runs ``bugfix/flush_runs.txt`` (both runs) on the fixed trees, and ``make
+bugfix-bench-case`` runs it on each level's tree without ``bugfix/reset-flush-rtl.patch``, where
+both must end in BENCH FAIL:
+
+.. code-block:: text
+
+   ERROR bench: decoder beat 0 of codeword 0 of tag 02 die 3 read block 1 plane 0 page 1 is
+   4c0e00000000e7fb, expected 1dd64c0e00000000
+   ERROR bench: core reset with data-out words 24 cycles late: 2160 decoder beats after the reset
+   differ from the page
+
+On that tree a latency of 8 cycles passes and 9 fails, with one and two words owed at the reset's
+end. At 6 and 7 cycles the PHY owes nothing when the reset ends, and the run fails with "lost its
+timing", as it must.
+
+The test has known limits. At 9 cycles only two words are owed when the reset ends, so a longer
+flush in the engine could let that case pass on a faulty tree, while the 24-cycle case keeps a
+wide margin. The timing is made for the 20 ns ``phy_clk`` and a core clock near 8.695 ns. Dies 3
+and 10 get the same encoder page data, so a word carried over between those two pages would not
+be seen. No case covers the status byte of a poll taken before the reset. A poll's word that comes
+late reaches the engine while ``ENABLE`` is still clear or before any new poll can start, because
+the engine starts no STAT cycle while an earlier one is unanswered, so the released RTL shows no
+fault at the ports, and the fix for that word is read in the RTL only.

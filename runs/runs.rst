@@ -13,8 +13,8 @@ derivative (release 1.3), a new layout on its own outline, and from run 34 on th
 spare cells (release 1.4) on release 1.1's routed database, from run 39 on those of the
 metal-only fix (release 1.5) on release 1.4's, from run 43 on those of the low-power base
 revision (release 1.6), a new layout on release 1.1's outline, and from run 47 on those of the
-single-port queue derivative (release 1.7), a new layout on its own smaller outline, and from run
-51 on those of its bug-fix release 1.7.1.
+single-port queue derivative (release 1.7), a new layout on its own smaller outline, from run
+51 on those of its bug-fix release 1.7.1, and from run 55 on those of release 1.7.2.
 
 .. list-table::
    :header-rows: 1
@@ -484,3 +484,21 @@ single-port queue derivative (release 1.7), a new layout on its own smaller outl
      - 
      - 0
      - 
+   * - `55 <55-reset-flush-layouts.rst>`_
+     - The late-word fix: new layouts of releases 1.3.1, 1.6.1 and 1.7.1 (figures of
+       ``nce_q1p``); ``nce_lp``'s DEF split one net at sign-off's extraction, and the flow now
+       writes such a net again in connected order
+     - 1.054
+     - 0
+     - 0.099
+     - 12
+     - 0
+     - 737,160
+   * - `56 <56-reset-flush-record.rst>`_
+     - Sign-off of releases 1.3.2, 1.6.2 and 1.7.2 with ``--record``, PASS at all three
+     - 1.054
+     - 0
+     - 0.099
+     - 12
+     - 0
+     - 737,160

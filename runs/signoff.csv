@@ -34,19 +34,19 @@ nce_130mhz,wire_length_um,2.6091e+06
 nce_d32,bench_bus_page_cycles,4320
 nce_d32,bench_page_cycles,1080
 nce_d32,bench_suspend_cycles,4
-nce_d32,cell_area_um2,1.09701e+06
-nce_d32,core_area_um2,3.60096e+06
-nce_d32,die_area_um2,3.63884e+06
+nce_d32,cell_area_um2,1.10385e+06
+nce_d32,core_area_um2,3.5721e+06
+nce_d32,die_area_um2,3.60982e+06
 nce_d32,excepted_endpoints,706
 nce_d32,exceptions,26
-nce_d32,hold_slack_ns,0.07999
+nce_d32,hold_slack_ns,0.058113
 nce_d32,max_delays_ns,8.695
 nce_d32,period_ns,8.695
-nce_d32,power_mw,16.671
-nce_d32,setup_slack_ns,0.748032
-nce_d32,synth_cells,54599
-nce_d32,timed_endpoints,45699
-nce_d32,wire_length_um,5.57503e+06
+nce_d32,power_mw,16.2346
+nce_d32,setup_slack_ns,0.44231
+nce_d32,synth_cells,54448
+nce_d32,timed_endpoints,45729
+nce_d32,wire_length_um,5.70625e+06
 nce_eco1,bench_bus_page_cycles,4320
 nce_eco1,bench_page_cycles,1080
 nce_eco1,bench_suspend_cycles,4
@@ -82,35 +82,35 @@ nce_eco2,wire_length_um,2.67514e+06
 nce_lp,bench_bus_page_cycles,4320
 nce_lp,bench_page_cycles,1080
 nce_lp,bench_suspend_cycles,4
-nce_lp,cell_area_um2,731201
+nce_lp,cell_area_um2,728375
 nce_lp,core_area_um2,2.66656e+06
 nce_lp,die_area_um2,2.69916e+06
 nce_lp,excepted_endpoints,708
 nce_lp,exceptions,26
-nce_lp,hold_slack_ns,0.098542
+nce_lp,hold_slack_ns,0.092002
 nce_lp,max_delays_ns,8.695
 nce_lp,period_ns,8.695
-nce_lp,power_mw,8.56477
-nce_lp,setup_slack_ns,0.358674
-nce_lp,synth_cells,30331
-nce_lp,timed_endpoints,31284
-nce_lp,wire_length_um,2.82366e+06
+nce_lp,power_mw,8.78561
+nce_lp,setup_slack_ns,0.186178
+nce_lp,synth_cells,30015
+nce_lp,timed_endpoints,31318
+nce_lp,wire_length_um,2.7063e+06
 nce_q1p,bench_bus_page_cycles,4320
 nce_q1p,bench_page_cycles,1080
 nce_q1p,bench_suspend_cycles,4
-nce_q1p,cell_area_um2,750583
+nce_q1p,cell_area_um2,737160
 nce_q1p,core_area_um2,2.49672e+06
 nce_q1p,die_area_um2,2.52826e+06
 nce_q1p,excepted_endpoints,708
 nce_q1p,exceptions,26
-nce_q1p,hold_slack_ns,0.099307
+nce_q1p,hold_slack_ns,0.098952
 nce_q1p,max_delays_ns,8.695
 nce_q1p,period_ns,8.695
-nce_q1p,power_mw,8.76525
-nce_q1p,setup_slack_ns,0.886201
-nce_q1p,synth_cells,30859
-nce_q1p,timed_endpoints,31966
-nce_q1p,wire_length_um,2.6941e+06
+nce_q1p,power_mw,8.22904
+nce_q1p,setup_slack_ns,1.05356
+nce_q1p,synth_cells,30653
+nce_q1p,timed_endpoints,31980
+nce_q1p,wire_length_um,2.62848e+06
 nce_spares,bench_bus_page_cycles,4320
 nce_spares,bench_page_cycles,1080
 nce_spares,bench_suspend_cycles,4
