@@ -653,8 +653,8 @@ fix that needs a flop in another domain should take the clock net that this tabl
 The low-power base revision (release 1.6)
 =========================================
 
-Release 1.6.1 is a new layout of release 1.5's function, written into the RTL with the bug fixes
-of release 1.6.1 (the release document), on release 1.1's
+Release 1.6.2 is a new layout of release 1.5's function, written into the RTL with the bug fixes
+of releases 1.6.1 and 1.6.2 (the release document), on release 1.1's
 outline, pins, pin order, straps and feed points, so it drops into the chip's floorplan where
 releases 1.1 to 1.5 sit. ``make lp-lef-pins`` compares its LEF with release 1.1's pin by pin.
 Every port, register and port transaction is that of release 1.5's function with the same fixes,
@@ -670,22 +670,22 @@ Power and supply current
 
    * - Figure, typical corner, bench workload
      - Release 1.5
-     - Release 1.6.1 (run 52)
+     - Release 1.6.2 (run 56)
    * - Power (sign-off's ``power_mw``)
      - 14.02 mW
-     - 8.56 mW
+     - 8.79 mW
    * - Mean current on each of VDD and VSS at 1.20 V
      - 11.7 mA
-     - 7.1 mA
+     - 7.3 mA
    * - Static IR drop, worst rail (the block's share is 0.5%)
      - 0.044% (0.53 mV)
-     - 0.034% (0.40 mV)
+     - 0.044% (0.53 mV)
 
 Most of the saving is clocking: 49 clock gates on registers that hold their value in most
 cycles (the power document). The current is the mean over the workload run. Sign-off counts the
 SRAMs' access energy as if their enables were independent, which gives 0.23 mW for the six
 macros. Counted as one access per enabled cycle, the SRAMs would draw about 1.9 mW, so the
-chip's supply plan should allow about 10.2 mW (8.5 mA) for the block. This is an estimate from
+chip's supply plan should allow about 10.5 mW (8.7 mA) for the block. This is an estimate from
 the SRAMs' Liberty and the workload's enable duties, not a sign-off figure.
 
 Clock gates and scan
@@ -700,8 +700,8 @@ flops now. The block has 10 chains: one of 90 flops on ``apb_clk``, eight of 667
 Clock tree
 ----------
 
-The tree is built for about 130 ps of clock-pin slew at typical. Sign-off reads 120 ps at worst
-(limit 150 ps), a core clock latency of 1.89 ns at the slow corner and a skew of 0.152 ns.
+The tree is built for about 130 ps of clock-pin slew at typical. Sign-off reads 122 ps at worst
+(limit 150 ps), a core clock latency of 1.99 ns at the slow corner and a skew of 0.153 ns.
 
 Spares
 ------
@@ -802,21 +802,21 @@ Power and supply current
    :header-rows: 1
 
    * - Figure, typical corner, bench workload
-     - Release 1.6.1 (run 52)
-     - Release 1.7.1 (run 52)
+     - Release 1.6.2 (run 56)
+     - Release 1.7.2 (run 56)
    * - Power (sign-off's ``power_mw``)
-     - 8.56 mW
-     - 8.77 mW
+     - 8.79 mW
+     - 8.23 mW
    * - Mean current on each of VDD and VSS at 1.20 V
-     - 7.1 mA
      - 7.3 mA
+     - 6.9 mA
    * - Static IR drop, worst rail (the block's share is 0.5%)
-     - 0.034% (0.40 mV)
-     - 0.034% (0.41 mV)
+     - 0.044% (0.53 mV)
+     - 0.042% (0.50 mV)
 
 Sign-off counts the SRAMs' access energy as if their enables were independent, as for release
 1.6. With one access per enabled cycle the staging buffers dominate as before, and the chip's
-supply plan should allow about 10.4 mW (8.7 mA) for the block. This is an estimate from release
+supply plan should allow about 9.9 mW (8.3 mA) for the block. This is an estimate from release
 1.6's, not a sign-off figure.
 
 Scan, clocks and spares
