@@ -66,7 +66,10 @@ The layouts are run 55. Sign-off of the low-power revision's first layout failed
 check on one spare tie net, which OpenROAD's extraction of the written DEF splits though the net
 is routed whole. The delivered levels now read their final DEF back after the hold stage and
 write such a net's paths again in connected order, with the same shapes (``flow/def_repair.mk``,
-``flow/def_order.py``). Run 56 signed off the three levels with ``--record``.
+``flow/def_order.py``). Run 56 signed off the three levels with ``--record``. The releases are
+commit c3c68c4, and ``make signoff`` from a clean checkout of it rebuilt every level with each
+final DEF byte-equal and gave SIGNOFF PASS at every IHP level (run 57). The kit's extra DRC rules
+found 0 errors on the three GDS files (run 58).
 
 Every figure below is sign-off's. Setup slack fell on the derivative and the low-power revision
 and rose on the single-port derivative, and hold stays at 0.058 ns or more. The single-port

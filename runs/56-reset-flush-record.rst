@@ -82,4 +82,4 @@ What was not checked
 ====================
 
 * The frozen levels were not signed off again here; their RTL and flows did not change.
-* The kit's extra DRC rules ran separately (run 58).
+* The kit's extra DRC rules ran separately (run 58), and the clean checkout is run 57.

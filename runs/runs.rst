@@ -502,3 +502,19 @@ single-port queue derivative (release 1.7), a new layout on its own smaller outl
      - 12
      - 0
      - 737,160
+   * - `57 <57-reset-flush-clean-checkout.rst>`_
+     - Clean-checkout ``make signoff`` of c3c68c4, PASS at every IHP level, every DEF byte-equal
+     - 1.054
+     - 0
+     - 0.099
+     - 12
+     - 0
+     - 737,160
+   * - `58 <58-extra-drc-reset-flush.rst>`_
+     - DRC with the kit's extra rules on the GDS of releases 1.3.2, 1.6.2 and 1.7.2, PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
