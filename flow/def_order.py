@@ -62,6 +62,11 @@ def on_segment(shape, layer, point):
     return min(x1, x2) <= point[0] <= max(x1, x2) and min(y1, y2) <= point[1] <= max(y1, y2)
 
 
+def shape_key(shape):
+    # A segment is its two points whichever way it is written
+    return sorted(shape["points"]) + [shape["kind"], shape["rest"] if shape["kind"] != "segment" else ""]
+
+
 def text(shape, keyword, last):
     if shape["kind"] == "segment" and shape.get("reversed"):
         (x1, y1), (x2, y2) = shape["end"], shape["start"]
@@ -149,11 +154,7 @@ def main():
             fail(f"net {name} has no routed wires")
         shapes = [parse(lines[number]) for number in range(first_wire, last + 1)]
         ordered = reorder(shapes)
-        before = sorted(sorted(shape["points"]) + [shape["kind"], shape["rest"] if shape["kind"] != "segment" else ""]
-                        for shape in shapes)
-        after = sorted(sorted(shape["points"]) + [shape["kind"], shape["rest"] if shape["kind"] != "segment" else ""]
-                       for shape in ordered)
-        if before != after:
+        if sorted(map(shape_key, shapes)) != sorted(map(shape_key, ordered)):
             fail(f"net {name}: the shapes changed")
         out.extend(lines[index:first_wire])
         for position, shape in enumerate(ordered):
